@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, and again later by reading the plan and the requirements alone. Each finding below gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument (``tb/trk_tb.sv``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With one sweep per average, the first up bins of the next pair pass the read-modify-write under the old bank select and land in the bank that is about to be scanned.
+     - serious
+     - Bank select and first-sweep flag are decided at each bin in the ingest unit and travel with the bin; the scan starts after the pair's last write.
+     - bench ``workload`` (back-to-back pairs, one sweep), ``config`` (back-to-back pairs at four sweeps)
+   * - DR-2
+     - Paging the detection list puts the tracker one pair behind, about 1,724 cycles late.
+     - serious
+     - Association is fed from the merge queue as each detection is written; pages serve read-back only.
+     - bench ``dense`` (64 detections per direction, latency figure)
+   * - DR-3
+     - A sequential interpolation divider cannot keep up with edges two bins apart; the update comes near cycle 1,130 and edges are lost.
+     - serious
+     - Interpolation divider pipelined to one edge per clock, six quotient bits.
+     - bench ``dense``; unit test of the detector
+   * - DR-4
+     - The slope loop moves every track's bin while the tracker predicts in bins, so tracks are dropped or learn a false rate.
+     - serious
+     - Tracks are kept in range units independent of slope and band; each pair is converted with its own slope and band tags; the slope step is limited.
+     - bench ``workload`` (level flight while the loop converges)
+   * - DR-5
+     - Rescaling tracks at a band switch corrupts the pair in progress; a sweep-count change between accumulation and scan cuts a sum.
+     - serious
+     - Every pair carries band, sweep count, slope and interval tags from its own sweeps.
+     - bench ``switch`` (switch during a scan and an update), ``config`` (sweep-count change during a pair)
+   * - DR-6
+     - Range rate was rescaled by the wrong factor at a band switch.
+     - minor
+     - Range rate is kept per fixed time unit, with the interval measured in half ``clk_hi`` periods.
+     - bench ``gaps``, ``switch``
+   * - DR-7
+     - AND-OR and MUX2 clock muxes stretch falling edges, so the low phase at 86.4 MHz falls below 5.7 ns at every corner.
+     - serious
+     - Both muxes built from matched NAND2 pairs; at most 60 ps of fall-minus-rise delay from a clock port to ``clk_core``.
+     - rate-switch netlist simulation with SDF at ss and ff; clock-edge script on the final layout
+   * - DR-8
+     - The 3.5 ns insertion limit could not be met at ss with the late derate.
+     - serious
+     - Budget of 3.33 ns nominal, NAND2 muxes next to the ports, a met4 trunk, macro orientations that reach each clock pin through the nearest channel.
+     - insertion-delay script per mode and corner on the trial clock tree and the final layout
+   * - DR-9
+     - The outline did not give 44% utilization by the plan's own definition, and the macro rows did not fit.
+     - serious
+     - Utilization over the placeable area; width from the macro rows, height from the measured area.
+     - floorplan check in CI; first global route
+   * - DR-10
+     - A reset released in mid-sweep puts later bins at wrong addresses; a first without a last adds bins twice.
+     - serious
+     - Bins count from first; short, long, stray and cut sweeps are discarded, the pair restarts, and the event is counted.
+     - bench ``framing``, ``resets``
+   * - DR-11
+     - Either reset alone misframes reports at the host port.
+     - serious
+     - The write pointer is published only after a report's last word; a report is abandoned while the write side is in reset; every report's first word carries a start mark.
+     - bench ``resets``, ``reset_min``
+   * - DR-12
+     - A nearer surface is never acquired while a valid track exists.
+     - serious
+     - In every pair the nearest unassociated detection nearer than the lead starts an acquiring track.
+     - bench ``surfaces``
+   * - DR-13
+     - A reset in a high phase cuts a clock pulse below the SRAMs' minimum width, or the clock never starts.
+     - minor
+     - Each leg's enable is reset through a synchronizer on its own clock and changes only in that leg's low phase.
+     - unit test of the clock unit; rate-switch netlist simulation
+   * - DR-14
+     - Closed root clock gates stop scan shift.
+     - minor
+     - Test-enable clock gates, forced open by ``scan_mode``.
+     - scan shift simulation with standby set before shift
+   * - DR-15
+     - Read-address pins face the corridors and channels, which were sized for port 0 alone.
+     - minor
+     - Pin sides taken from the LEF; channel and corridor budgets count these nets; the SRAM inputs listed for their slew limit.
+     - first global route (no overflow in channels and corridors)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - With no track left, nothing moves the slope, so a surface beyond the spectrum is never reacquired.
+     - serious
+     - Slope search: with no live track, the slope word steps down by a quarter every ``SEARCH.hold`` pairs, wrapping to the upper limit; each step restarts the pair in progress.
+     - bench ``search``
+   * - SR-2
+     - The tracker's time step ignores gaps, restarts and standby, so the range rate comes out wrong.
+     - serious
+     - The interval between pair completions is measured by an ungated counter (2 counts per cruise cycle, 3 per approach cycle) and tagged to each pair.
+     - bench ``gaps``
+   * - SR-3
+     - A rate switch between two sweeps of one pair mixes both sample rates in one average.
+     - serious
+     - Every change of ``rate_ack`` restarts the pair in progress, whether or not a sweep is cut.
+     - bench ``switch``
+   * - SR-4
+     - The replacement rule evicts a real nearer surface that is still acquiring in favour of noise edges.
+     - serious
+     - The slot is chosen after the scan: a free track, else the farthest track beyond the lead, else a track without a hit in this pair with the fewest hits; otherwise the new detection is dropped.
+     - bench ``surfaces``
+   * - SR-5
+     - Standby stops the gated units in mid-work, and loses leakage loads and read-backs behind closed gates.
+     - serious
+     - Each gate closes only once its unit is idle and the finished pair has been reported; a leakage load or a read-back opens the gate it needs.
+     - bench ``idle``, ``config``
+   * - SR-6
+     - Publishing the write pointer once per report changes several bits of its Gray code at once.
+     - serious
+     - The published pointer steps towards the private pointer by one count per cycle.
+     - unit test of the host FIFO

@@ -1,0 +1,172 @@
+Specification
+=============
+
+jacksmelt-trk is the acquisition and tracking engine of an FMCW radar altimeter processor. It averages the range spectra that the range-FFT block delivers for the up and down sweeps of the chirp, detects the nearest surface in each averaged spectrum with two cell-averaging CFAR detectors, tracks up to eight surfaces with alpha-beta filters, and closes two loops: one sets the chirp slope so that the lead surface stays near a target bin, the other sets the receiver gain. Reports of every averaged pair go to the avionics interface. The block is one flat sky130hd layout of about 38,000 cells and eight SRAM macros, closed at 86.4 MHz at ss_100C_1v60.
+
+The ports, packets, registers and reports are given in the interface description (Interface), and the arithmetic of every unit in the processing description (Processing). This page gives the structure of the design, its clocks and modes, its floorplan, and the derivation of its main sizes and margins.
+
+Neighbours
+----------
+
+The range-FFT block abuts the west edge and sends one 32-bit word per clock with no backpressure. The chirp synthesizer and the receiver gain control lie to the north and take the slope and gain words. The avionics interface block lies across the die to the east and takes 64-bit report words on its own 50 MHz clock.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - module
+     - function
+     - memories
+   * - ``trk_clocks``
+     - rate mux, test muxes, root clock gates, reset synchronizers
+     -
+   * - ``trk_ingest``
+     - input register, word decode, sweep framing, pair control and tags, registers, counters, standby and gate control
+     -
+   * - ``trk_avg``
+     - read-modify-write accumulation with leakage subtraction, ping-pong banks, scan of a finished pair
+     - four 512x32 banks, two 512x32 leakage banks
+   * - ``trk_cfar`` (two)
+     - window, running sums, threshold product, leading-edge search, pipelined interpolation divider
+     -
+   * - ``trk_detlist``
+     - merge of both detectors, detection list, feed to the tracker
+     - one 256x32
+   * - ``trk_tracker``
+     - range conversion, prediction, association, alpha-beta updates, track states, lead choice, acquisition
+     - one 256x32 (history)
+   * - ``trk_loops``
+     - slope and gain loops, slope search
+     -
+   * - ``trk_report``, ``trk_host``
+     - report and read-back assembly, asynchronous report FIFO, host port
+     -
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind its own wrapper module (``trk_sram_512x32``, ``trk_sram_256x32``, ``trk_clock_gate``, ``trk_clock_mux``, ``trk_sync``, ``trk_reset_sync``). The SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` and ``sky130_sram_1kbyte_1rw1r_32x256_8``. Port 0 is used for writes and port 1 for reads. Both give read data after the falling edge.
+
+Pipeline
+--------
+
+A bin sampled at edge E is decoded by the ingest unit and presented to the averager at E + 2 with its bank, first-sweep flag and write enable. The averager registers the addresses, which the macros capture at the next edge. Read data of the bank and the leakage entry leave the macros after the falling edge and are captured at the following edge by registers placed at the macros' read pins, with no logic in between. The sum ``bank + max(0, power - leakage)`` is formed in the next cycle, and port 0 writes it one cycle later. Consecutive bins have different addresses, and a sweep's bin returns to an address only 512 bins later, so the pipeline needs no forwarding.
+
+The accumulator is 32 bits wide. A power of 24 bits summed over at most 256 sweeps needs exactly 32 bits, so an average holds at most 256 sweeps per direction.
+
+A pair's scan starts once its last write has left the pipeline. The averager reads both finished banks on port 1, one index per cycle, and sends the shifted averages to both detectors in the same cycle, while the next pair accumulates in the other banks. Each detector keeps a window of ``2 * (CFAR_REF + 2) + 1`` cells. The leading and lagging sums add the entering cell and drop the leaving one every cycle. That recursion is one 29-bit three-input add, fixed at one cycle. The window taps that feed it are duplicated, so the threshold multiplier's fan-out stays off the recursion. The threshold product takes two stages, and the cell under test is delayed to match. The interpolation divider produces one quotient bit per stage and takes one edge per clock, because edges can come two bins apart.
+
+The detection list merges both detectors' detections, up first, and passes each to the tracker in the cycle in which it is written. The tracker gates every detection against all eight tracks as the scan proceeds, so only the alpha-beta updates, the state step and the acquisition remain after the scan.
+
+Update budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - step
+     - cycles
+   * - ingest and averager pipeline to the scan start
+     - about 8
+   * - scan of 512 cells
+     - 512
+   * - detector latency after the last cell (threshold, edge, divider)
+     - at most 40
+   * - merge queue and list
+     - about 4
+   * - tracker updates, states, acquisition, history
+     - at most 150
+   * - loops
+     - about 20
+
+The sum is below 740 cycles. The loop words are driven at a fixed 760 edges after each pair's completion edge, so the update time does not depend on the data. The specification's limit is 800 cycles.
+
+Clocks
+------
+
+``clk_hi`` (86.4 MHz) and ``clk_lo`` (57.6 MHz) come from the same synthesizer and enter a glitch-free rate mux. Each leg has its own enable register chain on its own clock, cross-coupled with the other leg, so the new leg starts only after the old one has stopped in its low phase. A test mux then selects ``clk_scan`` when ``scan_mode`` is high. Its output is ``clk_core``, which drives all core logic and all SRAMs. The host side has its own test mux from ``clk_host`` and ``clk_scan``.
+
+At 86.4 MHz a phase is 5.787 ns, 87 ps above the 5.7 ns floor. Common AND, OR and MUX2 cells delay a falling edge up to 0.27 ns more than a rising one at ss. Both muxes are therefore built from NAND2 cells in matched pairs (``out = NAND(NAND(clk_a, en_a), NAND(clk_b, en_b))``), so every edge passes one rising and one falling NAND2 transition. The fall-minus-rise delay from a clock port to ``clk_core`` must stay within 60 ps at every corner.
+
+Three root clock gates sit next to the root: one for the averager, one for the detectors and the list, and one for the tracker. Every gate is a test-enable cell, forced open when ``scan_mode`` is high. Standby closes the three gates once their units are idle.
+
+Insertion delay is measured as sign-off times it, with the 5% late derate, so the 3.5 ns limit leaves 3.33 ns of nominal delay at ss. The budget is 0.3 ns for the port driver and legs, 0.2 ns for each mux, 0.6 ns for the trunk to the root gates, 0.4 ns for a root gate and 1.6 ns for the tree below it. The farthest macro clock pin sets the tree's depth. Skew within ``clk_core`` must stay within 0.6 ns in both rate modes.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 38 36
+
+   * - mode
+     - ``clk_core`` from
+     - case analysis
+     - timed clocks
+   * - cruise
+     - ``clk_hi``
+     - ``scan_mode`` 0, ``scan_en`` 0, low leg off
+     - ``clk_hi``, ``clk_core``, ``clk_host``, and ``clk_lo`` for its own enable chain
+   * - approach
+     - ``clk_lo``
+     - ``scan_mode`` 0, ``scan_en`` 0, high leg off
+     - ``clk_lo``, ``clk_core``, ``clk_host``, and ``clk_hi`` for its own enable chain
+   * - shift
+     - ``clk_scan``
+     - ``scan_mode`` 1, ``scan_en`` 1
+     - ``clk_scan``, ``clk_core``, and the host tree through its own test mux
+
+Setup uncertainty is 0.35 ns and hold uncertainty 0.05 ns on every clock. Paths between ``clk_core`` and ``clk_host`` go only through two-flop synchronizers and the FIFO's storage, and are bounded by a maximum delay of one ``clk_core`` period without clock latency, with hold checks removed. The stream has an input delay of 4.2 ns, the slope and gain outputs an output delay of 4.6 ns, and the host port 10 ns each way.
+
+Scan
+----
+
+Scan uses mux-D flip-flops in eight chains. Chains 0 to 6 hold ``clk_core`` registers and chain 7 the host-side registers, so no chain crosses between trees. The rate mux enable chains and the reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Starting utilization is the synthesized standard-cell area over the placeable core area, which is the core less the macros and their keep-outs (halos, channels and corridors carry routing only). It is 44%.
+
+The six 512x32 macros (683.1 x 416.54 um) form two rows of three along the north and south core edges. The north row holds the up direction (leakage, bank A, bank B from west to east) and is mirrored about the x axis, so that every read port faces the middle band. The south row holds the down direction unmirrored, with the same effect. The write pins then face the outer edges, as do read-address bits 7 and 8 and bits 2 to 6. A routing corridor between each row and the die edge carries those nets from the channels between the macros. The row width is three macros, a 60 um channel, an 80 um channel and the row ends. The 80 um channel lies between up bank A and up bank B and carries the slope and gain pins on the north edge.
+
+The middle band holds the logic in data-flow order: the ingest unit and the averager at the west next to the stream pins, the up detector in the north half and the down detector in the south half of the centre, and the tracker, loops and report path at the east. The two 256x32 macros (479.78 x 397.5 um) sit side by side in the east part of the middle band, with their read edges facing the tracker, and the report FIFO and host logic lie between them and the east edge.
+
+The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps. Met5 carries only the grid, and signals use met1 to met4. The macros' met4 rings join the met5 straps above them. The grid is fed at the ends of the met5 straps on the west and east edges. For the IR analysis each accumulation bank counts 6 mW and each other macro 3 mW; sign-off assigns power by macro type, so the two leakage banks count 6 mW, which is conservative.
+
+The clock ports sit together at the middle of the west edge, with the rate mux and the test mux next to them, so both legs are short and equal. One buffered trunk runs on met4 to the root gates at the centre of the middle band.
+
+Timing-critical paths
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - path
+     - budget at ss
+     - design answer
+   * - bank read, macro to capture register
+     - half of 11.574 ns less the macro's 0.4 to 0.53 ns (typical model, 10% derate)
+     - capture registers at the read edge, no logic between
+   * - detector running sums
+     - one cycle, 29-bit three-input add
+     - duplicated taps, no other logic in the loop
+   * - threshold product
+     - two cycles
+     - two-stage multiplier
+   * - tracker update
+     - one multiply per cycle, pipelined
+     - one shared pipelined multiplier, eight tracks in sequence
+   * - crossings to ``clk_host``
+     - one ``clk_core`` period
+     - Gray pointers through two-flop synchronizers
+   * - clock mux phases
+     - 60 ps fall-minus-rise, port to ``clk_core``
+     - matched NAND2 pairs
+   * - clock insertion
+     - 3.33 ns nominal at ss
+     - muxes next to the ports, met4 trunk, gates at the root
+
+The SRAM timing rests on a typical-only model, so every figure that depends on it is an estimate.
