@@ -390,8 +390,8 @@ Both resets assert asynchronously and are released inside the block through sync
      - every core register: settings, counters, tracks, loop words, the rate mux enables (``clk_core`` stops while it is low and restarts on the leg that ``rate_lo`` selects), and the report FIFO on both sides
      - memory contents (leakage, banks, list and history are not cleared, but the leakage-loaded flags are)
    * - ``rst_host_n``
-     - the host side, and the report FIFO on both sides; a report being written is abandoned and counted in ``REPORT_LOSSES`` with any unread words
-     - all core processing, settings, counters and tracks; pair reports that start while the FIFO is in reset are dropped and counted in ``REPORT_LOSSES``
+     - the host side, and the report FIFO on both sides; a report being written is abandoned, and the reset counts once in ``REPORT_LOSSES`` if it discarded at least one word
+     - all core processing, settings, counters and tracks; reports that come while the FIFO is in reset are dropped without a count, and the gap shows in the sequence tags
 
 No port accepts a transfer while the logic behind it is in reset. Stream words are ignored from the assertion of ``rst_core_n`` until the second ``clk_core`` edge after the core reset synchronizer releases; ``host_valid`` stays low while either reset holds the FIFO's read side.
 

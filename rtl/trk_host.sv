@@ -1,0 +1,192 @@
+// Report FIFO to the host clock
+
+module trk_host (
+  input  logic        clk_core,
+  input  logic        wr_rst_n,
+  input  logic        wr_en,
+  input  logic [63:0] wr_data,
+  input  logic        wr_last,
+  output logic [4:0]  wr_space,
+  output logic        wr_ready,
+  output logic [15:0] lost_count,
+  input  logic        core_rst_n,
+  input  logic        clk_host,
+  input  logic        rd_rst_n,
+  output logic        host_valid,
+  input  logic        host_ready,
+  output logic [63:0] host_data
+);
+
+  localparam int DEPTH = 16;
+
+  logic [63:0] storage [DEPTH];
+
+  logic        ready_seen;
+  logic        ready_seen_q;
+  logic        write;
+  logic [4:0]  wr_ptr;
+  logic [4:0]  commit_ptr;
+  logic [4:0]  pub_ptr;
+  logic [4:0]  pub_ptr_next;
+  logic [4:0]  pub_gray;
+  logic [4:0]  rd_gray_wr;
+  logic [4:0]  rd_ptr_wr;
+  logic        held;
+  logic [3:0]  held_history;
+  logic        held_before;
+  logic        lost;
+
+  logic [4:0]  pub_gray_rd;
+  logic [4:0]  pub_ptr_rd;
+  logic [4:0]  rd_ptr;
+  logic [4:0]  rd_ptr_next;
+  logic [4:0]  rd_gray;
+  logic        empty;
+  logic        load;
+
+  // Write side
+
+  // Give the report unit a synchronous view of the write-side reset, which
+  // asserts at any time. wr_ready drops within two edges of the reset and
+  // rises two edges after its release.
+  trk_sync u_ready_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (wr_rst_n),
+    .q     (ready_seen)
+  );
+
+  assign wr_ready = ready_seen;
+  assign write    = wr_en & ready_seen;
+
+  // Store words
+  always_ff @(posedge clk_core) begin
+    if (write) begin
+      storage[wr_ptr[3:0]] <= wr_data;
+    end
+  end
+
+  // Advance the private pointer, and mark the end of each whole report
+  always_ff @(posedge clk_core or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ptr     <= '0;
+      commit_ptr <= '0;
+    end else if (write) begin
+      wr_ptr <= wr_ptr + 5'd1;
+      if (wr_last) begin
+        commit_ptr <= wr_ptr + 5'd1;
+      end
+    end
+  end
+
+  // Publish one word per cycle up to the last whole report, so that
+  // exactly one bit of the Gray pointer changes at each step
+  assign pub_ptr_next = pub_ptr + 5'd1;
+
+  always_ff @(posedge clk_core or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      pub_ptr  <= '0;
+      pub_gray <= '0;
+    end else if (pub_ptr != commit_ptr) begin
+      pub_ptr  <= pub_ptr_next;
+      pub_gray <= pub_ptr_next ^ (pub_ptr_next >> 1);
+    end
+  end
+
+  // Bring the read pointer over
+  trk_sync #(
+    .WIDTH (5)
+  ) u_rd_sync (
+    .clk   (clk_core),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_wr)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      rd_ptr_wr[i] = ^(rd_gray_wr >> i);
+    end
+  end
+
+  // Count free entries, written but unpublished words included. A word
+  // presented in this cycle is not counted until the next.
+  assign wr_space = 5'd16 - (wr_ptr - rd_ptr_wr);
+
+  // Count losses
+  //
+  // A FIFO reset is counted once, in the cycle in which wr_ready drops, if
+  // the write side held or wrote a word that it had not seen read
+  // (unpublished words included) in any of the three cycles before the edge
+  // that dropped wr_ready. The reset clears the pointers asynchronously, so
+  // their state is kept in a short history on core_rst_n registers. The
+  // first history stage can sample a pointer as it clears and is not used.
+  assign held = write | (wr_ptr != rd_ptr_wr);
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_history <= '0;
+      ready_seen_q <= 1'b0;
+    end else begin
+      held_history <= {held_history[2:0], held};
+      ready_seen_q <= ready_seen;
+    end
+  end
+
+  assign held_before = |held_history[3:1];
+  assign lost        = ready_seen_q & ~ready_seen & held_before;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lost_count <= '0;
+    end else if (lost && lost_count != 16'hFFFF) begin
+      lost_count <= lost_count + 16'd1;
+    end
+  end
+
+  // Read side
+
+  // Bring the published pointer over
+  trk_sync #(
+    .WIDTH (5)
+  ) u_wr_sync (
+    .clk   (clk_host),
+    .rst_n (rd_rst_n),
+    .d     (pub_gray),
+    .q     (pub_gray_rd)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      pub_ptr_rd[i] = ^(pub_gray_rd >> i);
+    end
+  end
+
+  // Load the output register when it is empty or being taken
+  assign empty       = rd_ptr == pub_ptr_rd;
+  assign load        = !empty && (!host_valid || host_ready);
+  assign rd_ptr_next = rd_ptr + 5'd1;
+
+  always_ff @(posedge clk_host or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_ptr  <= '0;
+      rd_gray <= '0;
+    end else if (load) begin
+      rd_ptr  <= rd_ptr_next;
+      rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      host_valid <= 1'b0;
+      host_data  <= '0;
+    end else if (load) begin
+      host_valid <= 1'b1;
+      host_data  <= storage[rd_ptr[3:0]];
+    end else if (host_ready) begin
+      host_valid <= 1'b0;
+    end
+  end
+
+endmodule

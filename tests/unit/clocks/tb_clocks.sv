@@ -1,0 +1,475 @@
+// Clock unit testbench
+
+`timescale 1ns / 1ps
+
+module tb_clocks;
+
+  localparam real PERIOD_HI   = 11.574;
+  localparam real PERIOD_LO   = 17.361;
+  localparam real PERIOD_SCAN = 40.0;
+  localparam real PERIOD_HOST = 20.0;
+  localparam real MIN_PHASE   = PERIOD_HI / 2.0 - 0.002;
+  localparam real MAX_PAUSE   = 8.0 * (PERIOD_HI + PERIOD_LO);
+  localparam real SETTLE      = MAX_PAUSE + 4.0 * PERIOD_LO;
+  localparam int  SWITCHES    = 400;
+  localparam int  RESETS      = 120;
+
+  logic clk_hi = 1'b0;
+  logic clk_lo = 1'b0;
+  logic clk_scan = 1'b0;
+  logic clk_host = 1'b0;
+  logic rate_lo = 1'b0;
+  logic scan_mode = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_host_n = 1'b0;
+  logic gate_avg_en = 1'b1;
+  logic gate_det_en = 1'b1;
+  logic gate_trk_en = 1'b1;
+  logic clk_core;
+  logic clk_avg;
+  logic clk_det;
+  logic clk_trk;
+  logic clk_hsd;
+  logic core_rst_n;
+  logic fifo_wr_rst_n;
+  logic fifo_rd_rst_n;
+  logic rate_ack;
+
+  trk_clocks dut (
+    .clk_hi        (clk_hi),
+    .clk_lo        (clk_lo),
+    .clk_scan      (clk_scan),
+    .clk_host      (clk_host),
+    .rate_lo       (rate_lo),
+    .scan_mode     (scan_mode),
+    .rst_core_n    (rst_core_n),
+    .rst_host_n    (rst_host_n),
+    .gate_avg_en   (gate_avg_en),
+    .gate_det_en   (gate_det_en),
+    .gate_trk_en   (gate_trk_en),
+    .clk_core      (clk_core),
+    .clk_avg       (clk_avg),
+    .clk_det       (clk_det),
+    .clk_trk       (clk_trk),
+    .clk_hsd       (clk_hsd),
+    .core_rst_n    (core_rst_n),
+    .fifo_wr_rst_n (fifo_wr_rst_n),
+    .fifo_rd_rst_n (fifo_rd_rst_n),
+    .rate_ack      (rate_ack)
+  );
+
+  // Checks and their failure counts
+  string check_name [10];
+  int    check_fail [10];
+  int    check_runs [10];
+
+  localparam int C_PHASE   = 0;
+  localparam int C_OVERLAP = 1;
+  localparam int C_PAUSE   = 2;
+  localparam int C_LEG     = 3;
+  localparam int C_ACK     = 4;
+  localparam int C_RESET   = 5;
+  localparam int C_START   = 6;
+  localparam int C_COVER   = 7;
+  localparam int C_TEST    = 8;
+  localparam int C_GATE    = 9;
+
+  function automatic void fail(int check, string text);
+    check_fail[check]++;
+    if (check_fail[check] <= 5) begin
+      $display("FAIL %.1f ns %s: %s", $realtime, check_name[check], text);
+    end
+  endfunction
+
+  function automatic void ran(int check);
+    check_runs[check]++;
+  endfunction
+
+  // Generate the clocks with random phases
+  int unsigned seed;
+  int unsigned seed_state;
+  real phase_hi;
+  real phase_lo;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    seed_state = seed;
+    void'($urandom(seed_state));
+    check_name[C_PHASE]   = "phase length";
+    check_name[C_OVERLAP] = "enables exclusive";
+    check_name[C_PAUSE]   = "restart after switch";
+    check_name[C_LEG]     = "selected leg runs";
+    check_name[C_ACK]     = "rate_ack follows";
+    check_name[C_RESET]   = "reset outputs";
+    check_name[C_START]   = "start after reset";
+    check_name[C_COVER]   = "reset phase coverage";
+    check_name[C_TEST]    = "test and host mux";
+    check_name[C_GATE]    = "clock gates";
+  end
+
+  initial begin
+    #0.001;
+    phase_hi = ($urandom % 11574) / 1000.0;
+    #(phase_hi);
+    forever begin
+      clk_hi = 1'b1;
+      #5.787;
+      clk_hi = 1'b0;
+      #5.787;
+    end
+  end
+
+  initial begin
+    #0.001;
+    phase_lo = ($urandom % 17361) / 1000.0;
+    #(phase_lo);
+    forever begin
+      clk_lo = 1'b1;
+      #8.680;
+      clk_lo = 1'b0;
+      #8.681;
+    end
+  end
+
+  initial begin
+    #3.0;
+    forever begin
+      clk_scan = 1'b1;
+      #(PERIOD_SCAN / 2.0);
+      clk_scan = 1'b0;
+      #(PERIOD_SCAN / 2.0);
+    end
+  end
+
+  initial begin
+    #7.0;
+    forever begin
+      clk_host = 1'b1;
+      #(PERIOD_HOST / 2.0);
+      clk_host = 1'b0;
+      #(PERIOD_HOST / 2.0);
+    end
+  end
+
+  // Watch clk_core
+  bit  checking = 1'b0;
+  real last_edge = 0.0;
+  real last_rise = 0.0;
+  real last_period = 0.0;
+  real last_select = 0.0;
+  real prev_select = -1000.0;
+  real last_assert = 0.0;
+  real last_release = 0.0;
+  real max_pause = 0.0;
+  real max_start = 0.0;
+  bit  first_rise_pending = 1'b0;
+  int  rises_since_start = 0;
+
+  always @(clk_core) begin
+    if (checking) begin
+      ran(C_PHASE);
+      if ($isunknown(clk_core)) begin
+        fail(C_PHASE, "clk_core is unknown");
+      end else if ($realtime - last_edge < MIN_PHASE) begin
+        fail(C_PHASE, $sformatf("phase of %.3f ns", $realtime - last_edge));
+      end
+      // Time the pause of a switch with no other switch or reset near it
+      if ($realtime - last_edge > 2.0 * PERIOD_LO && last_select < last_edge
+          && last_select - prev_select > SETTLE && last_select - last_release > SETTLE
+          && rst_core_n) begin
+        ran(C_PAUSE);
+        if ($realtime - last_edge > max_pause) begin
+          max_pause = $realtime - last_edge;
+        end
+        if ($realtime - last_edge > MAX_PAUSE) begin
+          fail(C_PAUSE, $sformatf("pause of %.3f ns after a switch", $realtime - last_edge));
+        end
+      end
+    end
+    last_edge = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    last_period = $realtime - last_rise;
+    last_rise = $realtime;
+    rises_since_start++;
+    if (checking && !scan_mode) begin
+      // Stop within one period of the slow leg after reset asserts
+      ran(C_RESET);
+      if (!rst_core_n && $realtime - last_assert > PERIOD_LO + 0.01) begin
+        fail(C_RESET, "clk_core runs while rst_core_n is low");
+      end
+      if (first_rise_pending) begin
+        first_rise_pending = 1'b0;
+        rises_since_start = 0;
+        ran(C_START);
+        if ($realtime - last_select > SETTLE) begin
+          if ($realtime - last_release > max_start) begin
+            max_start = $realtime - last_release;
+          end
+          if ($realtime - last_release > 8.0 * (rate_lo ? PERIOD_LO : PERIOD_HI)) begin
+            fail(C_START, $sformatf("first edge %.3f ns after release",
+                                    $realtime - last_release));
+          end
+        end
+      end
+      // The edge that first sees core_rst_n high must see the right leg
+      if (core_rst_n && rises_since_start == 2
+          && $realtime - last_select > $realtime - last_release + SETTLE) begin
+        ran(C_START);
+        if (rate_ack !== rate_lo) begin
+          fail(C_START, "rate_ack wrong at the first edge out of reset");
+        end
+      end
+      if (rst_core_n && $realtime - last_select > SETTLE
+          && $realtime - last_release > SETTLE) begin
+        ran(C_LEG);
+        ran(C_ACK);
+        if (rate_lo && (last_period < PERIOD_LO - 0.01 || last_period > PERIOD_LO + 0.01)) begin
+          fail(C_LEG, $sformatf("period %.3f ns with rate_lo 1", last_period));
+        end
+        if (!rate_lo && (last_period < PERIOD_HI - 0.01 || last_period > PERIOD_HI + 0.01)) begin
+          fail(C_LEG, $sformatf("period %.3f ns with rate_lo 0", last_period));
+        end
+        if (rate_ack !== rate_lo) begin
+          fail(C_ACK, "rate_ack differs from rate_lo");
+        end
+      end
+    end
+  end
+
+  // Check that the enables never overlap and that the clock restarts
+  always @(dut.en_hi_q or dut.en_lo_q) begin
+    if (checking) begin
+      ran(C_OVERLAP);
+      if (dut.en_hi_q === 1'b1 && dut.en_lo_q === 1'b1) begin
+        fail(C_OVERLAP, "both leg enables are high");
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      #1.0;
+      if (checking && !scan_mode && rst_core_n) begin
+        ran(C_PAUSE);
+        if ($realtime - last_edge > MAX_PAUSE && $realtime - last_select > MAX_PAUSE
+            && $realtime - last_release > MAX_PAUSE) begin
+          fail(C_PAUSE, $sformatf("clk_core stopped for %.3f ns", $realtime - last_edge));
+          last_edge = $realtime;
+        end
+      end
+    end
+  end
+
+  // Count reset assertion and release by phase of the running leg
+  int cover_assert [4];
+  int cover_release [4];
+
+  task automatic pulse_core_reset(real length);
+    int bin;
+    bin = dut.en_lo_q ? 2 + clk_lo : clk_hi;
+    if (dut.en_hi_q || dut.en_lo_q) begin
+      cover_assert[bin]++;
+    end
+    rst_core_n = 1'b0;
+    last_assert = $realtime;
+    #0.01;
+    ran(C_RESET);
+    if (core_rst_n !== 1'b0 || fifo_wr_rst_n !== 1'b0 || fifo_rd_rst_n !== 1'b0) begin
+      fail(C_RESET, "a synchronized reset did not assert at once");
+    end
+    #(length - 0.01);
+    cover_release[rate_lo ? 2 + clk_lo : clk_hi]++;
+    rst_core_n = 1'b1;
+    last_release = $realtime;
+    first_rise_pending = 1'b1;
+    rises_since_start = 0;
+  endtask
+
+  // Check the core reset release edge
+  always @(posedge core_rst_n) begin
+    if (checking && !scan_mode) begin
+      ran(C_RESET);
+      if (rises_since_start != 1 || first_rise_pending) begin
+        fail(C_RESET, $sformatf("core_rst_n released after %0d edges", rises_since_start + 1));
+      end
+    end
+  end
+
+  // Move rate_lo at random times, both long and short apart
+  task automatic run_switches();
+    for (int i = 0; i < SWITCHES; i++) begin
+      if ($urandom % 10 < 3) begin
+        #(($urandom % 120000) / 1000.0 + 0.5);
+      end else begin
+        #(($urandom % 1200000) / 1000.0 + 300.0);
+      end
+      rate_lo = ~rate_lo;
+      prev_select = last_select;
+      last_select = $realtime;
+      if (i % 100 == 99) begin
+        $display("%.1f ns: %0d switches", $realtime, i + 1);
+      end
+    end
+  endtask
+
+  // Pulse the core reset at random times, at least the minimum length
+  task automatic run_resets();
+    for (int i = 0; i < RESETS; i++) begin
+      #(($urandom % 2000000) / 1000.0 + 400.0);
+      pulse_core_reset(80.0 + ($urandom % 220000) / 1000.0);
+    end
+  endtask
+
+  // Host reset alone clears only the FIFO resets
+  task automatic check_host_reset();
+    rst_host_n = 1'b0;
+    #0.01;
+    ran(C_RESET);
+    if (fifo_wr_rst_n !== 1'b0 || fifo_rd_rst_n !== 1'b0 || core_rst_n !== 1'b1) begin
+      fail(C_RESET, "host reset did not clear just the FIFO");
+    end
+    #80.0;
+    rst_host_n = 1'b1;
+    #(3.0 * PERIOD_HOST + 0.1);
+    ran(C_RESET);
+    if (fifo_wr_rst_n !== 1'b1 || fifo_rd_rst_n !== 1'b1) begin
+      fail(C_RESET, "FIFO resets not released");
+    end
+  endtask
+
+  // Drive the gate enables from clk_core and check the gated clocks
+  bit gate_random = 1'b0;
+  logic [2:0] gate_before;
+
+  always @(posedge clk_core) begin
+    gate_before = {gate_avg_en, gate_det_en, gate_trk_en};
+    #0.01;
+    if (checking && rst_core_n) begin
+      ran(C_GATE);
+      if ({clk_avg, clk_det, clk_trk} !== (scan_mode ? 3'b111 : gate_before)) begin
+        fail(C_GATE, $sformatf("gated clocks %b with enables %b", {clk_avg, clk_det, clk_trk}, gate_before));
+      end
+    end
+    #0.1;
+    if (gate_random) begin
+      {gate_avg_en, gate_det_en, gate_trk_en} = 3'($urandom);
+    end
+  end
+
+  always @(negedge clk_core) begin
+    #0.01;
+    if (checking && rst_core_n) begin
+      ran(C_GATE);
+      if ({clk_avg, clk_det, clk_trk} !== 3'b000) begin
+        fail(C_GATE, "a gated clock is high in the low phase");
+      end
+    end
+  end
+
+  // Check that clk_scan drives both trees in scan mode
+  task automatic check_test_mux();
+    for (int i = 0; i < 200; i++) begin
+      @(clk_scan or clk_host);
+      #0.01;
+      ran(C_TEST);
+      if (scan_mode && (clk_core !== clk_scan || clk_hsd !== clk_scan)) begin
+        fail(C_TEST, "clk_scan does not reach clk_core and clk_hsd");
+      end
+      if (!scan_mode && clk_hsd !== clk_host) begin
+        fail(C_TEST, "clk_host does not reach clk_hsd");
+      end
+    end
+  endtask
+
+  initial begin
+    int passed;
+    int failed;
+    #100.0;
+    checking = 1'b1;
+    rst_host_n = 1'b1;
+    rst_core_n = 1'b1;
+    last_release = $realtime;
+    first_rise_pending = 1'b1;
+    #300.0;
+    $display("seed %0d, clk_hi phase %.3f ns, clk_lo phase %.3f ns", seed, phase_hi, phase_lo);
+
+    // Switches and core resets together
+    fork
+      run_switches();
+      run_resets();
+    join
+    #(SETTLE);
+
+    // Gates in random use, then in standby
+    $display("%.1f ns: clock gates", $realtime);
+    gate_random = 1'b1;
+    #2000.0;
+    gate_random = 1'b0;
+    @(posedge clk_core);
+    #0.2;
+    {gate_avg_en, gate_det_en, gate_trk_en} = 3'b000;
+    #1000.0;
+    check_host_reset();
+
+    // Scan mode: clk_scan everywhere, gates open, resets held inactive
+    $display("%.1f ns: scan mode", $realtime);
+    checking = 1'b0;
+    scan_mode = 1'b1;
+    #100.0;
+    check_test_mux();
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    #50.0;
+    ran(C_TEST);
+    if (core_rst_n !== 1'b1 || fifo_wr_rst_n !== 1'b1 || fifo_rd_rst_n !== 1'b1) begin
+      fail(C_TEST, "reset outputs not held inactive in scan mode");
+    end
+    for (int i = 0; i < 20; i++) begin
+      @(posedge clk_scan);
+      #0.01;
+      ran(C_TEST);
+      if ({clk_avg, clk_det, clk_trk} !== 3'b111) begin
+        fail(C_TEST, "closed gate stops clk_scan");
+      end
+    end
+    rst_core_n = 1'b1;
+    rst_host_n = 1'b1;
+    scan_mode = 1'b0;
+    #200.0;
+    check_test_mux();
+
+    // Every running leg must have taken a reset in each of its phases
+    for (int i = 0; i < 4; i++) begin
+      ran(C_COVER);
+      if (cover_assert[i] < 3 || cover_release[i] < 3) begin
+        fail(C_COVER, $sformatf("bin %0d asserted %0d, released %0d", i, cover_assert[i], cover_release[i]));
+      end
+    end
+    $display("reset assertions by leg and phase (hi low, hi high, lo low, lo high): %0d %0d %0d %0d",
+             cover_assert[0], cover_assert[1], cover_assert[2], cover_assert[3]);
+    $display("longest pause after a switch %.1f ns, longest start after reset %.1f ns",
+             max_pause, max_start);
+
+    passed = 0;
+    failed = 0;
+    for (int i = 0; i < 10; i++) begin
+      if (check_runs[i] == 0) begin
+        $display("FAIL %s: never checked", check_name[i]);
+        failed++;
+      end else if (check_fail[i] > 0) begin
+        $display("FAIL %s: %0d of %0d", check_name[i], check_fail[i], check_runs[i]);
+        failed++;
+      end else begin
+        $display("pass %s: %0d checks", check_name[i], check_runs[i]);
+        passed++;
+      end
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
