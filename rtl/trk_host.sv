@@ -41,6 +41,8 @@ module trk_host (
   logic [4:0]  rd_ptr;
   logic [4:0]  rd_ptr_next;
   logic [4:0]  rd_gray;
+  logic [4:0]  free_ptr;
+  logic [4:0]  free_ptr_next;
   logic        empty;
   logic        load;
 
@@ -169,11 +171,23 @@ module trk_host (
 
   always_ff @(posedge clk_host or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_ptr  <= '0;
-      rd_gray <= '0;
+      rd_ptr <= '0;
     end else if (load) begin
-      rd_ptr  <= rd_ptr_next;
-      rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
+      rd_ptr <= rd_ptr_next;
+    end
+  end
+
+  // Free an entry only when the host takes its word. The output register
+  // thus counts as one of the sixteen words, and the FIFO never holds more.
+  assign free_ptr_next = free_ptr + 5'd1;
+
+  always_ff @(posedge clk_host or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      free_ptr <= '0;
+      rd_gray  <= '0;
+    end else if (host_valid && host_ready) begin
+      free_ptr <= free_ptr_next;
+      rd_gray  <= free_ptr_next ^ (free_ptr_next >> 1);
     end
   end
 
