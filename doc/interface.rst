@@ -222,8 +222,8 @@ Register writes take one word each. Every register keeps the value written; the 
    * - 1
      - ``CFAR_SCALE``
      - 11:0
-     - 0x100 (256)
-     - threshold scale, threshold = scale x (sum of both windows) / 4096
+     - 0x200 (512)
+     - threshold scale, threshold = scale x (sum of both windows) / 4096; the reset value puts the threshold at twice the window mean with ``CFAR_REF`` 8
    * - 2
      - ``GATE``
      - 15:0

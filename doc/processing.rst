@@ -1,7 +1,7 @@
 Processing
 ==========
 
-This page gives the arithmetic of every unit exactly, so that the reference model and the RTL agree bit for bit at the report words. Integer division and right shifts of signed values round towards minus infinity (floor). ``sat(x, lo, hi)`` clamps x to the closed range. ``popcount`` counts set bits. ``REF`` is the ``CFAR_REF`` parameter (16 by default) and ``GUARD`` is 2.
+This page gives the arithmetic of every unit exactly, so that the reference model and the RTL agree bit for bit at the report words. Integer division and right shifts of signed values round towards minus infinity (floor). ``sat(x, lo, hi)`` clamps x to the closed range. ``popcount`` counts set bits. ``REF`` is the ``CFAR_REF`` parameter (8 by default) and ``GUARD`` is 2.
 
 Averager
 --------

@@ -18,6 +18,9 @@ NOISE = 4096.0
 KBAND = 3
 END_MARK = 0x1FFFFFFFF
 
+# Set the threshold to twice the mean of both windows
+SCALE = 4096 // tm.CFAR_REF
+
 
 # Spectra
 
@@ -111,7 +114,7 @@ class Builder:
     def __init__(self, name, seed):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.model = tm.TrkModel()
+        self.model = tm.TrkModel(cfar_ref=tm.CFAR_REF)
         self.lines = []
         self.notes = []
 
@@ -280,6 +283,7 @@ def level_surface(position, amplitude=1.3e6, **options):
 
 def case_workload():
     b = Builder("workload", 101)
+    b.write(tm.CFAR_SCALE, SCALE)
     b.write(tm.SLOPE_KI, 0x2000)
     leakage = [leakage_spectrum(0), leakage_spectrum(1)]
     scene = Scene(b.rng, surfaces=[level_surface(264.0), level_surface(351.0, 0.6e6)],
@@ -298,7 +302,7 @@ def case_workload():
 
 CONFIG_TEST = {address: 0xFFFFFF for address in range(13)}
 CONFIG_OPERATING = {
-    tm.SWEEPS: 0x0, tm.CFAR_SCALE: 0x100, tm.GATE: 0x0800, tm.FILTER: 0x3090,
+    tm.SWEEPS: 0x0, tm.CFAR_SCALE: SCALE, tm.GATE: 0x0800, tm.FILTER: 0x3090,
     tm.MN: 0x353, tm.SLOPE_TARGET: 0x3E00, tm.SLOPE_KI: 0x0800, tm.SLOPE_KP: 0x0200,
     tm.SLOPE_MIN: 0x050000, tm.SLOPE_MAX: 0x300000, tm.GAIN_TARGET: 0x0F00,
     tm.GAIN_CTRL: 0xE02040, tm.SEARCH: 0x13,
@@ -372,7 +376,7 @@ def case_config():
 
     # Pair 2: a write at E - 1 applies to it, a write at E + 1 to pair 3
     b.scene_sweep(scene, 0)
-    b.scene_sweep(scene, 1, packets={511: [write_word(tm.CFAR_SCALE, 0x120)]})
+    b.scene_sweep(scene, 1, packets={511: [write_word(tm.CFAR_SCALE, SCALE + SCALE // 8)]})
     b.write(tm.GATE, 0x0A00)
 
     # Pair 3: a change of SWEEPS during the pair applies to pair 4
@@ -422,6 +426,7 @@ def case_config():
 
 def case_leakage():
     b = Builder("leakage", 303)
+    b.write(tm.CFAR_SCALE, SCALE)
     leakage = [leakage_spectrum(0), leakage_spectrum(1)]
     surface = level_surface(240.0, 1.2e6)
     scene = Scene(b.rng, surfaces=[surface], leakage=leakage)
@@ -437,8 +442,11 @@ def case_leakage():
     # Loads between the bins of an up sweep
     slope = b.model.slope_at(b.cycle)
     centre = int(bin_of_range(surface.range_at(b.cycle + 256), slope))
+
+    # Raise the entries by a falling ramp, because under a flat raise the
+    # threshold drops by about as much as the cells and the edge stays in place
     raised = leakage[0].copy()
-    raised[centre - 1:centre + 15] += 150000
+    raised[centre - 1:centre + 15] += 300000 * (16 - np.arange(16)) // 16
     near = leakage[1].copy()
     near[19:40] = np.minimum(near[19:40] * 2 + 20000, 0x7FFFFF)
     up_packets = {60: [packet(2, (0 << 24) | (centre - 1))]}
@@ -472,6 +480,7 @@ def case_leakage():
 
 def case_framing():
     b = Builder("framing", 404)
+    b.write(tm.CFAR_SCALE, SCALE)
     scene = Scene(b.rng, surfaces=[level_surface(256.0)])
     b.scene_pair(scene)
     b.scene_pair(scene, spare={0, 17, 200, 511})
@@ -531,10 +540,17 @@ def comb(rng, cells, floor=NOISE):
     return powers
 
 
+# Set the threshold to 1.5 times the mean, low enough for combs two bins apart
+DENSE_SCALE = SCALE * 3 // 4
+
+
 def case_dense():
     b = Builder("dense", 505)
-    b.write(tm.CFAR_SCALE, 0x0C0)
-    surface = level_surface(200.0)
+    b.write(tm.CFAR_SCALE, DENSE_SCALE)
+
+    # Let the return decay without a plateau, because the plateau's abrupt end
+    # crosses the lower threshold and would add a second edge
+    surface = level_surface(200.0, plateau=0.0)
     scene = Scene(b.rng, shape=400, surfaces=[surface])
     b.idle(8)
     b.scene_pair(scene)
@@ -598,8 +614,16 @@ SURFACE_BINS = [420.0, 380.0, 340.0, 300.0, 260.0, 220.0, 180.0, 140.0, 100.0]
 NEVER = 1 << 40
 
 
+def spike_clear(number, position):
+    """Keep a noise spike off the near surface and out of the coasting tracks' gates."""
+    if number > 17 and 192 <= position <= 232:
+        return False
+    return all(abs(position - 1 - centre) > 4 for centre in SURFACE_BINS[2:])
+
+
 def case_surfaces():
     b = Builder("surfaces", 606)
+    b.write(tm.CFAR_SCALE, SCALE)
     surfaces = [level_surface(position, 1.2e6, start=NEVER) for position in SURFACE_BINS]
     near = level_surface(200.0, 1.2e6, start=NEVER)
     scene = Scene(b.rng, surfaces=surfaces + [near])
@@ -629,7 +653,7 @@ def case_surfaces():
             else:
                 low, high = 25, 150
             position = int(b.rng.integers(low, high + 1))
-            while number > 17 and 192 <= position <= 232:
+            while not spike_clear(number, position):
                 position = int(b.rng.integers(low, high + 1))
             slope = b.model.slope_at(b.cycle)
             position = int(round(position * slope / tm.SLOPE_RESET))
@@ -646,6 +670,7 @@ def case_surfaces():
 
 def case_search():
     b = Builder("search", 707)
+    b.write(tm.CFAR_SCALE, SCALE)
     ground = level_surface(256.0, 1.2e6)
     scene = Scene(b.rng, surfaces=[ground])
     for _ in range(5):
@@ -678,6 +703,7 @@ GAPS_RATE = -0.6
 
 def case_gaps():
     b = Builder("gaps", 808)
+    b.write(tm.CFAR_SCALE, SCALE)
     b.write(tm.GATE, 0x0C00)
     b.idle(8)
     surface = level_surface(280.0, 1.2e6, rate=GAPS_RATE, doppler=0.25)
@@ -704,6 +730,7 @@ def case_gaps():
 
 def case_idle():
     b = Builder("idle", 909)
+    b.write(tm.CFAR_SCALE, SCALE)
     scene = Scene(b.rng, surfaces=[level_surface(256.0)])
     for _ in range(3):
         b.scene_pair(scene)
@@ -759,9 +786,10 @@ DESCRIPTIONS = {
                "direction inside a sweep, a short sweep after a complete one, standby "
                "entry and exit in mid-sweep, spare bit 27 set on bins (DR-10); the four "
                "framing counters are read back at the end.",
-    "dense": "CFAR_SCALE 0x0C0. A pair with exactly 64 edges per direction two bins apart "
-             "in bins 366 to 493, every detection read back (DR-2, DR-3); a pair with "
-             "combs beyond the list; a pair with 64 and 65 edges; DET_DROPS read back.",
+    "dense": f"CFAR_SCALE {DENSE_SCALE:#05x}. A pair with exactly 64 edges per direction "
+             "two bins apart in bins 366 to 493, every detection read back (DR-2, DR-3); "
+             "a pair with combs beyond the list; a pair with 64 and 65 edges; DET_DROPS "
+             "read back.",
     "surfaces": "Nine surfaces appear, nearest last; the ninth starts a track while eight "
                 "are in use (DR-12). Then seven surfaces vanish with a coasting limit of "
                 "15, one single-cell noise edge per pair keeps the table full, and a real "
@@ -791,8 +819,10 @@ def readme(results):
         "order. NAME.updates.hex gives the number of updates and then one line per "
         "update, with the edge at which ``slope_word`` and ``gain_word`` change in bits "
         "63:32 (counted from the first stimulus line), ``slope_word`` in 31:8 and "
-        "``gain_word`` in 7:0. Every case runs in cruise with ``CFAR_REF`` 16, assumes "
-        "a host that is always ready, and ends after the last report has been written.",
+        f"``gain_word`` in 7:0. Every case runs in cruise with ``CFAR_REF`` {tm.CFAR_REF}, "
+        "assumes a host that is always ready, and ends after the last report has been "
+        "written. Before its first pair, every case except dense writes ``CFAR_SCALE`` "
+        f"{SCALE:#05x}, which puts the threshold at twice the mean of both windows.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -835,7 +865,7 @@ def main(argv=None):
 
         # Check the files against a fresh run of the model
         stream = tm.read_stimulus(os.path.join(args.output, name + ".stim.hex"))
-        again, again_updates, _ = tm.run(stream)
+        again, again_updates, _ = tm.run(stream, cfar_ref=tm.CFAR_REF)
         if again != reports or again_updates != updates:
             raise SystemExit(f"{name}: model rerun disagrees")
         with open(os.path.join(LOG_DIR, name + ".log"), "w") as handle:

@@ -7,8 +7,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import trk_model as tm  # noqa: E402
 
 
-# Flat floor of 100 with x[199] = 150 and x[200] = 1000, REF 16, scale 256.
-# T(200) = 256 * (16 * 100 + 16 * 100) >> 12 = 200, so cell 200 is above.
+# Flat floor of 100 with x[199] = 150 and x[200] = 1000, REF 8, scale 512.
+# T(200) = 512 * (8 * 100 + 8 * 100) >> 12 = 200, so cell 200 is above.
 # T(199) = 200 as well and x[199] = 150, so cell 199 is not.
 # a = 200 - 150 = 50, b = 1000 - 200 = 800, frac = 3200 // 850 = 3,
 # pos = 199 * 64 + 3 = 12739, amp = 1000 >> 8 = 3.
@@ -21,15 +21,15 @@ def edge_spectrum():
 
 
 def test_cfar_threshold():
-    t = tm.thresholds(edge_spectrum(), 256)
+    t = tm.thresholds(edge_spectrum(), 512, ref=8)
     assert t[199] == 200
     assert t[200] == 200
-    # Cell 203 holds both raised cells in its lagging window: 256 * 4150 >> 12
-    assert t[203] == 259
+    # Cell 203 holds both raised cells in its lagging window: 512 * 2550 >> 12
+    assert t[203] == 318
 
 
 def test_cfar_edge_and_interpolation():
-    words = tm.cfar_detect(edge_spectrum(), 1, 256)
+    words = tm.cfar_detect(edge_spectrum(), 1, 512, ref=8)
     assert words == [0x3B1C3]
     pos, direction, amp = tm.detection_fields(words[0])
     assert (pos, direction, amp) == (12739, 1, 3)

@@ -5,6 +5,7 @@ import sys
 
 MASK24 = 0xFFFFFF
 UPDATE_LATENCY = 760
+CFAR_REF = 8
 GUARD = 2
 TRACKS = 8
 LIST_LIMIT = 64
@@ -24,7 +25,7 @@ SWEEPS, CFAR_SCALE, GATE, FILTER, MN, SLOPE_TARGET, SLOPE_KI, SLOPE_KP = range(8
 SLOPE_MIN, SLOPE_MAX, GAIN_TARGET, GAIN_CTRL, SEARCH = range(8, 13)
 
 REGISTER_RESET = {
-    SWEEPS: 0x0, CFAR_SCALE: 0x100, GATE: 0x0400, FILTER: 0x4080,
+    SWEEPS: 0x0, CFAR_SCALE: 0x200, GATE: 0x0400, FILTER: 0x4080,
     MN: 0x243, SLOPE_TARGET: 0x4000, SLOPE_KI: 0x0100, SLOPE_KP: 0x0000,
     SLOPE_MIN: 0x040000, SLOPE_MAX: 0x400000, GAIN_TARGET: 0x1000,
     GAIN_CTRL: 0xFF0010, SEARCH: 0x14,
@@ -71,7 +72,7 @@ def popcount(value):
 
 # Detector
 
-def thresholds(x, scale, ref=16):
+def thresholds(x, scale, ref=CFAR_REF):
     half = ref + GUARD
     prefix = [0]
     for value in x:
@@ -84,7 +85,7 @@ def thresholds(x, scale, ref=16):
     return result
 
 
-def cfar_detect(x, direction, scale, ref=16):
+def cfar_detect(x, direction, scale, ref=CFAR_REF):
     """Every leading edge of one averaged spectrum, as detection words."""
     half = ref + GUARD
     t = thresholds(x, scale, ref)
@@ -437,7 +438,7 @@ class Sweep:
 class TrkModel:
     """Cycle-stamped model; feed() every sampled word in order, then finish()."""
 
-    def __init__(self, cfar_ref=16, band=0):
+    def __init__(self, cfar_ref=CFAR_REF, band=0):
         self.cfar_ref = cfar_ref
         self.band_function = band if callable(band) else (lambda cycle, b=band: b)
         self.registers = dict(REGISTER_RESET)
@@ -741,7 +742,7 @@ class TrkModel:
                                          f" just before the pair completed at {E}")
 
 
-def run(stream, band=0, cfar_ref=16):
+def run(stream, band=0, cfar_ref=CFAR_REF):
     """Reports (FIFO order) and updates for a list of (cycle, word)."""
     model = TrkModel(cfar_ref=cfar_ref, band=band)
     for cycle, word in stream:
@@ -783,7 +784,7 @@ def update_words(updates):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the reference model on a stimulus file.")
     parser.add_argument("stimulus")
-    parser.add_argument("--cfar-ref", type=int, default=16)
+    parser.add_argument("--cfar-ref", type=int, default=CFAR_REF)
     parser.add_argument("--band", type=int, default=0)
     parser.add_argument("--output", help="prefix for .reports.hex and .updates.hex")
     args = parser.parse_args(argv)

@@ -1,7 +1,7 @@
 // Acquisition and tracking engine
 
 module trk #(
-  parameter int CFAR_REF = 16
+  parameter int CFAR_REF = 8
 ) (
   // west: clocks, reset, rate select, spectrum stream, scan
   input  logic        clk_hi,

@@ -89,7 +89,7 @@ module trk_ingest_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweeps       <= 4'd0;
-      cfar_scale   <= 12'h100;
+      cfar_scale   <= 12'h200;
       gate         <= 16'h0400;
       filter       <= 16'h4080;
       mn           <= 12'h243;
@@ -124,7 +124,7 @@ module trk_ingest_regs (
   // Load the active copies at a pair's completion
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_cfar_scale   <= 12'h100;
+      cfg_cfar_scale   <= 12'h200;
       cfg_gate         <= 16'h0400;
       cfg_alpha        <= 8'h80;
       cfg_beta         <= 8'h40;
