@@ -71,7 +71,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=config",
+      "+test=leakage",
+      "+test=framing",
+      "+test=dense",
+      "+test=surfaces_search",
+      "+test=gaps",
+      "+test=switch",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=fifo_full"
     ]
   },
   "spec": "doc/interface.rst",
