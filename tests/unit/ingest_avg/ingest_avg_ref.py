@@ -15,7 +15,7 @@ TYPE_READBACK = 4
 TYPE_STANDBY = 5
 
 REG_WIDTH = [4, 12, 16, 16, 12, 15, 16, 16, 24, 24, 16, 24, 5]
-REG_RESET = [0, 0x100, 0x0400, 0x4080, 0x243, 0x4000, 0x0100, 0x0000,
+REG_RESET = [0, 0x200, 0x0400, 0x4080, 0x243, 0x4000, 0x0100, 0x0000,
              0x040000, 0x400000, 0x1000, 0xFF0010, 0x14]
 
 # Cycles after a completion in which the scan may still run
