@@ -183,6 +183,7 @@ module trk #(
   trk_ingest u_ingest (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_mode         (scan_mode),
     .fft_valid         (fft_valid),
     .fft_data          (fft_data),
     .rate_ack          (rate_ack),
@@ -372,6 +373,7 @@ module trk #(
   trk_loops u_loops (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_mode        (scan_mode),
     .pair_done        (pair_done),
     .trk_done         (trk_done),
     .lead_valid       (lead_valid),
@@ -402,6 +404,7 @@ module trk #(
   trk_report u_report (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_mode     (scan_mode),
     .loop_done     (loop_done),
     .scan_seq      (scan_seq),
     .scan_band     (scan_band),
@@ -447,6 +450,7 @@ module trk #(
     .wr_ready      (fifo_wr_ready),
     .lost_count    (report_lost_count),
     .core_rst_n    (core_rst_n),
+    .scan_mode     (scan_mode),
     .clk_host      (clk_hsd),
     .rd_rst_n      (fifo_rd_rst_n),
     .host_valid    (host_valid),

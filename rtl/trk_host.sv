@@ -10,6 +10,7 @@ module trk_host (
   output logic        wr_ready,
   output logic [15:0] lost_count,
   input  logic        core_rst_n,
+  input  logic        scan_mode,
   input  logic        clk_host,
   input  logic        rd_rst_n,
   output logic        host_valid,
@@ -35,6 +36,7 @@ module trk_host (
   logic [3:0]  held_history;
   logic        held_before;
   logic        lost;
+  logic        clk_lost;
 
   logic [4:0]  pub_gray_rd;
   logic [4:0]  pub_ptr_rd;
@@ -45,6 +47,7 @@ module trk_host (
   logic [4:0]  free_ptr_next;
   logic        empty;
   logic        load;
+  logic        clk_out;
 
   // Write side
 
@@ -61,11 +64,23 @@ module trk_host (
   assign wr_ready = ready_seen;
   assign write    = wr_en & ready_seen;
 
-  // Store words
-  always_ff @(posedge clk_core) begin
-    if (write) begin
-      storage[wr_ptr[3:0]] <= wr_data;
+  // Store words, each on its own gated clock that runs only for its write
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic        clk_word;
+    logic [63:0] word;
+
+    trk_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (write && (wr_ptr[3:0] == 4'(i))),
+      .test_enable (scan_mode),
+      .gclk        (clk_word)
+    );
+
+    always_ff @(posedge clk_word) begin
+      word <= wr_data;
     end
+
+    assign storage[i] = word;
   end
 
   // Advance the private pointer, and mark the end of each whole report
@@ -138,10 +153,21 @@ module trk_host (
   assign held_before = |held_history[3:1];
   assign lost        = ready_seen_q & ~ready_seen & held_before;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // The loss counter and the output word are clocked only when they load,
+  // and also while their reset is low, so that they see clock edges in
+  // reset. A simulation that starts with the reset already low has no
+  // reset edge to clear them.
+  trk_clock_gate u_gate_lost (
+    .clk         (clk_core),
+    .enable      (lost | ~core_rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_lost)
+  );
+
+  always_ff @(posedge clk_lost or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lost_count <= '0;
-    end else if (lost && lost_count != 16'hFFFF) begin
+    end else if (lost_count != 16'hFFFF) begin
       lost_count <= lost_count + 16'd1;
     end
   end
@@ -194,12 +220,26 @@ module trk_host (
   always_ff @(posedge clk_host or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       host_valid <= 1'b0;
-      host_data  <= '0;
     end else if (load) begin
       host_valid <= 1'b1;
-      host_data  <= storage[rd_ptr[3:0]];
     end else if (host_ready) begin
       host_valid <= 1'b0;
+    end
+  end
+
+  // Clock the output word only when it loads
+  trk_clock_gate u_gate_out (
+    .clk         (clk_host),
+    .enable      (load | ~rd_rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_out)
+  );
+
+  always_ff @(posedge clk_out or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      host_data <= '0;
+    end else begin
+      host_data <= storage[rd_ptr[3:0]];
     end
   end
 

@@ -3,6 +3,7 @@
 module trk_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        fft_valid,
   input  logic [31:0] fft_data,
   input  logic        rate_ack,
@@ -68,6 +69,13 @@ module trk_ingest (
   localparam logic [3:0] TYPE_LEAK_DATA   = 4'd3;
   localparam logic [3:0] TYPE_READBACK    = 4'd4;
   localparam logic [3:0] TYPE_STANDBY     = 4'd5;
+
+  // gated clocks
+  logic        clk_word;
+  logic        clk_frame;
+  logic        clk_pair;
+  logic        clk_out;
+  logic        clk_leak;
 
   // input register
   logic [1:0]  armed;
@@ -144,6 +152,7 @@ module trk_ingest (
   logic        bank_now;
   logic        sweep_done;
   logic        pair_complete;
+  logic        pair_event;
   logic [3:0]  sweeps;
   logic [3:0]  sweeps_limited;
 
@@ -155,6 +164,7 @@ module trk_ingest (
   // leakage and read-back
   logic        leak_accept;
   logic        orphan_leak;
+  logic        out_load;
   logic [27:0] out_data;
 
   // clock gate requests
@@ -167,19 +177,38 @@ module trk_ingest (
     if (!rst_n) begin
       armed      <= 2'b00;
       in_valid   <= 1'b0;
-      in_data    <= 32'd0;
-      in_slope   <= 24'd0;
       in_rate    <= 1'b0;
       in_restart <= 1'b0;
       rate_prev  <= 1'b0;
     end else begin
       armed      <= {armed[0], 1'b1};
       in_valid   <= fft_valid & armed[1];
-      in_data    <= fft_data;
-      in_slope   <= slope_word;
       in_rate    <= rate_ack;
       in_restart <= search_restart;
       rate_prev  <= in_rate;
+    end
+  end
+
+  // The local clock gates of this unit also open while rst_n is low, so that
+  // the reset registers behind them see clock edges in reset. A simulation
+  // that starts with rst_n already low has no reset edge to clear them.
+
+  // Take the word and the slope word only with fft_valid. Nothing reads them
+  // in a cycle without a word.
+  trk_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (fft_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_word)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_n) begin
+    if (!rst_n) begin
+      in_data  <= 32'd0;
+      in_slope <= 24'd0;
+    end else begin
+      in_data  <= fft_data;
+      in_slope <= slope_word;
     end
   end
 
@@ -280,16 +309,12 @@ module trk_ingest (
     if (!rst_n) begin
       standby        <= 1'b0;
       sweep_open     <= 1'b0;
-      sweep_dir      <= 1'b0;
-      sweep_index    <= 9'd0;
       fr_restart     <= 1'b0;
       fr_errors      <= 2'd0;
       fr_stray       <= 1'b0;
       fr_present     <= 1'b0;
       fr_opens       <= 1'b0;
       fr_completes   <= 1'b0;
-      fr_data        <= 28'd0;
-      fr_slope       <= 24'd0;
       fr_write       <= 1'b0;
       fr_leak_header <= 1'b0;
       fr_leak_data   <= 1'b0;
@@ -298,21 +323,40 @@ module trk_ingest (
     end else begin
       standby        <= frame_standby;
       sweep_open     <= frame_open;
-      sweep_dir      <= frame_dir;
-      sweep_index    <= frame_index;
       fr_restart     <= frame_restart;
       fr_errors      <= frame_errors;
       fr_stray       <= frame_stray;
       fr_present     <= frame_present;
       fr_opens       <= frame_opens;
       fr_completes   <= frame_completes;
-      fr_data        <= in_data[27:0];
-      fr_slope       <= in_slope;
       fr_write       <= in_valid & (in_type == TYPE_WRITE);
       fr_leak_header <= in_valid & (in_type == TYPE_LEAK_HEADER);
       fr_leak_data   <= in_leak_data;
       fr_readback    <= in_readback;
       fr_unknown     <= in_valid & (in_type > TYPE_STANDBY);
+    end
+  end
+
+  // Move the sweep position and the word to the framing stage only for a
+  // sampled word. Only bins change the position and direction.
+  trk_clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (in_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_frame)
+  );
+
+  always_ff @(posedge clk_frame or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_dir   <= 1'b0;
+      sweep_index <= 9'd0;
+      fr_data     <= 28'd0;
+      fr_slope    <= 24'd0;
+    end else begin
+      sweep_dir   <= frame_dir;
+      sweep_index <= frame_index;
+      fr_data     <= in_data[27:0];
+      fr_slope    <= in_slope;
     end
   end
 
@@ -349,7 +393,18 @@ module trk_ingest (
   assign interval_sum  = {1'b0, interval} + (rate_prev ? 17'd3 : 17'd2);
   assign interval_next = interval_sum[16] ? 16'hFFFF : interval_sum[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counts, the sequence and the tags change only at a sweep's first or
+  // last bin or at a restart
+  assign pair_event = fr_opens | fr_completes | fr_restart;
+
+  trk_clock_gate u_gate_pair (
+    .clk         (clk),
+    .enable      (pair_event | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_pair)
+  );
+
+  always_ff @(posedge clk_pair or negedge rst_n) begin
     if (!rst_n) begin
       pair_seq    <= 16'd0;
       count_up    <= 9'd0;
@@ -357,7 +412,6 @@ module trk_ingest (
       pair_log2   <= 4'd0;
       pair_band   <= 1'b0;
       pair_slope  <= 24'd0;
-      interval    <= 16'd0;
     end else begin
       if (pair_complete) begin
         count_up <= 9'd0;
@@ -383,8 +437,14 @@ module trk_ingest (
         pair_band  <= rate_prev;
         pair_slope <= fr_slope;
       end
+    end
+  end
 
-      // rate_prev holds a sample from the third edge after reset on
+  // rate_prev holds a sample from the third edge after reset on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval <= 16'd0;
+    end else begin
       if (pair_complete) begin
         interval <= 16'd0;
       end else if (armed[1]) begin
@@ -393,36 +453,59 @@ module trk_ingest (
     end
   end
 
-  // Bin and tag outputs. The tags hold until the next completion.
+  // Bin outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_valid <= 1'b0;
+      pair_done <= 1'b0;
+    end else begin
+      bin_valid <= fr_present;
+      pair_done <= pair_complete;
+    end
+  end
+
+  // Load the bin fields only for a word that the next units take. The
+  // averager reads them with bin_valid, the leakage load with leak_valid and
+  // the report unit with rb_valid.
+  assign out_load = fr_present | fr_leak_data | fr_readback;
+
+  trk_clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (out_load | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_out)
+  );
+
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
       bin_addr  <= 9'd0;
       bin_bank  <= 1'b0;
       bin_add   <= 1'b0;
       bin_write <= 1'b0;
-      pair_done <= 1'b0;
+      out_data  <= 28'd0;
+    end else begin
+      bin_addr  <= sweep_index;
+      bin_bank  <= bank_now;
+      bin_add   <= add_now;
+      bin_write <= write_now;
+      out_data  <= fr_data;
+    end
+  end
+
+  // Tag outputs, which hold until the next completion
+  always_ff @(posedge clk_pair or negedge rst_n) begin
+    if (!rst_n) begin
       tag_band  <= 1'b0;
       tag_log2  <= 4'd0;
       tag_slope <= 24'd0;
       tag_dt    <= 16'd0;
       tag_seq   <= 16'd0;
-      out_data  <= 28'd0;
-    end else begin
-      bin_valid <= fr_present;
-      bin_addr  <= sweep_index;
-      bin_bank  <= bank_now;
-      bin_add   <= add_now;
-      bin_write <= write_now;
-      pair_done <= pair_complete;
-      out_data  <= fr_data;
-      if (pair_complete) begin
-        tag_band  <= pair_band;
-        tag_log2  <= pair_log2;
-        tag_slope <= pair_slope;
-        tag_dt    <= interval_next;
-        tag_seq   <= pair_seq;
-      end
+    end else if (pair_complete) begin
+      tag_band  <= pair_band;
+      tag_log2  <= pair_log2;
+      tag_slope <= pair_slope;
+      tag_dt    <= interval_next;
+      tag_seq   <= pair_seq;
     end
   end
 
@@ -443,16 +526,29 @@ module trk_ingest (
       leak_loaded <= 2'b00;
       leak_valid  <= 1'b0;
       leak_dir    <= 1'b0;
-      leak_addr   <= 9'd0;
     end else begin
       leak_valid <= leak_accept;
       if (fr_leak_header) begin
         leak_loaded[fr_dir] <= 1'b1;
         leak_dir            <= fr_dir;
-        leak_addr           <= fr_data[8:0];
-      end else if (leak_valid) begin
-        leak_addr <= leak_addr + 9'd1;
       end
+    end
+  end
+
+  trk_clock_gate u_gate_leak (
+    .clk         (clk),
+    .enable      (fr_leak_header | leak_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_leak)
+  );
+
+  always_ff @(posedge clk_leak or negedge rst_n) begin
+    if (!rst_n) begin
+      leak_addr <= 9'd0;
+    end else if (fr_leak_header) begin
+      leak_addr <= fr_data[8:0];
+    end else begin
+      leak_addr <= leak_addr + 9'd1;
     end
   end
 
@@ -469,9 +565,11 @@ module trk_ingest (
   trk_ingest_regs u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
     .write_valid       (fr_write),
     .write_addr        (fr_data[27:24]),
     .write_data        (fr_data[23:0]),
+    .sweep_end         (fr_completes),
     .activate          (pair_complete),
     .read_valid        (fr_readback),
     .read_addr         (fr_data[11:0]),

@@ -3,9 +3,11 @@
 module trk_ingest_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        write_valid,
   input  logic [3:0]  write_addr,
   input  logic [23:0] write_data,
+  input  logic        sweep_end,
   input  logic        activate,
   input  logic        read_valid,
   input  logic [11:0] read_addr,
@@ -75,7 +77,14 @@ module trk_ingest_regs (
   logic [15:0] packet_errors;
   logic [15:0] det_drops;
   logic        bad_address;
+  logic        count_event;
   logic [31:0] read_value;
+
+  // gated clocks
+  logic        clk_shadow;
+  logic        clk_active;
+  logic        clk_count;
+  logic        clk_read;
 
   function automatic logic [15:0] saturate_add(input logic [15:0] count, input logic [8:0] step);
     logic [16:0] total;
@@ -85,8 +94,19 @@ module trk_ingest_regs (
 
   assign bad_address = write_valid & (write_addr > ADDR_SEARCH);
 
+  // The local clock gates of this unit also open while rst_n is low, so that
+  // the reset registers behind them see clock edges in reset. A simulation
+  // that starts with rst_n already low has no reset edge to clear them.
+
   // Write the shadow copies
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_gate_shadow (
+    .clk         (clk),
+    .enable      (write_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_shadow)
+  );
+
+  always_ff @(posedge clk_shadow or negedge rst_n) begin
     if (!rst_n) begin
       sweeps       <= 4'd0;
       cfar_scale   <= 12'h200;
@@ -101,7 +121,7 @@ module trk_ingest_regs (
       gain_target  <= 16'h1000;
       gain_ctrl    <= 24'hFF0010;
       search       <= 5'h14;
-    end else if (write_valid) begin
+    end else begin
       case (write_addr)
         ADDR_SWEEPS:       sweeps       <= write_data[3:0];
         ADDR_CFAR_SCALE:   cfar_scale   <= write_data[11:0];
@@ -121,8 +141,17 @@ module trk_ingest_regs (
     end
   end
 
-  // Load the active copies at a pair's completion
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Load the active copies at a pair's completion. A pair completes only at
+  // the end of a sweep, so the gate opens at every sweep's end, which keeps
+  // the completion logic out of the gate's enable.
+  trk_clock_gate u_gate_active (
+    .clk         (clk),
+    .enable      (sweep_end | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_active)
+  );
+
+  always_ff @(posedge clk_active or negedge rst_n) begin
     if (!rst_n) begin
       cfg_cfar_scale   <= 12'h200;
       cfg_gate         <= 16'h0400;
@@ -164,8 +193,19 @@ module trk_ingest_regs (
     end
   end
 
-  // Count events, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count events, saturating. The counters share one gate, which opens
+  // for an increment of any of them.
+  assign count_event = (sweep_error_inc != 2'd0) | stray_bin_inc | extra_sweep_inc
+                     | packet_error_inc | bad_address | det_drop_valid;
+
+  trk_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_event | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       sweep_errors  <= 16'd0;
       stray_bins    <= 16'd0;
@@ -215,10 +255,17 @@ module trk_ingest_regs (
   end
 
   // Take the value at the request
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 32'd0;
-    end else if (read_valid) begin
+    end else begin
       read_data <= read_value;
     end
   end

@@ -3,6 +3,7 @@
 module trk_loops (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        pair_done,
   input  logic        trk_done,
   input  logic        lead_valid,
@@ -40,6 +41,7 @@ module trk_loops (
   localparam logic [9:0] COUNT_CLEAR  = 10'd20;
   localparam logic [9:0] COUNT_ITER   = 10'd19;
   localparam logic [9:0] COUNT_LAST   = 10'd4;
+  localparam logic [9:0] COUNT_LIMIT  = 10'd3;
   localparam logic [9:0] COUNT_UPDATE = 10'd1;
 
   localparam logic [23:0] SLOPE_FLOOR = 24'h010000;
@@ -47,6 +49,12 @@ module trk_loops (
   localparam logic [7:0]  GAIN_RESET  = 8'h80;
 
   logic [9:0] count;
+
+  // Gated clocks of the capture, the accumulation steps and the last three
+  // stages
+  logic       clk_capture;
+  logic       clk_step;
+  logic       clk_finish;
 
   // Loop state kept between pairs
   logic               prev_valid;
@@ -92,10 +100,21 @@ module trk_loops (
     end
   end
 
+  // The local clock gates of this unit also open while rst_n is low, so that
+  // the reset registers behind them see clock edges in reset. A simulation
+  // that starts with rst_n already low has no reset edge to clear them.
+
   // Capture the tracker outputs at trk_done. The schedule needs trk_done at
   // least 21 edges before the update edge. If it comes later, the pair uses
   // what these registers hold from the previous pair.
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (trk_done | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_capture)
+  );
+
+  always_ff @(posedge clk_capture or negedge rst_n) begin
     if (!rst_n) begin
       step        <= 1'b0;
       searching   <= 1'b0;
@@ -103,7 +122,7 @@ module trk_loops (
       step_id     <= '0;
       error_slope <= '0;
       error_gain  <= '0;
-    end else if (trk_done) begin
+    end else begin
       step        <= lead_valid && lead_hit;
       searching   <= !any_live;
       same_lead   <= prev_valid && (prev_id == lead_id);
@@ -113,9 +132,23 @@ module trk_loops (
     end
   end
 
-  // Form the change of the error in the cycle after trk_done. The register
-  // loads in every cycle, and error_prev holds still until the update edge.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the accumulation from the clearing edge to the last step. The
+  // countdown reaches every value in turn, so each step follows an edge of
+  // this clock.
+  logic step_window;
+
+  assign step_window = (count <= COUNT_CLEAR) && (count >= COUNT_LAST);
+
+  trk_clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (step_window | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_step)
+  );
+
+  // Form the change of the error one edge ahead of each step. error_prev
+  // holds still until the update edge.
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       error_diff <= '0;
     end else begin
@@ -124,13 +157,11 @@ module trk_loops (
   end
 
   // Select the bit of each gain for this step
-  logic       iterating;
   logic [3:0] bit_index;
   logic       bit_ki;
   logic       bit_kp;
   logic       bit_k;
 
-  assign iterating = (count <= COUNT_ITER) && (count >= COUNT_LAST);
   assign bit_index = 4'(COUNT_ITER - count);
   assign bit_ki    = cfg_slope_ki[bit_index];
   assign bit_kp    = cfg_slope_kp[bit_index];
@@ -145,7 +176,7 @@ module trk_loops (
   assign total_slope = 19'(acc_slope) + (bit_ki ? 19'(error_slope) : 19'sd0) + (bit_kp ? 19'(error_diff) : 19'sd0);
   assign total_gain  = 18'(acc_gain) + (bit_k ? 18'(error_gain) : 18'sd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       acc_slope     <= '0;
       acc_slope_low <= '0;
@@ -154,16 +185,28 @@ module trk_loops (
       acc_slope     <= '0;
       acc_slope_low <= '0;
       acc_gain      <= '0;
-    end else if (iterating) begin
+    end else begin
       acc_slope     <= 18'(total_slope >>> 1);
       acc_slope_low <= {total_slope[0], acc_slope_low[7:1]};
       acc_gain      <= 17'(total_gain >>> 1);
     end
   end
 
-  // The two stages below load in every cycle. Their inputs hold still from
-  // the last accumulation step to the update edge, so each has settled by
-  // the cycle in which the next one uses it.
+  // Clock the two stages below and the update registers at the three edges
+  // up to and including the update edge. The update reads the sum stage and
+  // the limits from the edge before it, and the sum stage reads the limit
+  // stage from the edge before that, so both hold what they would hold if
+  // they loaded in every cycle.
+  logic finish_window;
+
+  assign finish_window = (count <= COUNT_LIMIT) && (count >= COUNT_UPDATE);
+
+  trk_clock_gate u_gate_finish (
+    .clk         (clk),
+    .enable      (finish_window | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_finish)
+  );
 
   // Limit the slope step and form the limits
   logic signed [25:0] delta;
@@ -174,7 +217,7 @@ module trk_loops (
   assign limit         = 26'(slope_word[23:9]);
   assign slope_min_eff = (cfg_slope_min < SLOPE_FLOOR) ? SLOPE_FLOOR : cfg_slope_min;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_finish or negedge rst_n) begin
     if (!rst_n) begin
       delta_limited <= '0;
       gain_sum      <= '0;
@@ -200,7 +243,7 @@ module trk_loops (
 
   // Add the step, clamp the gain and choose the search word. The sum is
   // never negative because the step is at most slope_word / 512.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_finish or negedge rst_n) begin
     if (!rst_n) begin
       slope_sum   <= '0;
       gain_next   <= '0;
@@ -243,7 +286,7 @@ module trk_loops (
   end
 
   // Update the words and the loop state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_finish or negedge rst_n) begin
     if (!rst_n) begin
       slope_word <= SLOPE_RESET;
       gain_word  <= GAIN_RESET;
@@ -265,7 +308,7 @@ module trk_loops (
   end
 
   // Count pairs without a live track
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_finish or negedge rst_n) begin
     if (!rst_n) begin
       search_count <= '0;
     end else if (update_now) begin

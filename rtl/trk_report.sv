@@ -3,6 +3,7 @@
 module trk_report (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        loop_done,
   input  logic [15:0] scan_seq,
   input  logic        scan_band,
@@ -57,6 +58,10 @@ module trk_report (
   logic        read_busy;
   logic        answer_ready;
   logic [31:0] answer_data;
+
+  // Gated clocks
+  logic        clk_write;
+  logic        clk_answer;
 
   // Report writer
   logic        report_active;
@@ -119,19 +124,40 @@ module trk_report (
   assign queue_full = queue_count == 3'(QUEUE_DEPTH);
   assign queue_push = rb_valid && (!queue_full || answer_take);
 
-  // Store a request at the tail
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_space[i] <= '0;
-        queue_addr[i]  <= '0;
-        queue_data[i]  <= '0;
+  // The local clock gates of this unit also open while rst_n is low, so that
+  // the reset registers behind them see clock edges in reset. A simulation
+  // that starts with rst_n already low has no reset edge to clear them.
+
+  // Store a request at the tail. Each entry is clocked only when a request
+  // arrives while the tail points to it.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic        clk_entry;
+    logic [3:0]  space;
+    logic [11:0] addr;
+    logic [31:0] data;
+
+    trk_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((rb_valid && (queue_tail == 2'(i))) || !rst_n),
+      .test_enable (scan_mode),
+      .gclk        (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        space <= '0;
+        addr  <= '0;
+        data  <= '0;
+      end else if (queue_push) begin
+        space <= rb_space;
+        addr  <= rb_addr;
+        data  <= rb_reg_data;
       end
-    end else if (queue_push) begin
-      queue_space[queue_tail] <= rb_space;
-      queue_addr[queue_tail]  <= rb_addr;
-      queue_data[queue_tail]  <= rb_reg_data;
     end
+
+    assign queue_space[i] = space;
+    assign queue_addr[i]  = addr;
+    assign queue_data[i]  = data;
   end
 
   // Advance the queue pointers
@@ -155,8 +181,21 @@ module trk_report (
     end
   end
 
+  // Clock the FIFO data word, the read address and both drop counters only
+  // while a report is written or due, a request waits or one arrives
+  logic write_busy;
+
+  assign write_busy = report_active | loop_done | head_valid | rb_valid;
+
+  trk_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_busy | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_write)
+  );
+
   // Count requests dropped at a full queue
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
       rb_drop_count <= '0;
     end else if (rb_valid && !queue_push && (rb_drop_count != 16'hFFFF)) begin
@@ -176,13 +215,17 @@ module trk_report (
     if (!rst_n) begin
       rb_det_req  <= 1'b0;
       rb_hist_req <= 1'b0;
-      read_addr   <= '0;
     end else begin
       rb_det_req  <= read_issue && (head_space == SPACE_LIST);
       rb_hist_req <= read_issue && (head_space == SPACE_HIST);
-      if (read_issue) begin
-        read_addr <= head_addr[7:0];
-      end
+    end
+  end
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr <= '0;
+    end else if (read_issue) begin
+      read_addr <= head_addr[7:0];
     end
   end
 
@@ -190,23 +233,40 @@ module trk_report (
   assign rb_hist_addr = read_addr;
 
   // Hold the data read until the answer leaves
+  logic read_ack;
+
+  assign read_ack = rb_det_ack | rb_hist_ack;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_busy    <= 1'b0;
       answer_ready <= 1'b0;
-      answer_data  <= '0;
     end else begin
       if (read_issue) begin
         read_busy <= 1'b1;
-      end else if (rb_det_ack || rb_hist_ack) begin
+      end else if (read_ack) begin
         read_busy <= 1'b0;
       end
-      if (rb_det_ack || rb_hist_ack) begin
+      if (read_ack) begin
         answer_ready <= 1'b1;
-        answer_data  <= rb_det_ack ? rb_det_data : rb_hist_data;
       end else if (answer_take) begin
         answer_ready <= 1'b0;
       end
+    end
+  end
+
+  trk_clock_gate u_gate_answer (
+    .clk         (clk),
+    .enable      (read_ack | ~rst_n),
+    .test_enable (scan_mode),
+    .gclk        (clk_answer)
+  );
+
+  always_ff @(posedge clk_answer or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_data <= '0;
+    end else begin
+      answer_data <= rb_det_ack ? rb_det_data : rb_hist_data;
     end
   end
 
@@ -255,10 +315,16 @@ module trk_report (
     if (!rst_n) begin
       fifo_wr_en   <= 1'b0;
       fifo_wr_last <= 1'b0;
-      fifo_wr_data <= '0;
     end else begin
       fifo_wr_en   <= pair_next || pair_start || answer_write;
       fifo_wr_last <= (pair_next && (word_index == PAIR_LAST)) || answer_write;
+    end
+  end
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_wr_data <= '0;
+    end else begin
       if (pair_next || pair_start) begin
         fifo_wr_data <= pair_word;
       end else if (answer_write) begin
@@ -268,7 +334,7 @@ module trk_report (
   end
 
   // Count reports dropped at a full FIFO
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
     end else if ((pair_drop || answer_drop) && (drop_count != 16'hFFFF)) begin

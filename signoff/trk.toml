@@ -26,3 +26,11 @@ sdc = ["constraints/trk_approach.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/trk_shift.sdc"]
+
+# Scan is stitched by the flow after placement. The scan ports stand in the RTL with
+# their outputs tied low, and functional mode holds the test inputs at 0.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops and chains are added after synthesis; the ports stand in the RTL"

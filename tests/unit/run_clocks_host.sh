@@ -49,7 +49,8 @@ clocks_sources() {
 
 host_sources() {
   local rtl=$1
-  echo "$rtl/trk_sync.sv $rtl/trk_reset_sync.sv $rtl/trk_host.sv $root/tests/unit/host/tb_host.sv"
+  echo "$cells/primitives.v $cells/sky130_fd_sc_hd.v $rtl/trk_sync.sv $rtl/trk_reset_sync.sv" \
+       "$rtl/trk_clock_gate.sv $rtl/trk_host.sv $root/tests/unit/host/tb_host.sv"
 }
 
 sram_sources() {
@@ -132,7 +133,7 @@ mutant_list=(
   "host|trk_host.sv|    end else if (host_ready) begin\n      host_valid <= 1'b0;|    end else begin\n      host_valid <= 1'b0;"
   "host|trk_host.sv|assign lost        = ready_seen_q & ~ready_seen & held_before;|assign lost        = 1'b0;"
   "host|trk_host.sv|assign wr_ready = ready_seen;|assign wr_ready = 1'b1;"
-  "host|trk_host.sv|      rd_ptr  <= '0;\n      rd_gray <= '0;|      rd_gray <= '0;"
+  "host|trk_host.sv|      free_ptr <= '0;\n      rd_gray  <= '0;|      rd_gray  <= '0;"
   "host|trk_host.sv|      pub_gray <= pub_ptr_next ^ (pub_ptr_next >> 1);|      pub_gray <= pub_ptr_next;"
 )
 

@@ -16,13 +16,23 @@ if ! python3 tests/unit/ingest_avg/ingest_avg_ref.py --out "$vectors" $cases; th
   exit 1
 fi
 
+# The clock gates use the kit's cell models
+cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+if [ ! -f "$cells/sky130_fd_sc_hd.v" ]; then
+  echo "sky130_fd_sc_hd cell models not found under \$PDK_ROOT"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 echo "Building the testbench"
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module ingest_avg_tb --Mdir "$work/obj" -o ingest_avg_tb \
     tests/unit/ingest_avg/ingest_avg_tb.sv \
-    rtl/trk_ingest.sv rtl/trk_ingest_regs.sv \
+    rtl/trk_ingest.sv rtl/trk_ingest_regs.sv rtl/trk_clock_gate.sv \
     rtl/trk_avg.sv rtl/trk_avg_lane.sv rtl/trk_sram_512x32.sv \
     tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
   echo "0 passed, 1 failed"

@@ -59,6 +59,7 @@ module tb_host;
     .wr_ready   (wr_ready),
     .lost_count (lost_count),
     .core_rst_n (core_rst_n),
+    .scan_mode  (1'b0),
     .clk_host   (clk_host),
     .rd_rst_n   (fifo_rd_rst_n),
     .host_valid (host_valid),

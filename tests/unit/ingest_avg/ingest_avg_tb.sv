@@ -110,6 +110,7 @@ module ingest_avg_tb;
   trk_ingest u_ingest (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_mode         (1'b0),
     .fft_valid         (fft_valid),
     .fft_data          (fft_data),
     .rate_ack          (rate_ack),

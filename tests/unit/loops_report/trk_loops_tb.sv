@@ -12,6 +12,7 @@ module trk_loops_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_mode = 1'b0;
   logic        pair_done = 1'b0;
   logic        trk_done = 1'b0;
   logic        lead_valid = 1'b0;

@@ -16,6 +16,7 @@ module trk_report_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_mode = 1'b0;
   logic        loop_done = 1'b0;
   logic [15:0] scan_seq = '0;
   logic        scan_band = 1'b0;
