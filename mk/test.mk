@@ -3,11 +3,11 @@
 SIGNOFF = signoff run signoff/trk.toml -j 8
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: ci test model-test cases-check unit bench function early floorplan-check
+.PHONY: ci test model-test cases-check unit bench function early
 
 # Continuous integration: the README's test command
 ci:
-	scripts/ci.sh model-test cases-check unit bench function place early floorplan-check
+	scripts/ci.sh model-test cases-check unit bench function place early check-floorplan
 
 test:
 	scripts/ci.sh model-test cases-check unit bench
@@ -40,6 +40,3 @@ function:
 # Constraints and taps on the placed database
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
-
-floorplan-check: place
-	openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl $(PLACED_ODB)

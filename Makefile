@@ -1,0 +1,112 @@
+# trk build
+
+# ---------------------------------------------------------------------------
+# Flow: synthesis, floorplan, placement and trial clock tree
+#
+# Each stage runs OpenROAD-flow-scripts into $(FLOW_WORK) and is redone when the
+# content of its inputs, or of the stage before it, changes. A stage whose inputs
+# hash as before is skipped, so a target restarts from the stage that changed.
+# ---------------------------------------------------------------------------
+
+export FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_ARGS ?=
+FLOW_VIEWS = $(FLOW_WORK)/views
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/trk/base
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  NUM_CORES=8 TRK_VIEWS=$(FLOW_VIEWS) VERILOG_FILES="$(FLOW_RTL)" $(FLOW_ARGS)
+
+SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth_attributes.tcl $(wildcard constraints/*.sdc) \
+  $(foreach m,$(SRAMS),$(FLOW_VIEWS)/$(m).lib $(FLOW_VIEWS)/$(m).lef)
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl \
+  flow/tapcell.tcl flow/sites.tcl flow/clock_cells.tcl flow/pdn.tcl flow/pdn_pins.tcl
+PLACE_INPUTS = flow/config.mk flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl \
+  flow/place_repair.tcl
+CTS_INPUTS = flow/config.mk flow/clock_trunk.tcl flow/sites.tcl flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
+
+# Run an ORFS stage unless its inputs and the stage before it hash as last time.
+# $(1) stage, $(2) stage before it, $(3) inputs, $(4) ORFS targets
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( (cat $(FLOW_STAMPS)/$(2) 2>/dev/null; echo "$(FLOW_RTL) $(FLOW_ARGS)"; sha256sum $(3)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FLOW_STAMPS)/$(1) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1))" ]; then \
+	  echo "$(1): inputs unchanged, skipped"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1); \
+	  echo "$(1): running, log in $(FLOW_WORK)/$(1).log"; \
+	  if $(ORFS) $(4) > $(FLOW_WORK)/$(1).log 2>&1; then \
+	    echo $$hash > $(FLOW_STAMPS)/$(1); echo "$(1): done"; \
+	  else \
+	    tail -20 $(FLOW_WORK)/$(1).log; echo "$(1): FAILED"; exit 1; \
+	  fi; \
+	fi
+endef
+
+.PHONY: synth floorplan place cts flow-views
+synth: flow-views
+	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan)
+
+place: floorplan
+	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),do-place)
+
+cts: place
+	$(call flow_stage,cts,place,$(CTS_INPUTS),do-cts)
+
+# SRAM views for the flow
+# The Liberty copy drops the 0.04 ns slew limit of the address and mask pins, which
+# no cell meets; the SDC limits their slew instead. The LEF copy gives every input
+# pin a gate area, so that antenna repair protects it.
+flow-views: $(foreach m,$(SRAMS),$(FLOW_VIEWS)/$(m).lib $(FLOW_VIEWS)/$(m).lef)
+
+$(FLOW_VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(FLOW_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# Check the placed design against the floorplan and scan targets
+.PHONY: check-floorplan
+check-floorplan:
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb \
+	CHECK_SYNTH_STAT=$(FLOW_WORK)/reports/sky130hd/trk/base/synth_stat.txt \
+	CHECK_CONFIG=flow/config.mk \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Report timing by mode on the placed design and on the trial tree
+FLOW_MODES = cruise approach shift
+.PHONY: flow-report
+flow-report:
+	@mkdir -p $(FLOW_WORK)/modes
+	@for db in 3_place 4_cts; do \
+	  [ -f $(FLOW_RESULTS)/$$db.odb ] || continue; \
+	  tree=$$( [ $$db = 4_cts ] && echo 1 || echo 0 ); \
+	  for mode in $(FLOW_MODES); do for corner in slow fast; do \
+	    echo "flow-report: $$db $$mode $$corner"; \
+	    REPORT_ODB=$(FLOW_RESULTS)/$$db.odb REPORT_TREE=$$tree REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    REPORT_VIEWS=$(FLOW_VIEWS) openroad -no_init -threads 8 -exit flow/report_modes.tcl \
+	      > $(FLOW_WORK)/modes/$$db.$$mode.$$corner.txt 2>&1 || exit 1; \
+	    grep '^report_modes: .* WNS' $(FLOW_WORK)/modes/$$db.$$mode.$$corner.txt; \
+	  done; done; \
+	done
+
+# Picture of the placement
+.PHONY: flow-image
+flow-image:
+	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_BOXES=$(FLOW_WORK)/placement_boxes.txt \
+	  openroad -no_init -exit scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_image.py -rd boxes=$(FLOW_WORK)/placement_boxes.txt \
+	  -rd out=$(FLOW_WORK)/placement.png -rd width=900
+
+# Tests, CI and sign-off runs
+include mk/test.mk

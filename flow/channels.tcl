@@ -1,0 +1,43 @@
+# Channel clean-up
+
+# The placers treat the channels' soft blockages as a preference only: global
+# placement leaves some logic there and detailed placement ignores them. Move each
+# logic cell that overlaps a soft blockage just past the blockage's nearer end
+# inside the core, so that the next legalization puts it in the band. Buffers,
+# inverters and tie cells may stay.
+proc clear_channels {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$inst isPlaced] || [$inst isFixed] || [$master isBlock]
+          || [regexp {__(clk)?(buf|inv|dly)|__conb|tapvpwrvgnd} [$master getName]]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]
+          || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} {
+        continue
+      }
+      set height [$cell getDY]
+      set below [expr {[$box yMin] - $height}]
+      set above [$box yMax]
+      lassign [$inst getLocation] x y
+      if {$below < [$core yMin] || ($above + $height <= [$core yMax] && $above - $y < $y - $below)} {
+        set target $above
+      } else {
+        set target $below
+      }
+      $inst setLocation $x $target
+      incr moved
+    }
+  }
+  puts "clear_channels: moved $moved logic cells out of the channels"
+  return $moved
+}

@@ -1,0 +1,72 @@
+# Flow settings for trk
+
+export DESIGN_NAME = trk
+export PLATFORM = sky130hd
+
+# Design and constraints
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/trk_flow.sdc
+export TRK_FLOW_SDC = $(abspath $(SDC_FILE))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = flow/synth_attributes.tcl
+
+# SRAM views, run-time copies made by the Makefile
+TRK_VIEWS ?= build/flow/views
+TRK_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(foreach m,$(TRK_SRAMS),$(TRK_VIEWS)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(TRK_SRAMS),$(TRK_VIEWS)/$(m).lib)
+export ADDITIONAL_GDS = $(foreach m,$(TRK_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+
+# Corners for placement, repair and the tree
+TRK_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(TRK_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(TRK_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# The outline follows from the macro rows and the synthesized cell area; the
+# derivation is in the run record of the first synthesis.
+export DIE_AREA ?= 0 0 2219.96 1608.1
+export CORE_AREA ?= 15.18 24.48 2204.78 1583.04
+export FOOTPRINT_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+
+# The floorplan's setup repair runs on the unplaced netlist, where the wire-load
+# estimate gives the 8,000-load reset and enable nets hundreds of ns of delay,
+# and it made no progress in 600 passes. Remove the synthesis buffers there
+# instead, and leave repair to placement.
+export REMOVE_ABC_BUFFERS = 1
+export TAPCELL_TCL = flow/tapcell.tcl
+export POST_TAPCELL_TCL = flow/clock_cells.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_pins.tcl
+
+# Placement
+# Repair aims 10% inside the slew and capacitance limits, which the SRAM
+# outputs otherwise meet with no margin.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+# The routability mode inflated cells by two thirds and packed them to 93%, so
+# placement runs on timing and density alone.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = flow/place_global.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+
+# Clock tree
+# The trunk hook names the nets that get a tree: clk_core below the trunk, every
+# gated clock and the host mux output.
+export PRE_CTS_TCL = flow/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing layers: signals on met1 to met4, met5 for the grid
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4

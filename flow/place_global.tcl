@@ -1,0 +1,5 @@
+# After global placement
+
+source flow/channels.tcl
+clear_channels
+source flow/scan_stitch.tcl
