@@ -74,7 +74,7 @@ First review
      - A nearer surface is never acquired while a valid track exists.
      - serious
      - In every pair the nearest unassociated detection nearer than the lead starts an acquiring track.
-     - bench ``surfaces``
+     - bench ``surfaces_search``
    * - DR-13
      - A reset in a high phase cuts a clock pulse below the SRAMs' minimum width, or the clock never starts.
      - minor
@@ -107,7 +107,7 @@ Second review
      - With no track left, nothing moves the slope, so a surface beyond the spectrum is never reacquired.
      - serious
      - Slope search: with no live track, the slope word steps down by a quarter every ``SEARCH.hold`` pairs, wrapping to the upper limit; each step restarts the pair in progress.
-     - bench ``search``
+     - bench ``surfaces_search``
    * - SR-2
      - The tracker's time step ignores gaps, restarts and standby, so the range rate comes out wrong.
      - serious
@@ -122,7 +122,7 @@ Second review
      - The replacement rule evicts a real nearer surface that is still acquiring in favour of noise edges.
      - serious
      - The slot is chosen after the scan: a free track, else the farthest track beyond the lead, else a track without a hit in this pair with the fewest hits; otherwise the new detection is dropped.
-     - bench ``surfaces``
+     - bench ``surfaces_search``
    * - SR-5
      - Standby stops the gated units in mid-work, and loses leakage loads and read-backs behind closed gates.
      - serious

@@ -370,6 +370,8 @@ module trk_tb;
   bit          one_sided_pairs = 0;
   int          power_scale = 1;
   int          leakage_level = 0;
+  bit          dip_on = 0;
+  int          dip_cell = -1;
   bit          decoys = 0;
   int          sweep_decoy_pos [2];
   int          sweep_decoy_amp [2];
@@ -441,6 +443,8 @@ module trk_tb;
     end
     test_cell = (pos64 >>> 6) + 1;
     fraction = pos64 & 63;
+    dip_cell = test_cell < 256 ? 420 : 60;
+
     // with one_sided_pairs, pair 3 of every seven has no down surface and pair 5 no up surface
     if (!surface_on || test_cell < 30 || test_cell > 450
         || (one_sided_pairs && completions % 7 == (dir ? 3 : 5))) begin
@@ -535,6 +539,10 @@ module trk_tb;
     end
     valid = 1'b1;
     word = bin_word(gen_dir, gen_index == 0 && !gen_stray, gen_index == 511, gen_store[gen_dir][gen_index]);
+    if (dip_on && pair_sweeps >= 4 && gen_dir == 0 && gen_count[0] == 0
+        && gen_index >= dip_cell && gen_index < dip_cell + 8) begin
+      word[23:0] = 24'h0;
+    end
     if (gen_stray) begin
       expected_stray_bins++;
     end
@@ -1184,10 +1192,13 @@ module trk_tb;
 
   // With probe_acceptance, core resets are released 3 ns after a clk_hi edge and
   // stray bins are held on the stream from the second to the sixteenth clk_hi
-  // edge after the release. The stream is accepted from the second clk_core edge
-  // after the reset synchronizer releases, so STRAY_BINS then counts 7 to 15
-  // of them, the same number after every reset released at that phase.
+  // edge after the release. The two-flop synchronizer of the cruise leg releases
+  // at the second clk_hi edge and its enable rises in the following low phase,
+  // so clk_core restarts at the third edge. The two-flop core reset synchronizer
+  // releases at the fourth, and words are ignored up to the second clk_core edge
+  // after that, so exactly the 10 bins from the seventh edge on are counted.
   localparam real RELEASE_PHASE = 3.0;
+  localparam int ACCEPTED_BINS = 10;
   bit probe_acceptance = 0;
   int accepted_reference = -1;
 
@@ -1196,8 +1207,9 @@ module trk_tb;
     read_register(REG_STRAY_BINS, accepted);
     expected_stray_bins = int'(accepted);
     note($sformatf("%0d of 15 stray bins accepted %s", accepted, when));
-    if (accepted < 7 || accepted > 15) begin
-      fail($sformatf("%0d stream words accepted in the first 16 clk_hi cycles %s", accepted, when));
+    if (accepted != ACCEPTED_BINS) begin
+      fail($sformatf("%0d stream words accepted in the first 16 clk_hi cycles %s, expected %0d", accepted, when,
+                     ACCEPTED_BINS));
     end
     if (accepted_reference < 0) begin
       accepted_reference = int'(accepted);
@@ -1685,6 +1697,8 @@ module trk_tb;
 
   // Standby with the stream idle, also the activity of the idle power figure.
   // No report or update may come once the last complete pair has been reported.
+  // The detectors' busy flags only keep their root clock gate open in standby,
+  // so a gate that stays open changes power and nothing at the ports.
   task automatic run_idle();
     int enter;
     int leave;
@@ -1741,6 +1755,9 @@ module trk_tb;
 
   // More than 64 edges per direction, edges two bins apart, 64 detections per
   // direction at the update deadline. Covers DR-2 and DR-3.
+  // The slope reciprocal is final 17 cycles after the scan starts, before the
+  // first possible edge (cell 11) has its lead window read, so a reciprocal
+  // register that also follows the partial quotients is never seen at the ports.
   task automatic run_dense();
     run_case("dense", 1);
     if (latency_max < 0) begin
@@ -1752,11 +1769,94 @@ module trk_tb;
   // Nine surfaces for eight tracks with a nearer one appearing while every
   // track is in use, and a nearer surface acquiring while noise edges keep the
   // table full; then a surface lost beyond the spectrum and found again by the
-  // slope search. Covers DR-12.
+  // slope search; then a new surface for a full table with no lead. Covers DR-12.
   task automatic run_surfaces_search();
     run_case("surfaces", 0);
     apply_reset(1, 1, 200.0, 3.0);
     run_case("search", 0);
+    apply_reset(1, 1, 200.0, 3.0);
+    full_table_without_lead();
+  endtask
+
+  // With M 1, N 2 and a coasting limit of 15, a surface in every other pair
+  // starts a track that is valid in the next pair and then coasts for good, so
+  // eight surfaces fill the table. The last of them, at the largest range, is
+  // the last lead. A ninth surface comes when no track is valid, and every
+  // track has an empty hit window, so the ninth track must replace the one with
+  // the largest range. N is raised to 8 just after that pair's completion edge,
+  // which must not change the windows that the pair uses. The tracker's N only
+  // changes at the next completion edge, at least 1,024 edges later and after
+  // the slot is chosen, so a window mask that follows N instead of being taken
+  // at the start of the scan is never seen at the ports.
+  task automatic full_table_without_lead();
+    int          surface_bins [9] = '{60, 100, 140, 180, 220, 260, 300, 400, 40};
+    int          first;
+    int          expected;
+    logic [23:0] largest;
+    logic [63:0] previous [10];
+    logic [63:0] track;
+    allow_time(600000.0);
+    note("a new surface for a full table with no lead");
+    write_setting(REG_SLOPE_KI, 24'h0);
+    write_setting(REG_SEARCH, 24'h0);
+    write_setting(4, 24'h000F21);
+    range_rate = 0.0;
+    doppler = 0.0;
+    spectra_tags = 1;
+    detection_checks = 1;
+    loop_checks = 1;
+    first = pair_reports;
+
+    // Set each pair's surface as soon as the previous pair completes
+    surface_on = 1;
+    range_start = real'(surface_bins[0] * 3072);
+    range_time = $realtime;
+    source = SOURCE_SPECTRA;
+    for (int pair = 0; pair <= 16; pair++) begin
+      @(pair_completed);
+      if (pair == 16) begin
+        write_setting(4, 24'h000F81);
+      end else begin
+        surface_on = pair % 2 == 1;
+        range_start = real'(surface_bins[(pair + 1) / 2] * 3072);
+        range_time = $realtime;
+      end
+      if (pair == 15) begin
+        wait_pair_reports(first + 16, 3000);
+        previous = last_pair_report;
+      end
+    end
+    wait_pair_reports(first + 17, 3000);
+    source = SOURCE_IDLE;
+    spectra_restart();
+    gen_index = -1;
+    gen_dir = 0;
+
+    // Find the track with the largest range, lowest number first
+    expected = -1;
+    largest = 24'h0;
+    for (int t = 0; t < 8; t++) begin
+      if (previous[2 + t][62:61] != (t == 7 ? 2'd2 : 2'd3)) begin
+        fail($sformatf("track %0d is in state %0d before the ninth surface", t, previous[2 + t][62:61]));
+      end
+      if (expected < 0 || previous[2 + t][47:24] > largest) begin
+        expected = t;
+        largest = previous[2 + t][47:24];
+      end
+    end
+
+    // Check that only that track was replaced
+    for (int t = 0; t < 8; t++) begin
+      track = last_pair_report[2 + t];
+      if (t == expected && (track[62:61] != 2'd1 || !track[60] || track[59:56] != 4'd1 || track[55:48] != 8'h01
+                            || track[47:24] == previous[2 + t][47:24])) begin
+        fail($sformatf("track %0d, the one with the largest range, reads %016h, expected the new track", t, track));
+      end
+      if (t != expected && (track[62:61] != 2'd3 || track[47:24] != previous[2 + t][47:24])) begin
+        fail($sformatf("track %0d reads %016h after the ninth surface, expected it to coast on", t, track));
+      end
+    end
+    note($sformatf("the ninth surface replaced track %0d", expected));
   endtask
 
   // Constant closing rate with idle gaps between sweeps and a discarded sweep.
@@ -2053,6 +2153,7 @@ module trk_tb;
     int          first;
     int          updates;
     int          received;
+    longint      decoy_offset;
     allow_time(1200000.0);
     source = SOURCE_SPECTRA;
     spectra_tags = 1;
@@ -2136,7 +2237,11 @@ module trk_tb;
 
     // Strong returns at four sweeps per direction over a flat leakage spectrum
     // reach the upper accumulator bits and the upper amplitude bits, and the
-    // gain loop, now without its lower limit, steps by the amplitude
+    // gain loop, now without its lower limit, steps by the amplitude. Eight up
+    // bins away from the surface fall below the leakage in the first sweep of
+    // each pair, so they add nothing there and average three sweeps over four,
+    // which is too shallow a dip for an edge. A sum that keeps a wrong upper
+    // bit from an odd number of additions gives an extra detection there.
     note("strong returns over leakage at four sweeps per direction");
     @(pair_completed);
     spectra_pause = 1;
@@ -2154,19 +2259,34 @@ module trk_tb;
     write_setting(11, 24'hFF0010);
     write_setting(REG_SWEEPS, 24'h2);
     power_scale = 1000;
+    dip_on = 1;
     spectra_pause = 0;
     wait_pairs_checked(2);
     power_scale = 700;
     wait_pairs_checked(3);
     write_setting(REG_SWEEPS, 24'h0);
+    dip_on = 0;
     power_scale = 1;
     wait_pairs_checked(2);
 
-    // A second edge in the gate, before or after the surface, never takes the track
+    // A second edge in the gate, before or after the surface, never takes the
+    // track. The gate is set a little wider than 13 bins, the farthest that the
+    // second edge lies from the surface, at the slope of the moment in cruise, and
+    // the lead's range is held to the surface.
     note("a second edge in the gate on either side of the surface");
-    write_setting(REG_GATE, 24'h00A000);
+    decoy_offset = (longint'(13 * 64 * 3) * ((64'h1 << 32) / longint'(slope_word))) >> 8;
+    note($sformatf("an edge 13 bins away lies %0d range units from the surface", decoy_offset));
+    if (decoy_offset + 4096 > 65535) begin
+      fail($sformatf("an edge 13 bins away lies %0d range units off, beyond every gate", decoy_offset));
+    end
+    write_setting(REG_GATE, 24'(decoy_offset + 4096));
     decoys = 1;
-    wait_pairs_checked(5);
+    wait_pair_reports(pair_reports + 1, 2000);
+    lead_expected = -1;
+    tracking_from = last_seq + 1;
+    tracking_checks = 1;
+    wait_pairs_checked(6);
+    tracking_checks = 0;
     decoys = 0;
     write_setting(REG_GATE, 24'h000400);
     wait_pairs_checked(2);
