@@ -132,4 +132,4 @@ Second review
      - Publishing the write pointer once per report changes several bits of its Gray code at once.
      - serious
      - The published pointer steps towards the private pointer by one count per cycle.
-     - unit test of the host FIFO
+     - unit test of the host FIFO; proof of the Gray stepping (``scripts/sim/gray_proof.sh``)

@@ -52,7 +52,8 @@ global_connect
 
 # Build trees only below the trunk, below every clock gate and below the host mux.
 # A gated net gets a tree only if it is named, and the legs from the clock ports
-# to the muxes stay as drawn.
+# to the muxes stay as drawn. The tree builder splits the list at spaces, so the
+# names go in as plain words.
 set tree_nets [list [$root_net getName]]
 foreach inst [$block getInsts] {
   if {[string match *dlclkp* [[$inst getMaster] getName]]} {
@@ -60,5 +61,5 @@ foreach inst [$block getInsts] {
   }
 }
 lappend tree_nets [[[[$block findInst u_clocks.u_host_mux.u_nand_out] findITerm Y] getNet] getName]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
 puts "clock_trunk: trees below [llength $tree_nets] nets"

@@ -29,8 +29,8 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-# The outline follows from the macro rows and the synthesized cell area; the
-# derivation is in the run record of the first synthesis.
+# The outline follows from the macro rows and the synthesized cell area, as
+# derived in the run record "Outline from the first synthesis".
 export DIE_AREA ?= 0 0 2219.96 1608.1
 export CORE_AREA ?= 15.18 24.48 2204.78 1583.04
 export FOOTPRINT_TCL = flow/floorplan.tcl
@@ -62,7 +62,7 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # The trunk hook names the nets that get a tree: clk_core below the trunk, every
 # gated clock and the host mux output.
 export PRE_CTS_TCL = flow/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -3,7 +3,8 @@ Outline from the first synthesis
 
 The full RTL was synthesized flat with the flow's settings (ABC area script, no
 adder map, ``-noabc``). The cell count is well above the planned 38,000, and the
-area about a fifth above the plan's 399,000 um2 (38,000 cells of 10.5 um2).
+area about a fifth above the 399,000 um2 (38,000 cells of 10.5 um2) that the
+specification's Floorplan section plans.
 
 .. list-table::
    :header-rows: 1
@@ -12,18 +13,19 @@ area about a fifth above the plan's 399,000 um2 (38,000 cells of 10.5 um2).
      - Cells
      - Cell area (um2)
      - Flip-flops
-   * - first, flat
+   * - first, flat, ``CFAR_REF`` 16
      - 61,424
      - 495,360
      - 10,172
-   * - current, flat
-     - 62,296
-     - 481,185
+   * - current, flat, ``CFAR_REF`` 8
+     - 63,308
+     - 482,963
      - 9,604
 
-The cells are about 8 um2 each on average, below the plan's 10.5 um2, because the
-mapping uses many NAND2 and inverter cells. A hierarchical synthesis of the
-current RTL, run once for the count, splits the design as follows. Its total is
+The cells are about 8 um2 each on average, below the planned 10.5 um2, because the
+mapping uses many NAND2 and inverter cells. The current RTL has 8 reference
+cells a side, and more logic elsewhere. A hierarchical synthesis of it, run once
+for the count, splits the design as follows. Its total is
 higher than the flat one because no logic is shared across module edges.
 
 .. list-table::
@@ -92,7 +94,8 @@ Each macro's top edge lies 0.8 um above a multiple of 6.9 um. The core starts at
 y = 24.48 um (nine rows), the south row at 25.86 um (top edge 442.40 um), and
 the halo of the rows covers the gap.
 
-The height follows from the current cell area at 44%. The placeable area must be
+The height follows from the cell area at 44%. It was derived from an
+intermediate synthesis of 481,185 um2, so the placeable area must be
 481,185 / 0.44 = 1,093,600 um2. In the middle band the 256x32 pair, its 60 um
 channel and their 10 um halos take 1,039.56 x 420 = 436,800 um2 of rows, so the
 rows of the band must be (1,093,600 + 436,800) / 2,189.6 = 699 um high, or
@@ -112,11 +115,11 @@ rows of the band must be (1,093,600 + 436,800) / 2,189.6 = 699 um high, or
    * - corridors to the die edge
      - 25.86 um south, 27.20 um north, 15.18 um west and east
    * - placeable area, as the floorplan check measures it
-     - 1,092,700 um2 (rows after the halo cuts, less the soft blockages)
+     - 1,095,301 um2 (rows after the halo cuts, less the soft blockages)
    * - starting utilization
-     - 44.0%
+     - 44.1% (482,963 um2 of cells from the current synthesis)
 
-The height is 108 um above the plan's 1,500 um and the ratio 1.38 is below its
-1.5, because all of the extra area goes into the height of the middle band. The
+The height is 108 um above the planned 1,500 um and the ratio 1.38 is below the
+planned 1.5, because all of the extra area goes into the height of the middle band. The
 outline must be derived again from the area at RTL freeze. The first synthesis
 gave a band 14 um taller (die height 1,621.7 um).

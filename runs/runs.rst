@@ -1,0 +1,140 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with 5% OCV, 10% on the SRAMs and 0.35 ns setup uncertainty, read per mode by ``flow/report_modes.tcl``. Placed runs use ideal clocks. Overflow and DRC count need global and detailed routing, which no run has reached yet. Area is the synthesized standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 14 12 22 12 9 8 12
+
+   * - run
+     - commit (RTL)
+     - stage reached
+     - setup WNS / TNS (ns), cruise; approach; shift
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - synth-1
+     - ``5deac49``
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     - 495,360 (61,432 cells, ``CFAR_REF`` 16)
+   * - place-1
+     - ``5deac49``
+     - placement
+     - -1.557 / -365.98; not read; not read
+     - not read
+     - not run
+     - not run
+     - 495,360
+   * - place-2
+     - ``d309cd3``
+     - placement
+     - +0.730 / 0; +3.703; +3.703
+     - +0.022
+     - not run
+     - not run
+     - 481,185
+   * - cts-1
+     - ``d309cd3``
+     - trial tree
+     - -0.029 / -0.102; +2.908; +3.497
+     - +0.040
+     - not run
+     - not run
+     - 481,185
+   * - cts-2
+     - ``d309cd3``
+     - trial tree
+     - +0.418 / 0; +2.810; +3.632
+     - -0.012 (ss)
+     - not run
+     - not run
+     - 481,185
+   * - place-3
+     - ``ea1fb63``
+     - placement
+     - +0.761 / 0; +3.541; +3.541
+     - +0.022
+     - not run
+     - not run
+     - 482,963 (63,316 cells, ``CFAR_REF`` 8)
+   * - cts-3
+     - ``ea1fb63``
+     - trial tree
+     - +0.285 / 0; +2.838; +3.479
+     - -0.084 / -0.304
+     - not run
+     - not run
+     - 482,963
+
+Trial trees, ``clk_core`` in cruise at ss, derated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - port to ``clk_core``
+     - insertion delay, latest sink
+     - skew
+   * - cts-1
+     - 1.83 ns
+     - 8.96 ns
+     - 1.78 ns
+   * - cts-2
+     - 0.80 ns
+     - 7.62 ns
+     - 2.98 ns
+   * - cts-3
+     - 0.75 ns
+     - 8.28 ns
+     - 4.29 ns
+   * - limit
+     - 0.7 ns in the plan's budget (legs and both muxes)
+     - 3.5 ns
+     - 0.6 ns
+
+Sign-off runs of the function group (``signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - function-1
+     - ``c5ec56a``
+     - PASS; lines and branches above 90%; mutants 26 of 30 and 14 of 20
+   * - function-2
+     - ``ea1fb63``
+     - PASS after the local clock gates; mutants 27 of 30 and 15 of 20
+   * - function-3
+     - ``ac9f7cb``
+     - PASS; lines 99.5%, branches 96.5%; mutants 29 of 30 and 17 of 20
+   * - early-1
+     - ``d309cd3``
+     - PARTIAL (the best an early run gives): lock, placement taps, sdc, constrained and exceptions pass on ``3_place.odb``; 79,269 timed endpoints, 20 exceptions
+
+Project scripts on the trial tree ``cts-3`` (``scripts/sta/run_checks.sh``, one session per mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock edges, fall minus rise from each clock port to ``clk_core``
+     - PASS, 9 of 9 sessions; worst -58.5 ps from ``clk_lo`` at tt_025C_1v80 (limit 60 ps)
+   * - insertion delay at ss, derated
+     - FAIL, 7.530 ns from ``clk_hi`` in cruise (limit 3.5 ns)
+   * - ``clk_core`` skew at ss, derated
+     - FAIL, 4.205 ns over 9,513 clock pins in cruise (limit 0.6 ns)
+
+Continuous integration on a clean clone of commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30.
+
+The proof of the report FIFO's Gray stepping (``scripts/sim/gray_proof.sh``, abc pdr with z3) passed on commit ``ac9f7cb`` in 7 minutes.
+
+The records of the runs that changed the flow are ``flow_link_dont_touch.rst``, ``flow_place_first.rst``, ``flow_place_electrical.rst`` and ``flow_outline.rst``. ``clock_tree_trial.rst`` gives the trial trees.

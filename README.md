@@ -1,0 +1,80 @@
+# jacksmelt-trk
+
+jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar altimeter processor. It averages the up- and down-sweep range spectra from the range-FFT block, finds the nearest surface with two cell-averaging CFAR detectors, tracks up to eight surfaces with alpha-beta filters, and closes the chirp slope and receiver gain loops. Reports go to the avionics interface on the host clock. It is one flat sky130hd block with eight SRAM macros, built from SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks, for 86.4 MHz at ss_100C_1v60 in three modes (cruise, approach, shift).
+
+![Placement](runs/placement.png)
+
+**Status: not signed off.** The design is placed and a trial clock tree has been built. Routing, GDS and the full sign-off run are open (see Open items).
+
+## Targets
+
+Placement figures are from run `place-3`: the RTL of commit `ea1fb63` with the flow of commit `347a91f`. The trial clock tree `cts-3` is built on that placement, and its clock figures come from the project's scripts in `scripts/sta/`. The runs are listed in `runs/runs.rst`.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| setup, cruise, ss_100C_1v60 with OCV, placed | slack >= 0 | +0.761 ns (TNS 0) | place-3 |
+| setup, approach and shift, ss, placed | slack >= 0 | approach +3.541 ns, shift +3.541 ns | place-3 |
+| hold, every mode, ff_n40C_1v95, placed | slack >= 0 | +0.022 ns (cruise and approach), +0.088 ns (shift) | place-3 |
+| clk_core skew, cruise and approach | 0.6 ns | 4.21 ns at ss, derated, over 9,513 clock pins (trial tree, over) | cts-3 |
+| insertion delay, port to sinks, ss, derated | 3.5 ns | 7.53 ns, 0.75 ns of it port to clk_core (trial tree, over) | cts-3 |
+| starting utilization (placeable area) | 44% | 44.1% (482,963 um2 of cells over 1,095,301 um2) | place-3 |
+| standard-cell idle power / full load, cruise | 15% | 2.3% (estimate, synthesized netlist, no tree, tt) | power-1 |
+| update latency after a pair's last bin | 800 cycles | 760 | bench `workload`, `dense` |
+| bins accepted per 1,000 cycles | 1,000 | 1,000 | bench `workload` |
+| static IR drop per rail | 3% | not run | |
+| fall-minus-rise delay, clock ports to clk_core | 60 ps | -58.5 ps worst (clk_lo, tt); 9 of 9 port, mode and corner sessions within the limit | cts-3 |
+| netlist rate-switch simulation, shortest clk_core phase | 5.7 ns | not run on the final netlist | |
+| sign-off in every mode | SIGNOFF PASS | not run (function checks pass) | |
+
+Synthesized cells: 63,316 including the eight macros (482,963 um2 of standard cells) at `CFAR_REF` = 8 (the flow's delay-oriented mapping; 61,432 at the first synthesis with `CFAR_REF` = 16). The planned 38,000 is an estimate; the tracker alone is about 30,000 cells. `CFAR_REF` is set to 8, the accepted value nearest the planned count.
+
+## Verification
+
+| check | result |
+| --- | --- |
+| model self-test (`python3 model/test_model.py`) | 11 passed |
+| unit benches (`make unit`) | all pass |
+| top-level testbench, 12 runs (`make bench`) | 12 passed, about 5 s |
+| `signoff run signoff/trk.toml --only lock,design,bench,coverage,mutants` | PASS: lines 99.5%, branches 96.5%, mutants 29 of 30 and 17 of 20 (run `function-3`) |
+| `signoff run --early` on the placed database | PARTIAL (lock, placement taps, sdc, constrained, exceptions pass) |
+
+## Running
+
+Tools needed: the `signoff` command of this machine (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A kit with its SRAM macros in `$PDK_ROOT`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout and Python 3 with numpy.
+
+The test command is
+
+    make ci
+
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through placement, runs `signoff --early` on the placed database and holds it to the floorplan and scan targets. It ends with a line `N passed, N failed`. The flow through placement takes about 40 minutes on 8 threads, so the whole run takes about an hour.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts` (trial tree), `make flow-report` (timing per mode and corner), `make test` (the quick checks only).
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | the RTL, one module per file; `trk.sv` is the top |
+| `tb/` | the top-level testbench and the SRAM simulation models |
+| `model/` | the reference model and the case generator |
+| `tests/` | generated cases, unit benches, bench script |
+| `constraints/` | the SDC by mode and interface |
+| `flow/` | ORFS settings and the project's hooks |
+| `scripts/` | the project's own checks (floorplan, clocks, power, netlist simulations) |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | specification, interface, processing, integration notes, design review |
+| `runs/` | run records, the run table and the layout picture |
+
+## Open items
+
+Closed: the specification and review table, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper, the self-checking testbench, the constraints for all three modes, the flow through placement on the designed floorplan and power grid with scan chains stitched, and placed timing met in every mode.
+
+Open:
+
+- Clock tree. The trial tree (`cts-3`: a buffered trunk from the test mux, then the stock tree builder below it and below every gate) gives 7.53 ns of derated insertion delay against the 3.5 ns limit and 4.21 ns of skew against 0.6 ns. Cruise setup stays met after it (+0.285 ns at ss), and hold misses by 84 ps at ff on six scan data pins. The legs and muxes (0.75 ns) are within the plan's budget; the trunk, the cluster tree ahead of the gates, the root gates and the tree below them are not. `runs/clock_tree_trial.rst` breaks the delay down and names the changes that the clock plan now needs; the replanned tree is the next work.
+- Routing, antenna repair, fill and GDS have not been run, so the full sign-off in every mode, IR drop, DRC and LVS have not been run either. `signoff/trk.toml` already names the routed database and GDS that the flow will write.
+- The project's own checks on the final layout (skew, insertion delay and clock-port fall-minus-rise, so far run only on the trial tree; final utilization; the idle-to-full power ratio with parasitics, the scan shift simulation, the four-state reset simulation and the rate-switch netlist simulation with SDF at ss and ff) are written in `scripts/` but have not been run on a final layout. The scan shift, reset and rate-switch simulations have been run only on intermediate netlists during their development, not to a recorded result. The Gray-pointer proof of the report FIFO (`scripts/sim/gray_proof.sh`, abc pdr with z3) passes on the current RTL. The power ratio of 2.3% is a pre-layout estimate on a synthesized netlist at tt without a clock tree.
+- Mutants: four survive (of 30 + 20 drawn). Three change nothing at the ports (a busy flag that only holds a clock gate open, a reciprocal register that settles before it is read, a window mask that cannot change within a pair); the reasons are in comments in `tb/trk_tb.sv`. The fourth (a tie rule in tracker lane 1, seen only when two detections saturate at the top of the range) is testable and has no test yet.
+- The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes. See `runs/flow_outline.rst`.
+- CI takes about an hour, not the 20 minutes aimed at, because placement of the full block takes about 35 minutes on 8 threads.
+- RTL freeze has not been declared.
