@@ -34,3 +34,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops and chains are added after synthesis; the ports stand in the RTL"
+
+# The SRAMs' Liberty limits the slew at their address and mask pins to 0.04 ns,
+# which no cell of the kit can drive. The SDC's design-wide 0.75 ns limit holds there.
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the typical-only SRAM view sets a 0.04 ns slew limit on address and mask pins that no cell meets"
