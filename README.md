@@ -46,7 +46,7 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through placement, runs `signoff --early` on the placed database and holds it to the floorplan and scan targets. It ends with a line `N passed, N failed`. The flow through placement takes about 40 minutes on 8 threads, so the whole run takes about an hour.
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through placement, runs `signoff --early` on the placed database and holds it to the floorplan and scan targets. It ends with a line `N passed, N failed`. The flow through placement takes about 30 minutes on 8 threads, and the whole run took 36 minutes on a clean clone of commit `347a91f`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts` (trial tree), `make flow-report` (timing per mode and corner), `make test` (the quick checks only).
 
@@ -76,5 +76,5 @@ Open:
 - The project's own checks on the final layout (skew, insertion delay and clock-port fall-minus-rise, so far run only on the trial tree; final utilization; the idle-to-full power ratio with parasitics, the scan shift simulation, the four-state reset simulation and the rate-switch netlist simulation with SDF at ss and ff) are written in `scripts/` but have not been run on a final layout. The scan shift, reset and rate-switch simulations have been run only on intermediate netlists during their development, not to a recorded result. The Gray-pointer proof of the report FIFO (`scripts/sim/gray_proof.sh`, abc pdr with z3) passes on the current RTL. The power ratio of 2.3% is a pre-layout estimate on a synthesized netlist at tt without a clock tree.
 - Mutants: four survive (of 30 + 20 drawn). Three change nothing at the ports (a busy flag that only holds a clock gate open, a reciprocal register that settles before it is read, a window mask that cannot change within a pair); the reasons are in comments in `tb/trk_tb.sv`. The fourth (a tie rule in tracker lane 1, seen only when two detections saturate at the top of the range) is testable and has no test yet.
 - The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes. See `runs/flow_outline.rst`.
-- CI takes about an hour, not the 20 minutes aimed at, because placement of the full block takes about 35 minutes on 8 threads.
+- CI takes about 36 minutes, not the 20 minutes aimed at, because placement of the full block takes about 30 minutes on 8 threads.
 - RTL freeze has not been declared.
