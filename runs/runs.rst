@@ -137,4 +137,22 @@ Continuous integration on a clean clone of commit ``347a91f`` (``bash .ci/run`` 
 
 The proof of the report FIFO's Gray stepping (``scripts/sim/gray_proof.sh``, abc pdr with z3) passed on commit ``ac9f7cb`` in 7 minutes.
 
+Netlist simulations (``scripts/sim/``) on the flow's databases of ``cts-3`` (``4_cts.odb``) and its synthesized netlist. The Verilog written from ``4_cts.odb`` does not compile as it stands, because ``flow/clock_trunk.tcl`` gives each trunk buffer the name of its output net (``clk_core_trunk_1``, ``clk_core_trunk_2``); for these runs the three instances were renamed in a scratch copy only. That naming must be fixed in the flow before any hand-off netlist is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset simulation, synthesized netlist
+     - PASS: slope 0x100000, gain 0x80, rate_ack 0, host_valid 0 after reset
+   * - scan shift through all eight chains, standby set before shift
+     - PASS: chains of 1,356 (six), 1,357 and 89 flops arrive intact at the reported lengths
+   * - rate-switch simulation with SDF at ss (placement wire estimates, no SPEF)
+     - PASS: shortest high and low phases 5.775 and 5.799 ns; fall minus rise -12, -16, -20 ps from clk_hi, clk_lo, clk_scan
+   * - rate-switch simulation with SDF at ff
+     - PASS: shortest phases 5.749 and 5.825 ns; fall minus rise -38, -43, -45 ps
+
+Each run had 7 rate changes in both directions, a switch between the two sweeps of a pair and 5 core resets, one in each phase of each leg. After each, the first pair showed the surface at its expected bin and the lead track stayed valid. On the earlier tree without the trunk (``cts-1``) the same check failed at ff: every cruise high phase was 5.667 ns and fall minus rise was -120 ps. Each script was also seen to fail on a bad netlist (a reset pin tied, a chain cut, the leg enables moved to the rising edge, a FIFO that publishes without stepping). None of these ran on a routed netlist with extracted parasitics.
+
 The records of the runs that changed the flow are ``flow_link_dont_touch.rst``, ``flow_place_first.rst``, ``flow_place_electrical.rst`` and ``flow_outline.rst``. ``clock_tree_trial.rst`` gives the trial trees.

@@ -64,7 +64,7 @@ SBY
 
 # Run the proof
 echo "gray_proof: proving $host_rtl with abc pdr"
-(cd "$work" && timeout 600 sby -f gray.sby) > "$work/sby.log" 2>&1
+(cd "$work" && timeout -k 60 1800 sby -f gray.sby) > "$work/sby.log" 2>&1
 status=$?
 grep -E 'summary|DONE|Assert|failed' "$work/sby.log" | sed 's/^/  /'
 [ $status -eq 124 ] && fail "proof timed out"

@@ -1,14 +1,5 @@
 #!/usr/bin/env bash
 # Rate switch netlist simulation with SDF
-#
-# Usage: scripts/sim/rate_switch.sh NETLIST SDF CORNER
-# CORNER (ss or ff) names the Liberty that gives each arc's sense; the SDF
-# carries the corner's delays.
-# Spectra flow while the rate switches both ways and the core reset hits
-# each phase of each leg. clk_core must keep every phase at 5.7 ns or more,
-# tracking must resume after each switch, and the fall-minus-rise delay from
-# each clock port to clk_core must stay within 60 ps. SEED picks the random
-# times (default 1).
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -23,11 +14,13 @@ fail() {
 netlist=$1
 sdf=$2
 corner=$3
+# Pick the random times and clock phases by SEED
 seed=${SEED:-1}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 work=build/netsim/rate_switch_$corner
 bench=scripts/sim/rate_switch_tb.sv
 
+# Take the sense of each cell arc from the corner's Liberty
 cell_libs=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib
 case $corner in
   ss) cell_lib=$cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib ;;
@@ -64,7 +57,7 @@ fi
 
 # Run, showing the bench's progress
 echo "rate_switch: running with $sdf at $corner, seed $seed"
-timeout 21600 vvp -n "$work/sim.vvp" +sdf="$work/trk.sdf" +corner="$corner" +seed="$seed" 2>&1 \
+timeout -k 60 21600 vvp -n "$work/sim.vvp" +sdf="$work/trk.sdf" +corner="$corner" +seed="$seed" 2>&1 \
   | tee "$work/sim.log" | grep --line-buffered -E '^rate_switch'
 status=${PIPESTATUS[0]}
 [ $status -eq 124 ] && fail "simulation timed out"

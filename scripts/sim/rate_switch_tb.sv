@@ -4,11 +4,16 @@
 
 module rate_switch_tb;
 
-  // Limits and stimulus figures
+  // Limits
   localparam real PHASE_MIN_NS    = 5.7;
   localparam real SKEW_LIMIT_PS   = 60.0;
   localparam real RESET_NS        = 80.0;
   localparam int  RESUME_CYCLES   = 64;
+
+  // Stimulus. The detector puts the edge one bin before the surface's first
+  // cell, and range scales with the bin times 3 in cruise and 2 in approach,
+  // so edges at bins 200 and 300 give the same range and the track holds
+  // across bands.
   localparam int  SURFACE_CRUISE  = 201;
   localparam int  SURFACE_APPROACH = 301;
   localparam int  SURFACE_WIDTH   = 3;

@@ -38,7 +38,7 @@ fi
 
 # Run
 echo "reset_xcheck: running"
-timeout 3600 vvp -n "$work/sim.vvp" > "$work/sim.log" 2>&1
+timeout -k 60 3600 vvp -n "$work/sim.vvp" > "$work/sim.log" 2>&1
 status=$?
 grep -E '^reset_xcheck' "$work/sim.log"
 [ $status -eq 124 ] && fail "simulation timed out"

@@ -70,7 +70,7 @@ fi
 # Run
 echo "scan_shift: running"
 # shellcheck disable=SC2086
-timeout 3600 vvp -n "$work/sim.vvp" $lengths > "$work/sim.log" 2>&1
+timeout -k 60 3600 vvp -n "$work/sim.vvp" $lengths > "$work/sim.log" 2>&1
 status=$?
 grep -E '^scan_shift' "$work/sim.log"
 [ $status -eq 124 ] && fail "simulation timed out"

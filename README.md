@@ -23,7 +23,7 @@ Placement figures are from run `place-3`: the RTL of commit `ea1fb63` with the f
 | bins accepted per 1,000 cycles | 1,000 | 1,000 | bench `workload` |
 | static IR drop per rail | 3% | not run | |
 | fall-minus-rise delay, clock ports to clk_core | 60 ps | -58.5 ps worst (clk_lo, tt); 9 of 9 port, mode and corner sessions within the limit | cts-3 |
-| netlist rate-switch simulation, shortest clk_core phase | 5.7 ns | not run on the final netlist | |
+| netlist rate-switch simulation, shortest clk_core phase | 5.7 ns | 5.749 ns (ff), 5.775 ns (ss), SDF from placement estimates, not the final netlist | cts-3 |
 | sign-off in every mode | SIGNOFF PASS | not run (function checks pass) | |
 
 Synthesized cells: 63,316 including the eight macros (482,963 um2 of standard cells) at `CFAR_REF` = 8 (the flow's delay-oriented mapping; 61,432 at the first synthesis with `CFAR_REF` = 16). The planned 38,000 is an estimate; the tracker alone is about 30,000 cells. `CFAR_REF` is set to 8, the accepted value nearest the planned count.
@@ -73,7 +73,7 @@ Open:
 
 - Clock tree. The trial tree (`cts-3`: a buffered trunk from the test mux, then the stock tree builder below it and below every gate) gives 7.53 ns of derated insertion delay against the 3.5 ns limit and 4.21 ns of skew against 0.6 ns. Cruise setup stays met after it (+0.285 ns at ss), and hold misses by 84 ps at ff on six scan data pins. The legs and muxes (0.75 ns) are within the plan's budget; the trunk, the cluster tree ahead of the gates, the root gates and the tree below them are not. `runs/clock_tree_trial.rst` breaks the delay down and names the changes that the clock plan now needs; the replanned tree is the next work.
 - Routing, antenna repair, fill and GDS have not been run, so the full sign-off in every mode, IR drop, DRC and LVS have not been run either. `signoff/trk.toml` already names the routed database and GDS that the flow will write.
-- The project's own checks on the final layout (skew, insertion delay and clock-port fall-minus-rise, so far run only on the trial tree; final utilization; the idle-to-full power ratio with parasitics, the scan shift simulation, the four-state reset simulation and the rate-switch netlist simulation with SDF at ss and ff) are written in `scripts/` but have not been run on a final layout. The scan shift, reset and rate-switch simulations have been run only on intermediate netlists during their development, not to a recorded result. The Gray-pointer proof of the report FIFO (`scripts/sim/gray_proof.sh`, abc pdr with z3) passes on the current RTL. The power ratio of 2.3% is a pre-layout estimate on a synthesized netlist at tt without a clock tree.
+- The project's own checks on the final layout (skew, insertion delay and clock-port fall-minus-rise, so far run only on the trial tree; final utilization; the idle-to-full power ratio with parasitics, the scan shift simulation, the four-state reset simulation and the rate-switch netlist simulation with SDF at ss and ff) are written in `scripts/` but have not been run on a final layout. The scan shift, reset and rate-switch simulations pass on the trial tree's netlist (runs/runs.rst), which needed the trunk buffers renamed because the flow names them after their nets. The Gray-pointer proof of the report FIFO (`scripts/sim/gray_proof.sh`, abc pdr with z3) passes on the current RTL. The power ratio of 2.3% is a pre-layout estimate on a synthesized netlist at tt without a clock tree.
 - Mutants: four survive (of 30 + 20 drawn). Three change nothing at the ports (a busy flag that only holds a clock gate open, a reciprocal register that settles before it is read, a window mask that cannot change within a pair); the reasons are in comments in `tb/trk_tb.sv`. The fourth (a tie rule in tracker lane 1, seen only when two detections saturate at the top of the range) is testable and has no test yet.
 - The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes. See `runs/flow_outline.rst`.
 - CI takes about 36 minutes, not the 20 minutes aimed at, because placement of the full block takes about 30 minutes on 8 threads.
