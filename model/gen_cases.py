@@ -753,6 +753,90 @@ def case_idle():
     return b
 
 
+TIE_FLOOR = 4096
+
+
+def spike_spectrum(cells):
+    """Flat floor with single high cells, each a leading edge at its own cell."""
+    powers = np.full(512, TIE_FLOOR, dtype=np.int64)
+    for cell, level in cells:
+        powers[cell] = level
+    return powers
+
+
+def case_ties():
+    b = Builder("ties", 1010)
+    b.write(tm.CFAR_SCALE, SCALE)
+
+    # Keep the rate at zero, so that each prediction is the last range
+    b.write(tm.FILTER, 0x0080)
+
+    # Widen the gate, validate on the second hit and stop the search
+    gate = 0xFFFF
+    b.write(tm.GATE, gate)
+    b.write(tm.MN, 0x241)
+    b.write(tm.SEARCH, 0x04)
+
+    # Clamp the slope word to the floor, where bins from 342 on convert to 0xFFFFFF
+    b.write(tm.SLOPE_MIN, tm.SLOPE_FLOOR)
+    b.write(tm.SLOPE_MAX, tm.SLOPE_FLOOR)
+    b.idle(8)
+
+    # Start track 0 and let its first loop step set the slope word
+    near = spike_spectrum([(480, 0x100000)])
+    for _ in range(2):
+        b.sweep(0, near)
+        b.sweep(1, near)
+    b.idle_until(b.model.pairs[-1]["U"] + 8)
+
+    # Start track 1 at the saturated range while track 0 coasts
+    quiet = spike_spectrum([])
+    far = spike_spectrum([(360, 0x300000)])
+    inside = spike_spectrum([(341, 3 * TIE_FLOOR)])
+    b.sweep(0, quiet)
+    b.sweep(1, far)
+
+    # Give it a positive Doppler term, so that its down prediction lies beyond 0xFFFFFF
+    b.sweep(0, inside)
+    b.sweep(1, far)
+
+    # Tie two saturated down detections of different amplitude in its gate
+    pair = spike_spectrum([(360, 0x200000), (420, 0x600000)])
+    for _ in range(2):
+        b.sweep(0, quiet)
+        b.sweep(1, pair)
+
+    # Turn the Doppler term negative and tie two saturated up detections
+    b.sweep(0, far)
+    b.sweep(1, inside)
+    for _ in range(2):
+        b.sweep(0, pair)
+        b.sweep(1, quiet)
+
+    # Check that each tie lies in the gate beyond 0xFFFFFF and keeps the earlier detection
+    for direction, name in ((1, "down"), (0, "up")):
+        seqs = []
+        for record in b.model.pairs:
+            words = record["kept"][direction]
+            ranges = [tm.detection_range(tm.detection_fields(word)[0], KBAND, record["result"]["recip"])
+                      for word in words]
+            if ranges.count(tm.MASK24) < 2:
+                continue
+            track = record["before"][1]
+            centre = tm.predict(track, record["dt"]) + (track.D if direction else -track.D)
+            if not 0 < centre - tm.MASK24 <= gate:
+                raise RuntimeError(f"ties: pair {record['seq']} predicts track 1 at {centre}")
+            if record["tracks"][1].A != tm.detection_fields(words[0])[2]:
+                raise RuntimeError(f"ties: pair {record['seq']} keeps the later detection")
+            seqs.append(record["seq"])
+        if len(seqs) != 2:
+            raise RuntimeError(f"ties: {len(seqs)} pairs tie in the {name} direction")
+        b.notes.append(f"Pairs {seqs[0]} and {seqs[1]} tie two {name} detections at range "
+                       f"0xFFFFFF in the gate of track 1, whose {name} prediction lies beyond it.")
+    b.close()
+    return b
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -763,6 +847,7 @@ CASES = {
     "search": case_search,
     "gaps": case_gaps,
     "idle": case_idle,
+    "ties": case_ties,
 }
 
 
@@ -801,6 +886,11 @@ DESCRIPTIONS = {
             "down sweep in the middle (DR-6); SWEEP_ERRORS is read back.",
     "idle": "Three pairs, standby entry, read-backs and a leakage load in standby, at "
             "least 20,480 idle cycles, standby exit and one pair.",
+    "ties": "Spikes on a flat floor with the slope word held at its floor, so that far "
+            "bins convert to the saturated range 0xFFFFFF. A track beyond that range "
+            "sees two equal, saturated detections of different amplitude in one "
+            "direction, and must keep the earlier one; then the same in the other "
+            "direction.",
 }
 
 

@@ -1758,12 +1758,17 @@ module trk_tb;
   // The slope reciprocal is final 17 cycles after the scan starts, before the
   // first possible edge (cell 11) has its lead window read, so a reciprocal
   // register that also follows the partial quotients is never seen at the ports.
+  // Then two far detections saturate at range 0xFFFFFF and tie in a track's
+  // gate. Only the amplitude in the pair report and the gain word show which
+  // one the track kept.
   task automatic run_dense();
     run_case("dense", 1);
     if (latency_max < 0) begin
       fail("the dense case completed no pair");
     end
     $display("FIGURE update_latency_cycles %0d", latency_max);
+    apply_reset(1, 1, 200.0, 3.0);
+    run_case("ties", 0);
   endtask
 
   // Nine surfaces for eight tracks with a nearer one appearing while every
