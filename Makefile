@@ -1,7 +1,7 @@
 # trk build
 
 # ---------------------------------------------------------------------------
-# Flow: synthesis, floorplan, placement and trial clock tree
+# Flow: synthesis to GDS
 #
 # Each stage runs OpenROAD-flow-scripts into $(FLOW_WORK) and is redone when the
 # content of its inputs, or of the stage before it, changes. A stage whose inputs
@@ -22,19 +22,27 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   NUM_CORES=8 TRK_VIEWS=$(FLOW_VIEWS) VERILOG_FILES="$(FLOW_RTL)" $(FLOW_ARGS)
 
-SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth_attributes.tcl $(wildcard constraints/*.sdc) \
+SYNTH_INPUTS = $(FLOW_RTL) flow/synth_attributes.tcl $(wildcard constraints/*.sdc) \
   $(foreach m,$(SRAMS),$(FLOW_VIEWS)/$(m).lib $(FLOW_VIEWS)/$(m).lef)
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl \
   flow/tapcell.tcl flow/sites.tcl flow/clock_cells.tcl flow/pdn.tcl flow/pdn_pins.tcl
-PLACE_INPUTS = flow/config.mk flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl \
   flow/place_repair.tcl
-CTS_INPUTS = flow/config.mk flow/clock_trunk.tcl flow/sites.tcl flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
+  flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
+GRT_INPUTS = flow/route_layers.tcl flow/route_antennas.tcl flow/cell_padding.tcl
+ROUTE_INPUTS =
+FINAL_INPUTS =
 
 # Run an ORFS stage unless its inputs and the stage before it hash as last time.
-# $(1) stage, $(2) stage before it, $(3) inputs, $(4) ORFS targets
+# The settings file is hashed up to the section of the first stage after this
+# one, so that a later stage's setting does not redo an earlier stage.
+# $(1) stage, $(2) stage before it, $(3) inputs, $(4) ORFS targets, $(5) heading
+# of the next stage's section in flow/config.mk
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( (cat $(FLOW_STAMPS)/$(2) 2>/dev/null; echo "$(FLOW_RTL) $(FLOW_ARGS)"; sha256sum $(3)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (cat $(FLOW_STAMPS)/$(2) 2>/dev/null; echo "$(FLOW_RTL) $(FLOW_ARGS)"; \
+	  sed '/^# $(5)/,$$d' flow/config.mk; sha256sum /dev/null $(3)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(FLOW_STAMPS)/$(1) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1))" ]; then \
 	  echo "$(1): inputs unchanged, skipped"; \
 	else \
@@ -48,18 +56,27 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts flow-views
+.PHONY: synth floorplan place cts grt route final flow-views
 synth: flow-views
-	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,Clock tree)
 
 floorplan: synth
-	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan)
+	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,Clock tree)
 
 place: floorplan
-	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),do-place)
+	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),do-place,Clock tree)
 
 cts: place
-	$(call flow_stage,cts,place,$(CTS_INPUTS),do-cts)
+	$(call flow_stage,cts,place,$(CTS_INPUTS),do-cts,Global route)
+
+grt: cts
+	$(call flow_stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,End)
+
+route: grt
+	$(call flow_stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,End)
+
+final: route
+	$(call flow_stage,final,route,$(FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,End)
 
 # SRAM views for the flow
 # The Liberty copy drops the 0.04 ns slew limit of the address and mask pins, which
@@ -110,3 +127,4 @@ flow-image:
 
 # Tests, CI and sign-off runs
 include mk/test.mk
+include mk/handoff.mk

@@ -89,7 +89,14 @@ Clocks
 
 At 86.4 MHz a phase is 5.787 ns, 87 ps above the 5.7 ns floor. Common AND, OR and MUX2 cells delay a falling edge up to 0.27 ns more than a rising one at ss. Both muxes are therefore built from NAND2 cells in matched pairs (``out = NAND(NAND(clk_a, en_a), NAND(clk_b, en_b))``), so every edge passes one rising and one falling NAND2 transition. The fall-minus-rise delay from a clock port to ``clk_core`` must stay within 60 ps at every corner.
 
-Three root clock gates sit next to the root: one for the averager, one for the detectors and the list, and one for the tracker. Every gate is a test-enable cell, forced open when ``scan_mode`` is high. Standby closes the three gates once their units are idle.
+Three root clock gates sit next to the root: one for the averager, one for the detectors and the list, and one for the tracker. Every gate is a test-enable cell, forced open when ``scan_mode`` is high. Standby closes the three gates once their units are idle. The configuration, report and host registers have their own local gates, which hang on the ungated tree.
+
+The tree is built in this order:
+
+#. The test mux drives one clkbuf_16 beside it, and that buffer drives the trunk wire to the root at the centre of the middle band. At about 1 mm on met3 and met4 the wire adds little delay, so the trunk has one stage.
+#. The root net carries only the three root gates and one clkbuf_16 that starts the ungated tree. Each root gate drives a clkbuf_16 beside it, which drives the gate's tree.
+#. The tree builder builds a tree below each of these four buffers, below every local gate and below the host mux, with buffers at most 600 um apart.
+#. Each branch of the result (the register and macro trees below each root gate, the ungated registers and each local gate's tree) is then delayed at its root with clkbuf_16 cells until it ends within 0.1 ns of the latest branch.
 
 Insertion delay is measured as sign-off times it, with the 5% late derate, so the 3.5 ns limit leaves 3.33 ns of nominal delay at ss. The budget is 0.3 ns for the port driver and legs, 0.2 ns for each mux, 0.6 ns for the trunk to the root gates, 0.4 ns for a root gate and 1.6 ns for the tree below it. The farthest macro clock pin sets the tree's depth. Skew within ``clk_core`` must stay within 0.6 ns in both rate modes.
 
@@ -135,7 +142,7 @@ The middle band holds the logic in data-flow order: the ingest unit and the aver
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps. Met5 carries only the grid, and signals use met1 to met4. The macros' met4 rings join the met5 straps above them. The grid is fed at the ends of the met5 straps on the west and east edges. For the IR analysis each accumulation bank counts 6 mW and each other macro 3 mW; sign-off assigns power by macro type, so the two leakage banks count 6 mW, which is conservative.
 
-The clock ports sit together at the middle of the west edge, with the rate mux and the test mux next to them, so both legs are short and equal. One buffered trunk runs on met4 to the root gates at the centre of the middle band.
+The clock ports sit together at the middle of the west edge, with the rate mux and the test mux next to them, so both legs are short and equal. One buffered trunk runs to the root gates at the centre of the middle band. Clock nets are routed on met3 and met4.
 
 Timing-critical paths
 ---------------------
@@ -167,6 +174,6 @@ Timing-critical paths
      - matched NAND2 pairs
    * - clock insertion
      - 3.33 ns nominal at ss
-     - muxes next to the ports, met4 trunk, gates at the root
+     - muxes next to the ports, one-stage trunk, gates at the root, branches balanced
 
 The SRAM timing rests on a typical-only model, so every figure that depends on it is an estimate.

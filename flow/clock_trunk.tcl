@@ -1,65 +1,114 @@
-# Clock trunk
+# Clock trunk and root
 
-# Drive clk_core from the test mux through a chain of clock buffers that runs
-# east along the middle of the band to the root gates, so that the tree starts
-# at the centre and the mux does not drive the 1,100 um wire itself.
+# The test mux drives one clkbuf_16 beside it, and that buffer drives the trunk
+# wire east along the middle of the band to the root. On met3 and met4 the wire
+# of about 1 mm adds little delay, so every extra stage on it costs more than it
+# saves. TRK_TRUNK_STAGES adds evenly spaced stages if the slew calls for them.
 source flow/sites.tcl
+source flow/cell_padding.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set trunk_step 350.0
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set stages [expr {[info exists ::env(TRK_TRUNK_STAGES)] ? $::env(TRK_TRUNK_STAGES) : 1}]
 
 set mux [$block findInst u_clocks.u_test_mux.u_nand_out]
 set mux_out [$mux findITerm Y]
-set root_net [$mux_out getNet]
+set core_net [$mux_out getNet]
 lassign [$mux getLocation] start_x start_y
 
-# Aim at the middle of the three root gates
-set gate_x 0
-set gate_y 0
+# Find the root at the middle of the three root gates
+set gates {}
+set root_x 0
+set root_y 0
 foreach name {u_clocks.u_gate_avg.u_icg u_clocks.u_gate_det.u_icg u_clocks.u_gate_trk.u_icg} {
-  lassign [[$block findInst $name] getLocation] x y
-  set gate_x [expr {$gate_x + $x / 3.0}]
-  set gate_y [expr {$gate_y + $y / 3.0}]
+  set gate [$block findInst $name]
+  lappend gates $gate
+  lassign [$gate getLocation] x y
+  set root_x [expr {$root_x + $x / 3.0}]
+  set root_y [expr {$root_y + $y / 3.0}]
 }
-set length [expr {($gate_x - $start_x) / double($dbu)}]
-set stations [expr {max(1, int(ceil($length / $trunk_step)))}]
 
-# Place one buffer at each station, the last one beside the gates
-$mux_out disconnect
-set net [odb::dbNet_create $block clk_core_trunk_0]
-$net setSigType CLOCK
-$mux_out connect $net
-for {set k 1} {$k <= $stations} {incr k} {
-  set x [expr {round($start_x + ($gate_x - $start_x) * $k / double($stations))}]
-  set y [expr {round($start_y + ($gate_y - $start_y) * $k / double($stations))}]
-  set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_$k]
-  lassign [free_site [$trunk_master getWidth] $x $y] left bottom orient
+# Place a fixed clkbuf_16 on a free site and connect it
+proc place_clock_buffer {name x y input output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [free_site [$master getWidth] [expr {round($x)}] [expr {round($y)}]] left bottom orient
   $buffer setOrient $orient
   $buffer setLocation $left $bottom
   $buffer setPlacementStatus FIRM
-  [$buffer findITerm A] connect $net
-  if {$k < $stations} {
-    set net [odb::dbNet_create $block clk_core_trunk_$k]
-    $net setSigType CLOCK
-  } else {
-    set net $root_net
-  }
-  [$buffer findITerm X] connect $net
-  puts "clock_trunk: buffer $k at [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]"
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  set dbu [$block getDefUnits]
+  puts "clock_trunk: $name at [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]"
+  return $buffer
 }
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Move every load of clk_core to the ungated root net
+# The root gates then sit on a net of their own with the buffer that starts the
+# ungated tree, and no cluster tree comes between the trunk and the gates.
+set root_net [clock_net clk_core_root]
+set free_net [clock_net clk_core_free]
+set loads {}
+foreach term [$core_net getITerms] {
+  if {$term ne $mux_out} {
+    lappend loads $term
+  }
+}
+foreach term $loads {
+  $term disconnect
+  if {[lsearch -exact $gates [$term getInst]] >= 0} {
+    $term connect $root_net
+  } else {
+    $term connect $free_net
+  }
+}
+
+# Place the trunk stages, the first beside the mux and the last at 1/stages of the way
+set net $core_net
+for {set k 1} {$k <= $stages} {incr k} {
+  set x [expr {$start_x + ($root_x - $start_x) * ($k - 1) / double($stages) + 3 * $dbu}]
+  set y [expr {$start_y + ($root_y - $start_y) * ($k - 1) / double($stages)}]
+  set next [expr {$k < $stages ? [clock_net clk_core_trunk_$k] : $root_net}]
+  place_clock_buffer clk_core_trunk_buf_$k $x $y $net $next
+  set net $next
+}
+
+# Buffer each root gate beside it
+# The gate alone drives the wire to its tree's root with a 1 ns slew.
+set gated_trees {}
+foreach gate $gates {
+  set term [$gate findITerm GCLK]
+  set tree_net [$term getNet]
+  set name [$tree_net getName]
+  lappend gated_trees $name
+  $term disconnect
+  set gate_net [clock_net ${name}_gate]
+  $term connect $gate_net
+  lassign [$gate getLocation] x y
+  place_clock_buffer ${name}_root_buf [expr {$x + 8 * $dbu}] $y $gate_net $tree_net
+}
+
+# Start the ungated tree beside the root gates
+place_clock_buffer clk_core_free_buf $root_x [expr {$root_y + 2.72 * $dbu}] $root_net $free_net
 global_connect
 
-# Build trees only below the trunk, below every clock gate and below the host mux.
-# A gated net gets a tree only if it is named, and the legs from the clock ports
-# to the muxes stay as drawn. The tree builder splits the list at spaces, so the
-# names go in as plain words.
-set tree_nets [list [$root_net getName]]
+# Build trees below the ungated root, every clock gate and the host mux
+# The net between the trunk and the gates is left as placed. The tree builder
+# splits the list at spaces, so the names go in as plain words.
+set tree_nets [list [$free_net getName]]
 foreach inst [$block getInsts] {
-  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+  if {[string match *dlclkp* [[$inst getMaster] getName]] && [lsearch -exact $gates $inst] < 0} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+set tree_nets [concat $tree_nets $gated_trees]
 lappend tree_nets [[[[$block findInst u_clocks.u_host_mux.u_nand_out] findITerm Y] getNet] getName]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
 puts "clock_trunk: trees below [llength $tree_nets] nets"

@@ -58,15 +58,21 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/place_global.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
+# Routing layers: signals on met1 to met4, met5 for the grid
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
 # Clock tree
-# The trunk hook names the nets that get a tree: clk_core below the trunk, every
-# gated clock and the host mux output.
+# The trunk hook builds the trunk and the root, and names the nets that get a
+# tree: the ungated root, every gated clock and the host mux output. Buffers
+# every 600 um keep a branch of the tree to four stages across the band.
 export PRE_CTS_TCL = flow/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 600
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
-# Routing layers: signals on met1 to met4, met5 for the grid
-export MIN_ROUTING_LAYER = met1
-export MAX_ROUTING_LAYER = met4
+# Global route, detailed route and GDS
+export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/route_antennas.tcl
+export SKIP_REPORT_METRICS = 1

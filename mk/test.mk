@@ -33,9 +33,9 @@ unit:
 bench:
 	tests/bench/run_bench.sh
 
-# Lock, design, bench and mutants by the sign-off command
+# Lock, design, bench, coverage and mutants by the sign-off command
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: place
