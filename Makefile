@@ -27,7 +27,7 @@ SYNTH_INPUTS = $(FLOW_RTL) flow/synth_attributes.tcl $(wildcard constraints/*.sd
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl \
   flow/tapcell.tcl flow/sites.tcl flow/clock_cells.tcl flow/pdn.tcl flow/pdn_pins.tcl
 PLACE_INPUTS = flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl \
-  flow/place_repair.tcl
+  flow/place_repair.tcl flow/cell_padding.tcl
 CTS_INPUTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
   flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/route_layers.tcl flow/route_antennas.tcl flow/cell_padding.tcl
@@ -58,10 +58,10 @@ endef
 
 .PHONY: synth floorplan place cts grt route final flow-views
 synth: flow-views
-	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,Clock tree)
+	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,Routing layers)
 
 floorplan: synth
-	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,Clock tree)
+	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,Placement)
 
 place: floorplan
 	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),do-place,Clock tree)

@@ -133,3 +133,28 @@ Second review
      - serious
      - The published pointer steps towards the private pointer by one count per cycle.
      - unit test of the host FIFO; proof of the Gray stepping (``scripts/sim/gray_proof.sh``)
+
+Layout review
+-------------
+
+The trial clock tree and the first global route changed the clock structure and the floorplan. Both changes were checked against the requirements and the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LR-1
+     - The trial tree gives 7.53 ns of derated insertion delay and 4.21 ns of skew. The trunk has three stages where one suffices, the root gates sit under a cluster tree shared with the local gates, each root gate drives its tree's wire alone, and the tree builder balances each gated tree on its own.
+     - serious
+     - One trunk stage, a root net with only the root gates and the ungated root buffer, a buffer after each root gate, and every branch delayed to end with the latest. Insertion and skew still exceed their limits (open items).
+     - runs cts-4 and the final layout; insertion-delay and skew scripts
+   * - LR-2
+     - The list and history macros leave two strips of 162 um of the band for every east-west net, and global routing overflows there by about 90 tracks per gcell column.
+     - serious
+     - A 30 um routing corridor free of cells along each long side of the pair, and a core ten rows taller, so that starting utilization stays at 44%.
+     - global route of the final layout; floorplan check

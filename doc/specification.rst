@@ -138,7 +138,7 @@ Starting utilization is the synthesized standard-cell area over the placeable co
 
 The six 512x32 macros (683.1 x 416.54 um) form two rows of three along the north and south core edges. The north row holds the up direction (leakage, bank A, bank B from west to east) and is mirrored about the x axis, so that every read port faces the middle band. The south row holds the down direction unmirrored, with the same effect. The write pins then face the outer edges, as do read-address bits 7 and 8 and bits 2 to 6. A routing corridor between each row and the die edge carries those nets from the channels between the macros. The row width is three macros, a 60 um channel, an 80 um channel and the row ends. The 80 um channel lies between up bank A and up bank B and carries the slope and gain pins on the north edge.
 
-The middle band holds the logic in data-flow order: the ingest unit and the averager at the west next to the stream pins, the up detector in the north half and the down detector in the south half of the centre, and the tracker, loops and report path at the east. The two 256x32 macros (479.78 x 397.5 um) sit side by side in the east part of the middle band, with their read edges facing the tracker, and the report FIFO and host logic lie between them and the east edge.
+The middle band holds the logic in data-flow order: the ingest unit and the averager at the west next to the stream pins, the up detector in the north half and the down detector in the south half of the centre, and the tracker, loops and report path at the east. The two 256x32 macros (479.78 x 397.5 um) sit side by side in the east part of the middle band, with their read edges facing the tracker, and the report FIFO and host logic lie between them and the east edge. A routing corridor of 30 um, free of cells, runs along each long side of the pair, because every net that passes the pair east or west must use the two strips of the band above and below it.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps. Met5 carries only the grid, and signals use met1 to met4. The macros' met4 rings join the met5 straps above them. The grid is fed at the ends of the met5 straps on the west and east edges. For the IR analysis each accumulation bank counts 6 mW and each other macro 3 mW; sign-off assigns power by macro type, so the two leakage banks count 6 mW, which is conservative.
 

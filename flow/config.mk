@@ -28,11 +28,17 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
+# Routing layers: signals on met1 to met4, met5 for the grid
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
 # Floorplan
 # The outline follows from the macro rows and the synthesized cell area, as
-# derived in the run record "Outline from the first synthesis".
-export DIE_AREA ?= 0 0 2219.96 1608.1
-export CORE_AREA ?= 15.18 24.48 2204.78 1583.04
+# derived in the run record "Outline from the first synthesis". The core is ten
+# rows taller than that derivation gives, to make up for the routing corridors
+# along the list and history macros (run record "Global route congestion").
+export DIE_AREA ?= 0 0 2219.96 1635.3
+export CORE_AREA ?= 15.18 24.48 2204.78 1610.24
 export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 
@@ -56,11 +62,8 @@ export CAP_MARGIN = 10
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/place_global.tcl
+export PRE_DETAIL_PLACE_TCL = flow/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
-
-# Routing layers: signals on met1 to met4, met5 for the grid
-export MIN_ROUTING_LAYER = met1
-export MAX_ROUTING_LAYER = met4
 
 # Clock tree
 # The trunk hook builds the trunk and the root, and names the nets that get a
@@ -74,5 +77,8 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Global route, detailed route and GDS
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
+# Keep what the global router leaves over capacity and go on, so that detailed
+# routing and the reports show where it lies. The run record counts it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/route_antennas.tcl
 export SKIP_REPORT_METRICS = 1

@@ -100,6 +100,16 @@ foreach y [list $y_north $y_south] {
 }
 soft_blockage [expr {$x_list + $list_w}] [expr {$y_list - $halo}] $x_hist [expr {$y_list + $list_h + $halo}]
 
+# Routing corridors
+# The list and history macros leave two strips of the band for every net that
+# runs east and west past them, and the placer fills those strips as densely as
+# the rest. Keep a corridor along each long side of the pair free of cells.
+set corridor 30.0
+foreach y [list [expr {$y_list - $halo - $corridor}] [expr {$y_list + $list_h + $halo}]] {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x_list] [um $y] [um [expr {$x_hist + $list_w}]] [um [expr {$y + $corridor}]]]
+  puts "floorplan: routing corridor $x_list $y [expr {$x_hist + $list_w}] [expr {$y + $corridor}]"
+}
+
 # Pins
 proc place_edge_pin {name edge position} {
   set block [ord::get_db_block]

@@ -123,3 +123,26 @@ The height is 108 um above the planned 1,500 um and the ratio 1.38 is below the
 planned 1.5, because all of the extra area goes into the height of the middle band. The
 outline must be derived again from the area at RTL freeze. The first synthesis
 gave a band 14 um taller (die height 1,621.7 um).
+
+Corridors along the list macros
+-------------------------------
+
+The first global route overflowed in the two strips of the band beside the list
+and history macros (Global route congestion). A 30 um routing corridor now runs
+along each long side of the pair, and it takes 2 x 1,019.56 x 30 = 61,170 um2 of
+rows. Ten more rows (27.2 um) return 59,557 um2 across the core's width, so the
+core ends at 1,610.24 um and the die at 1,635.30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2,219.96 x 1,635.30 um (3,630,300 um2), ratio 1.36
+   * - core
+     - (15.18, 24.48) to (2,204.78, 1,610.24) um
+   * - placeable area, as ``scripts/sta/utilization.tcl`` measures it
+     - 1,093,504 um2 after 15 keep-outs
+   * - starting utilization
+     - 44.2% (483,215 um2 of synthesized cells)

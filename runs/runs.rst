@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with 5% OCV, 10% on the SRAMs and 0.35 ns setup uncertainty, read per mode by ``flow/report_modes.tcl``. Placed runs use ideal clocks. Overflow and DRC count need global and detailed routing, which no run has reached yet. Area is the synthesized standard-cell area.
+Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with 5% OCV, 10% on the SRAMs and 0.35 ns setup uncertainty, read per mode by ``flow/report_modes.tcl``. Placed runs use ideal clocks. Area is the synthesized standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +71,24 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - not run
      - not run
      - 482,963
+   * - cts-4
+     - ``ea1fb63`` (flow ``9c1b394``)
+     - replanned tree on place-3
+     - +0.584 / 0; +2.838; +3.474
+     - +0.022
+     - not run
+     - not run
+     - 482,963
+   * - grt-1
+     - ``ea1fb63`` (flow ``9c1b394``)
+     - global route on cts-4, stopped
+     - not read
+     - not read
+     - 26,199 tracks on 19,390 gcells after 25 of 30 extra iterations
+     - not run
+     - 482,963
 
-Trial trees, ``clk_core`` in cruise at ss, derated:
+Clock trees, ``clk_core`` in cruise at ss, derated:
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +109,10 @@ Trial trees, ``clk_core`` in cruise at ss, derated:
      - 0.75 ns
      - 8.28 ns
      - 4.29 ns
+   * - cts-4 (``scripts/sta``)
+     - 0.51 ns
+     - 4.87 ns
+     - 1.11 ns (0.68 ns without derates)
    * - limit
      - 0.7 ns in the plan's budget (legs and both muxes)
      - 3.5 ns
@@ -155,4 +175,4 @@ Netlist simulations (``scripts/sim/``) on the flow's databases of ``cts-3`` (``4
 
 Each run had 7 rate changes in both directions, a switch between the two sweeps of a pair and 5 core resets, one in each phase of each leg. After each, the first pair showed the surface at its expected bin and the lead track stayed valid. On the earlier tree without the trunk (``cts-1``) the same check failed at ff: every cruise high phase was 5.667 ns and fall minus rise was -120 ps. Each script was also seen to fail on a bad netlist (a reset pin tied, a chain cut, the leg enables moved to the rising edge, a FIFO that publishes without stepping). None of these ran on a routed netlist with extracted parasitics.
 
-The records of the runs that changed the flow are ``flow_link_dont_touch.rst``, ``flow_place_first.rst``, ``flow_place_electrical.rst`` and ``flow_outline.rst``. ``clock_tree_trial.rst`` gives the trial trees.
+The records of the runs that changed the flow are ``flow_link_dont_touch.rst``, ``flow_place_first.rst``, ``flow_place_electrical.rst``, ``flow_outline.rst`` and ``flow_route_congestion.rst``. ``clock_tree_trial.rst`` gives the trial trees and ``clock_tree_replan.rst`` the replanned tree.

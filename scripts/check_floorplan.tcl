@@ -202,10 +202,39 @@ if {$halo_clean} {
   pass "no row within $halo um of a macro"
 }
 set soft {}
+set corridors {}
 foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
   if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
     lappend soft [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  } else {
+    lappend corridors [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+
+# Routing corridors
+# Two hard blockages run along the long sides of the list and history pair, and
+# no cell may stand in them.
+if {[llength $corridors] != 2} {
+  fail "expected 2 routing corridors along the list macros, found [llength $corridors]"
+} else {
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cell [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    foreach corridor $corridors {
+      if {[overlap $cell $corridor] > 0} {
+        incr inside
+      }
+    }
+  }
+  if {$inside > 0} {
+    fail "$inside cells stand in the routing corridors"
+  } else {
+    pass "no cell in the 2 routing corridors"
   }
 }
 if {[dict size $macro_boxes] == 8} {
@@ -235,6 +264,7 @@ if {[dict size $macro_boxes] == 8} {
 
   # Only repair buffers, inverters and the macros' tie cells may stand in a channel
   set intruders 0
+  set intruder_names {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [regexp {__(clk)?(buf|inv|dly)|__conb|tapvpwrvgnd|fill|decap} $master]} {
@@ -245,12 +275,13 @@ if {[dict size $macro_boxes] == 8} {
     foreach channel $channels {
       if {[overlap $cell $channel] > 0} {
         incr intruders
+        lappend intruder_names "[$inst getName] ($master)"
         break
       }
     }
   }
   if {$intruders > 0} {
-    fail "$intruders logic cells stand in the macro channels"
+    fail "$intruders logic cells stand in the macro channels: [join [lrange $intruder_names 0 4] {, }]"
   } else {
     pass "no logic cell in the macro channels"
   }
@@ -258,7 +289,7 @@ if {[dict size $macro_boxes] == 8} {
 
 # Starting utilization
 # The synthesized cell area over the placeable area: the rows that remain after
-# the macro halos are cut, less the soft blockages over them.
+# the macro halos are cut, less the soft blockages and corridors over them.
 set cell_area ""
 set stat [open $stat_file]
 set cell_area 0.0
@@ -274,7 +305,7 @@ set row_area 0.0
 foreach row $rows {
   lassign $row x1 y1 x2 y2
   set row_area [expr {$row_area + ($x2 - $x1) * ($y2 - $y1)}]
-  foreach box $soft {
+  foreach box [concat $soft $corridors] {
     set row_area [expr {$row_area - [overlap $row $box]}]
   }
 }
