@@ -30,7 +30,7 @@ PLACE_INPUTS = flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl \
   flow/place_repair.tcl flow/cell_padding.tcl
 CTS_INPUTS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
   flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
-GRT_INPUTS = flow/route_layers.tcl flow/route_antennas.tcl flow/cell_padding.tcl
+GRT_INPUTS = flow/route_layers.tcl flow/cell_padding.tcl
 ROUTE_INPUTS =
 FINAL_INPUTS =
 
@@ -70,7 +70,7 @@ cts: place
 	$(call flow_stage,cts,place,$(CTS_INPUTS),do-cts,Global route)
 
 grt: cts
-	$(call flow_stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,End)
+	$(call flow_stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,Detailed route)
 
 route: grt
 	$(call flow_stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,End)
@@ -128,3 +128,4 @@ flow-image:
 # Tests, CI and sign-off runs
 include mk/test.mk
 include mk/handoff.mk
+include mk/signoff.mk

@@ -13,7 +13,7 @@ Clocks
 
 ``clk_hi`` and ``clk_lo`` must come from the same synthesizer. Both may run at all times: the block selects one through its own glitch-free rate mux, and ``rate_lo`` may change at any time, asynchronously. Drive ``clk_scan`` only in test. ``clk_host`` is asynchronous to all others.
 
-The block's clock ports are timed with a ``sky130_fd_sc_hd__clkbuf_8`` as the driver. The insertion delay from ``clk_hi`` or ``clk_lo`` to the registers is at most 3.5 ns at ss with the 5% late derate. Balance the FFT block's stream registers against the block's mean clock arrival, which the constraints use as the reference of the stream's 4.2 ns input delay.
+The block's clock ports are timed with a ``sky130_fd_sc_hd__clkbuf_8`` as the driver. The specification limits the insertion delay from ``clk_hi`` or ``clk_lo`` to the registers to 3.5 ns at ss with the 5% late derate. The current layout does not meet that limit, and the measured figure stands in the run records, so take the block's clock latency from its Liberty model rather than from the limit. Balance the FFT block's stream registers against the block's mean clock arrival, which the constraints use as the reference of the stream's 4.2 ns input delay.
 
 Timing budgets at the ports
 ---------------------------
@@ -55,3 +55,29 @@ Test
 ----
 
 Scan uses eight mux-D chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold ``clk_core`` registers and chain 7 the host-side registers. Set ``scan_mode`` to 1 to take both clock trees to ``clk_scan``, force the clock gates open and hold the internal resets inactive, and ``scan_en`` to 1 to shift. The rate mux enables and the reset synchronizers are not on the chains.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into ``build/handoff/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``trk.gds``
+     - the layout, SRAMs included
+   * - ``trk.lef``
+     - abstract with pins and obstructions
+   * - ``trk.v``, ``trk.pg.v``
+     - netlist, without and with supply pins
+   * - ``trk_<corner>.spef``
+     - parasitics at ss_100C_1v60 (maximum RC), tt_025C_1v80 and ff_n40C_1v95 (minimum RC)
+   * - ``trk_<corner>.lib``
+     - timing model in cruise mode, one corner per session
+   * - ``trk_cruise.sdc``, ``trk_approach.sdc``, ``trk_shift.sdc``
+     - the constraints of each mode
+
+The timing models hold nominal delays, because the model writer applies neither the derates nor the uncertainty of the constraints. Apply the 5% derate and the uncertainty at the top level.

@@ -5,6 +5,12 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 source flow/channels.tcl
-clear_channels
-detailed_placement
+
+# Clear the channels again after each legalization, which can push a cell back in
+for {set round 0} {$round < 4} {incr round} {
+  if {[clear_channels] == 0 && $round > 0} {
+    break
+  }
+  detailed_placement
+}
 estimate_parasitics -placement
