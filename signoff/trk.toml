@@ -7,12 +7,16 @@ synth = "build/flow/results/sky130hd/trk/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/trk/base/6_final.odb"
 gds = "build/flow/results/sky130hd/trk/base/6_final.gds"
 
+# The layout is made with the flow's copy of each SRAM LEF, whose input pins carry
+# a gate area for antenna repair (make flow-views).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[mode]]
@@ -40,3 +44,65 @@ reason = "mux-D scan flops and chains are added after synthesis; the ports stand
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
 reason = "the typical-only SRAM view sets a 0.04 ns slew limit on address and mask pins that no cell meets"
+
+# Clock-domain crossings
+
+# Scan mode holds the output of every reset synchronizer inactive, so in shift the
+# resets clear nothing and are static.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses every reset synchronizer in shift, so neither reset reaches a register there"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["cruise", "approach"]
+reason = "both resets assert asynchronously and are released through a two-flop reset synchronizer on each clock that they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_lo"]
+to = ["u_clocks.u_en_hi_select.stage1", "u_clocks.u_en_lo_select.stage1"]
+reason = "the rate select is asynchronous and enters a two-flop synchronizer on each leg of the rate mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.en_hi_token_q", "u_clocks.en_lo_token_q"]
+to = ["u_clocks.u_en_lo_token_sync.stage1", "u_clocks.u_en_hi_token_sync.stage1"]
+reason = "each leg sees the other leg's token register through a two-flop synchronizer on its own clock, and a token toggles only after the leg has stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.en_lo_q"]
+to = ["u_clocks.u_ack_sync.stage1"]
+reason = "rate_ack reports the low leg's enable through a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.pub_gray"]
+to = ["u_host.u_wr_sync.stage1"]
+reason = "Gray-coded published write pointer of the report FIFO, one bit changes per step"
+
+# u_host.u_ready_sync samples the write-side FIFO reset, a register of clk_core
+# itself, so it is a reset-domain crossing and needs no entry here.
+
+# Synthesis merges the top bit of the Gray free pointer with the equal top bit of
+# the binary one, so free_ptr[4] drives that bit of the synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.rd_gray", "u_host.free_ptr[4]"]
+to = ["u_host.u_rd_sync.stage1"]
+reason = "Gray-coded free pointer of the report FIFO, one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.g_word[*].word"]
+to = ["u_host.host_data"]
+reason = "the host side loads a FIFO word only once the synchronized write pointer has published it, and the word is not written again until the synchronized free pointer has passed it"
+
+# Power over the sustained part of the workload run
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

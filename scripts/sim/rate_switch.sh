@@ -5,8 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 fail() {
-  echo "rate_switch: $*"
-  echo "RATE SWITCH FAIL"
+  echo "FAIL rate_switch: $*"
   exit 1
 }
 
@@ -17,7 +16,7 @@ corner=$3
 # Pick the random times and clock phases by SEED
 seed=${SEED:-1}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-work=build/netsim/rate_switch_$corner
+work=${NETSIM_WORK:-build/netsim}/rate_switch_$corner
 bench=scripts/sim/rate_switch_tb.sv
 
 # Take the sense of each cell arc from the corner's Liberty
@@ -66,5 +65,9 @@ status=${PIPESTATUS[0]}
 # Refuse an SDF that did not fit the netlist
 sdf_errors=$(grep -ciE 'sdf (error|warning)' "$work/sim.log")
 [ "$sdf_errors" -eq 0 ] || fail "$sdf_errors SDF errors and warnings, see $work/sim.log"
-grep -qx 'RATE SWITCH PASS' "$work/sim.log" || fail "see $work/sim.log"
-echo "RATE SWITCH PASS"
+phases=$(sed -nE 's/^rate_switch: .* shortest clk_core phase: (.*)$/\1/p' "$work/sim.log" | tail -n 1)
+changes=$(sed -nE 's/^rate_switch: ([0-9]+) rate changes.*/\1/p' "$work/sim.log" | tail -n 1)
+grep -qx 'RATE SWITCH PASS' "$work/sim.log" \
+  || fail "$corner, $(sed -n 's/^RATE SWITCH FAIL: //p' "$work/sim.log" | grep . || echo 'no verdict from the bench'), shortest phase ${phases:-not reached}, see $work/sim.log"
+[ -n "$phases" ] && [ -n "$changes" ] || fail "the bench printed no phase or switch count, see $work/sim.log"
+echo "PASS rate_switch: $corner, shortest clk_core phase $phases, $changes rate changes each resumed within 64 cycles"

@@ -5,15 +5,14 @@ set -u
 cd "$(dirname "$0")/../.."
 
 fail() {
-  echo "reset_xcheck: $*"
-  echo "RESET XCHECK FAIL"
+  echo "FAIL reset_xcheck: $*"
   exit 1
 }
 
 [ $# -eq 1 ] || fail "usage: scripts/sim/reset_xcheck.sh NETLIST"
 netlist=$1
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-work=build/netsim/reset_xcheck
+work=${NETSIM_WORK:-build/netsim}/reset_xcheck
 bench=scripts/sim/reset_xcheck_tb.sv
 
 # Check the inputs and the tools
@@ -43,5 +42,8 @@ status=$?
 grep -E '^reset_xcheck' "$work/sim.log"
 [ $status -eq 124 ] && fail "simulation timed out"
 [ $status -eq 0 ] || fail "simulator exited with status $status"
-grep -qx 'RESET XCHECK PASS' "$work/sim.log" || fail "see $work/sim.log"
-echo "RESET XCHECK PASS"
+grep -qx 'RESET XCHECK PASS' "$work/sim.log" \
+  || fail "$(sed -n 's/^RESET XCHECK FAIL: //p' "$work/sim.log" | grep . || echo 'no verdict from the bench'), see $work/sim.log"
+outputs=$(grep -E '^reset_xcheck: .*host_valid' "$work/sim.log" | tail -n 1 | sed -E 's/^reset_xcheck: [0-9]+ clk_core edges after the release, //')
+[ -n "$outputs" ] || fail "the bench printed no outputs after reset, see $work/sim.log"
+echo "PASS reset_xcheck: no control output unknown after reset ($outputs)"

@@ -5,8 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 fail() {
-  echo "scan_shift: $*"
-  echo "SCAN SHIFT FAIL"
+  echo "FAIL scan_shift: $*"
   exit 1
 }
 
@@ -14,7 +13,7 @@ fail() {
 netlist=$1
 report=$2
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-work=build/netsim/scan_shift
+work=${NETSIM_WORK:-build/netsim}/scan_shift
 bench=scripts/sim/scan_shift_tb.sv
 
 # Check the inputs and the tools
@@ -75,5 +74,9 @@ status=$?
 grep -E '^scan_shift' "$work/sim.log"
 [ $status -eq 124 ] && fail "simulation timed out"
 [ $status -eq 0 ] || fail "simulator exited with status $status"
-grep -qx 'SCAN SHIFT PASS' "$work/sim.log" || fail "see $work/sim.log"
-echo "SCAN SHIFT PASS"
+grep -qx 'SCAN SHIFT PASS' "$work/sim.log" || fail "the bench failed, see $work/sim.log"
+intact=$(grep -cE '^scan_shift: chain [0-7] length [0-9]+, [0-9]+ bits arrived intact' "$work/sim.log")
+[ "$intact" -eq 8 ] || fail "the bench reported $intact of 8 chains, see $work/sim.log"
+shortest=$(echo "$lengths" | tr ' ' '\n' | sed -n 's/.*=//p' | sort -n | head -n 1)
+longest=$(echo "$lengths" | tr ' ' '\n' | sed -n 's/.*=//p' | sort -n | tail -n 1)
+echo "PASS scan_shift: 8 chains of $shortest to $longest flops shifted intact, standby set before shift"

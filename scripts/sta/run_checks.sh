@@ -55,24 +55,28 @@ for sdc in "$@"; do
     fi
     echo "  $verdict"
 
-    # Keep the first failure, else the largest figure
+    # Keep the line with the largest figure, among the failures once there is one.
+    # A failure without a figure counts as the largest.
     figure=$(echo "$verdict" | sed -nE 's/^[A-Z]+ [a-z_]+: [^0-9+-]*([+-]?[0-9]+\.[0-9]+).*/\1/p')
     figure=${figure#+}
     figure=${figure#-}
-    if [ "${verdict%% *}" = "FAIL" ]; then
-      if [ $failed -eq 0 ]; then
-        worst_line=$verdict
-      fi
-      failed=$((failed + 1))
-    elif [ $failed -eq 0 ] && { [ -z "$worst_figure" ] || [ "$(echo "$figure > $worst_figure" | bc)" = 1 ]; }; then
-      worst_line=$verdict
-      worst_figure=$figure
+    [ -n "$figure" ] || figure=1000000
+    if [ "${verdict%% *}" = "FAIL" ] && [ $failed -eq 0 ]; then
+      worst_line=""
+      worst_figure=""
     fi
+    if [ "${verdict%% *}" = "FAIL" ] || [ $failed -eq 0 ]; then
+      if [ -z "$worst_figure" ] || [ "$(echo "$figure > $worst_figure" | bc)" = 1 ]; then
+        worst_line=$verdict
+        worst_figure=$figure
+      fi
+    fi
+    [ "${verdict%% *}" = "FAIL" ] && failed=$((failed + 1))
   done
 done
 
 if [ $failed -gt 0 ]; then
-  echo "FAIL $check: $failed of $sessions sessions failed; first: ${worst_line#FAIL $check: }"
+  echo "FAIL $check: $failed of $sessions sessions failed; worst: ${worst_line#FAIL $check: }"
   exit 1
 fi
 echo "PASS $check: $sessions of $sessions sessions passed; largest: ${worst_line#PASS $check: }"

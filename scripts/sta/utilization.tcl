@@ -9,8 +9,10 @@ proc check_fail {message} {
   exit 1
 }
 
-if {![info exists ::env(UTIL_FLOORPLAN)] || ![file isfile $::env(UTIL_FLOORPLAN)]} {
-  check_fail "UTIL_FLOORPLAN does not name a database"
+foreach name {UTIL_SYNTH UTIL_FLOORPLAN} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    check_fail "$name does not name a database"
+  }
 }
 set final ""
 if {[info exists ::env(UTIL_FINAL)] && $::env(UTIL_FINAL) ne ""} {
@@ -107,16 +109,38 @@ proc report {label figures} {
     [dict get $figures antenna] [dict get $figures filler] [dict get $figures other]]
 }
 
+# Sum the standard-cell area of an unplaced netlist, in um2
+proc cell_area {block} {
+  set dbu [$block getDefUnits]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+  }
+  return $area
+}
+
 # Starting figure
+# The cells are the synthesized netlist's, before the floorplan swaps its flops
+# for scan flops, and the area is the floorplan's placeable area.
+puts "$check_name: synthesized netlist $::env(UTIL_SYNTH)"
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(UTIL_SYNTH)
+set synth_area [cell_area [[$synth_db getChip] getBlock]]
+if {$synth_area <= 0} {
+  check_fail "the synthesized netlist holds no standard cells"
+}
 puts "$check_name: floorplan $::env(UTIL_FLOORPLAN)"
 read_db $::env(UTIL_FLOORPLAN)
 set start [measure [ord::get_db_block]]
 report floorplan $start
-if {[dict get $start logic] <= 0} {
-  check_fail "the floorplan holds no standard cells"
-}
-set start_pct [expr {100.0 * [dict get $start logic] / [dict get $start placeable]}]
-puts [format "%s: floorplan: %.2f%% of the placeable area, %.2f%% with the taps" $check_name $start_pct \
+set start_pct [expr {100.0 * $synth_area / [dict get $start placeable]}]
+puts [format "%s: floorplan: synthesized cells %.0f um2, %.2f%% of the placeable area" $check_name \
+  $synth_area $start_pct]
+puts [format "%s: floorplan: cells after the scan swap %.2f%%, %.2f%% with the taps" $check_name \
+  [expr {100.0 * [dict get $start logic] / [dict get $start placeable]}] \
   [expr {100.0 * ([dict get $start logic] + [dict get $start tap]) / [dict get $start placeable]}]]
 
 # Final figure for the record
@@ -127,12 +151,13 @@ if {$final ne ""} {
   set figures [measure [[$final_db getChip] getBlock]]
   report final $figures
   set cells [expr {[dict get $figures logic] + [dict get $figures antenna]}]
+  set final_pct [expr {100.0 * $cells / [dict get $figures placeable]}]
   puts [format "%s: final: %.2f%% of the placeable area (cells and diodes), %.2f%% with the taps" $check_name \
-    [expr {100.0 * $cells / [dict get $figures placeable]}] \
-    [expr {100.0 * ($cells + [dict get $figures tap]) / [dict get $figures placeable]}]]
+    $final_pct [expr {100.0 * ($cells + [dict get $figures tap]) / [dict get $figures placeable]}]]
 }
 
 set verdict [expr {abs($start_pct - $target_pct) <= $tolerance_pct ? "PASS" : "FAIL"}]
-puts [format "%s %s: starting utilization %.2f%%, target %.1f%% within %.1f points" \
-  $verdict $check_name $start_pct $target_pct $tolerance_pct]
+set final_text [expr {$final eq "" ? "" : [format ", final %.2f%%" $final_pct]}]
+puts [format "%s %s: starting utilization %.2f%%, target %.1f%% within %.1f points%s" \
+  $verdict $check_name $start_pct $target_pct $tolerance_pct $final_text]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
