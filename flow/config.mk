@@ -89,6 +89,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 # Detailed route
-# Stop after 20 passes, which bounds the run on the overflow that global routing
-# leaves; the remaining violations are listed by the route report.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Stop after 8 passes, which bounds the run on the overflow that global routing
+# leaves, and repair no antennas after it, since each repair round routes again.
+# The route report and the sign-off list what remains.
+export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
