@@ -5,6 +5,22 @@
 # logic cell that overlaps a soft blockage just past the blockage's nearer end
 # inside the core, so that the next legalization puts it in the band. Buffers,
 # inverters and tie cells may stay.
+
+# Move a cell's bottom edge y past any routing corridor that it would land in,
+# upwards or downwards
+proc past_corridors {x y width height upwards} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
+      set y [expr {$upwards ? [$box yMax] : [$box yMin] - $height}]
+    }
+  }
+  return $y
+}
+
 proc clear_channels {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -34,6 +50,7 @@ proc clear_channels {} {
       } else {
         set target $below
       }
+      set target [past_corridors $x $target [$cell getDX] $height [expr {$target == $above}]]
       $inst setLocation $x $target
       incr moved
     }

@@ -108,5 +108,12 @@ specification's 3.5 ns and skew 0.51 ns over its 0.6 ns, of which about 0.43 ns 
 the 5% derate applied early and late to a 4.4 ns path. Both stay open with these
 figures.
 
+The same tree on the floorplan with routing corridors (cts-5, place-4) gave
+5.01 ns of insertion and 1.37 ns of skew with derates (0.94 ns without), from
+3.84 ns at ``u_cfar_up.u_div.tag_q[82]`` to 4.78 ns at ``u_host.g_word[8]``. The
+balance lifts each branch's latest sink, so the spread inside the detector tree,
+the largest one, now sets the skew. 138 balance buffers and 286 hold buffers were
+inserted.
+
 Not tried: a tree of inverters, which the tree builder does not build, local
 gates moved onto the gated trees, and a second trunk for the east half.

@@ -45,3 +45,55 @@ Fix
   so that the detailed router and the reports show where it lies.
 
 The placement and everything after it were run again on this floorplan (place-4).
+
+Second floorplan
+----------------
+
+A scratch global route of the new placement (place-4, no clock tree) ended its
+20th extra iteration with 1,635 tracks of overflow, against 26,199 before, most
+of it in the south strip at x = 1,400 to 1,800 um. With the tree built (cts-5)
+the stage ran as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - grt-2
+     - as committed
+     - stopped after 116 extra iterations: the router dropped the clock nets'
+       non-default rules one net at a time (GRT-0273), each time after another
+       round of 30 iterations
+   * - grt-3
+     - non-default rules cleared before routing
+     - 7,300 tracks of overflow, then DPL-0036: 11 wire buffers of the repair
+       after routing found no legal site
+   * - grt-4
+     - no repair after routing
+     - GRT-0116 in the stock script's incremental route after power recovery,
+       which does not take ``-allow_congestion``
+   * - grt-5
+     - the incremental route keeps the overflow too
+     - DPL-0036 on 11 antenna diodes
+   * - grt-6
+     - no antenna repair after routing
+     - done in 633 s
+
+The final congestion report of grt-6::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            296751        188683           63.58%             2 /  1 / 2333
+   met2            265847        181314           68.20%             1 /  4 / 3564
+   met3            267467        134359           50.23%             3 /  1 / 853
+   met4            168813         54633           32.36%             1 /  2 / 550
+   Total           998878        558989           55.96%             7 /  8 / 7300
+
+The overflow is spread thinly, at most 8 tracks on any gcell, and met4 carries
+only a third of its capacity. The first detailed route, bounded at 20 passes,
+ended its first pass with 74,610 violations and took 9 minutes a pass, so it was
+stopped and run again with 8 passes and without antenna repair after it.
+
+The 11 cells that could not be legalized, repair buffers in grt-3 and diodes in
+grt-5, belong to the same nets. They were not traced further, and the repair
+and antenna steps after global routing stay out of the flow until they are.

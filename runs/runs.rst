@@ -87,7 +87,31 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 26,199 tracks on 19,390 gcells after 25 of 30 extra iterations
      - not run
      - 482,963
-
+   * - place-4
+     - ``ea1fb63`` (flow ``f82977f``)
+     - placement, routing corridors, core ten rows taller
+     - +0.275 / 0; +3.678; +3.678
+     - +0.016
+     - 1,635 (scratch global route without tree, 20th extra iteration)
+     - not run
+     - 482,963
+   * - cts-5
+     - ``ea1fb63`` (flow ``f82977f``)
+     - tree on place-4
+     - +0.068 / 0; +2.818; +3.617
+     - +0.022
+     - not run
+     - not run
+     - 482,963
+   * - grt-2 to grt-6
+     - ``ea1fb63`` (flow ``4300db1``)
+     - global route on cts-5 (``flow_route_congestion.rst``)
+     - not read
+     - not read
+     - 7,300 tracks (grt-6)
+     - not run
+     - 482,963
+ROUTE_ROW
 Clock trees, ``clk_core`` in cruise at ss, derated:
 
 .. list-table::
@@ -113,6 +137,10 @@ Clock trees, ``clk_core`` in cruise at ss, derated:
      - 0.51 ns
      - 4.87 ns
      - 1.11 ns (0.68 ns without derates)
+   * - cts-5 (``scripts/sta``)
+     - 0.51 ns
+     - 5.01 ns
+     - 1.37 ns (0.94 ns without derates)
    * - limit
      - 0.7 ns in the plan's budget (legs and both muxes)
      - 3.5 ns

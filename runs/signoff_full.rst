@@ -1,0 +1,135 @@
+Sign-off runs
+=============
+
+``make signoff`` builds the final layout, runs the sign-off command and then the
+project's own checks on the same database, and ends with one line for each::
+
+   signoff run signoff/trk.toml -j 8 --out build/signoff/full
+
+The own checks read the command's parasitics (``build/signoff/full/parasitics``)
+where it wrote them, and extract the routed database with the kit's rules where
+it did not. Logs and verdicts are in ``build/signoff/own``.
+
+Crossings
+---------
+
+The configuration lists every synchronizer of the design. The crossings check
+passes on the synthesized netlist and on ``cts-3`` and ``cts-4``, with 1,053
+crossings in approach (1,052 in cruise, where the low leg's enable is held by case
+analysis and ``u_ack_sync`` sees no crossing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Crossings
+   * - ``rst_core_n`` and ``rst_host_n``, reset scheme, cruise and approach
+     - 14
+   * - ``rate_lo`` into ``u_en_hi_select`` and ``u_en_lo_select``
+     - 2
+   * - leg tokens into ``u_en_hi_token_sync`` and ``u_en_lo_token_sync``
+     - 2
+   * - low leg enable into ``u_ack_sync``
+     - 1
+   * - published write pointer into ``u_wr_sync``
+     - 5
+   * - free pointer into ``u_rd_sync``
+     - 5
+   * - FIFO words into ``host_data``, qualified by the published pointer
+     - 1,024
+
+Synthesis merges the top bit of the Gray free pointer with the top bit of the
+binary one, so ``free_ptr[4]`` is listed with ``rd_gray``. ``u_ready_sync``
+samples the write-side FIFO reset, which is a register of ``clk_core`` itself,
+so the check sees no clock crossing there. In shift mode the resets are listed
+as static, because ``scan_mode`` bypasses every reset synchronizer. The check
+does not search shift mode.
+
+Own checks on the trial trees
+-----------------------------
+
+No final layout existed yet, so the own checks ran on three clock trees:
+``cts-3``, the replanned tree ``cts-4``, and ``cts-5``, the same tree on the
+floorplan with routing corridors. Placement wire estimates stand in for
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``cts-3``
+     - ``cts-4``
+     - ``cts-5``
+     - Limit
+   * - ``clk_core`` skew, worst over cruise and approach at ss, tt, ff
+     - 4.210 ns (ss)
+     - 1.114 ns (ss), 0.665 ns (tt), 0.480 ns (ff)
+     - 1.375 ns (ss), 0.794 ns (tt), 0.556 ns (ff)
+     - 0.6 ns
+   * - insertion delay, late-derated
+     - 7.560 ns (ss)
+     - 4.900 ns (ss), 2.818 ns (tt)
+     - 5.044 ns (ss), 2.887 ns (tt)
+     - 3.5 ns
+   * - fall minus rise, clock ports to ``clk_core``
+     - -58.5 ps
+     - -35.1 ps
+     - -38.9 ps
+     - 60 ps
+   * - starting utilization (floorplan of each run)
+     - 44.13%
+     - 44.13%
+     - 44.19%
+     - 44%
+   * - utilization after the tree (cells over the placeable area)
+     - 61.00%
+     - 60.10%
+     - 60.51%
+     -
+   * - scan shift, eight chains, standby first
+     - pass (89 to 1,357 flops)
+     -
+     -
+     -
+   * - four-state reset
+     - pass
+     -
+     -
+     -
+   * - rate switch with SDF at ss and ff
+     - pass (phases 5.775 and 5.749 ns)
+     -
+     -
+     - 5.7 ns
+   * - idle-to-full standard-cell power
+     - 3.66% (2.709 of 73.972 mW)
+     -
+     -
+     - 15%
+
+On the later trees the latest sink is a report FIFO word register
+(``u_host.g_word[8].word[10]`` on ``cts-5``), which has no root gate and sits
+4.28 ns of nominal trunk and tree after ``clk_core``. Behind the root gates the
+tree below each gate takes 3.1 to 3.2 ns against its budget of 1.6 ns, so every
+group is over 3.5 ns at ss. The skew at ss runs from 3.67 ns at a divider
+register of the up detector to that FIFO word::
+
+   stage      budget  latest              gate_avg            gate_det            no root gate        gate_trk
+   legs        0.300  0.099/0.104         0.099/0.104         0.099/0.104         0.099/0.104         0.099/0.104
+   rate mux    0.200  0.235/0.247 over    0.235/0.247 over    0.235/0.247 over    0.235/0.247 over    0.235/0.247 over
+   test mux    0.200  0.192/0.201         0.192/0.201         0.192/0.201         0.192/0.201         0.192/0.201
+   trunk       0.600  4.278/4.492 over    0.479/0.503         0.479/0.503         4.278/4.492 over    0.479/0.503
+   root gate   0.400  -                   0.424/0.445 over    0.424/0.445 over    -                   0.426/0.447 over
+   tree        1.600  -                   3.243/3.405 over    3.206/3.366 over    -                   3.135/3.291 over
+   total       3.300  4.804/5.044 over    4.671/4.905 over    4.635/4.867 over    4.804/5.044 over    4.565/4.793 over
+
+The utilization script first took the cells of the floorplan database, where
+the flops are already scan flops, and read 48.70%. The specification counts the
+synthesized cells, so it now takes their area from the synthesized database and
+the placeable area from the floorplan.
+
+Not run
+-------
+
+The sign-off command has not yet run on a final layout, so none of its timing,
+layout, deck or netlist checks has a result here.

@@ -4,29 +4,29 @@ jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar a
 
 ![Placement](runs/placement.png)
 
-**Status: not signed off.** The design is placed and a trial clock tree has been built. Routing, GDS and the full sign-off run are open (see Open items).
+**Status: not signed off.** The design is routed to GDS on its final floorplan, but detailed routing leaves violations on the global router's overflow, and the clock tree misses its insertion-delay and skew limits. What is closed and what is open is listed at the end.
 
 ## Targets
 
-Placement figures are from run `place-3`: the RTL of commit `ea1fb63` with the flow of commit `347a91f`. The trial clock tree `cts-3` is built on that placement, and its clock figures come from the project's scripts in `scripts/sta/`. The runs are listed in `runs/runs.rst`.
+Figures come from the runs in `runs/runs.rst`. The layout is the RTL of commit `ea1fb63` (frozen, see below) placed, clocked and routed with the flow of commits `f82977f` (floorplan and placement, `place-4`), `4300db1` (tree `cts-5` and global route `grt-6`) and `8a44ddb` (detailed route `route-2`). Clock figures come from the project's scripts in `scripts/sta/`.
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| setup, cruise, ss_100C_1v60 with OCV, placed | slack >= 0 | +0.761 ns (TNS 0) | place-3 |
-| setup, approach and shift, ss, placed | slack >= 0 | approach +3.541 ns, shift +3.541 ns | place-3 |
-| hold, every mode, ff_n40C_1v95, placed | slack >= 0 | +0.022 ns (cruise and approach), +0.088 ns (shift) | place-3 |
-| clk_core skew, cruise and approach | 0.6 ns | 4.21 ns at ss, derated, over 9,513 clock pins (trial tree, over) | cts-3 |
-| insertion delay, port to sinks, ss, derated | 3.5 ns | 7.53 ns, 0.75 ns of it port to clk_core (trial tree, over) | cts-3 |
-| starting utilization (placeable area) | 44% | 44.1% (482,963 um2 of cells over 1,095,301 um2) | place-3 |
-| standard-cell idle power / full load, cruise | 15% | 2.3% (estimate, synthesized netlist, no tree, tt) | power-1 |
-| update latency after a pair's last bin | 800 cycles | 760 | bench `workload`, `dense` |
-| bins accepted per 1,000 cycles | 1,000 | 1,000 | bench `workload` |
-| static IR drop per rail | 3% | not run | |
-| fall-minus-rise delay, clock ports to clk_core | 60 ps | -58.5 ps worst (clk_lo, tt); 9 of 9 port, mode and corner sessions within the limit | cts-3 |
-| netlist rate-switch simulation, shortest clk_core phase | 5.7 ns | 5.749 ns (ff), 5.775 ns (ss), SDF from placement estimates, not the final netlist | cts-3 |
-| sign-off in every mode | SIGNOFF PASS | not run (function checks pass) | |
+ROUTE_TABLE
 
-Synthesized cells: 63,316 including the eight macros (482,963 um2 of standard cells) at `CFAR_REF` = 8 (the flow's delay-oriented mapping; 61,432 at the first synthesis with `CFAR_REF` = 16). The planned 38,000 is an estimate; the tracker alone is about 30,000 cells. `CFAR_REF` is set to 8, the accepted value nearest the planned count.
+Synthesized cells: 63,316 including the eight macros (482,963 um2 of standard cells) at `CFAR_REF` = 8 (the flow's delay-oriented mapping; 61,432 at the first synthesis with `CFAR_REF` = 16). The planned 38,000 is an estimate, and the tracker alone is about 30,000 cells. `CFAR_REF` is set to 8, the accepted value nearest the planned count.
+
+## RTL freeze
+
+The RTL is frozen at commit `ea1fb63`, which is the last commit that changed `rtl/`. Later RTL changes need a reason from a report, a review or a failing test.
+
+| item | value |
+| --- | --- |
+| synthesized cells | 63,316 (eight macros included) |
+| synthesized standard-cell area | 482,963 um2 (synthesis report), 483,215 um2 as `scripts/sta/utilization.tcl` counts it |
+| die | 2,219.96 x 1,635.30 um, 3,630,300 um2 |
+| core | (15.18, 24.48) to (2,204.78, 1,610.24) um |
+| starting utilization | 44.2% of the placeable area (1,093,504 um2) |
+
+The outline gives 44% starting utilization with the routing corridors along the list and history macros (`runs/flow_outline.rst`).
 
 ## Verification
 
