@@ -111,7 +111,15 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 7,300 tracks (grt-6)
      - not run
      - 482,963
-ROUTE_ROW
+   * - route-2, signoff-1
+     - ``ea1fb63`` (flow ``8a44ddb``)
+     - detailed route, fill cells, GDS, full sign-off
+     - -10.956 / -2,903; -5.169; met
+     - -0.069 / -0.720 (ff)
+     - 7,300 tracks (grt-6)
+     - 5,808 router violations; 4,276 DRC markers
+     - 482,963 synthesized; 661,630 placed
+
 Clock trees, ``clk_core`` in cruise at ss, derated:
 
 .. list-table::
@@ -163,6 +171,12 @@ Sign-off runs of the function group (``signoff run signoff/trk.toml --only lock,
    * - function-3
      - ``ac9f7cb``
      - PASS; lines 99.5%, branches 96.5%; mutants 29 of 30 and 17 of 20
+   * - function-4
+     - ``9db59af``
+     - PASS; mutants 29 of 30 and 18 of 20 (the ``ties`` case catches mutant 98)
+   * - signoff-1
+     - ``8a44ddb`` (layout of route-2)
+     - FAIL, 21 checks pass; placement, routing, antenna, drc, lvs, slack, clocks and electrical fail (``signoff_full.rst``); lines 99.7%, branches 97.4%
    * - early-1
      - ``d309cd3``
      - PARTIAL (the best an early run gives): lock, placement taps, sdc, constrained and exceptions pass on ``3_place.odb``; 79,269 timed endpoints, 20 exceptions
@@ -181,7 +195,7 @@ Project scripts on the trial tree ``cts-3`` (``scripts/sta/run_checks.sh``, one 
    * - ``clk_core`` skew at ss, derated
      - FAIL, 4.205 ns over 9,513 clock pins in cruise (limit 0.6 ns)
 
-Continuous integration on a clean clone of commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30.
+Continuous integration on a clean clone of commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
 
 The proof of the report FIFO's Gray stepping (``scripts/sim/gray_proof.sh``, abc pdr with z3) passed on commit ``ac9f7cb`` in 7 minutes.
 
