@@ -128,8 +128,71 @@ the flops are already scan flops, and read 48.70%. The specification counts the
 synthesized cells, so it now takes their area from the synthesized database and
 the placeable area from the floorplan.
 
-Not run
--------
+Final layout
+------------
 
-The sign-off command has not yet run on a final layout, so none of its timing,
-layout, deck or netlist checks has a result here.
+Run signoff-1 read the layout of route-2 (``6_final.odb`` and ``6_final.gds``)
+with ``--record``, which wrote ``runs/signoff.csv``. It took 17 minutes on 8
+jobs::
+
+   SIGNOFF FAIL trk (not signed off): 21 passed; failed: placement, routing, antenna, drc, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, grid, equiv, crossings, coverage, parasitics, corners, macros, constrained, sdc, exceptions, power, gatesim, ir, rtl, mutants, goals
+     - pass; lines 99.7%, branches 97.4%, mutants 96.7% and 90%, 1,053 crossings, IR drop 0.35% (6.28 mV), 153.96 mW on the workload
+   * - placement
+     - 3 buffers up to 27.6 um from a tap
+   * - routing
+     - 5,808 router violations, 410 shorts between nets
+   * - antenna
+     - 775 nets, worst ratio 1,636 against 400
+   * - drc
+     - 4,276 markers, most of them m1.2 (2,043) and m2.2 (1,673)
+   * - lvs
+     - 54 shorts; 10,155 and 13,154 wires touching the macros' inner met1
+   * - slack
+     - setup -10.956 ns in cruise at ss (891 endpoints), -5.169 ns in approach at ss, -1.300 ns in cruise at tt; hold -0.069 ns at ff (34 endpoints), -0.042 ns at tt
+   * - clocks
+     - leg enable registers on the port clocks without a tree, clock slew 239 ps at tt on 100 pins (limit 150), port skew 0.505 ns on 2 port registers (limit 0.5)
+   * - electrical
+     - 2,238 pins over the slew limit at ss (worst 12.71 ns), 106 over their capacitance limit
+
+The worst paths of each mode and corner are in ``build/signoff/full/timing``. The
+worst setup path in cruise at ss runs from ``u_tracker.u_mul.product[14]`` to
+``u_tracker.track_word[355]`` through nets that the router detoured around the
+overflow and that no repair after global routing buffered.
+
+Own checks on the final layout (``make signoff-own``, with the command's SPEF
+except for the rate-switch SDF, which extracts the routed database itself):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock skew
+     - FAIL, 1.858 ns in approach at ss with derates; over in all 6 sessions
+   * - insertion delay
+     - FAIL, 5.467 ns from clk_lo in approach at ss; within 3.5 ns at tt and ff
+   * - clock edges
+     - PASS, worst -38.3 ps (clk_lo, ss)
+   * - utilization
+     - PASS, 44.19% at the floorplan, 60.51% final
+   * - scan shift
+     - PASS, eight chains of 89 to 1,357 flops
+   * - four-state reset
+     - PASS
+   * - idle-to-full power
+     - PASS, 3.69% (2.817 of 76.424 mW at tt)
+   * - rate switch at ss and ff
+     - FAIL at both corners, 20 corrupted detections in each run; shortest
+       phases 5.785 and 5.789 ns at ss and the same at ff, which was not
+       explained (the two SDF files differ)
+
+Scan shift and the four-state reset ran on the final netlist without delays.
+The idle-to-full power uses the tt SPEF of the command and the activity of the
+bench's idle and sustained runs on the final netlist.
