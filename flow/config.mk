@@ -81,10 +81,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
 # routing and the reports show where it lies. The run record counts it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_REPORT_METRICS = 1
-# Leave antenna repair out of global routing. The global router's incremental
-# route after the diodes ended with GRT-0232 on the remaining congestion, because
-# it does not keep overflow as the first route does.
-export SKIP_ANTENNA_REPAIR = 1
+# Antenna repair after global routing keeps the overflow (flow/route_layers.tcl).
+# One round, because each round routes the nets with diodes again through the
+# congested strips.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 # Detailed route
 # Stop after 16 passes, which bounds the run while met1 shorts remain in the
 # strips beside the list and history macros, and repair no antennas after it,

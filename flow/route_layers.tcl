@@ -36,6 +36,41 @@ if {[info commands trk_stock_global_route] eq ""} {
   }
 }
 
+# Keep the port buffers
+# Timing repair after global routing removed the buffers of five scan ports,
+# which sign-off's electrical check requires at every switching port.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[string match *__buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "route_layers: kept $kept port buffers from repair"
+
+# Let antenna repair keep the overflow as well
+# Its incremental route otherwise stops the stage with GRT-0232 on the overflow
+# that the first route kept. The ratio margin leaves room for the rule of the
+# sign-off deck.
+if {[info commands trk_stock_repair_antennas] eq ""} {
+  rename repair_antennas trk_stock_repair_antennas
+  proc repair_antennas {args} {
+    foreach {flag value} {-allow_congestion {} -ratio_margin 30} {
+      if {[lsearch -exact $args $flag] < 0} {
+        lappend args $flag {*}$value
+      }
+    }
+    trk_stock_repair_antennas {*}$args
+  }
+}
+
 # Let legalization reach further than its default of 500 sites and 100 rows
 # Repair after global routing buffers a long wire along its straight line, which
 # can cross a macro, and 12 such buffers found no site within the default reach
