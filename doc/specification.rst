@@ -100,6 +100,8 @@ The tree is built in this order:
 
 Insertion delay is measured as sign-off times it, with the 5% late derate, so the 3.5 ns limit leaves 3.33 ns of nominal delay at ss. The budget is 0.3 ns for the port driver and legs, 0.2 ns for each mux, 0.6 ns for the trunk to the root gates, 0.4 ns for a root gate and 1.6 ns for the tree below it. The farthest macro clock pin sets the tree's depth. Skew within ``clk_core`` must stay within 0.6 ns in both rate modes.
 
+The slew at each pin of the clock trees must stay within the 0.75 ns limit of the constraints, or within the pin's Liberty limit where that is lower. This covers the clock ports, the muxes, gates, buffers and inverters with their inputs and outputs, and the register and macro clock pins of every clock in the mode. The limit applies to the late slew of both edges, in all three modes at ss, tt and ff, and the tree must meet it at ss. You can measure it on the final layout with ``make signoff-clock_slew``, which runs one timing session per mode and corner and fails on a pin over its limit or a pin without one.
+
 Modes
 -----
 

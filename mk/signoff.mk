@@ -16,7 +16,7 @@ SIGNOFF_CORNERS = ss tt ff
 # the command on parasitics of their own, and the other checks follow the command
 # on its parasitics.
 SIMULATION_CHECKS = rate_switch_ss rate_switch_ff
-TIMING_CHECKS = clock_skew insertion_delay clock_edges utilization scan_shift reset_xcheck power_ratio
+TIMING_CHECKS = clock_skew clock_slew insertion_delay clock_edges utilization scan_shift reset_xcheck power_ratio
 OWN_CHECKS = $(SIMULATION_CHECKS) $(TIMING_CHECKS)
 
 .PHONY: signoff signoff-command signoff-own signoff-summary $(addprefix signoff-,$(OWN_CHECKS))
@@ -88,6 +88,9 @@ STA_CHECK = STA_WORK=$(OWN_WORK)/sta \
 
 signoff-clock_skew:
 	$(call own_check,clock_skew,clock_skew,$(STA_CHECK) clock_skew $(FINAL_ODB) "$(SIGNOFF_CORNERS)" $(CORE_MODES))
+
+signoff-clock_slew:
+	$(call own_check,clock_slew,clock_slew,$(STA_CHECK) clock_slew $(FINAL_ODB) "$(SIGNOFF_CORNERS)" $(ALL_MODES))
 
 signoff-insertion_delay:
 	$(call own_check,insertion_delay,insertion_delay,$(STA_CHECK) insertion_delay $(FINAL_ODB) "$(SIGNOFF_CORNERS)" $(CORE_MODES))

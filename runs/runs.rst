@@ -224,7 +224,7 @@ Sign-off runs of the function group (``signoff run signoff/trk.toml --only lock,
      - ``d309cd3``
      - PARTIAL (the best an early run gives): lock, placement taps, sdc, constrained and exceptions pass on ``3_place.odb``; 79,269 timed endpoints, 20 exceptions
 
-Project scripts on the trial tree ``cts-3`` (``scripts/sta/run_checks.sh``, one session per mode and corner):
+Project scripts (``scripts/sta/run_checks.sh``, one session per mode and corner), on the trial tree ``cts-3`` unless the row names another layout:
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,8 @@ Project scripts on the trial tree ``cts-3`` (``scripts/sta/run_checks.sh``, one 
      - FAIL, 7.530 ns from ``clk_hi`` in cruise (limit 3.5 ns)
    * - ``clk_core`` skew at ss, derated
      - FAIL, 4.205 ns over 9,513 clock pins in cruise (limit 0.6 ns)
+   * - clock-path slew at each clock-tree pin, every mode at ss, tt and ff, on the final layout of route-3 with the parasitics of signoff-2 (``own_checks_clock_slew.rst``)
+     - FAIL, 9 of 9 sessions; worst 1.903 ns at ``u_ingest.fr_data[2]`` at ss (limit 0.75 ns), 20 of 13,018 pins over in cruise and approach, 22 of 13,037 in shift; 1.318 ns at tt and 0.919 ns at ff on the same pin only
 
 Continuous integration on a clean clone of commit ``6714be5`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 25. On commit ``d96cdaf``: 8 passed, 0 failed in 31 minutes. On commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
 
