@@ -38,22 +38,9 @@ if {[info commands trk_stock_global_route] eq ""} {
 
 # Keep the port buffers
 # Timing repair after global routing removed the buffers of five scan ports,
-# which sign-off's electrical check requires at every switching port.
-set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {[string match *__buf_* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "route_layers: kept $kept port buffers from repair"
+# which sign-off's electrical check requires at every switching port. Marking
+# them don't-touch instead stopped hold repair on the input ports (RSZ-3009).
+set ::env(SKIP_BUFFER_REMOVAL) 1
 
 # Let antenna repair keep the overflow as well
 # Its incremental route otherwise stops the stage with GRT-0232 on the overflow
