@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl \
   flow/tapcell.tcl flow/sites.tcl flow/clock_cells.tcl flow/pdn.tcl flow/pdn_pins.tcl
 PLACE_INPUTS = flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl \
   flow/place_repair.tcl flow/cell_padding.tcl
-CTS_INPUTS = flow/clock_trunk.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
+CTS_INPUTS = flow/clock_trunk.tcl flow/port_buffers.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
   flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/route_layers.tcl flow/cell_padding.tcl
 ROUTE_INPUTS =

@@ -2,6 +2,7 @@
 
 # Read the constraints again with the tree built, so that the port budgets count
 # from the registers' mean clock arrival, then repair and legalize.
+source flow/port_buffers.tcl
 source flow/clock_leaves.tcl
 source flow/clock_balance.tcl
 set ::clock_tree_built 1

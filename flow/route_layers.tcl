@@ -36,12 +36,6 @@ if {[info commands trk_stock_global_route] eq ""} {
   }
 }
 
-# Keep the port buffers
-# Timing repair after global routing removed the buffers of five scan ports,
-# which sign-off's electrical check requires at every switching port. Marking
-# them don't-touch instead stopped hold repair on the input ports (RSZ-3009).
-set ::env(SKIP_BUFFER_REMOVAL) 1
-
 # Let antenna repair keep the overflow as well
 # Its incremental route otherwise stops the stage with GRT-0232 on the overflow
 # that the first route kept. The ratio margin leaves room for the rule of the
