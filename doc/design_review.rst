@@ -163,3 +163,13 @@ The trial clock tree and the first global and detailed routes changed the clock 
      - serious
      - Hold back 0.15 of met1, 0.2 of met2 and nothing of met3 and met4, repair timing after global routing with a longer legalization reach, and allow 16 detailed-route passes. Antenna repair stays out of the flow (open item).
      - global route of the final layout (no guide over a macro); routing, DRC and LVS checks
+   * - LR-4
+     - The global router keeps a clock net on met3 and met4 only while it drives no register. 180 clock nets of the tree's upper levels drive registers and span more than 150 um, so they were routed on met1 and met2, up to 2.5 mm long, which added up to 1 ns of latency after the branches had been balanced and gave 1.3 ns of clock slew at tt.
+     - serious
+     - Give each group of registers on such a net a clock buffer beside them (``flow/clock_leaves.tcl``), so that the wide net drives buffers only.
+     - clock-path slew, skew and insertion-delay scripts on the final layout; the sign-off's clock check
+   * - LR-5
+     - Placement buffers the ports before the scan chains are stitched, so the stitched chains reach 13 scan ports straight from their flops, and the sign-off's electrical check wants a buffer at each switching port.
+     - minor
+     - Buffer those ports after the tree (``flow/port_buffers.tcl``).
+     - the sign-off's electrical check

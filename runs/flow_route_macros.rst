@@ -128,6 +128,22 @@ Where those wires came from was not found. A first try had
 failed earlier with GRT-0029, because the session did not exclude the platform's
 don't-use cells and repair_design used a probe cell as a buffer.
 
+A second trial (eco-2) ran on the final database of route-3, with the sign-off's
+SPEF of signoff-2 read for the slow and fast corners, and the fill removed. It
+read the same worst slack as the sign-off (setup -0.970 ns, hold -0.052 ns, total
+negative setup slack -35.146 ns), but its setup repair could not change a net:
+
+- After ``global_route -start_incremental`` the repair stops with RSZ-0074
+  ("Failed to build tree from global routes"), since the global router holds no
+  routes of a routed database. A full ``global_route`` first gives the same
+  error on ``net12958`` ("found route to 1 pins, expected 2").
+- With ``estimate_parasitics -placement`` ahead of the SPEF it stops with
+  EST-0104 ("inconsistent parasitics state").
+- With neither, the first resized cell crashes the session (signal 11 in the
+  global router's callback ``addDirtyNet``).
+
+No detailed route was reached, so eco-2 leaves the ECO stage out of the flow.
+
 Result
 ------
 
