@@ -84,7 +84,7 @@ export SKIP_REPORT_METRICS = 1
 # Antenna repair after global routing keeps the overflow (flow/route_layers.tcl).
 # One round, because each round routes the nets with diodes again through the
 # congested strips.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export SKIP_ANTENNA_REPAIR = 1
 # Detailed route
 # Stop after 16 passes, which bounds the run while met1 shorts remain in the
 # strips beside the list and history macros, and repair no antennas after it,

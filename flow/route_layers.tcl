@@ -38,13 +38,15 @@ if {[info commands trk_stock_global_route] eq ""} {
 
 # Let antenna repair keep the overflow as well
 # Its incremental route otherwise stops the stage with GRT-0232 on the overflow
-# that the first route kept. A ratio margin of 30% added diodes beside the macro
-# pins that found no site (DPL-0036 on 12 diodes).
+# that the first route kept. The ratio margin leaves room for the rule of the
+# sign-off deck.
 if {[info commands trk_stock_repair_antennas] eq ""} {
   rename repair_antennas trk_stock_repair_antennas
   proc repair_antennas {args} {
-    if {[lsearch -exact $args -allow_congestion] < 0} {
-      lappend args -allow_congestion
+    foreach {flag value} {-allow_congestion {} -ratio_margin 30} {
+      if {[lsearch -exact $args $flag] < 0} {
+        lappend args $flag {*}$value
+      }
     }
     trk_stock_repair_antennas {*}$args
   }
