@@ -81,9 +81,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
 # routing and the reports show where it lies. The run record counts it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_REPORT_METRICS = 1
-# Antenna repair after global routing keeps the overflow (flow/route_layers.tcl).
-# One round, because each round routes the nets with diodes again through the
-# congested strips.
+# Leave antenna repair out of global routing. With the overflow kept, the
+# legalizer inside the repair found no site for 11 diodes on one SRAM pin's net
+# (DPL-0036, run record "Antenna repair after global routing").
 export SKIP_ANTENNA_REPAIR = 1
 # Detailed route
 # Stop after 16 passes, which bounds the run while met1 shorts remain in the

@@ -38,15 +38,12 @@ if {[info commands trk_stock_global_route] eq ""} {
 
 # Let antenna repair keep the overflow as well
 # Its incremental route otherwise stops the stage with GRT-0232 on the overflow
-# that the first route kept. The ratio margin leaves room for the rule of the
-# sign-off deck.
+# that the first route kept. The flow skips the repair for now (flow/config.mk).
 if {[info commands trk_stock_repair_antennas] eq ""} {
   rename repair_antennas trk_stock_repair_antennas
   proc repair_antennas {args} {
-    foreach {flag value} {-allow_congestion {} -ratio_margin 30} {
-      if {[lsearch -exact $args $flag] < 0} {
-        lappend args $flag {*}$value
-      }
+    if {[lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
     }
     trk_stock_repair_antennas {*}$args
   }

@@ -151,6 +151,62 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 183 tracks (grt-16)
      - not run
      - 482,963
+   * - cts-8
+     - ``ea1fb63`` (flow ``7c9b265``, clean clone)
+     - tree with 376 leaf buffers before 1,524 clock pins on 180 nets and 13 scan port buffers (``flow_clock_leaves.rst``)
+     - balance target 4.962 ns on placement estimates (4.668 in cts-7)
+     - skew 1.224 ns derated at ss in cruise on ``4_cts.odb`` (1.143 on cts-7)
+     - not run
+     - not run
+     - 482,963
+   * - cts-9, cts-10
+     - ``ea1fb63`` (trial settings on cts-8)
+     - tree with buffers every 300 um (cts-9) and 1,000 um (cts-10) instead of 600
+     - balance target 5.044 ns (cts-9) and 5.301 ns (cts-10); skew 1.355 ns on cts-9
+     -
+     - not run
+     - not run
+     - 482,963
+   * - grt-17
+     - ``ea1fb63`` (flow ``af3f9f7``)
+     - global route; port buffers marked don't-touch
+     - stopped in hold repair, RSZ-3009 on ``fft_data[26]``
+     -
+     - not reached
+     - not run
+     - 482,963
+   * - grt-18, grt-20, ant-1
+     - ``ea1fb63`` (flow ``7c9b265`` and ``85f54ad``)
+     - global route with antenna repair that keeps the overflow (``flow_antenna.rst``)
+     - stopped in the repair's legalization, DPL-0036 on 12 (margin 30%) and 11 (stock margin) diodes of the ``csb0`` net of ``u_avg.u_bank_up_a``
+     -
+     - not reached
+     - not run
+     - 482,963
+   * - grt-19
+     - ``ea1fb63`` (flow ``cd7596b``, the stage of ``make signoff``)
+     - global route on cts-8, antenna repair out
+     - -0.038 after repair (1 endpoint)
+     - +0.050
+     - 310 tracks
+     - not run
+     - 482,963
+   * - eco-2
+     - ``ea1fb63`` (trial script on the final database of route-3)
+     - timing repair on the sign-off's SPEF (``flow_route_macros.rst``)
+     - read -0.970 / -35.146; no net changed (RSZ-0074, EST-0104, a crash in the global router)
+     - -0.052
+     -
+     -
+     -
+   * - route-4, signoff-3
+     - ``ea1fb63`` (flow ``cd7596b``, ``make signoff`` in a clean clone)
+     - detailed route (16 passes) on grt-19, fill cells, GDS, full sign-off
+     - -1.592 / -110.1; +2.488; +3.496
+     - -0.046 (ff)
+     - 310 tracks (grt-19)
+     - 283 router violations (265 in the sign-off's count); 92 DRC markers
+     - 482,963 synthesized; 679,802 placed
    * - route-3, signoff-2
      - ``ea1fb63`` (flow ``780beb7``, ``make signoff`` in a clean clone)
      - detailed route (16 passes), fill cells, GDS, full sign-off
@@ -240,7 +296,7 @@ Project scripts (``scripts/sta/run_checks.sh``, one session per mode and corner)
    * - clock-path slew at each clock-tree pin, every mode at ss, tt and ff, on the final layout of route-3 with the parasitics of signoff-2 (``own_checks_clock_slew.rst``)
      - FAIL, 9 of 9 sessions; worst 1.903 ns at ``u_ingest.fr_data[2]`` at ss (limit 0.75 ns), 20 of 13,018 pins over in cruise and approach, 22 of 13,037 in shift; 1.318 ns at tt and 0.919 ns at ff on the same pin only
 
-Continuous integration on a clean clone of commit ``6714be5`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 25. On commit ``d96cdaf``: 8 passed, 0 failed in 31 minutes. On commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
+Continuous integration on a clean clone of commit ``17aee95`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 24; the later commits change only the settings and scripts of the stages after placement, and documents. On commit ``6714be5`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 25. On commit ``d96cdaf``: 8 passed, 0 failed in 31 minutes. On commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
 
 The proof of the report FIFO's Gray stepping (``scripts/sim/gray_proof.sh``, abc pdr with z3) passed on commit ``ac9f7cb`` in 7 minutes.
 

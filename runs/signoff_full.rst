@@ -300,3 +300,64 @@ The summary of that ``make signoff``::
      PASS reset_xcheck: no control output unknown after reset (rate_ack 0, slope_word 100000, gain_word 80, host_valid 0) (11 s)
      PASS power_ratio: idle 2.9586 mW over full 75.6671 mW is 3.91%, limit 15% (389 s)
    signoff: 7 of 10 checks passed
+
+Third run (signoff-3)
+---------------------
+
+``make signoff`` ran in a clean clone of commit ``cd7596b`` on the layout of
+route-4 (tree cts-8 with the leaf and scan port buffers, global route grt-19).
+The command took 17 minutes, and the whole target 38::
+
+   SIGNOFF FAIL trk (not signed off): 21 passed; failed: record; open: routing,
+   antenna, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen,
+   rebuilt, levels, faults
+
+``record`` fails on the figures that moved since signoff-2 (cell area and setup
+slack); they were renewed with
+``--only size,placement,parasitics,slack,routing --record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-2
+     - signoff-3
+   * - routing
+     - 559 router violations in the command's count, 110 shorts
+     - 265 router violations in the command's count, 62 shorts
+   * - antenna
+     - 696 nets
+     - 723 nets
+   * - drc
+     - 158 markers
+     - 92 markers (m1.2 81, m2.2 9, m1.7 2)
+   * - lvs
+     - 34 shorts
+     - 41 shorts
+   * - slack
+     - setup -0.970 ns (cruise, ss); hold -0.052 ns (ff)
+     - setup -1.592 ns (cruise, ss), approach and shift met; hold -0.046 ns (ff)
+   * - clocks
+     - slew 1,317.5 ps at tt on 143 pins; port skew 0.872 ns
+     - slew passes (135.7 ps at tt); port skew 0.794 ns on 34 of 81 registers
+   * - electrical
+     - 718 slew and 25 capacitance misses at ss; 5 scan ports without a port
+       buffer
+     - 797 slew misses at ss (worst 2.542 ns, against 4.636) and 22
+       capacitance misses; every switching port has its buffer
+
+The summary of that ``make signoff``::
+
+   signoff: summary
+     FAIL command: SIGNOFF FAIL trk (not signed off): 21 passed; failed: record; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults (1013 s)
+     PASS rate_switch_ss: ss, shortest clk_core phase high 5.781 ns, low 5.793 ns (limit 5.7 ns), 7 rate changes each resumed within 64 cycles (2277 s)
+     PASS rate_switch_ff: ff, shortest clk_core phase high 5.781 ns, low 5.793 ns (limit 5.7 ns), 7 rate changes each resumed within 64 cycles (2126 s)
+     FAIL clock_skew: 6 of 6 sessions failed; worst: clk_core skew 2.648 ns, limit 0.600 ns (ss_100C_1v60, trk_approach from clk_lo, 9513 pins) (269 s)
+     FAIL clock_slew: 6 of 9 sessions failed; worst: worst clock-path slew 1.1854 ns at clkbuf_leaf_229_clk_trk_regs/A, limit 0.7500 ns (ss_100C_1v60, trk_cruise, 25 of 13796 pins over) (409 s)
+     FAIL insertion_delay: 4 of 6 sessions failed; worst: insertion delay 6.747 ns with the late derate, limit 3.500 ns (ss_100C_1v60, trk_approach from clk_lo) (272 s)
+     PASS clock_edges: 9 of 9 sessions passed; largest: fall minus rise -54.9 ps from clk_scan to clk_core, limit 60 ps either way (ss_100C_1v60, trk_shift, no derates) (382 s)
+     PASS utilization: starting utilization 44.19%, target 44.0% within 0.5 points, final 62.17% (3 s)
+     PASS scan_shift: 8 chains of 89 to 1357 flops shifted intact, standby set before shift (96 s)
+     PASS reset_xcheck: no control output unknown after reset (rate_ack 0, slope_word 100000, gain_word 80, host_valid 0) (11 s)
+     PASS power_ratio: idle 3.2980 mW over full 77.1382 mW is 4.28%, limit 15% (411 s)
+   signoff: 7 of 11 checks passed
