@@ -119,7 +119,10 @@ without derates, and the wire is still 2.5 mm long, now on met3 and met4::
 
 The local clock gate ``u_ingest.u_gate_frame`` hangs on a leaf of the ungated
 tree at 3.9 ns, and its 62 registers are spread over 770 x 351 um, so its own
-tree adds two long nets after the gate. The other late branches are alike. A
-copy of each such gate next to each group of its registers, on a leaf of the
-ungated tree, would keep those branches as short as an ungated leaf, but it was
-not tried.
+tree adds two long nets after the gate. The other late branches are alike.
+
+A trial tree (cts-11) put a copy of each local gate beside each group of its
+registers (boxes of 250 um, 58 copies of 36 gates, a script outside the flow).
+The ungated tree then had 58 more gates to reach, and its latest branch ended at
+5.215 ns on placement estimates, later than the 4.962 ns of cts-8, so the copies
+were left out.

@@ -167,6 +167,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - not run
      - not run
      - 482,963
+   * - cts-11
+     - ``ea1fb63`` (trial script on the flow of ``ca630c9``)
+     - tree with a copy of each local clock gate beside each group of its registers (58 copies of 36 gates)
+     - balance target 5.215 ns on placement estimates (4.962 in cts-8)
+     -
+     - not run
+     - not run
+     - 482,963
    * - grt-17
      - ``ea1fb63`` (flow ``af3f9f7``)
      - global route; port buffers marked don't-touch
