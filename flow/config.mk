@@ -81,10 +81,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
 # routing and the reports show where it lies. The run record counts it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_REPORT_METRICS = 1
-# Leave antenna repair out of global routing. With the overflow kept, the
-# legalizer inside the repair found no site for 11 diodes on one SRAM pin's net
-# (DPL-0036, run record "Antenna repair after global routing").
-export SKIP_ANTENNA_REPAIR = 1
+# Antenna repair after global routing, in five rounds, each of which keeps the
+# overflow and gets past diodes that find no site (flow/route_layers.tcl). In
+# trial ant-2 the rounds took the global router's count from 698 nets to 8.
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 # Stop after 16 passes, which bounds the run while met1 shorts remain in the
 # strips beside the list and history macros, and repair no antennas after it,

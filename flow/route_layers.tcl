@@ -36,16 +36,121 @@ if {[info commands trk_stock_global_route] eq ""} {
   }
 }
 
-# Let antenna repair keep the overflow as well
+# Antenna repair that keeps the overflow and gets past diodes with no site
 # Its incremental route otherwise stops the stage with GRT-0232 on the overflow
-# that the first route kept. The flow skips the repair for now (flow/config.mk).
+# that the first route kept, so each call takes -allow_congestion. The repair
+# puts a macro pin's diodes at the pin and legalizes them within the placer's
+# default reach of 500 sites and 100 rows, which a caller cannot set. Two data
+# inputs of the upper leak macro, din0[23] and din0[29], lie on the core's top
+# edge more than 230 um from any row, so their diodes find no site and the
+# placer stops the repair with DPL-0036 (run record "Antenna repair after global
+# routing"). Each round therefore runs alone. After such a stop the diodes
+# outside the rows are removed, every other cell gets back the placement status
+# that it had, and the nets that got diodes are routed again incrementally, so
+# that the other nets keep their jumpers. A diode that could not be placed near
+# its pin is left out; the sign-off lists the antenna rules that such nets still
+# break.
+proc trk_row_spans {} {
+  set spans [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set r [$row getBBox]
+    dict lappend spans "[$r yMin] [$r yMax]" [list [$r xMin] [$r xMax]]
+  }
+  return $spans
+}
+
+proc trk_in_row {spans inst} {
+  set box [$inst getBBox]
+  set key "[$box yMin] [$box yMax]"
+  if {[dict exists $spans $key]} {
+    foreach span [dict get $spans $key] {
+      if {[lindex $span 0] <= [$box xMin] && [$box xMax] <= [lindex $span 1]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 if {[info commands trk_stock_repair_antennas] eq ""} {
   rename repair_antennas trk_stock_repair_antennas
   proc repair_antennas {args} {
+    set rounds 1
+    set index [lsearch -exact $args -iterations]
+    if {$index >= 0} {
+      set rounds [lindex $args [expr {$index + 1}]]
+      set args [lreplace $args $index [expr {$index + 1}]]
+    }
     if {[lsearch -exact $args -allow_congestion] < 0} {
       lappend args -allow_congestion
     }
-    trk_stock_repair_antennas {*}$args
+    set block [ord::get_db_block]
+    set repaired 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set status [dict create]
+      foreach inst [$block getInsts] {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+      }
+      if {![catch {trk_stock_repair_antennas -iterations 1 {*}$args} result]} {
+        set repaired $result
+        puts "route_layers: antenna round $round done"
+        continue
+      }
+      if {![string match *DPL-0036* $result]} {
+        error $result
+      }
+      # Remove the new diodes that the placer left outside the rows, and route
+      # again only the nets that got diodes, so that the other nets keep their
+      # jumpers
+      global_route -start_incremental
+      set removed 0
+      set kept {}
+      set pins {}
+      set spans [trk_row_spans]
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name]} {
+          if {[$inst getPlacementStatus] ne [dict get $status $name]} {
+            $inst setPlacementStatus [dict get $status $name]
+          }
+          continue
+        }
+        if {[trk_in_row $spans $inst]} {
+          $inst setPlacementStatus PLACED
+          lappend kept $inst
+          continue
+        }
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net eq "NULL"} {
+            continue
+          }
+          foreach sink [$net getITerms] {
+            if {[[[$sink getInst] getMaster] isBlock]} {
+              lappend pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+            }
+          }
+          $term disconnect
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+      foreach inst $kept {
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL"} {
+            $term disconnect
+            $term connect $net
+          }
+        }
+      }
+      # Legalize whatever else the stop left, with the wider reach below
+      detailed_placement
+      global_route -end_incremental
+      puts "route_layers: antenna round $round stopped on DPL-0036; kept [llength $kept] new diodes, removed $removed with no site, on [lsort -unique $pins]"
+      set repaired 1
+    }
+    return $repaired
   }
 }
 
