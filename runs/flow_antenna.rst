@@ -24,23 +24,85 @@ stock margin) both stopped in the legalization inside ``repair_antennas``::
 grt-18 found 1,095 violations and failed on 12 diodes. grt-12, on the tree of
 cts-7, had placed all of its 1,543 diodes.
 
-A trial (ant-1) on the database of grt-19 routed the block again, ran the repair
-and listed the diodes. It inserted 1,376 diodes and failed on the same 11. All 11
-sit on one net, the chip select ``csb0`` of ``u_avg.u_bank_up_a``, driven by the
-repair buffer ``wire21381``::
+A trial (ant-1) on the database of grt-19 routed the block again and ran the
+repair, which inserted 1,376 diodes and again stopped on 11. The diodes that it
+then listed, on the chip select ``csb0`` of ``u_avg.u_bank_up_a``, were taken by
+their numbers from the log of grt-20, but the numbers differ from run to run, and
+those eleven had in fact been placed. The earlier reading that all failures sit
+on that net was wrong.
 
-   ANTENNA_610 at 747.04 1577.6 status PLACED net net21378: ANTENNA_620/DIODE ...
-     ANTENNA_610/DIODE u_avg.u_bank_up_a.u_macro/csb0 wire21381/X
+Diodes without a site
+---------------------
 
-The pin lies at (758.8, 1568.2) on the west edge of the macro, 40 um below the
-core's top edge. West of it is the 60 um channel to ``u_avg.u_leak_up``, under a
-soft blockage, where 40 rows of 39.6 um reach above y = 1,500 um. Above
-y = 1,450 um the channel holds 145 cells with 1,343 of its 6,260 um2 of rows, so
-free sites lie within the legalizer's default reach of 500 sites and 100 rows.
-Why the legalizer inside the repair found none for these eleven diodes was not
-found. The macro pins have a gate area of only 0.06 um2 in the flow's LEF copy,
-so a long wire to such a pin needs many diodes.
+A second trial (ant-2) repeated ant-1 and wrote the database after the stop. The
+eleven diodes that the placer named all belong to the net of
+``u_avg.u_leak_up.u_macro/din0[23]``::
 
-Antenna repair stays out of the flow (``SKIP_ANTENNA_REPAIR = 1``). A driver next
-to each SRAM input pin, which keeps the wire on the gate side short, would need
-one diode at most, but it was not tried.
+   [INFO DPL-0034] Detailed placement failed on the following 11 instances:
+   [INFO DPL-0035]  ANTENNA_970
+   ...
+   ANTENNA_970 at 449.02 1632.88 orient R0 status PLACED net net21400:
+     u_avg.u_leak_up.u_macro/din0[23] wire21403/X
+
+The upper leak macro stands in the north-west corner at R180, so its port 0 pins
+face the core's top edge, 1.74 um away, with no row between. The pin lies at
+x = 449 um, 259 um from the rows of the channel east of the macro, and the macro
+reaches 416 um below it. The repair starts each diode at its macro pin and
+legalizes it with the placer's default reach of 500 sites (230 um) and 100 rows
+(272 um), which the repair's call does not let a user change, so no site lies
+within reach.
+
+Fix
+---
+
+``flow/route_layers.tcl`` now runs the repair one round at a time. After a
+round that stops on DPL-0036, the diodes outside the rows are removed, every
+other cell gets back its placement status, and the nets that got diodes are
+routed again incrementally, so that the other nets keep their jumpers. A first
+version routed the whole block again after each stop, which dropped every jumper
+and took 23 minutes for five rounds, leaving 196 nets over the limit with 3,637
+diodes.
+
+On the database of grt-19 (ant-2, 8 threads, ``973484a``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - violations found
+     - after jumpers
+     - diodes kept
+     - diodes removed (pin)
+   * - 1
+     - 698
+     - 552
+     - 1,469
+     - 11 (``din0[23]``)
+   * - 2
+     - 81
+     - 75
+     - 339
+     - 12 (``din0[23]``, ``din0[29]``)
+   * - 3
+     - 27
+     - 27
+     - 183
+     - 12
+   * - 4
+     - 20
+     - 19
+     - 130
+     - 12
+   * - 5
+     - 14
+     - 14
+     - 90
+     - 12
+
+``check_antennas`` then found 8 nets (8 pins) over the limit, with 2,211 diodes
+in the block. The first route took 264 s and the five rounds 163 s. The figures
+are the global router's, on global routes; the detailed routes that follow
+differ, and only the sign-off's antenna check on the final layout counts. The
+repair went into the flow with ``SKIP_ANTENNA_REPAIR = 0`` and five rounds.
+Repair after detailed routing stays out, because each of its rounds routes the
+block again.

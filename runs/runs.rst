@@ -186,9 +186,17 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
    * - grt-18, grt-20, ant-1
      - ``ea1fb63`` (flow ``7c9b265`` and ``85f54ad``)
      - global route with antenna repair that keeps the overflow (``flow_antenna.rst``)
-     - stopped in the repair's legalization, DPL-0036 on 12 (margin 30%) and 11 (stock margin) diodes of the ``csb0`` net of ``u_avg.u_bank_up_a``
+     - stopped in the repair's legalization, DPL-0036 on 12 (margin 30%) and 11 (stock margin) diodes; ant-1 named the wrong net (``flow_antenna.rst``)
      -
      - not reached
+     - not run
+     - 482,963
+   * - ant-2
+     - ``ea1fb63`` (flow ``973484a``)
+     - antenna repair in single rounds on the database of grt-19 (``flow_antenna.rst``): 8 nets over the limit on global routes (698 before), 2,211 diodes
+     - not timed
+     -
+     - not read
      - not run
      - 482,963
    * - grt-19
