@@ -161,7 +161,7 @@ The trial clock tree and the first global and detailed routes changed the clock 
    * - LR-3
      - With a third of met1 and met2 and a tenth of met3 and met4 held back, global routing still lacked about 10% of the tracks in those strips and sent 134 nets over the macros, whose obstructions no detailed route can clear. The same wires gave 5,276 of the 5,808 router violations and the LVS shorts against the macros.
      - serious
-     - Hold back 0.15 of met1, 0.2 of met2 and nothing of met3 and met4, repair timing after global routing with a longer legalization reach, and allow 16 detailed-route passes. Antenna repair stays out of the flow (open item).
+     - Hold back 0.15 of met1, 0.2 of met2 and nothing of met3 and met4, repair timing after global routing with a longer legalization reach, and allow 16 detailed-route passes. Antenna repair after global routing followed later (LR-6).
      - global route of the final layout (no guide over a macro); routing, DRC and LVS checks
    * - LR-4
      - The global router keeps a clock net on met3 and met4 only while it drives no register. 180 clock nets of the tree's upper levels drive registers and span more than 150 um, so they were routed on met1 and met2, up to 2.5 mm long, which added up to 1 ns of latency after the branches had been balanced and gave 1.3 ns of clock slew at tt.
@@ -173,3 +173,13 @@ The trial clock tree and the first global and detailed routes changed the clock 
      - minor
      - Buffer those ports after the tree (``flow/port_buffers.tcl``).
      - the sign-off's electrical check
+   * - LR-6
+     - Antenna repair after global routing stops the stage with DPL-0036. It starts a macro pin's diodes at the pin and legalizes them within a fixed reach of 230 um and 272 um, and the port 0 inputs of the upper leak macro face the core's top edge with no row in reach.
+     - serious
+     - Run the repair one round at a time, and after such a stop remove the diodes outside the rows and route again only the nets that got diodes (``flow/route_layers.tcl``). Five rounds took the global router's count from 698 nets to 6. The pins out of reach keep no diode (open item).
+     - antenna repair log of the global route; the sign-off's antenna check on the final layout (233 nets, open)
+   * - LR-7
+     - Long nets that the repair at global route buffers across the south strip are routed two to four times their global length in detail, on met1 and met2, where the strip is crowded. The worst cruise path of route-4 lost about 1.5 ns of setup from global to detailed route on such nets (0.157 pF of wire estimated at global route against 0.669 pF extracted).
+     - serious
+     - Open. The strip needs fewer cells or more tracks, which is a floorplan and placement change.
+     - the sign-off's setup figures; routed lengths per layer of the worst path's nets

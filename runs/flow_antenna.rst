@@ -106,3 +106,49 @@ differ, and only the sign-off's antenna check on the final layout counts. The
 repair went into the flow with ``SKIP_ANTENNA_REPAIR = 0`` and five rounds.
 Repair after detailed routing stays out, because each of its rounds routes the
 block again.
+
+Release run
+-----------
+
+``make signoff`` in a clean clone of ``973484a`` ran the stage on the tree of
+cts-8 (grt-21). The rounds went as in ant-2, with the diodes of one pin of the
+same macro, ``din0[19]``, removed in each::
+
+   [INFO GRT-0012] Found 698 antenna violations.
+   route_layers: antenna round 1 stopped on DPL-0036; kept 1472 new diodes,
+     removed 11 with no site, on {u_avg.u_leak_up.u_macro/din0[19]}
+   ...
+   route_layers: antenna round 5 stopped on DPL-0036; kept 57 new diodes,
+     removed 11 with no site, on {u_avg.u_leak_up.u_macro/din0[19]}
+   [INFO ANT-0002] Found 6 net violations.
+
+The stage took 18 min 43 s on 8 threads (grt-19 took 13 min 35 s) and kept
+2,158 diodes. The sign-off on the routed layout (route-5, signoff-4) counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3 (no repair)
+     - signoff-4 (repair at global route)
+   * - nets over an antenna rule
+     - 723
+     - 233
+   * - router violations after 16 passes
+     - 283
+     - 394
+   * - DRC markers
+     - 92
+     - 136
+   * - hold at ff
+     - -0.046 ns, 14 endpoints
+     - -0.118 ns, 25 endpoints
+
+The 233 nets that remain break the rule on the detailed routes, which differ
+from the global ones that the repair judged. Repair after detailed routing
+would take them on, at the cost of a detailed route for each round, and was not
+run. The router left more violations in the same two strips, the south strip
+above the east bank row and north of the list macro, where 126 and 55 of the
+diodes stand. Which share of the increase the diodes cause was not measured. The worst hold path, from ``u_report.rb_det_req`` to ``u_detlist.rd_en``,
+has its capture clock 0.91 ns after its launch clock at tt (run record "Worst
+paths"); the repair at global route had left it with hold met.

@@ -215,6 +215,22 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      -
      -
      -
+   * - grt-21
+     - ``ea1fb63`` (flow ``973484a``, the stage of ``make signoff``)
+     - global route on cts-8 with antenna repair in five single rounds (``flow_antenna.rst``): 6 nets over the limit on global routes, 2,158 diodes
+     - -0.038 after repair (1 endpoint)
+     - +0.050
+     - 310 tracks
+     - not run
+     - 482,963
+   * - route-5, signoff-4
+     - ``ea1fb63`` (flow ``973484a``, ``make signoff`` in a clean clone)
+     - detailed route (16 passes, 3 h 05 min) on grt-21, fill cells, GDS, full sign-off; 233 antenna nets (723 on signoff-3)
+     - -1.574 / -259.5; +2.490; +3.496
+     - -0.212 (ss), -0.194 (tt), -0.118 (ff)
+     - 310 tracks (grt-21)
+     - 394 router violations (370 in the sign-off's count); 136 DRC markers
+     - 482,963 synthesized; 685,202 placed
    * - route-4, signoff-3
      - ``ea1fb63`` (flow ``cd7596b``, ``make signoff`` in a clean clone)
      - detailed route (16 passes) on grt-19, fill cells, GDS, full sign-off
@@ -286,6 +302,12 @@ Sign-off runs of the function group (``signoff run signoff/trk.toml --only lock,
    * - function-4
      - ``9db59af``
      - PASS; mutants 29 of 30 and 18 of 20 (the ``ties`` case catches mutant 98)
+   * - signoff-4
+     - ``973484a`` (layout of route-5)
+     - OPEN, 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical open (``signoff_full.rst``); lines 99.7%, branches 97.4%; mutants 29 of 30 and 18 of 20
+   * - signoff-3
+     - ``cd7596b`` (layout of route-4)
+     - FAIL, 21 checks pass; record on the figures that moved from signoff-2; routing, antenna, drc, lvs, slack, clocks and electrical open
    * - signoff-2
      - ``6714be5`` (layout of route-3)
      - FAIL, 20 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical open; placement fails on a pending row that no longer has anything to cover, record on the figures that moved from signoff-1; lines 99.7%, branches 97.4%
@@ -312,7 +334,7 @@ Project scripts (``scripts/sta/run_checks.sh``, one session per mode and corner)
    * - clock-path slew at each clock-tree pin, every mode at ss, tt and ff, on the final layout of route-3 with the parasitics of signoff-2 (``own_checks_clock_slew.rst``)
      - FAIL, 9 of 9 sessions; worst 1.903 ns at ``u_ingest.fr_data[2]`` at ss (limit 0.75 ns), 20 of 13,018 pins over in cruise and approach, 22 of 13,037 in shift; 1.318 ns at tt and 0.919 ns at ff on the same pin only
 
-Continuous integration on a clean clone of commit ``ca630c9`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 29 minutes, placement 23; the later commits change only documents. On commit ``17aee95``: 8 passed, 0 failed in 31 minutes, placement 24. On commit ``6714be5`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 25. On commit ``d96cdaf``: 8 passed, 0 failed in 31 minutes. On commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
+Continuous integration on a clean clone of commit ``e7fccde`` (``bash .ci/run`` with an empty home, at the lowest priority beside route-5 and an ECO trial): 8 passed, 0 failed in 34 minutes; the later commits change only documents and add the trial ECO scripts, which CI does not run. On commit ``ca630c9``: 8 passed, 0 failed in 29 minutes, placement 23. On commit ``17aee95``: 8 passed, 0 failed in 31 minutes, placement 24. On commit ``6714be5`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 25. On commit ``d96cdaf``: 8 passed, 0 failed in 31 minutes. On commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
 
 The proof of the report FIFO's Gray stepping (``scripts/sim/gray_proof.sh``, abc pdr with z3) passed on commit ``ac9f7cb`` in 7 minutes.
 

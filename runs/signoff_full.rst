@@ -361,3 +361,62 @@ The summary of that ``make signoff``::
      PASS reset_xcheck: no control output unknown after reset (rate_ack 0, slope_word 100000, gain_word 80, host_valid 0) (11 s)
      PASS power_ratio: idle 3.2980 mW over full 77.1382 mW is 4.28%, limit 15% (411 s)
    signoff: 7 of 11 checks passed
+
+Fourth run (signoff-4)
+----------------------
+
+``make signoff`` ran in a clean clone of commit ``973484a`` on the layout of
+route-5 (tree cts-8, global route grt-21 with antenna repair). The flow from
+global routing to GDS took 3 h 27 min, the command 21 minutes and the whole
+sign-off target 45::
+
+   SIGNOFF OPEN trk (not signed off): 22 passed; open: routing, antenna, drc,
+   lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+   levels, faults
+
+``record`` passes against the figures of signoff-3 in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-3
+     - signoff-4
+   * - routing
+     - 265 router violations in the command's count, 62 shorts
+     - 370 router violations in the command's count, 87 shorts
+   * - antenna
+     - 723 nets
+     - 233 nets
+   * - drc
+     - 92 markers (m1.2 81, m2.2 9, m1.7 2)
+     - 136 markers (m1.2 105, m2.2 28, m2.7 2, via.2 1)
+   * - lvs
+     - 41 shorts
+     - 41 shorts
+   * - slack
+     - setup -1.592 ns (cruise, ss), approach and shift met; hold -0.046 ns (ff)
+     - setup -1.574 ns (cruise, ss, 362 endpoints), approach and shift met;
+       hold -0.212 ns (ss), -0.194 ns (tt), -0.118 ns (ff)
+   * - clocks
+     - slew passes (135.7 ps at tt); port skew 0.794 ns on 34 of 81 registers
+     - slew passes (135.8 ps at tt); port skew 0.799 ns on 34 of 81 registers
+   * - electrical
+     - 797 slew misses at ss (worst 2.542 ns) and 22 capacitance misses
+     - 1,118 slew misses at ss (worst 2.352 ns) and 24 capacitance misses
+
+The summary of that ``make signoff``::
+
+   signoff: summary
+     FAIL command: SIGNOFF OPEN trk (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults (1233 s)
+     PASS rate_switch_ss: ss, shortest clk_core phase high 5.781 ns, low 5.793 ns (limit 5.7 ns), 7 rate changes each resumed within 64 cycles (2688 s)
+     PASS rate_switch_ff: ff, shortest clk_core phase high 5.781 ns, low 5.793 ns (limit 5.7 ns), 7 rate changes each resumed within 64 cycles (2697 s)
+     FAIL clock_skew: 6 of 6 sessions failed; worst: clk_core skew 2.644 ns, limit 0.600 ns (ss_100C_1v60, trk_approach from clk_lo, 9513 pins) (277 s)
+     FAIL clock_slew: 6 of 9 sessions failed; worst: worst clock-path slew 1.2071 ns at clkbuf_leaf_229_clk_trk_regs/A, limit 0.7500 ns (ss_100C_1v60, trk_cruise, 35 of 13818 pins over) (411 s)
+     FAIL insertion_delay: 4 of 6 sessions failed; worst: insertion delay 6.736 ns with the late derate, limit 3.500 ns (ss_100C_1v60, trk_approach from clk_lo) (271 s)
+     PASS clock_edges: 9 of 9 sessions passed; largest: fall minus rise -55.4 ps from clk_scan to clk_core, limit 60 ps either way (ss_100C_1v60, trk_shift, no derates) (388 s)
+     PASS utilization: starting utilization 44.19%, target 44.0% within 0.5 points, final 62.66% (3 s)
+     PASS scan_shift: 8 chains of 89 to 1357 flops shifted intact, standby set before shift (117 s)
+     PASS reset_xcheck: no control output unknown after reset (rate_ack 0, slope_word 100000, gain_word 80, host_valid 0) (12 s)
+     PASS power_ratio: idle 3.3003 mW over full 77.3292 mW is 4.27%, limit 15% (429 s)
+   signoff: 7 of 11 checks passed
