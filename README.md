@@ -71,7 +71,7 @@ The test command is
 
 which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through placement, runs `signoff --early` on the placed database and holds it to the floorplan and scan targets. It ends with a line `N passed, N failed`. The flow through placement takes 22 to 25 minutes on 8 threads, and the whole run took 29 minutes on a clean clone of commit `ca630c9` with an empty home (8 passed, 0 failed).
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing repair, detailed route, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow to GDS takes about three and a half hours from placement, of which detailed routing took 3 h 05 min in route-5; the sign-off command then took 21 minutes and each rate-switch simulation 45 minutes beside it.
+`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing and antenna repair, detailed route, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS takes about four hours, of which detailed routing took 3 h 05 min in route-5; the sign-off command then took 21 minutes and each rate-switch simulation 45 minutes beside it.
 
 Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`), redone only when the content of its inputs changes; `make handoff` (GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, see `doc/integration.rst`); `make flow-report` (timing per mode and corner); `make test` (the quick checks only).
 
