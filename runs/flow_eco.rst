@@ -197,14 +197,64 @@ the repair of setup and hold and the legalization about 2 min,
 global route 1 min 52 s, pin access 5 min 16 s, detailed route 46 min 52 s
 in all (16 passes). Extraction and timing at ss take about 2 minutes.
 
+Global route without overflow iterations
+----------------------------------------
+
+Trial eco3-j ran the same stage with ``-congestion_iterations 0`` on the global
+route of the changed nets, on 4 threads (1 h 38 min, beside the release run).
+The router kept its overflow there instead of detouring round it::
+
+   [INFO GRT-0096] Final congestion report:
+   Total           540980          9509            1.76%             6 /  6 / 1460
+   ...
+   [INFO DRT-0199]   Number of violations = 401.
+   [INFO DRT-0199]   Number of violations = 374.
+   [INFO DRT-0198] Complete detail routing.
+
+On OpenROAD's extraction (``flow/eco_measure.tcl``, cruise constraints), which
+is not the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - eco3-i
+     - eco3-j
+   * - setup at ss, worst (ns)
+     - -0.836
+     - -22.495
+     - -0.528
+   * - setup at ss, total (ns), endpoints
+     - -41.844, 194
+     - -2327.560, 457
+     - -6.411, 53
+   * - hold at ff, worst (ns), endpoints
+     - -0.139, 144
+     - -0.079, 61
+     - -0.077, 58
+   * - hold at tt, worst (ns), endpoints
+     - -0.084, 43
+     - -0.036, 4
+     - -0.035, 4
+   * - router violations
+     - 283
+     - 92
+     - 374
+
+Without the detours the stage gains 0.31 ns of worst setup slack and removes
+85% of the total negative slack on this extraction, but it leaves more router violations
+than route-4, where the overflow that it keeps lies. Neither result went
+through the sign-off. The stage stays out of the flow until both the detours
+and the extra violations are dealt with.
+
 Open items
 ----------
 
-- The ECO database is not usable as it stands, because of the detoured nets.
-  The next trial routes the changed nets globally with
-  ``-congestion_iterations 0`` and compares each changed net's global route
-  length with its Steiner length before detailed routing. It costs about an
-  hour on 4 threads.
+- Neither ECO database is usable as it stands: eco3-i because of the
+  detoured nets, eco3-j because of the router violations in the overflow that
+  its global route kept. ``flow/eco.tcl`` is the script of eco3-i; eco3-j
+  differs in ``-congestion_iterations 0`` on that one global route.
 - The 514 reset nets are routed again in every run. A narrower set would need
   the router's own pin access result, which the database does not show.
 - Antenna violations were counted, not repaired, as in the flow
@@ -249,3 +299,6 @@ Trials
    * - eco3-i
      - changed nets found by their pin names
      - routed, 92 violations, setup broken by detoured nets
+   * - eco3-j
+     - ``-congestion_iterations 0`` on the global route of the changed nets
+     - routed, 374 violations, setup -0.528 ns on OpenROAD's extraction

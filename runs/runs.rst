@@ -231,6 +231,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks (grt-21)
      - 394 router violations (370 in the sign-off's count); 136 DRC markers
      - 482,963 synthesized; 685,202 placed
+   * - eco3-i, eco3-j
+     - ``ea1fb63`` (``flow/eco.tcl`` on the final database of route-4)
+     - timing repair on the sign-off's SPEF, changed nets routed (``flow_eco.rst``); OpenROAD's extraction, not the sign-off's
+     - -22.495 / -2327.6 (eco3-i); -0.528 / -6.41 (eco3-j); -0.836 / -41.8 on route-4
+     - -0.079, -0.077 (ff)
+     - 23 and 1,460 tracks (changed nets)
+     - 92 and 374 router violations
+     - 
    * - route-4, signoff-3
      - ``ea1fb63`` (flow ``cd7596b``, ``make signoff`` in a clean clone)
      - detailed route (16 passes) on grt-19, fill cells, GDS, full sign-off

@@ -99,7 +99,7 @@ Open, each with its figure in `signoff/pending`:
 - Antennas. The repair after global routing runs in five single rounds and took the global router's count from 698 nets to 6, with 2,158 diodes (`runs/flow_antenna.rst`). Diodes for inputs of the upper leak macro that face the core's top edge, more than 230 um from any row, find no site and are left out (one pin in grt-21). On the detailed routes the sign-off still counts 233 nets over a rule (723 without the repair). Repair after detailed routing is not run.
 - Routing. Detailed routing ends with 394 violations after 16 passes (283 on route-4 without diodes), almost all on met1 in the south strip above the east bank row and north of the list macro, where 126 and 55 of the diodes stand. The routing, DRC (136 markers) and LVS (41 shorts) checks fail on them. Global routing keeps 310 tracks of overflow.
 - Timing. Setup misses by 1.574 ns in cruise at ss on 362 endpoints, where the repair at global route reached -0.038 ns. The worst path runs through three nets that the detailed router takes up to four times their global length through the crowded south strip (`runs/worst_paths.rst`, review row LR-7). Hold misses by 0.212 ns at ss, 0.194 ns at tt and 0.118 ns at ff, into `u_detlist.rd_en`. 1,118 pins exceed the 0.75 ns slew limit at ss (worst 2.352 ns).
-- ECO on the routed database. A trial stage (`flow/eco.tcl`, `runs/flow_eco.rst`) now repairs on the sign-off's SPEF, reaching +0.008 ns of setup and +0.050 ns of hold on the estimates of the changed nets, and routes the changes to 92 router violations. Its global route of the changed nets took long detours, so OpenROAD's own extraction read -22.5 ns of setup on the result, and the stage is not in the flow.
+- ECO on the routed database. A trial stage (`flow/eco.tcl`, `runs/flow_eco.rst`) now repairs on the sign-off's SPEF, reaching +0.008 ns of setup and +0.050 ns of hold on the estimates of the changed nets, and routes the changes to 92 router violations. Its global route of the changed nets took long detours, so OpenROAD's own extraction read -22.5 ns of setup on the result. Without the router's overflow iterations on that route, the same extraction read -0.528 ns (-0.836 ns on route-4) but the router left 374 violations, so the stage is not in the flow.
 - Clock tree. Insertion delay is 6.74 ns at ss and 3.76 ns at tt against 3.5 ns, skew 2.64 ns against 0.6 ns, and clock-path slew 1.207 ns at ss against 0.75 ns. Buffering the spread leaves took the registers' clock slew at tt from 1,317.5 ps to 135.7 ps and port skew from 0.872 to 0.794 ns, but not skew or insertion. The latest branches run through local clock gates that hang on leaves of the ungated tree and drive registers spread over hundreds of micrometres (`runs/flow_clock_leaves.rst`). From the output of a root gate to a register the tree takes about 3.6 ns at ss, against 1.6 ns in the budget.
 - The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
 - Mutants 21, 96 and 106 survive. They change nothing at the ports, and the bench says why.
