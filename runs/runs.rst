@@ -238,7 +238,7 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - -0.079, -0.077 (ff)
      - 23 and 1,460 tracks (changed nets)
      - 92 and 374 router violations
-     - 
+     -
    * - route-4, signoff-3
      - ``ea1fb63`` (flow ``cd7596b``, ``make signoff`` in a clean clone)
      - detailed route (16 passes) on grt-19, fill cells, GDS, full sign-off
