@@ -59,7 +59,7 @@ The outline gives 44% starting utilization with the routing corridors along the 
 | scan shift through all eight chains, standby set first (`scripts/sim/scan_shift.sh`) | pass on the final netlist, chains of 89 to 1,357 flops |
 | four-state reset simulation (`scripts/sim/reset_xcheck.sh`) | pass on the final netlist |
 | rate-switch simulation with SDF of the routed layout at ss and ff (`scripts/sim/rate_switch.sh`) | pass, 7 rate changes each (signoff-4) |
-| `signoff run --early` on the placed database | PARTIAL: lock, placement, sdc, constrained, exceptions pass (CI on commit `ca630c9`) |
+| `signoff run --early` on the placed database | PARTIAL: placement, sdc, constrained, exceptions pass; lock N/A in the clean clone (CI on commit `3c157a4`) |
 
 ## Running
 
@@ -69,7 +69,7 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through placement, runs `signoff --early` on the placed database and holds it to the floorplan and scan targets. It ends with a line `N passed, N failed`. The flow through placement takes 22 to 25 minutes on 8 threads, and the whole run took 29 minutes on a clean clone of commit `ca630c9` with an empty home (8 passed, 0 failed).
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, takes the flow through placement, runs `signoff --early` on the placed database and holds it to the floorplan and scan targets. It ends with a line `N passed, N failed`. The flow through placement takes 22 to 25 minutes on 8 threads, and the whole run took 30 minutes on a clean clone of commit `3c157a4` with an empty home (8 passed, 0 failed).
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing and antenna repair, detailed route, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS takes about four hours, of which detailed routing took 3 h 05 min in route-5; the sign-off command then took 21 minutes and each rate-switch simulation 45 minutes beside it.
 
