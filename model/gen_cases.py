@@ -837,6 +837,76 @@ def case_ties():
     return b
 
 
+VALIDATION_CELL = 300
+
+
+def decision_states(record, mn):
+    """Track states of a pair processed again with another MN value."""
+    settings = dict(record["settings"])
+    settings[tm.MN] = mn
+    tracks = [track.copy() for track in record["before"]]
+    tm.tracker_pair(tracks, record["kept"], record["slope_tag"], record["band"],
+                    record["dt"], settings)
+    return [track.state for track in tracks]
+
+
+def case_validation():
+    b = Builder("validation", 1111)
+    b.write(tm.CFAR_SCALE, SCALE)
+
+    # Hold the slope and the rate, so that every spike converts to one range
+    b.write(tm.FILTER, 0x0080)
+    b.write(tm.SLOPE_KI, 0x0000)
+    b.write(tm.GATE, 0x4000)
+    b.write(tm.SEARCH, 0x04)
+    b.idle(8)
+
+    spike = spike_spectrum([(VALIDATION_CELL, 0x100000)])
+    quiet = spike_spectrum([])
+    late = []
+
+    # Acquire with hits 1011 at M 3 of N 4, then narrow N to 2 at E + 1
+    for powers in (spike, quiet, spike, spike):
+        b.sweep(0, powers)
+        b.sweep(1, powers)
+    late.append((b.model.pairs[-1], 0x223))
+    b.sweep(0, spike, packets={0: [write_word(tm.MN, 0x223)]})
+    b.sweep(1, spike)
+
+    # Let the track coast out and widen N to 8
+    for _ in range(3):
+        b.sweep(0, quiet)
+        b.sweep(1, quiet)
+    b.write(tm.MN, 0x283)
+
+    # Acquire with hits 11 at M 3 of N 8, then lower M to 2 before the update edge
+    for _ in range(2):
+        b.sweep(0, spike)
+        b.sweep(1, spike)
+    late.append((b.model.pairs[-1], 0x282))
+    b.sweep(0, spike)
+    b.sweep(1, spike, packets={87: [write_word(tm.MN, 0x282)]})
+    b.sweep(0, spike)
+    b.sweep(1, spike)
+
+    # Check that each write comes after E and before U, and would flip the decision
+    for record, mn in late:
+        written = next(cycle for cycle, value in enumerate(b.lines)
+                       if cycle > record["E"] and value == (1 << 32) | write_word(tm.MN, mn))
+        if not record["E"] < written < record["U"]:
+            raise RuntimeError(f"validation: MN write at {written} outside pair {record['seq']}")
+        held = [track.state for track in record["tracks"]]
+        if decision_states(record, mn) == held:
+            raise RuntimeError(f"validation: MN {mn:#05x} does not change pair {record['seq']}")
+        names = ("free", "acquiring", "valid", "coasting")
+        b.notes.append(
+            f"Pair {record['seq']} completes at edge {record['E']} and MN {mn:#05x} is written "
+            f"at edge {written}. Track 0 ends that pair {names[held[0]]} with the held MN, "
+            f"and would end it {names[decision_states(record, mn)[0]]} with the new one.")
+    b.close()
+    return b
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -848,6 +918,7 @@ CASES = {
     "gaps": case_gaps,
     "idle": case_idle,
     "ties": case_ties,
+    "validation": case_validation,
 }
 
 
@@ -891,6 +962,11 @@ DESCRIPTIONS = {
             "sees two equal, saturated detections of different amplitude in one "
             "direction, and must keep the earlier one; then the same in the other "
             "direction.",
+    "validation": "Spikes on a flat floor with the slope and rate held. A track is acquired "
+                  "at M 3 of N 4, and MN is written after its pair's completion edge with "
+                  "N 2, which must apply only to the next pair. Then a track is acquired at "
+                  "M 3 of N 8, and M is lowered to 2 between its pair's completion and "
+                  "update edges.",
 }
 
 

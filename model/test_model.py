@@ -149,6 +149,24 @@ def test_pair_timing_and_framing():
     assert model.pairs[0]["edges"] == [1, 1]
 
 
+def test_settings_taken_at_completion():
+    # Pair 0 completes at edge 1023. MN written at 1024 applies to pair 1 only.
+    stream = []
+    cycle = 0
+    for word in flat_sweep(0, edge=250) + flat_sweep(1, edge=250):
+        stream.append((cycle, word))
+        cycle += 1
+    stream.append((cycle, (1 << 28) | (tm.MN << 24) | 0x223))
+    cycle += 1
+    for word in flat_sweep(0, edge=250) + flat_sweep(1, edge=250):
+        stream.append((cycle, word))
+        cycle += 1
+    _, _, model = tm.run(stream)
+    assert [record["E"] for record in model.pairs] == [1023, 2048]
+    assert model.pairs[0]["settings"][tm.MN] == 0x243
+    assert model.pairs[1]["settings"][tm.MN] == 0x223
+
+
 def test_unwritten_entry_is_refused():
     model = tm.TrkModel()
     try:

@@ -662,7 +662,7 @@ class TrkModel:
             "seq": seq, "E": E, "U": U, "first": pair.first_cycle,
             "band": pair.band, "sweeps": pair.sweeps, "slope_tag": pair.slope,
             "dt": dt, "edges": [len(found[0]), len(found[1])], "kept": kept,
-            "drops": drops, "before": before,
+            "drops": drops, "before": before, "settings": settings,
             "tracks": [t.copy() for t in self.tracks], "result": result,
             "slope_before": slope_before, "slope_after": self.loops.slope,
             "gain_after": self.loops.gain, "search": search, "words": words,

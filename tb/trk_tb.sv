@@ -1738,8 +1738,13 @@ module trk_tb;
   // Register writes and read-back, SWEEPS changes during a pair, packets
   // between bins, back-to-back pairs at SWEEPS 0 and 2. Covers DR-1, DR-5
   // (sweep count taken at the pair's first bin) and DR-10 (packets between bins).
+  // Then MN writes after a pair's completion edge, one at E + 1 and one at
+  // E + 600, each of which would flip a track's M-of-N decision if it reached
+  // that pair.
   task automatic run_config();
     run_case("config", 0);
+    apply_reset(1, 1, 200.0, 3.0);
+    run_case("validation", 0);
   endtask
 
   // Leakage loads of both directions, some between the bins of a sweep.
