@@ -97,3 +97,8 @@ max = 800
 [[goal]]
 figure = "bench_bins_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 2,219.96 x 1,635.30 um from 44% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3630301
