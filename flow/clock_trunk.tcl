@@ -80,21 +80,6 @@ for {set k 1} {$k <= $stages} {incr k} {
   set net $next
 }
 
-# Buffer each root gate beside it
-# The gate alone drives the wire to its tree's root with a 1 ns slew.
-set gated_trees {}
-foreach gate $gates {
-  set term [$gate findITerm GCLK]
-  set tree_net [$term getNet]
-  set name [$tree_net getName]
-  lappend gated_trees $name
-  $term disconnect
-  set gate_net [clock_net ${name}_gate]
-  $term connect $gate_net
-  lassign [$gate getLocation] x y
-  place_clock_buffer ${name}_root_buf [expr {$x + 8 * $dbu}] $y $gate_net $tree_net
-}
-
 # Start the ungated tree beside the root gates
 place_clock_buffer clk_core_free_buf $root_x [expr {$root_y + 2.72 * $dbu}] $root_net $free_net
 
@@ -128,16 +113,15 @@ foreach port {clk_hi clk_lo} {
 }
 global_connect
 
-# Build trees below the ungated root, every clock gate and the host mux
-# The net between the trunk and the gates is left as placed. The tree builder
-# splits the list at spaces, so the names go in as plain words.
-set tree_nets [list [$free_net getName]]
-foreach inst [$block getInsts] {
-  if {[string match *dlclkp* [[$inst getMaster] getName]] && [lsearch -exact $gates $inst] < 0} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+# Build the levels below each root cell: the root gates, the ungated root
+# buffer and the host mux
+set ::clock_trees {}
+foreach gate $gates {
+  regexp {u_gate_(\w+)\.} [$gate getName] -> name
+  lappend ::clock_trees [list $name [[[$gate findITerm GCLK] getNet] getName]]
 }
-set tree_nets [concat $tree_nets $gated_trees]
-lappend tree_nets [[[[$block findInst u_clocks.u_host_mux.u_nand_out] findITerm Y] getNet] getName]
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
-puts "clock_trunk: trees below [llength $tree_nets] nets"
+set host_net [[[$block findInst u_clocks.u_host_mux.u_nand_out] findITerm Y] getNet]
+lappend ::clock_trees [list free [$free_net getName]] [list host [$host_net getName]]
+set ::clock_tops [list [$root_net getName] [$host_net getName]]
+source flow/clock_leaves.tcl
+source flow/clock_branches.tcl

@@ -22,19 +22,6 @@ set rate_pin [get_pins -quiet u_clocks.u_rate_mux.u_nand_out/Y]
 if {$leg_pin eq "" || [llength $rate_pin] != 1} {
   check_fail "$core_source does not reach the rate mux"
 }
-set gate_cells [get_cells -quiet -filter "ref_name =~ *sdlclkp*" u_clocks.u_gate_*]
-if {[llength $gate_cells] != 3} {
-  check_fail "expected three root gates u_clocks.u_gate_*, found [llength $gate_cells]"
-}
-set gate_inputs {}
-foreach cell $gate_cells {
-  set input [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
-  set output [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GCLK"]
-  if {[llength $input] != 1 || [llength $output] != 1} {
-    check_fail "root gate [get_full_name $cell] has no CLK and GCLK pins"
-  }
-  dict set gate_inputs [get_full_name $input] [list $input $output]
-}
 
 # Latency at a stage pin, or a failure where the clock does not reach it
 proc stage_latency {pin clock transition side} {
@@ -45,54 +32,58 @@ proc stage_latency {pin clock transition side} {
   return $latency
 }
 
-# Arrivals along the path to one sink: leg end, rate mux, clk_core, root gate in
-# and out (empty for a sink without a root gate), sink
+# Arrivals along the path to one sink: leg end, rate mux, clk_core, the output
+# of each of the five cells below clk_core (trunk buffer, root cell, root buffer,
+# branch buffer, leaf) and the sink, with the root cell's name
 proc path_arrivals {sink} {
   lassign $sink pin kind transition
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
-  set gate {}
-  foreach step [$path pins] {
-    set name [get_full_name $step]
-    if {[dict exists $::gate_inputs $name]} {
-      set gate [dict get $::gate_inputs $name]
+  set outputs {}
+  set below 0
+  # The path lists its pins from the sink back to the clock source
+  foreach step [lreverse [$path pins]] {
+    if {$step eq $::core_root} {
+      set below 1
+    } elseif {$below && [get_property $step direction] eq "output"} {
+      lappend outputs $step
     }
+  }
+  if {[llength $outputs] != 5} {
+    check_fail "[get_full_name $pin] is [llength $outputs] cells below clk_core, and the budget has five"
   }
   set arrivals [list \
     [stage_latency $::leg_pin $::core_source rise max] \
     [stage_latency $::rate_pin $::core_source rise max] \
     [stage_latency $::core_root clk_core rise max]]
-  if {[llength $gate]} {
-    lappend arrivals [stage_latency [lindex $gate 0] clk_core rise max]
-    lappend arrivals [stage_latency [lindex $gate 1] clk_core rise max]
-  } else {
-    lappend arrivals {} {}
+  foreach output $outputs {
+    lappend arrivals [stage_latency $output clk_core rise max]
   }
   lappend arrivals [stage_latency $pin clk_core $transition max]
-  return [list $arrivals [expr {[llength $gate] ? [get_name [[lindex $gate 0] instance]] : ""}]]
+  return [list $arrivals [get_name [[lindex $outputs 1] instance]]]
 }
 
-# Stage delays from arrivals, with the test mux taking the wire from the rate mux
-# and the trunk running to the root gate, or to the sink where there is none
+# Stage delays from arrivals; the leaf stage runs from the branch buffer's
+# output to the sink
 proc stage_delays {arrivals} {
-  lassign $arrivals leg rate core gate_in gate_out sink
-  if {$gate_in eq ""} {
-    return [list $leg [expr {$rate - $leg}] [expr {$core - $rate}] [expr {$sink - $core}] {} {} $sink]
+  set delays [list [lindex $arrivals 0]]
+  foreach earlier [lrange $arrivals 0 end-2] later [lrange $arrivals 1 end-1] {
+    lappend delays [expr {$later - $earlier}]
   }
-  return [list $leg [expr {$rate - $leg}] [expr {$core - $rate}] [expr {$gate_in - $core}] \
-    [expr {$gate_out - $gate_in}] [expr {$sink - $gate_out}] $sink]
+  lset delays end [expr {[lindex $arrivals end] - [lindex $arrivals end-2]}]
+  lappend delays [lindex $arrivals end]
+  return $delays
 }
 
-# Find the latest sink in all, behind each root gate and without a root gate
+# Find the latest sink in all and below each root cell
 proc latest_sinks {sinks} {
   set latest {}
   foreach sink $sinks {
-    lassign [path_arrivals $sink] arrivals gate
-    set group [expr {$gate eq "" ? "ungated" : $gate}]
+    lassign [path_arrivals $sink] arrivals root
     set total [lindex $arrivals end]
-    foreach key [list all $group] {
+    foreach key [list all $root] {
       if {![dict exists $latest $key] || $total > [lindex [dict get $latest $key] 0]} {
-        dict set latest $key [list $total $sink $gate]
+        dict set latest $key [list $total $sink]
       }
     }
   }
@@ -104,7 +95,7 @@ set latest [latest_sinks $sinks]
 set worst [dict get $latest all]
 set insertion [lindex $worst 0]
 
-# Measure the same paths without derates for the budget
+# Measure the same paths without derates
 set derated {}
 dict for {key entry} $latest {
   dict set derated $key [stage_delays [lindex [path_arrivals [lindex $entry 1]] 0]]
@@ -116,37 +107,30 @@ dict for {key entry} $latest {
   dict set nominal $key [stage_delays [lindex [path_arrivals [lindex $entry 1]] 0]]
 }
 
-# Report the breakdown against the budget in nominal delay
-set stages {legs "rate mux" "test mux" trunk "root gate" tree total}
-set budget {0.3 0.2 0.2 0.6 0.4 1.6 3.3}
+# Report the breakdown against the specification's budget, which is late-derated
+set stages {legs "rate mux" "test mux" trunk "root cell" "root buffer" branch leaf total}
+set budget {0.10 0.21 0.21 0.50 0.65 0.65 0.60 0.55 3.47}
 set groups [dict keys $latest]
 set titles {}
 foreach key $groups {
   if {$key eq "all"} {
     lappend titles latest
-  } elseif {$key eq "ungated"} {
-    lappend titles "no root gate"
   } else {
     lappend titles [regsub {^u_clocks\.u_(gate_\w+)\.u_icg$} $key {\1}]
   }
 }
-puts "$check_name: stage delays in ns as nominal/late-derated, against the nominal budget"
-puts [format "%-10s %6s  [string repeat {%-20s} [llength $groups]]" stage budget {*}$titles]
+puts "$check_name: stage delays in ns as nominal/late-derated, against the late-derated budget"
+puts [format "%-12s %6s  [string repeat {%-20s} [llength $groups]]" stage budget {*}$titles]
 foreach stage $stages limit $budget index [lsearch -all $stages *] {
   set cells {}
   foreach key $groups {
     set value [lindex [dict get $nominal $key] $index]
     set late [lindex [dict get $derated $key] $index]
-    if {$value eq ""} {
-      lappend cells "-"
-    } else {
-      lappend cells [format "%.3f/%.3f%s" $value $late [expr {$value > $limit ? " over" : ""}]]
-    }
+    lappend cells [format "%.3f/%.3f%s" $value $late [expr {$late > $limit ? " over" : ""}]]
   }
-  puts [format "%-10s %6.3f  [string repeat {%-20s} [llength $groups]]" $stage $limit {*}$cells]
+  puts [format "%-12s %6.3f  [string repeat {%-20s} [llength $groups]]" $stage $limit {*}$cells]
 }
 puts "$check_name: latest sink [get_full_name [lindex [lindex $worst 1] 0]] ([lindex [lindex $worst 1] 1])"
-puts "$check_name: without a root gate, the trunk runs from clk_core to the sink"
 
 set verdict [expr {$insertion <= $limit_ns ? "PASS" : "FAIL"}]
 puts [format "%s %s: insertion delay %.3f ns with the late derate, limit %.3f ns (%s, %s from %s)" \

@@ -1,0 +1,193 @@
+Top-down clock tree
+===================
+
+The tree of route-5 came from the tree builder below the root gates, leaf
+buffers and balance buffers. It had four to five clkbuf_16 stages below each root
+gate, local gates on leaves of the ungated tree and 144 balance buffers, and gave
+6.74 ns of insertion delay and 2.64 ns of skew at ss on the final layout. The new
+tree is built by the project's hooks with a fixed depth (specification, Clocks):
+trunk, root cell, root buffer, branch buffer and leaf, where a leaf is a clkbuf_8
+or a copy of a local gate. The balance sizes buffers level by level and adds
+none. The tree builder is given one net with one load and builds nothing::
+
+   [WARNING CTS-0041] Net "clk_core" has 1 sinks. Skipping...
+   clock_branches: 9604 sinks behind the same gates, enables and test enables as before
+   clock_branches: every one of 9513 sinks is 4 cells below clk_core_root
+   clock_branches: every one of 91 sinks is 3 cells below clk_hsd
+
+Every trial ran the flow's tree stage (``do-cts``, 4 threads, about 5 minutes)
+from ``3_place.odb`` of the release build, in a work folder of its own, and was
+measured with ``scripts/sta`` on placement
+parasitics. Figures are at ss in cruise unless a corner is named; skew is with
+derates below the common point, and without derates in brackets.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Insertion
+     - Skew
+     - Setup / hold after repair
+   * - route-5 (signoff-4)
+     - tree builder, leaf and balance buffers
+     - 6.736 ns
+     - 2.644 ns (final layout, whole-path derates)
+     - +0.019 / +0.050 ns, 287 hold buffers (cts-8)
+   * - 1
+     - fixed depth; local gates copied at the leaves, sized in the balance
+     - 3.643 ns
+     - 0.856 (0.631) ns
+     - +0.074 / +0.051 ns, 53 hold buffers
+   * - 2
+     - gates keep sdlclkp_4
+     - 3.524 ns
+     - 0.736 (0.517) ns
+     - +0.074 / +0.053 ns, 12
+   * - 3
+     - at most six root buffers on a root gate
+     - 3.530 ns
+     - 0.835 (0.686) ns
+     - +0.016 / +0.051 ns, 18
+   * - 5
+     - six sectors of equal load by angle around each gate
+     - 3.636 ns
+     - 0.888 (0.666) ns
+     - +0.054 / +0.051 ns, 10
+   * - 6
+     - four to ten sectors per gate, each within 0.28 pF
+     - 3.505 ns
+     - 0.745 (0.528) ns
+     - +0.009 / +0.057 ns, 6
+
+Trial 4 repeated trial 3 with diagnostic prints, and trial 7 repeated trial 6
+with the constraints read before the balance, which sized the same ten cells; they
+are not listed. Setup and hold
+are the flow's own figures after the post-tree repair, both corners loaded.
+
+Trial 1 downsized 82 local gate copies to sdlclkp_1, which the balance had
+measured in the flow session as no slower than sdlclkp_4. On the written
+database those copies were the latest leaves (3.643 ns at
+``u_ingest.fr_data[2]``, sdlclkp_1 with 0.043 pF, 0.71 ns). The cause of the
+wrong measurement was not found. Gates now keep their cells, and the balance
+stops if the timer does not hold a swapped cell.
+
+In trials 3 and 5 the root-gate sectors were unequal. Six sectors on the averager's
+gate left one of 0.47 pF, whose sinks arrived at 3.54 ns on average, while sectors
+of 0.11 pF arrived at 2.95 ns. Trial 6 gives each gate as many sectors, four to
+ten, as keep each within 0.28 pF.
+
+Trial 6
+-------
+
+.. list-table:: ``clk_core`` at the trial tree, cruise and approach
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+   * - insertion, late-derated (3.5 ns)
+     - 3.505 ns cruise, 3.555 ns approach
+     - 2.005 / 2.035 ns
+     - 1.371 / 1.393 ns
+   * - skew below the common point (0.6 ns)
+     - 0.745 ns
+     - 0.441 ns
+     - 0.308 ns
+   * - skew without derates
+     - 0.528 ns
+     - 0.318 ns
+     - 0.226 ns
+
+The clock-path slew (``clock_slew``) is within the limit at every tree pin in
+all three modes: 0.591 ns at ss, 0.386 ns at tt and 0.296 ns at ff, worst at
+``clk_branch_det_2/A``, 0 of 11,722 pins over (1.207 ns on 35 pins before, on the
+final layout). The registers on port paths, read in a scratch session as the
+clock arrival midway between early and late against the mean over all registers
+of their clock, lie within 0.115 ns of it at ss (71 ``clk_core`` registers, worst
+``u_loops.slope_word[9]``) and within 0.059 ns on ``clk_host`` (81 registers),
+in cruise and approach, and closer at tt and ff. The sign-off read 0.799 ns on the
+final layout before. With one corner loaded and the cruise constraints, setup WNS
+is +0.009 ns at ss and hold WNS +0.146 ns at ss, +0.113 ns at tt and +0.057 ns at
+ff.
+
+The stage delays of the latest path, nominal/late-derated (``insertion_delay``)::
+
+   stage        budget  latest              gate_avg            gate_det            clk_core_free_buf
+   legs          0.100  0.050/0.053         0.050/0.053         0.050/0.053         0.050/0.053
+   rate mux      0.210  0.190/0.200         0.190/0.200         0.190/0.200         0.190/0.200
+   test mux      0.210  0.196/0.206         0.196/0.206         0.196/0.206         0.196/0.206
+   trunk         0.500  0.473/0.497         0.473/0.497         0.473/0.497         0.473/0.497
+   root cell     0.650  0.745/0.782 over    0.735/0.772 over    0.558/0.586         0.598/0.628
+   root buffer   0.650  0.671/0.704 over    0.632/0.664 over    0.669/0.703 over    0.668/0.702 over
+   branch        0.600  0.587/0.616 over    0.539/0.566         0.641/0.673 over    0.548/0.575
+   leaf          0.550  0.427/0.448         0.488/0.512         0.469/0.493         0.500/0.525
+   total         3.470  3.338/3.505 over    3.303/3.468         3.246/3.408         3.223/3.385
+
+The tree has 425 leaf buffers, 447 copies of the 36 local gates, 90 branch
+buffers, 33 root buffers, three ungated root cells and the trunk buffer, against
+about 1,650 tree, leaf and balance buffers before. The post-tree repair added 6
+hold buffers (287 before).
+
+Cause of the remaining skew
+---------------------------
+
+In the flow the balance resizes only about ten cells. In a session outside the
+flow, on the same tree before legalization and with the flow's constraints, it
+resized 362 and left the mean arrivals below the leaves within 3.120 to
+3.445 ns. The difference was not found, and it is the first thing to look at
+next.
+
+The balance brings the sinks below each cell to one time only as far as the sizes
+reach within 0.6 ns of slew, and its target is set by the cells at either end
+that no size moves. After it, the sinks of trial 6 spread from 2.95 to 3.51 ns.
+The late end lies below the tracker's and the averager's gates, which drive ten
+root buffers each (0.78 and 0.77 ns, against 0.59 ns for the detector's gate
+with five). Their sectors reach the east edge and the SRAM clock pins at the
+die's edges. The early end lies below sectors whose root buffers drive 0.2 to
+0.3 pF, where a clkbuf_8 already breaks the slew limit. The local gate copies
+cannot be sized, so their own spread of about 0.13 ns stays. The next trial
+should give a root gate that needs more than six root buffers a copy of itself on
+the root net, with the same enable and test enable, as the ungated tree has
+three root cells.
+
+Skew measurement
+----------------
+
+``scripts/sta/clock_skew.tcl`` took the late derate over the whole path from the
+port to the latest sink and the early derate to the earliest. It now traces the
+tree, finds for every pair of sinks the last cell output that both clock paths
+pass, and counts the derates only below it. It reports that figure, which is
+judged, the figure without derates and the old whole-path figure. On a tree with
+one sink delayed by four clkbuf_2 cells (``u_detlist.list_addr[5]``, in a scratch
+copy of a balanced tree built on the same placement before legalization) it
+fails, and on the same tree without the chain it passes::
+
+   FAIL clock_skew: clk_core skew 1.064 ns with derates below the common point, 0.815 ns without, limit 0.600 ns (ss_100C_1v60, trk_cruise from clk_hi, 9513 pins)
+   PASS clock_skew: clk_core skew 0.524 ns with derates below the common point, 0.301 ns without, limit 0.600 ns (ss_100C_1v60, trk_cruise from clk_hi, 9513 pins)
+
+The passing tree gives 0.645 ns with derates over the whole path.
+
+Hold at the fast corner
+-----------------------
+
+With both corners loaded, the timer takes the port-to-``clk_core`` source path
+at the slow corner's delays in the fast corner's hold checks (0.458 ns to the test
+mux output, against 0.171 ns with the fast corner alone), and removes most of it
+again as reconvergence pessimism. On ``u_ingest.in_data[27]``, whose input delay
+counts from a reference pin, 7 ps remain: hold slack +0.029 ns with both corners
+and +0.022 ns with the fast corner alone (trial 1). The flow's 0.05 ns hold margin
+covers that, and the repair is left as it was.
+
+Not checked
+-----------
+
+- Global and detailed routing of this tree; routed slews on the leaf nets, which
+  carry registers and go to met1 and met2.
+- Whether repair at global route adds cells on clock nets.
+- The sign-off's own port-skew and clock checks, which run on the final layout.
+- Skew in shift, which has no limit.
