@@ -26,9 +26,12 @@ SYNTH_INPUTS = $(FLOW_RTL) flow/synth_attributes.tcl $(wildcard constraints/*.sd
   $(foreach m,$(SRAMS),$(FLOW_VIEWS)/$(m).lib $(FLOW_VIEWS)/$(m).lef)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl \
   flow/tapcell.tcl flow/sites.tcl flow/clock_cells.tcl flow/pdn.tcl flow/pdn_pins.tcl
-PLACE_INPUTS = flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl \
-  flow/place_repair.tcl flow/cell_padding.tcl
-CTS_INPUTS = flow/clock_trunk.tcl flow/port_buffers.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
+PLACE_INPUTS = flow/place_units.tcl flow/unit_labels.tcl flow/macro_pins.tcl flow/sites.tcl \
+  flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/cell_padding.tcl
+PLACE_GLOBAL_INPUTS = flow/place_units.tcl flow/unit_labels.tcl flow/macro_pins.tcl flow/sites.tcl \
+  flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl
+CTS_INPUTS = flow/clock_trunk.tcl flow/clock_groups.tcl flow/clock_branches.tcl flow/port_buffers.tcl flow/clock_leaves.tcl \
+  flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
   flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/route_layers.tcl flow/cell_padding.tcl
 ROUTE_INPUTS =
@@ -56,7 +59,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final flow-views
+.PHONY: synth floorplan place place-global cts grt route final flow-views
 synth: flow-views
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,Routing layers)
 
@@ -65,6 +68,11 @@ floorplan: synth
 
 place: floorplan
 	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),do-place,Clock tree)
+
+# Global placement alone, up to 3_3_place_gp.odb with the channels cleared and
+# scan stitched. Its stamp is its own, so make place still runs every step.
+place-global: floorplan
+	$(call flow_stage,place_global,floorplan,$(PLACE_GLOBAL_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,Clock tree)
 
 cts: place
 	$(call flow_stage,cts,place,$(CTS_INPUTS),do-cts,Global route)
@@ -93,9 +101,10 @@ $(FLOW_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
 # Check the placed design against the floorplan and scan targets
+CHECK_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
 .PHONY: check-floorplan
 check-floorplan:
-	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb \
+	CHECK_ODB=$(CHECK_FLOORPLAN_ODB) \
 	CHECK_SYNTH_STAT=$(FLOW_WORK)/reports/sky130hd/trk/base/synth_stat.txt \
 	CHECK_CONFIG=flow/config.mk \
 	openroad -no_init -exit scripts/check_floorplan.tcl

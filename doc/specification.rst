@@ -89,16 +89,68 @@ Clocks
 
 At 86.4 MHz a phase is 5.787 ns, 87 ps above the 5.7 ns floor. Common AND, OR and MUX2 cells delay a falling edge up to 0.27 ns more than a rising one at ss. Both muxes are therefore built from NAND2 cells in matched pairs (``out = NAND(NAND(clk_a, en_a), NAND(clk_b, en_b))``), so every edge passes one rising and one falling NAND2 transition. The fall-minus-rise delay from a clock port to ``clk_core`` must stay within 60 ps at every corner.
 
-Three root clock gates sit next to the root: one for the averager, one for the detectors and the list, and one for the tracker. Every gate is a test-enable cell, forced open when ``scan_mode`` is high. Standby closes the three gates once their units are idle. The configuration, report and host registers have their own local gates, which hang on the ungated tree.
+Three root clock gates sit next to the root: one for the averager, one for the detectors and the list, and one for the tracker. Every gate is a test-enable cell, forced open when ``scan_mode`` is high. Standby closes the three gates once their units are idle. The configuration, report and host registers have their own local gates on the ungated tree, which keeps running in standby.
 
-The tree is built in this order:
+The tree has a fixed number of levels. Every ``clk_core`` sink is exactly five cells below ``clk_core``, and every host sink three cells below the host mux:
 
-#. The test mux drives one clkbuf_16 beside it, and that buffer drives the trunk wire to the root at the centre of the middle band. At about 1 mm on met3 and met4 the wire adds little delay, so the trunk has one stage.
-#. The root net carries only the three root gates and one clkbuf_16 that starts the ungated tree. Each root gate drives a clkbuf_16 beside it, which drives the gate's tree.
-#. The tree builder builds a tree below each of these four buffers, below every local gate and below the host mux, with buffers at most 600 um apart.
-#. Each branch of the result (the register and macro trees below each root gate, the ungated registers and each local gate's tree) is then delayed at its root with clkbuf_16 cells until it ends within 0.1 ns of the latest branch.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
 
-Insertion delay is measured as sign-off times it, with the 5% late derate, so the 3.5 ns limit leaves 3.33 ns of nominal delay at ss. The budget is 0.3 ns for the port driver and legs, 0.2 ns for each mux, 0.6 ns for the trunk to the root gates, 0.4 ns for a root gate and 1.6 ns for the tree below it. The farthest macro clock pin sets the tree's depth. Skew within ``clk_core`` must stay within 0.6 ns in both rate modes.
+   * - level
+     - cells
+     - placement and load
+   * - trunk
+     - one clkbuf_16
+     - beside the test mux, driving about 1 mm of met3 and met4 to the root at the centre of the middle band
+   * - root cell
+     - the three root gates, and three clock buffers for the ungated tree
+     - at the root; a root gate drives only the inputs of its root buffers
+   * - root buffer
+     - clkbuf_16, four to ten per root gate
+     - beside its root gate, each driving the long wire to the branch buffers of one sector of about 0.28 pF; the ungated tree has six equal sectors with their root buffers at their centroids, two to each root cell
+   * - branch buffer
+     - clkbuf_16
+     - at the centroid of a region of leaves, about 0.16 pF
+   * - leaf
+     - clkbuf_8, or a copy of a local gate
+     - beside its registers, about 0.10 pF for a buffer and 0.035 pF for a gate
+   * - sink
+     - register or SRAM clock pin
+     -
+
+A local gate whose registers spread is copied for each group of them, and each copy takes the place of a leaf buffer, so no level is added. A copy has the original's enable and test enable nets, so standby, which closes only the root gates, and shift, in which ``scan_mode`` opens every gate and ``clk_scan`` enters through the test mux, act on every copy as on the original. The flow checks that every sink is behind the same gates, enables and test enables as before the tree, and at the same depth. The equivalence check of the sign-off proves each register's gated clock as an enable, so a copy shows there as one more gate with the same enable, and LVS compares the layout with the final netlist, which holds the copies. The registers of each port interface start a leaf group of their own. The SRAM clock pins are sinks like any register, at the same depth, so the balance aims them at the arrival of the capture registers at the read pins.
+
+All trees are built by the project's own hooks. The tree builder is given only the net from the test mux to the trunk buffer, which has one load, so it adds nothing. After legalization, the buffers of each level are sized, from the root down, so that the sinks below each cell see the clock at one time: clkbuf_1 to clkbuf_16, and the kit's clock delay buffers at light leaves. No buffer is added for balance, and gates keep their cells.
+
+Insertion delay is measured as sign-off times it, with the 5% late derate, against the 3.5 ns limit. The budget along the latest path, late-derated at ss, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - stage
+     - budget (ns)
+   * - port driver and leg
+     - 0.10
+   * - rate mux
+     - 0.21
+   * - test mux
+     - 0.21
+   * - trunk
+     - 0.50
+   * - root cell
+     - 0.65
+   * - root buffer
+     - 0.65
+   * - branch buffer
+     - 0.60
+   * - leaf and its wire
+     - 0.55
+   * - total
+     - 3.47
+
+Skew within ``clk_core`` must stay within 0.6 ns in both rate modes. Two sinks share the clock path from the port down to the last cell output that both paths pass, and no timing path sees a derate on that shared part. The skew of a pair is therefore taken with the late derate from that common point to the later sink and the early derate from it to the earlier sink, as the timer does with common path pessimism removal. The skew check reports this figure, which is judged, and beside it the figure without derates and the one with derates over the whole path. You can run it with ``make signoff-clock_skew``.
 
 The slew at each pin of the clock trees must stay within the 0.75 ns limit of the constraints, or within the pin's Liberty limit where that is lower. This covers the clock ports, the muxes, gates, buffers and inverters with their inputs and outputs, and the register and macro clock pins of every clock in the mode. The limit applies to the late slew of both edges, in all three modes at ss, tt and ff, and the tree must meet it at ss. You can measure it on the final layout with ``make signoff-clock_slew``, which runs one timing session per mode and corner and fails on a pin over its limit or a pin without one.
 
@@ -136,15 +188,59 @@ Scan uses mux-D flip-flops in eight chains. Chains 0 to 6 hold ``clk_core`` regi
 Floorplan
 ---------
 
-Starting utilization is the synthesized standard-cell area over the placeable core area, which is the core less the macros and their keep-outs (halos, channels and corridors carry routing only). It is 44%.
+The outline was fixed at RTL freeze at 2,219.96 x 1,635.30 um, which gave 44.2% starting utilization with the first floorplan. Starting utilization is the synthesized standard-cell area over the placeable core area, which is the core less the macros and their keep-outs (halos and channels carry routing only). The floorplan below keeps the outline and gives the rows more of it, so the starting utilization is now 40.1% (482,963 um2 of cells over 1,203,026 um2).
 
-The six 512x32 macros (683.1 x 416.54 um) form two rows of three along the north and south core edges. The north row holds the up direction (leakage, bank A, bank B from west to east) and is mirrored about the x axis, so that every read port faces the middle band. The south row holds the down direction unmirrored, with the same effect. The write pins then face the outer edges, as do read-address bits 7 and 8 and bits 2 to 6. A routing corridor between each row and the die edge carries those nets from the channels between the macros. The row width is three macros, a 60 um channel, an 80 um channel and the row ends. The 80 um channel lies between up bank A and up bank B and carries the slope and gain pins on the north edge.
+Macro rows
+~~~~~~~~~~
 
-The middle band holds the logic in data-flow order: the ingest unit and the averager at the west next to the stream pins, the up detector in the north half and the down detector in the south half of the centre, and the tracker, loops and report path at the east. The two 256x32 macros (479.78 x 397.5 um) sit side by side in the east part of the middle band, with their read edges facing the tracker, and the report FIFO and host logic lie between them and the east edge. A routing corridor of 30 um, free of cells, runs along each long side of the pair, because every net that passes the pair east or west must use the two strips of the band above and below it.
+The six 512x32 macros (683.1 x 416.54 um) form two rows of three. The north row holds the up direction (leakage, bank A, bank B from west to east) and is mirrored about the x axis, so that every read port faces the middle band. The south row holds the down direction unmirrored, with the same effect. The macros at the west end are also mirrored in y, so that their port 0 controls face the 60 um channel. The row width is three macros, a 60 um channel, an 80 um channel and the row ends. Soft blockages keep logic out of both channels.
+
+The write pins, the tied mask pins and read-address bits 7 and 8 face the outer edges. One write-data register drives the same pin of four banks in both rows, and one drives both leakage banks, so a pin on an outer edge cannot have its register beside it. Each row therefore stands 22 to 23 um inside the core edge, and the 13 um of rows left beyond the halo carry a buffer of its own for every such input pin, the tie cell of every tied pin and the pins' antenna diodes. The buffers and ties are placed beside their pins before global placement. The capture register of every read-data pin is placed the same way, beside its pin on the band side, so that no SRAM output drives more than a few micrometres of wire.
+
+Middle band
+~~~~~~~~~~~
+
+The middle band between the rows is 730 um of rows high. The two 256x32 macros (479.78 x 397.5 um) sit side by side in its east part, centred in its height, with a 60 um channel between them and 170 um of band east of them for the host logic. The history macro lies to the west, next to the tracker, and the list macro to the east, between the two detectors' strips.
+
+Each unit is fenced into a region chosen from its connections while global placement runs. The fences are removed afterwards, so that repair and legalization move cells freely, and the units stay where global placement put them. The areas are those of the cells that global placement moves (scan flops included, the cells at the SRAM pins excluded).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 38 20
+
+   * - units
+     - cell area (um2)
+     - region
+     - region area (um2), fill
+   * - tracker
+     - 202,518
+     - x 330 um to the history macro, full band height
+     - 492,614, 41%
+   * - up detector and detection list
+     - 92,735
+     - strip above the pair
+     - 163,065, 57%
+   * - down detector
+     - 86,688
+     - strip below the pair
+     - 161,340, 54%
+   * - ingest, averager, loops, clocks
+     - 86,702
+     - west end of the band, x 15 to 330 um
+     - 229,680, 38%
+   * - report and host
+     - 56,376
+     - east end of the band, east of the pair
+     - 116,730, 48%
+
+The regions follow the data flow. The stream enters at the west edge, so the ingest unit and the averager's control sit at the west end, next to the leakage banks whose read ports the averager reads on every bin. The tracker is 40% of the logic. It reads the history macro on every update and takes detections from the list, so it gets one compact region between the west end and the history macro, rather than two strips round the pair. Each detector takes the strip of the band that faces the read ports of its own banks A and B. The detection list merges both detectors and writes the list macro, whose read edge faces the up detector's strip. The report and host logic lie between the list macro and the host pins on the east edge, since the report writes the host FIFO on every report word.
+
+Pins and grid
+~~~~~~~~~~~~~
+
+The clock ports sit together at the middle of the west edge, with the rate mux and the test mux next to them, so both legs are short and equal. The stream pins lie below them and the reset, rate and test pins above them. The slope and gain pins lie on the north edge in the 60 um channel between the up leakage bank and up bank A, the channel nearest to the loops. The host pins lie at the middle of the east edge.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps. Met5 carries only the grid, and signals use met1 to met4. The macros' met4 rings join the met5 straps above them. The grid is fed at the ends of the met5 straps on the west and east edges. For the IR analysis each accumulation bank counts 6 mW and each other macro 3 mW; sign-off assigns power by macro type, so the two leakage banks count 6 mW, which is conservative.
-
-The clock ports sit together at the middle of the west edge, with the rate mux and the test mux next to them, so both legs are short and equal. One buffered trunk runs to the root gates at the centre of the middle band. Clock nets are routed on met3 and met4.
 
 Timing-critical paths
 ---------------------

@@ -56,13 +56,15 @@ foreach inst [$block getInsts] {
 set centre_x [expr {($core_lx + $core_ux) / 2.0}]
 set centre_y [expr {($band_ly + $band_uy) / 2.0}]
 
-# The list macro covers the centre of the band, so the gates go beside its west edge
+# The list and history macros cover the centre of the band, so the gates go beside
+# the pair's west edge
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8" && [string match u_detlist.* [$inst getName]]} {
-    set list_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
-    set list_ux [expr {[[$inst getBBox] xMax] / double($dbu)}]
-    if {$centre_x > $list_x - 10.0 && $centre_x < $list_ux + 10.0} {
-      set centre_x [expr {$list_x - 60.0}]
+  if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+    set box [$inst getBBox]
+    set pair_lx [expr {[$box xMin] / double($dbu)}]
+    set pair_ux [expr {[$box xMax] / double($dbu)}]
+    if {$centre_x > $pair_lx - 10.0 && $centre_x < $pair_ux + 10.0} {
+      set centre_x [expr {$pair_lx - 60.0}]
     }
   }
 }

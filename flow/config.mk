@@ -33,12 +33,12 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Floorplan
-# The outline follows from the macro rows and the synthesized cell area, as
-# derived in the run record "Outline from the first synthesis". The core is ten
-# rows taller than that derivation gives, to make up for the routing corridors
-# along the list and history macros (run record "Global route congestion").
+# The outline is fixed at RTL freeze (run record "Outline from the first
+# synthesis"). The core reaches to within 3 um of the die edge, so that a strip
+# of rows stands between each macro row and the core edge (specification,
+# Floorplan).
 export DIE_AREA ?= 0 0 2219.96 1635.3
-export CORE_AREA ?= 15.18 24.48 2204.78 1610.24
+export CORE_AREA ?= 15.18 2.72 2204.78 1632.0
 export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 
@@ -61,16 +61,24 @@ export CAP_MARGIN = 10
 # placement runs on timing and density alone.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+# Global placement runs without the timing-driven mode. Its repair keeps new
+# buffers outside the unit fences, and with the fences the top-level region then
+# diverged (HPWL from 2 m to 43 m) and repair added 79,000 buffers (trial fpA).
+# Repair runs after global placement instead.
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = flow/place_units.tcl
 export POST_GLOBAL_PLACE_TCL = flow/place_global.tcl
 export PRE_DETAIL_PLACE_TCL = flow/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
 # Clock tree
-# The trunk hook builds the trunk and the root, and names the nets that get a
-# tree: the ungated root, every gated clock and the host mux output. Buffers
-# every 600 um keep a branch of the tree to four stages across the band.
+# The trunk hook builds the whole tree: the trunk from the test mux to the root,
+# and below each root gate, the ungated root buffer and the host mux one root
+# buffer, one branch buffer and one leaf on the way to every sink. The tree
+# builder is given only the net from the test mux to the trunk buffer, which has
+# a single load, so it builds nothing (CTS-0041).
 export PRE_CTS_TCL = flow/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 600
+export CTS_ARGS = -clk_nets clk_core
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

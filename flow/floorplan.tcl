@@ -51,12 +51,16 @@ set x_bank_a [expr {$x_leak + $bank_w + $channel_west}]
 set x_bank_b [expr {$x_bank_a + $bank_w + $channel_east}]
 
 # Put a macro's top edge 0.8 um above a multiple of 6.9 um, which gave its pins
-# clean access in routing. The rows' halo covers the gap to the core edge.
+# clean access in routing.
 proc top_aligned {top} {
   return [expr {6.9 * floor(($top - 0.8) / 6.9) + 0.8}]
 }
-set y_north [expr {[top_aligned $core_uy] - $bank_h}]
-set y_south [expr {[top_aligned [expr {$core_ly + $bank_h + 6.9}]] - $bank_h}]
+
+# Leave a strip of rows between each bank row and the core edge, where the
+# buffers, ties and diodes of the write-port pins stand beside their pins.
+set edge_strip 22.0
+set y_north [expr {[top_aligned [expr {$core_uy - $edge_strip}]] - $bank_h}]
+set y_south [expr {[top_aligned [expr {$core_ly + $edge_strip + $bank_h + 6.9}]] - $bank_h}]
 
 place_sram [find_instance $bank_master u_avg.u_leak_up.*] $x_leak $y_north R180
 place_sram [find_instance $bank_master u_avg.u_bank_up_a.*] $x_bank_a $y_north MX
@@ -71,14 +75,22 @@ set band_uy $y_north
 set band_mid [expr {($band_ly + $band_uy) / 2.0}]
 
 # List and history macros
-# The two 256x32 macros sit side by side in the east part of the band, centred in
-# its height, with a 60 um channel between them and room for the host logic east
-# of them.
-set host_strip 120.0
+# The two 256x32 macros sit side by side in the east part of the band, the
+# history macro to the west next to the tracker and the list macro to the east,
+# with a 60 um channel between them and room for the host logic east of them.
+# TRK_PAIR chooses the pair's height: centred in the band, which leaves a strip
+# for each detector above and below it, or low in the band with a 37 um channel
+# for the down banks' read pins, which leaves one strip above it.
+set host_strip 170.0
 set channel_list 60.0
-set x_hist [expr {$core_ux - $host_strip - $list_w}]
-set x_list [expr {$x_hist - $channel_list - $list_w}]
-set y_list [expr {[top_aligned [expr {$band_mid + $list_h / 2.0 + 3.45}]] - $list_h}]
+set x_list [expr {$core_ux - $host_strip - $list_w}]
+set x_hist [expr {$x_list - $channel_list - $list_w}]
+set pair [expr {[info exists ::env(TRK_PAIR)] ? $::env(TRK_PAIR) : "centre"}]
+if {$pair eq "south"} {
+  set y_list [expr {[top_aligned [expr {$band_ly + 40.0 + $list_h}]] - $list_h}]
+} else {
+  set y_list [expr {[top_aligned [expr {$band_mid + $list_h / 2.0 + 3.45}]] - $list_h}]
+}
 place_sram [find_instance $list_master u_detlist.*] $x_list $y_list R0
 place_sram [find_instance $list_master u_tracker.*] $x_hist $y_list R0
 
@@ -102,17 +114,7 @@ foreach y [list $y_north $y_south] {
 # Leave the channel between the list and history macros soft, like the others. A
 # hard blockage there left the antenna diodes of the macros' channel pins no site
 # (DPL-0036, run record "Routes over the macros").
-soft_blockage [expr {$x_list + $list_w}] [expr {$y_list - $halo}] $x_hist [expr {$y_list + $list_h + $halo}]
-
-# Routing corridors
-# The list and history macros leave two strips of the band for every net that
-# runs east and west past them, and the placer fills those strips as densely as
-# the rest. Keep a corridor along each long side of the pair free of cells.
-set corridor 30.0
-foreach y [list [expr {$y_list - $halo - $corridor}] [expr {$y_list + $list_h + $halo}]] {
-  set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x_list] [um $y] [um [expr {$x_hist + $list_w}]] [um [expr {$y + $corridor}]]]
-  puts "floorplan: routing corridor $x_list $y [expr {$x_hist + $list_w}] [expr {$y + $corridor}]"
-}
+soft_blockage [expr {$x_hist + $list_w}] [expr {$y_list - $halo}] $x_list [expr {$y_list + $list_h + $halo}]
 
 # Pins
 proc place_edge_pin {name edge position} {
@@ -161,10 +163,11 @@ place_pin_row west $fft_pins [expr {$band_mid - $pitch * (2 + [llength $fft_pins
 set west_upper [concat rst_core_n rate_lo rate_ack scan_mode scan_en [bits scan_in 8] [bits scan_out 8]]
 place_pin_row west $west_upper [expr {$band_mid + 3 * $pitch}] $pitch
 
-# North: slope and gain in the 80 um channel between up bank A and up bank B
+# North: slope and gain in the 60 um channel between the up leak bank and up bank
+# A, the channel nearest to the loops at the west end of the band
 set north_pins [concat [bits slope_word 24] slope_update [bits gain_word 8] gain_update]
-set north_pitch 2.0
-set channel_mid [expr {$x_bank_a + $bank_w + $channel_east / 2.0}]
+set north_pitch 1.38
+set channel_mid [expr {$x_leak + $bank_w + $channel_west / 2.0}]
 place_pin_row north $north_pins [expr {$channel_mid - $north_pitch * ([llength $north_pins] - 1) / 2.0}] $north_pitch
 
 # East: the host clock and reset at the middle, the report word around them

@@ -2,12 +2,15 @@
 
 SIGNOFF = signoff run signoff/trk.toml -j 8
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+GLOBAL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci test model-test cases-check unit bench function early
+.PHONY: ci test model-test cases-check unit bench function early early-global check-floorplan-global
 
 # Continuous integration: the README's test command
+# The flow stops after global placement, so the early sign-off and the floorplan
+# check read the globally placed database.
 ci:
-	scripts/ci.sh model-test cases-check unit bench function place early check-floorplan
+	scripts/ci.sh model-test cases-check unit bench function place-global early-global check-floorplan-global
 
 test:
 	scripts/ci.sh model-test cases-check unit bench
@@ -40,3 +43,11 @@ function:
 # Constraints and taps on the placed database
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+
+# Constraints and taps after global placement
+early-global: place-global
+	$(SIGNOFF) --early $(GLOBAL_ODB) --out build/signoff/early_global
+
+# Floorplan and scan targets after global placement
+check-floorplan-global:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan CHECK_FLOORPLAN_ODB=$(GLOBAL_ODB)

@@ -133,18 +133,34 @@ if {[dict size $macro_boxes] == 8} {
     lassign [box_of [lindex $names 1]] lx1 ly1 ux1 uy1
     lassign [box_of [lindex $names 2]] lx2 ly2 ux2 uy2
     if {$row eq "north"} {
-      set flush [expr {[near $uy0 $core_uy $row_height] && $uy0 == $uy1 && $uy1 == $uy2}]
+      set strip [expr {$core_uy - $uy0}]
+      set inline [expr {$uy0 == $uy1 && $uy1 == $uy2}]
     } else {
-      set flush [expr {[near $ly0 $core_ly $row_height] && $ly0 == $ly1 && $ly1 == $ly2}]
+      set strip [expr {$ly0 - $core_ly}]
+      set inline [expr {$ly0 == $ly1 && $ly1 == $ly2}]
     }
-    if {!$flush} {
-      fail "$row row is not flush with the core edge in one line"
+    set strip_rows 0
+    foreach site_row [$block getRows] {
+      set box [$site_row getBBox]
+      set y1 [um [$box yMin]]
+      set y2 [um [$box yMax]]
+      if {($row eq "north" && $y1 >= $uy0) || ($row eq "south" && $y2 <= $ly0)} {
+        incr strip_rows
+      }
+    }
+    if {$strip_rows == 0} {
+      fail "no row in the strip between the $row row and the core edge"
+    } else {
+      pass "$strip_rows row segments in the strip between the $row row and the core edge"
+    }
+    if {!$inline || $strip < 20.0 || $strip > 30.0} {
+      fail "$row row is not in one line 20 to 30 um from the core edge ($strip um)"
     } elseif {![near $lx0 $core_lx 0.5] || ![near $ux2 $core_ux 0.5]} {
       fail "$row row does not span the core from west to east"
     } elseif {![near [expr {$lx1 - $ux0}] 60.0 0.5] || ![near [expr {$lx2 - $ux1}] 80.0 0.5]} {
       fail "$row row channels are [expr {$lx1 - $ux0}] and [expr {$lx2 - $ux1}] um, not 60 and 80"
     } else {
-      pass "$row row flush with the core, channels of 60 and 80 um"
+      pass [format "%s row %.2f um from the core edge, channels of 60 and 80 um" $row $strip]
     }
     if {$row eq "north"} {
       set north_ly $ly0
@@ -154,19 +170,10 @@ if {[dict size $macro_boxes] == 8} {
   }
   lassign [box_of u_detlist.u_list.u_macro] llx lly lux luy
   lassign [box_of u_tracker.u_hist.u_macro] hlx hly hux huy
-  if {$lly < $south_uy || $luy > $north_ly || $lly != $hly || ![near [expr {$hlx - $lux}] 60.0 0.5] || $llx + $hux < $core_lx + $core_ux} {
-    fail "list and history macros are not side by side in the east part of the middle band"
+  if {$hly < $south_uy || $huy > $north_ly || $lly != $hly || ![near [expr {$llx - $hux}] 60.0 0.5] || $hlx + $lux < $core_lx + $core_ux} {
+    fail "history and list macros are not side by side, history to the west, in the east part of the middle band"
   } else {
-    pass "list and history macros side by side in the east of the middle band"
-  }
-
-  # Corridors between the macro rows and the die edge
-  foreach {edge width} [list north [expr {[um [$die yMax]] - [lindex [box_of u_avg.u_leak_up.u_macro] 3]}] south [expr {[lindex [box_of u_avg.u_leak_dn.u_macro] 1] - [um [$die yMin]]}]] {
-    if {$width < 20.0 || $width > 30.0} {
-      fail "$edge corridor is $width um, not about 25"
-    } else {
-      pass "$edge corridor is $width um"
-    }
+    pass "history and list macros side by side in the east of the middle band, history to the west"
   }
 }
 
@@ -213,29 +220,11 @@ foreach blockage [$block getBlockages] {
 }
 
 # Routing corridors
-# Two hard blockages run along the long sides of the list and history pair, and
-# no cell may stand in them.
-if {[llength $corridors] != 2} {
-  fail "expected 2 routing corridors along the list macros, found [llength $corridors]"
+# The floorplan has no hard placement blockage; the rows carry every net.
+if {[llength $corridors] != 0} {
+  fail "[llength $corridors] hard placement blockages, none expected"
 } else {
-  set inside 0
-  foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set cell [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-    foreach corridor $corridors {
-      if {[overlap $cell $corridor] > 0} {
-        incr inside
-      }
-    }
-  }
-  if {$inside > 0} {
-    fail "$inside cells stand in the routing corridors"
-  } else {
-    pass "no cell in the 2 routing corridors"
-  }
+  pass "no hard placement blockage"
 }
 if {[dict size $macro_boxes] == 8} {
   set channels {}
@@ -244,7 +233,7 @@ if {[dict size $macro_boxes] == 8} {
     u_avg.u_bank_up_a.u_macro u_avg.u_bank_up_b.u_macro
     u_avg.u_leak_dn.u_macro u_avg.u_bank_dn_a.u_macro
     u_avg.u_bank_dn_a.u_macro u_avg.u_bank_dn_b.u_macro
-    u_detlist.u_list.u_macro u_tracker.u_hist.u_macro
+    u_tracker.u_hist.u_macro u_detlist.u_list.u_macro
   } {
     lassign [box_of $west] wx1 wy1 wx2 wy2
     lassign [box_of $east] ex1 ey1 ex2 ey2
@@ -314,8 +303,8 @@ if {$counted == 0 || $row_area <= 0} {
 } else {
   set utilization [expr {100.0 * $cell_area / $row_area}]
   set message [format "starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 placeable)" $utilization $cell_area $row_area]
-  if {![near $utilization 44.0 1.0]} {
-    fail "$message, not 44%"
+  if {![near $utilization 40.1 1.0]} {
+    fail "$message, not 40.1%"
   } else {
     pass $message
   }
@@ -323,8 +312,8 @@ if {$counted == 0 || $row_area <= 0} {
 
 # Pin sides
 # West: stream, clocks, reset, rate and test ports, with the clock ports together
-# at the middle of the edge. North: slope and gain in the channel between up bank A
-# and up bank B. East: the host interface.
+# at the middle of the edge. North: slope and gain in the channel between the up
+# leak bank and up bank A. East: the host interface.
 set sides {
   west {clk_hi clk_lo clk_scan rst_core_n rate_lo rate_ack fft_valid fft_data* scan_mode scan_en scan_in* scan_out*}
   north {slope_word* slope_update gain_word* gain_update}
@@ -394,8 +383,8 @@ if {[dict size $macro_boxes] == 8} {
   } else {
     pass "clock ports together at the middle of the west edge"
   }
-  lassign [box_of u_avg.u_bank_up_a.u_macro] ax1 ay1 ax2 ay2
-  lassign [box_of u_avg.u_bank_up_b.u_macro] bx1 by1 bx2 by2
+  lassign [box_of u_avg.u_leak_up.u_macro] ax1 ay1 ax2 ay2
+  lassign [box_of u_avg.u_bank_up_a.u_macro] bx1 by1 bx2 by2
   set outside 0
   foreach bterm [$block getBTerms] {
     if {![regexp {^(slope|gain)_} [$bterm getName]]} {
@@ -407,9 +396,9 @@ if {[dict size $macro_boxes] == 8} {
     }
   }
   if {$outside > 0} {
-    fail "$outside slope and gain pins lie outside the channel between up bank A and B"
+    fail "$outside slope and gain pins lie outside the channel between the up leak bank and up bank A"
   } else {
-    pass "slope and gain pins in the channel between up bank A and B"
+    pass "slope and gain pins in the channel between the up leak bank and up bank A"
   }
 }
 

@@ -3,7 +3,7 @@
 # Usage: openroad -no_init -exit scripts/layout_boxes.tcl, with IMAGE_ODB naming the
 # database and IMAGE_BOXES the text file to write. Each line gives a group and a
 # box in microns: the die, each macro, each pin, and each cell under the name of
-# its top-level unit.
+# its top-level unit, found as flow/unit_labels.tcl finds it.
 foreach name {IMAGE_ODB IMAGE_BOXES} {
   if {![info exists ::env($name)]} {
     puts "layout_boxes: $name is not set"
@@ -20,6 +20,8 @@ proc box_line {out group box} {
   puts $out [format "%s %.2f %.2f %.2f %.2f" $group [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }
 
+source flow/unit_labels.tcl
+set labels [unit_labels $block]
 box_line $out die [$block getDieArea]
 set count 0
 foreach inst [$block getInsts] {
@@ -32,7 +34,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set unit other
-  regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit
+  if {[dict exists $labels [$inst getName]]} {
+    set unit [dict get $labels [$inst getName]]
+  }
   box_line $out $unit [$inst getBBox]
   incr count
 }

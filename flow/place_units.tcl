@@ -1,0 +1,135 @@
+# Unit regions for global placement
+
+# Global placement alone put the detectors beside the leakage banks, which they
+# never read, and wrapped the tracker round the list and history macros. Fence
+# the tracker and the two detectors into regions chosen from the data flow for
+# global placement only (flow/place_global.tcl removes the fences), so that
+# repair and legalization later move cells freely. The derivation of the regions
+# is in the specification's floorplan section.
+set block [ord::get_db_block]
+
+# Place the cells at the SRAM pins after the stock script's remove_buffers, which
+# runs between this hook and global placement and would take out the pin buffers
+if {$::env(GPL_TIMING_DRIVEN)} {
+  if {[info commands trk_stock_remove_buffers] eq ""} {
+    rename remove_buffers trk_stock_remove_buffers
+    proc remove_buffers {args} {
+      trk_stock_remove_buffers {*}$args
+      source flow/macro_pins.tcl
+    }
+  }
+} else {
+  source flow/macro_pins.tcl
+}
+set dbu [$block getDefUnits]
+
+source flow/unit_labels.tcl
+set labels [unit_labels $block]
+puts "place_units: [dict size $labels] cells labelled"
+
+# Regions
+# The band lies between the bank rows, and its rows start one halo inside it.
+# The tracker takes the band from x = 330 um to the history macro, and the
+# detectors the strips beside the list and history pair. With the pair centred,
+# the up detector and the list take the strip above the pair and the down
+# detector the strip below it. With the pair low, both share the strip above it,
+# the up detector in its upper half. The report and host logic take the strip east
+# of the pair, where the report writes the host FIFO, and every other unit the
+# band's west end, so that no logic fills the
+# macro channels while their soft blockages are lifted. Each region is one box
+# or boxes that touch, since global placement spreads a region's cells over the
+# bounding box of its boxes.
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "place_units: no macro $pattern"
+}
+set halo [expr {10 * $dbu}]
+set bank_up [macro_box u_avg.u_bank_up_a.*]
+set bank_dn [macro_box u_avg.u_bank_dn_a.*]
+set hist [macro_box u_tracker.*]
+set list_macro [macro_box u_detlist.*]
+set band_ly [expr {[$bank_dn yMax] + $halo}]
+set band_uy [expr {[$bank_up yMin] - $halo}]
+set west [expr {[$hist xMin] - $halo}]
+set east [expr {[$list_macro xMax] + $halo}]
+set pair_ly [expr {[$hist yMin] - $halo}]
+set pair_uy [expr {[$hist yMax] + $halo}]
+set tracker_lx [expr {330 * $dbu}]
+set core [$block getCoreArea]
+set west_end [list [list [$core xMin] $band_ly $tracker_lx $band_uy]]
+set east_end [list [list $east $band_ly [$core xMax] $band_uy]]
+
+if {$pair_ly - $band_ly > 100 * $dbu} {
+  set regions [dict create \
+    u_tracker [list [list $tracker_lx $band_ly $west $band_uy]] \
+    u_cfar_up [list [list $west $pair_uy $east $band_uy]] \
+    u_cfar_dn [list [list $west $band_ly $east $pair_ly]] \
+    west_end $west_end east_end $east_end]
+  set list_group u_cfar_up
+} else {
+  set middle [expr {($pair_uy + $band_uy) / 2}]
+  set regions [dict create \
+    u_tracker [list [list $tracker_lx $band_ly $west $band_uy]] \
+    u_cfar_up [list [list $west $middle $east $band_uy]] \
+    u_cfar_dn [list [list $west $pair_uy $east $middle]] \
+    west_end $west_end east_end $east_end]
+  set list_group u_cfar_dn
+}
+
+# Lift the channels' soft blockages while the fences stand, since global
+# placement counts every blockage against the free area of every region and
+# then stops with GPL-0301. flow/place_global.tcl puts them back and clears the
+# channels of logic.
+set ::trk_soft_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend ::trk_soft_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Fence each unit's cells, the detection list with the detector whose strip
+# faces the list macro's read pins
+set area [dict create]
+dict for {unit boxes} $regions {
+  set region [odb::dbRegion_create $block trk_$unit]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  dict set groups $unit [odb::dbGroup_create $region trk_$unit]
+  dict set area $unit 0
+}
+dict for {name unit} $labels {
+  if {$unit eq "u_detlist"} {
+    set unit $list_group
+  }
+  if {$unit in {u_host u_report}} {
+    set unit east_end
+  } elseif {![dict exists $groups $unit]} {
+    set unit west_end
+  }
+  set inst [$block findInst $name]
+  if {[$inst isFixed]} {
+    continue
+  }
+  [dict get $groups $unit] addInst $inst
+  set master [$inst getMaster]
+  dict set area $unit [expr {[dict get $area $unit] + [$master getWidth] * double([$master getHeight])}]
+}
+dict for {unit boxes} $regions {
+  set size 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set size [expr {$size + double($x2 - $x1) * ($y2 - $y1)}]
+    puts [format "place_units: %s box %.0f %.0f %.0f %.0f um" $unit \
+      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+  }
+  puts [format "place_units: %s has %.0f um2 of cells in %.0f um2 (%.1f%%)" $unit \
+    [expr {[dict get $area $unit] / $dbu / $dbu}] [expr {$size / $dbu / $dbu}] [expr {100 * [dict get $area $unit] / $size}]]
+}
