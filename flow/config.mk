@@ -85,9 +85,8 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Global route, detailed route and GDS
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
-# Keep what the global router leaves over capacity and go on, so that detailed
-# routing and the reports show where it lies. The run record counts it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# The stage fails on any overflow, which detailed routing cannot clear.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 export SKIP_REPORT_METRICS = 1
 # Antenna repair after global routing, in five rounds, each of which keeps the
 # overflow and gets past diodes that find no site (flow/route_layers.tcl). In

@@ -23,28 +23,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route_layers: cleared the non-default rule of $cleared nets"
 
-# Let the stock script's incremental routes keep the overflow too
-# Only the first global_route call takes GLOBAL_ROUTE_ARGS, and the incremental
-# one after power recovery would otherwise stop the stage on the same overflow.
-if {[info commands trk_stock_global_route] eq ""} {
-  rename global_route trk_stock_global_route
-  proc global_route {args} {
-    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
-      lappend args -allow_congestion
-    }
-    trk_stock_global_route {*}$args
-  }
-}
-
-# Antenna repair that keeps the overflow and gets past diodes with no site
-# Its incremental route otherwise stops the stage with GRT-0232 on the overflow
-# that the first route kept, so each call takes -allow_congestion. The repair
-# puts a macro pin's diodes at the pin and legalizes them within the placer's
+# Antenna repair that gets past diodes with no site
+# The repair puts a macro pin's diodes at the pin and legalizes them within the placer's
 # default reach of 500 sites and 100 rows, which a caller cannot set. Two data
 # inputs of the upper leak macro, din0[23] and din0[29], lie on the core's top
 # edge more than 230 um from any row, so their diodes find no site and the
 # placer stops the repair with DPL-0036 (run record "Antenna repair after global
-# routing"). Each round therefore runs alone. After such a stop the diodes
+# routing"). The strips of rows along the outer macro edges now give such pins
+room, but each round still runs alone. After such a stop the diodes
 # outside the rows are removed, every other cell gets back the placement status
 # that it had, and the nets that got diodes are routed again incrementally, so
 # that the other nets keep their jumpers. A diode that could not be placed near
@@ -80,9 +66,6 @@ if {[info commands trk_stock_repair_antennas] eq ""} {
     if {$index >= 0} {
       set rounds [lindex $args [expr {$index + 1}]]
       set args [lreplace $args $index [expr {$index + 1}]]
-    }
-    if {[lsearch -exact $args -allow_congestion] < 0} {
-      lappend args -allow_congestion
     }
     set block [ord::get_db_block]
     set repaired 0
