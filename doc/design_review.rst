@@ -183,3 +183,68 @@ The trial clock tree and the first global and detailed routes changed the clock 
      - serious
      - Open. The strip needs fewer cells or more tracks, which is a floorplan and placement change.
      - the sign-off's setup figures; routed lengths per layer of the worst path's nets
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (route-5 and signoff-4) was read against the requirements: the run records, the flow, the constraints, the placement and layout pictures and the worst paths. Each finding below names the run that covers its fix, or says that it is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FP-1
+     - The placer put the detectors beside the leakage banks, which they never read, and wrapped the tracker (40% of the logic) round the list and history macros in two strips of about 150 um. The worst cruise path lay inside one tracker lane, on nets of 525 to 760 um.
+     - serious
+     - Each unit is fenced into a region chosen from its connections during global placement (specification, Floorplan). The history macro moves next to the tracker, and the report unit to the host logic.
+     - trials fpA to fpF (``flow_floorplan_units.rst``); release build rel6
+   * - FP-2
+     - Every bank's port 0 inputs face the core edge with no row between, so 192 write-data wires run round the macros and the upper leak bank's diodes find no site.
+     - serious
+     - A strip of rows between each macro row and the core edge, with a buffer beside every outer input pin and the tie cell beside every tied pin, placed before global placement.
+     - fpE (0 overflow); rel6 antenna repair log; the sign-off's antenna check once routed (open)
+   * - FP-3
+     - 24 SRAM outputs are over their capacitance limit, worst 206 fF against 27.56 fF.
+     - minor
+     - The capture register of every read pin is placed beside it, on the band side, before global placement.
+     - rel6 electrical figures after global routing; the sign-off's electrical check once routed (open)
+   * - FP-4
+     - Detailed routing began with 310 tracks of overflow and stopped at 16 passes with 394 violations.
+     - serious
+     - Global routing runs without ``-allow_congestion`` and fails on any overflow. fpE routed globally with none.
+     - fpE; rel6 global route. Detailed routing to zero violations: open
+   * - FP-5
+     - 233 nets break an antenna rule with repair after global routing only.
+     - serious
+     - Open. Repair after detailed routing is not yet in the flow.
+     - the sign-off's antenna check (open)
+   * - FP-6
+     - Insertion 6.74 ns at ss against 3.5 ns and skew 2.64 ns against 0.6 ns, from four to five clkbuf_16 stages below the root gates, local gates on leaves of the ungated tree and balance buffers.
+     - serious
+     - A tree of five cells from ``clk_core`` to every sink, built by the project's hooks, with local gates copied at the leaves and balance by sizing only (specification, Clocks).
+     - ``clock_tree_topdown.rst``: insertion 3.505 ns and skew 0.745 ns at ss on place-6 (both still over), slew 0.591 ns
+   * - FP-7
+     - The skew script applied the late and early derates over the whole path from the port, so the delay that every sink shares added skew that no timing path sees.
+     - minor
+     - Derates only below the point that two sinks share; the figure without derates is kept beside it.
+     - ``scripts/sta/clock_skew.tcl`` on a tree with one sink delayed (1.064 ns, fails) and without it (0.524 ns)
+   * - FP-8
+     - The worst hold path had its capture clock 0.91 ns late on the gated ``clk_det`` branch, port skew was 0.799 ns, and hold repair ran with both corners loaded.
+     - serious
+     - The new tree gives each interface's port registers a leaf group of their own. Hold measured one corner at a time.
+     - trial 6: port registers within 0.115 ns of the mean; hold +0.146, +0.113, +0.057 ns at ss, tt and ff (``clock_tree_topdown.rst``)
+   * - FP-9
+     - Setup is -1.574 ns and 1,118 pins exceed the slew limit after routing, which repair at global route cannot see.
+     - serious
+     - Open. The ECO stage on the routed database is not yet in the flow.
+     - the sign-off's setup and electrical checks (open)
+   * - FP-10
+     - CI runs the whole placement, about 31 minutes against the 20 aimed at.
+     - minor
+     - CI stops after global placement and runs ``signoff --early`` and the floorplan check on that database. Global placement without the timing-driven mode takes under 3 minutes.
+     - CI run ci6

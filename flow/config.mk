@@ -94,8 +94,7 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_ANTENNA_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
-# Stop after 16 passes, which bounds the run while met1 shorts remain in the
-# strips beside the list and history macros, and repair no antennas after it,
-# since each repair round routes again. The sign-off lists what remains.
-export DETAILED_ROUTE_END_ITERATION = 16
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Route until no violation is left, then repair the antennas that the detailed
+# routes break, in up to three rounds, each followed by an incremental route.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -1,0 +1,65 @@
+Floorplan from the data flow
+============================
+
+In place-6 the placer put both detectors at the west end beside the leakage banks, which they never read, and wrapped the tracker round the list and history macros in two strips of about 150 um. The outer edges of the bank rows faced the core edge with no row between, so the write data and the port 0 controls of every bank ran round the macros, and the diodes of the upper leak bank's pins found no site. The SRAM outputs drove up to 206 fF, because their capture registers were placed wherever the placer put them. Global routing kept 310 tracks of overflow.
+
+The new floorplan (specification, Floorplan) keeps the outline and the macro rows. It moves the core edge to within 3 um of the die edge, so that each row has a strip of rows beyond it. Before global placement ``flow/macro_pins.tcl`` places a buffer beside every input pin on an outer edge (200), the tie cell of every tied pin (53) and the capture register of every read pin (240), and fixes them until placement ends. The history macro moves west of the list macro, next to the tracker. ``flow/place_units.tcl`` labels every cell with its unit, from its name or its output net and then from its neighbours (61,081 cells), and fences each unit into a region while global placement runs. ``flow/place_global.tcl`` removes the fences afterwards. The slope and gain pins move to the 60 um channel next to the loops.
+
+Trials
+------
+
+Each trial ran the ORFS placement from the synthesis of the release build (RTL ``ea1fb63``) in a folder of its own, at 4 threads. Placed WNS is the worst slack after the project's repair on the legal placement (``flow/place_repair.tcl``), with ideal clocks and both corners loaded. The global route of a trial is a scratch route of the placed database without a clock tree, with the clock nets left out and the flow's layer adjustments (0.15 on met1, 0.2 on met2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 14 14 32
+
+   * - trial
+     - setting
+     - placed WNS (ns)
+     - overflow
+     - result
+   * - fpA, fpB
+     - pair centred or low; timing-driven global placement keeping its repair
+     - not reached
+     - not run
+     - diverged after the first timing-driven repair: HPWL from 2.0 m to 42.6 m, then 79,452 buffers and 381% more area; stopped
+   * - fpC2, fpD2
+     - timing-driven mode off; only the tracker and the detectors fenced, soft blockages lifted
+     - -1.144; -0.152
+     - 40,661; 39,369
+     - 1,007 logic cells and 1,699 buffers left in the macro channels; the routes over the macros carry the overflow
+   * - fpE
+     - every unit fenced, pair centred
+     - -0.649 (45 endpoints, TNS -13.9)
+     - 0
+     - global route in 84 s, 44.6% of the resources used, 7.11 m of guides (0.21 m on the 708 SRAM pin nets)
+   * - fpF
+     - every unit fenced, pair low, both detectors above it
+     - -2.306 (132 endpoints, TNS -145.5)
+     - not reached
+     - the scratch route stopped with GRT-0029 on a repair buffer's pin, not diagnosed
+
+fpA and fpB show a fault of the placer with fences: the timing-driven repair adds buffers outside every region, and the top-level region then diverged. The flow therefore places without the timing-driven mode (``GPL_TIMING_DRIVEN = 0``) and repairs after global placement. Global placement took 2 min 23 s instead of about 20 minutes, and the repair after it (``3_4_place_resized``) about 35 minutes.
+
+In fpC2 and fpD2 the other units were free, and the placer filled the channels, whose soft blockages global placement cannot take while fences stand (it counts every blockage against every region and stops with GPL-0301). Clearing the channels afterwards left 2,706 cells in them, and their nets crossed the macros. In fpE every unit has a region, and no cell entered a channel::
+
+   place_units: u_tracker has 202518 um2 of cells in 492614 um2 (41.1%)
+   place_units: u_cfar_up has 92735 um2 of cells in 163065 um2 (56.9%)
+   place_units: u_cfar_dn has 86688 um2 of cells in 161340 um2 (53.7%)
+   place_units: west_end has 101376 um2 of cells in 229680 um2 (44.1%)
+   place_units: east_end has 41702 um2 of cells in 116730 um2 (35.7%)
+   clear_channels: moved 0 logic cells out of the channels
+
+   Total          1165606        519675           44.58%             0 /  0 /  0
+
+The centred pair is kept. fpE's placed slack is 1.7 ns better than fpF's, and fpF's single strip put both detectors in 292 um of band height. In fpF the down banks' read data had to cross the pair to reach its detector. In both trials the worst path ran from the report unit at the west end into the host FIFO at the east end (``u_report.fifo_wr_data[59]``, -0.649 ns in fpE), so the report unit now shares the east end with the host logic. That last change, and the full flow after placement, were first run in the release build rel6.
+
+The scratch route's setup estimate on fpE was -3.126 ns (TNS -258.6) before any repair at global route, against -0.649 ns on placement estimates. Routability-driven placement was not needed for overflow and was not judged. A trial of it with a derived density limit of 0.62 (68% routes clean on sky130hd, less the 10% that the tree, repair and diodes add) was stopped with fpA, since it ran with the timing-driven repair that diverged there.
+
+Not checked: the bus lengths beyond the total guide length of the SRAM pin nets, fpF's GRT-0029, and placement at 8 threads (the release build places at 8).
+
+Pictures
+--------
+
+``placement.png`` shows fpE after detailed placement, each cell in the colour of its unit (``scripts/layout_boxes.tcl`` labels cells as ``flow/unit_labels.tcl`` does).
