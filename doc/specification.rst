@@ -271,7 +271,7 @@ Timing-critical paths
      - 60 ps fall-minus-rise, port to ``clk_core``
      - matched NAND2 pairs
    * - clock insertion
-     - 3.33 ns nominal at ss
-     - muxes next to the ports, one-stage trunk, gates at the root, branches balanced
+     - 3.5 ns at ss with the late derate (3.47 ns budgeted)
+     - muxes next to the ports, one-stage trunk, gates at the root, five cells to every sink, balance by sizing
 
 The SRAM timing rests on a typical-only model, so every figure that depends on it is an estimate.

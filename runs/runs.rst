@@ -223,6 +223,62 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - fpA, fpB
+     - ``ea1fb63`` (flow of ``e4c1916`` in progress, trial, 4 threads)
+     - global placement with unit fences and the timing-driven repair kept; diverged (HPWL 2.0 m to 42.6 m, 79,452 buffers), stopped (``flow_floorplan_units.rst``)
+     - not reached
+     -
+     - not run
+     - not run
+     - 482,963 synthesized
+   * - fpC2, fpD2
+     - ``ea1fb63`` (flow in progress, trial, 4 threads)
+     - placement, fences for the tracker and detectors only, pair centred (fpC2) or low (fpD2); 2,706 cells left in the macro channels
+     - -1.144; -0.152 after repair on placement estimates (both corners loaded, ideal clocks)
+     -
+     - 40,661; 39,369 (scratch route without a tree)
+     - not run
+     - 482,963 synthesized
+   * - fpE
+     - ``ea1fb63`` (flow of ``e4c1916`` with the report at the west end, trial, 4 threads)
+     - placement, every unit fenced, pair centred
+     - -0.649 / -13.9 after repair on placement estimates; -3.126 / -258.6 at the scratch global route before repair
+     - +0.043 (scratch global route)
+     - 0 (scratch route without a tree, 84 s)
+     - not run
+     - 482,963 synthesized
+   * - fpF
+     - as fpE
+     - placement, every unit fenced, pair low
+     - -2.306 / -145.5 after repair on placement estimates
+     -
+     - scratch route stopped (GRT-0029)
+     - not run
+     - 482,963 synthesized
+   * - cts-t6
+     - ``ea1fb63`` (tree of ``9db1819`` on place-6, trial, 4 threads)
+     - top-down tree, post-tree repair (``clock_tree_topdown.rst``)
+     - +0.009 after repair
+     - +0.057 (ff alone), +0.146 (ss), +0.113 (tt)
+     - not run
+     - not run
+     - 482,963 synthesized
+   * - handoff-1
+     - hand-off views of route-5 (``handoff.rst``)
+     - 19 views written and read back by their tools, 11 of 11 damaged views caught
+     -
+     -
+     -
+     -
+     -
+   * - ci-gp-1
+     - ``ea1fb63`` (flow ``f1994d8`` with CI stopped after global placement, clean copy)
+     - CI 7 passed, 1 failed in 32 minutes, global placement 23 min 51 s (timing-driven); the floorplan check failed on 118 cells in the routing corridors, which only detailed placement clears
+     -
+     -
+     -
+     -
+     - 482,963 synthesized
    * - route-5, signoff-4
      - ``ea1fb63`` (flow ``973484a``, ``make signoff`` in a clean clone)
      - detailed route (16 passes, 3 h 05 min) on grt-21, fill cells, GDS, full sign-off; 233 antenna nets (723 on signoff-3)
