@@ -248,3 +248,68 @@ The first full pass (route-5 and signoff-4) was read against the requirements: t
      - minor
      - CI stops after global placement and runs ``signoff --early`` and the floorplan check on that database. Global placement without the timing-driven mode takes under 3 minutes.
      - CI run ci6
+
+Review of the new floorplan and clock tree
+------------------------------------------
+
+The new floorplan and clock tree were reviewed before the release build, by reading only the requirements, the specification and the proposed changes, with figures checked in scratch sessions on the global placement of trial fpE and on the record of tree trial 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AR-1
+     - The detector strips hold 61.0% (up) and 56.6% (down) of cells with the fixed capture registers and taps, above the 0.55 placement density, and a scratch repair after the fences are removed adds 777 buffers in them and 607 over the pair. A scratch global route of that repair gave about 200 tracks of overflow in each strip.
+     - serious
+     - Open. The flow's own repair and global route of fpE gave no overflow; the strips stay at their size until a routed run shows otherwise.
+     - rel6 global route and detailed route
+   * - AR-2
+     - With the averager fenced at the west end, 710 nets run from x < 330 um to x > 1,005 um, among them 112 bank read-data nets from the capture registers, and up to 28 of 32 bank B read nets detour about 2.5 mm through the channels and outer strips.
+     - serious
+     - The averager shares the tracker's region, between the read ports of the leakage banks and those of the A banks; the report unit moved east to the host FIFO.
+     - trial fpG
+   * - AR-3
+     - The specification said that one write-data register drives four banks in both rows. Only the write address does; the write data of each direction drives the two banks of its row.
+     - minor
+     - Text corrected.
+     - specification, Floorplan
+   * - AR-4
+     - The strip beyond the halo is four rows (10.9 um), not 13 um; the history macro's edges face the strips, not the tracker; the root moved west of the pair.
+     - minor
+     - Text corrected.
+     - specification, Floorplan and Clocks
+   * - AR-5
+     - Trial 6 misses the 3.5 ns insertion limit (3.505 ns in cruise, 3.555 ns in approach at ss). The root cell takes 0.782 ns where a gate drives ten root buffers, against 0.65 ns budgeted, and the budget does not separate the two rate modes.
+     - serious
+     - Open: at most six root buffers per gate, with copies of the root gates on the root net.
+     - next tree trial on the new placement
+   * - AR-6
+     - The derates below the common point add about 0.22 ns to the skew, so the nominal spread must stay within about 0.38 ns; trial 6 leaves 0.56 ns and gives 0.745 ns derated.
+     - serious
+     - Open: a nominal skew budget of 0.35 ns for the balance.
+     - next tree trial on the new placement
+   * - AR-7
+     - The specification says that the balance aims the SRAM clock pins at their capture registers, but the balance treats them as ordinary sinks, and they end at the late end of the spread.
+     - minor
+     - Open: bound each bank's read-clock arrival against its capture registers.
+     - next tree trial
+   * - AR-8
+     - In standby the 447 gate copies and the ungated tree's upper levels keep toggling, about 5 pF more than before (about 1 mW).
+     - minor
+     - Open: run the idle-to-full power result on the new tree.
+     - ``scripts/power`` on the next routed layout
+   * - AR-9
+     - No run shows the sign-off's equivalence check on a netlist with the 447 gate copies.
+     - minor
+     - Open: run it on the next tree.
+     - the sign-off's equiv check on the next routed layout
+   * - AR-10
+     - The repair after the tree uses the cruise constraints only, so shift-mode hold across the tree's spread is not checked there.
+     - minor
+     - Open.
+     - the sign-off's hold figures in shift

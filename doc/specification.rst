@@ -102,7 +102,7 @@ The tree has a fixed number of levels. Every ``clk_core`` sink is exactly five c
      - placement and load
    * - trunk
      - one clkbuf_16
-     - beside the test mux, driving about 1 mm of met3 and met4 to the root at the centre of the middle band
+     - beside the test mux, driving about 1 mm of met3 and met4 to the root, 60 um west of the history macro
    * - root cell
      - the three root gates, and three clock buffers for the ungated tree
      - at the root; a root gate drives only the inputs of its root buffers
@@ -195,12 +195,12 @@ Macro rows
 
 The six 512x32 macros (683.1 x 416.54 um) form two rows of three. The north row holds the up direction (leakage, bank A, bank B from west to east) and is mirrored about the x axis, so that every read port faces the middle band. The south row holds the down direction unmirrored, with the same effect. The macros at the west end are also mirrored in y, so that their port 0 controls face the 60 um channel. The row width is three macros, a 60 um channel, an 80 um channel and the row ends. Soft blockages keep logic out of both channels.
 
-The write pins, the tied mask pins and read-address bits 7 and 8 face the outer edges. One write-data register drives the same pin of four banks in both rows, and one drives both leakage banks, so a pin on an outer edge cannot have its register beside it. Each row therefore stands 22 to 23 um inside the core edge, and the 13 um of rows left beyond the halo carry a buffer of its own for every such input pin, the tie cell of every tied pin and the pins' antenna diodes. The buffers and ties are placed beside their pins before global placement. The capture register of every read-data pin is placed the same way, beside its pin on the band side, so that no SRAM output drives more than a few micrometres of wire.
+The write pins, the tied mask pins and read-address bits 7 and 8 face the outer edges. The write address drives four banks in both rows, the leakage data both leakage banks, and each direction's write data both banks of its row, so a pin on an outer edge cannot have its register beside it. Each row therefore stands 23.1 um (south) or 23.5 um (north) inside the core edge, and the four rows (10.9 um) left beyond the halo carry a buffer of its own for every such input pin, the tie cell of every tied pin and the pins' antenna diodes. The buffers and ties are placed beside their pins before global placement. The capture register of every read-data pin is placed the same way, beside its pin on the band side, so that no SRAM output drives more than a few micrometres of wire.
 
 Middle band
 ~~~~~~~~~~~
 
-The middle band between the rows is 730 um of rows high. The two 256x32 macros (479.78 x 397.5 um) sit side by side in its east part, centred in its height, with a 60 um channel between them and 170 um of band east of them for the host logic. The history macro lies to the west, next to the tracker, and the list macro to the east, between the two detectors' strips.
+The middle band between the rows is 730 um of rows high. The two 256x32 macros (479.78 x 397.5 um) sit side by side in its east part, centred in its height, with a 60 um channel between them and 170 um of band east of them for the host logic. The history macro lies to the west, next to the tracker, and the list macro to the east, between the two detectors' strips. Both face their read edges to the strip above the pair and their write edges to the strip below it, so the tracker reaches the history macro round its west end.
 
 Each unit is fenced into a region chosen from its connections while global placement runs. The fences are removed afterwards, so that repair and legalization move cells freely, and the units stay where global placement put them. The areas are those of the cells that global placement moves (scan flops included, the cells at the SRAM pins excluded).
 
@@ -233,7 +233,7 @@ Each unit is fenced into a region chosen from its connections while global place
      - east end of the band, east of the pair
      - 116,730, 48%
 
-The regions follow the data flow. The stream enters at the west edge, so the ingest unit and the averager's control sit at the west end, next to the leakage banks whose read ports the averager reads on every bin. The tracker is 40% of the logic. It reads the history macro on every update and takes detections from the list, so it gets one compact region between the west end and the history macro, rather than two strips round the pair. Each detector takes the strip of the band that faces the read ports of its own banks A and B. The detection list merges both detectors and writes the list macro, whose read edge faces the up detector's strip. The report and host logic lie between the list macro and the host pins on the east edge, since the report writes the host FIFO on every report word.
+The regions follow the data flow. The stream enters at the west edge, so the ingest unit, the loops and the clock cells sit at the west end. The averager reads a leakage bank and an accumulation bank on every bin, so it shares the region east of the west end with the tracker, between the read ports of the leakage banks and those of the A banks. The tracker is 40% of the logic. It reads the history macro on every update and takes detections from the list, so it gets one compact region between the west end and the history macro, rather than two strips round the pair. Each detector takes the strip of the band that faces the read ports of its own banks A and B. The detection list merges both detectors and writes the list macro, whose read edge faces the up detector's strip. The report and host logic lie between the list macro and the host pins on the east edge, since the report writes the host FIFO on every report word.
 
 Pins and grid
 ~~~~~~~~~~~~~

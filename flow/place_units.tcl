@@ -29,8 +29,9 @@ puts "place_units: [dict size $labels] cells labelled"
 
 # Regions
 # The band lies between the bank rows, and its rows start one halo inside it.
-# The tracker takes the band from x = 330 um to the history macro, and the
-# detectors the strips beside the list and history pair. With the pair centred,
+# The tracker and the averager take the band from x = 330 um to the history
+# macro, which puts the averager between the read ports of the leakage banks and
+# those of the A banks, and the detectors the strips beside the pair. With the pair centred,
 # the up detector and the list take the strip above the pair and the down
 # detector the strip below it. With the pair low, both share the strip above it,
 # the up detector in its upper half. The report and host logic take the strip east
@@ -111,6 +112,8 @@ dict for {name unit} $labels {
   }
   if {$unit in {u_host u_report}} {
     set unit east_end
+  } elseif {$unit eq "u_avg"} {
+    set unit u_tracker
   } elseif {![dict exists $groups $unit]} {
     set unit west_end
   }
