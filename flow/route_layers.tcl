@@ -24,18 +24,17 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route_layers: cleared the non-default rule of $cleared nets"
 
 # Antenna repair that gets past diodes with no site
-# The repair puts a macro pin's diodes at the pin and legalizes them within the placer's
-# default reach of 500 sites and 100 rows, which a caller cannot set. Two data
-# inputs of the upper leak macro, din0[23] and din0[29], lie on the core's top
-# edge more than 230 um from any row, so their diodes find no site and the
-# placer stops the repair with DPL-0036 (run record "Antenna repair after global
-# routing"). The strips of rows along the outer macro edges now give such pins
-room, but each round still runs alone. After such a stop the diodes
-# outside the rows are removed, every other cell gets back the placement status
-# that it had, and the nets that got diodes are routed again incrementally, so
-# that the other nets keep their jumpers. A diode that could not be placed near
-# its pin is left out; the sign-off lists the antenna rules that such nets still
-# break.
+# The repair puts a macro pin's diodes at the pin and legalizes them within the
+# placer's default reach of 500 sites and 100 rows, which a caller cannot set.
+# In the floorplan without strips along the outer macro edges, the upper leak
+# macro's inputs on the core's top edge were more than 230 um from any row, and
+# the placer stopped the repair with DPL-0036 (run record "Antenna repair after
+# global routing"). Each round therefore runs alone. After such a stop the
+# diodes outside the rows are removed, every other cell gets back the placement
+# status that it had, and the nets that got diodes are routed again
+# incrementally, so that the other nets keep their jumpers. A diode that could
+# not be placed near its pin is left out; the sign-off lists the antenna rules
+# that such nets still break.
 proc trk_row_spans {} {
   set spans [dict create]
   foreach row [[ord::get_db_block] getRows] {
