@@ -14,7 +14,7 @@ Figures come from the runs in `runs/runs.rst`. The sign-off figures are those of
 
 | target | limit | signoff-4 (flow `973484a`) | new flow, before detailed routing |
 | --- | --- | --- | --- |
-| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | placed: -0.649 ns on 45 endpoints (fpE); RELGRT_SETUP |
+| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | placed: -0.151 ns on 32 endpoints (rel6, report unit with the host); global route with repair not yet measured |
 | setup, approach and shift, ss | slack >= 0 | met (+2.490 and +3.496 ns) | not measured |
 | hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | trial tree cts-t6: +0.146 (ss), +0.113 (tt), +0.057 ns (ff), each corner alone |
 | clk_core skew, cruise and approach, every corner | 0.6 ns | 2.644 ns (approach, ss, derates over the whole path) | 0.745 ns at ss, 0.441 ns at tt, 0.308 ns at ff, derates below the common point (cts-t6 on place-6) |
@@ -22,7 +22,7 @@ Figures come from the runs in `runs/runs.rst`. The sign-off figures are those of
 | clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 0.591 ns at ss, no pin over (cts-t6) |
 | port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | within 0.115 ns at every corner (cts-t6, scratch script) |
 | fall-minus-rise delay, clock ports to clk_core | 60 ps | -55.4 ps worst (clk_scan, ss, shift) | unchanged muxes, not measured |
-| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 0 (fpE, scratch route without a tree); RELGRT_OVERFLOW |
+| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 0 (fpE, scratch route without a tree) |
 | routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | not routed |
 | standard-cell idle power / full load, cruise | 15% | 4.27% (tt, final netlist with SPEF) | not measured |
 | static IR drop per rail | 3% | 0.35% (6.29 mV) | not measured |
@@ -100,7 +100,7 @@ Closed: the specification and review tables, the reference model and cases, the 
 Open, each with its figure in `signoff/pending`:
 
 - Routing, DRC, LVS and antennas of the new flow. It routes globally without `-allow_congestion` and fails on any overflow, routes in detail without a pass limit and repairs antennas after detailed routing, but no detailed route of it has been run. The figures in `signoff/pending` are those of route-5.
-- Timing. On the new placement, setup reads -0.649 ns after the repair on placement estimates (fpE) and RELGRT_SETUP. Approach, shift and hold at tt and ff on the new flow are measured only on the trial tree. The ECO stage on the routed database (`flow/eco.tcl`, `runs/flow_eco.rst`) is still a trial and not in the flow.
+- Timing. On the new placement, setup reads -0.151 ns after the repair on placement estimates in rel6 (-0.649 ns in fpE, before the report unit moved east). Approach, shift and hold at tt and ff on the new flow are measured only on the trial tree. The ECO stage on the routed database (`flow/eco.tcl`, `runs/flow_eco.rst`) is still a trial and not in the flow.
 - Clock tree. The top-down tree (`runs/clock_tree_topdown.rst`) takes insertion from 6.74 to 3.505 ns and skew from 2.64 to 0.745 ns at ss on place-6, but both still miss their limits at ss (review rows AR-5 and AR-6). It passes at tt and ff, and its clock-path slew passes. The gate copies are not yet through the sign-off's equivalence check (AR-9), and standby power on the new tree is not measured (AR-8).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager's move into the tracker's region (AR-2) is judged in trial fpG.
 - The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
