@@ -2,6 +2,9 @@
 
 # Repair setup on the legal placement, so that the placed timing is read after
 # the same optimization that the tree step starts from, then legalize again.
+# The detailed placement step sets no cells aside, and repair took the probe
+# cells, whose only output shape is on met5 (GRT-0029 in run rel6).
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 source flow/channels.tcl
