@@ -59,6 +59,21 @@ The scratch route's setup estimate on fpE was -3.126 ns (TNS -258.6) before any 
 
 Not checked: the bus lengths beyond the total guide length of the SRAM pin nets, fpF's GRT-0029, and placement at 8 threads (the release build places at 8).
 
+Release build rel6
+------------------
+
+``make grt`` in a clean clone of commit ``63e9205`` (8 threads, synthesis taken over from the earlier clean build, whose inputs are unchanged) placed the design with the report unit at the east end. Placement took 41 minutes, of which the repair after global placement took 36::
+
+   place_units: west_end has 86702 um2 of cells in 229680 um2 (37.7%)
+   place_units: east_end has 56377 um2 of cells in 116730 um2 (48.3%)
+       final |      88 |     177 |       53 |     55 |    13 |    +0.0% |   -0.151 |       -0.3 |       -3.3 |     32 | u_tracker.g_lane\[4\].u_lane.best_mag\[18\]$_DFFE_PN0P_/D
+
+The placed slack of -0.151 ns lies within 5% of the period. The tree stage built the top-down tree (every ``clk_core`` sink four cells below the root net, 386 copies of 35 local gates) and its repair reached -0.024 ns of setup on 2 endpoints and +0.056 ns of hold with 59 hold buffers.
+
+Global routing then failed twice. First a comment line of ``flow/route_layers.tcl`` that had lost its hash stopped the script (``invalid command name "room,"``). Then, in a run of the stage from the same tree database in a scratch folder (rel6a, 4 threads), the router stopped with GRT-0029 on ``load_slew5357``, a ``probe_p_8`` cell whose only output shape is on met5. The repair after detailed placement had put in 8 probe cells, because the detailed placement step sets no dont-use cells, and ``flow/place_repair.tcl`` now sets them. With the 8 cells swapped for buf_8 in the scratch copy, the stage ran its 30 overflow iterations and stopped with GRT-0116 on 671 tracks of overflow (220 on met1, 327 on met2, 102 on met3, 22 on met4). The overflow lies in and around the 60 um channel between the history and list macros and along the pair's long edges next to it, where the nets between the two detector strips and the macros' channel-side pins cross.
+
+The fpE scratch route had no tree and no repair after placement, so it missed this. Trial fpH widens the channel between the two macros to 120 um, and rel7 (the same clone at commit ``5c926eb``, with the averager in the tracker's region) runs the same stages again.
+
 Pictures
 --------
 

@@ -223,6 +223,22 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - rel6
+     - ``ea1fb63`` (flow ``63e9205``, ``make grt`` in a clean clone, 8 threads)
+     - placement (report unit east), top-down tree; global route stopped on a broken comment line
+     - -0.151 / -3.3 placed; -0.024 / 0 after the tree's repair
+     - +0.056 after the tree's repair (59 hold buffers)
+     - not reached
+     - not run
+     - 482,963 synthesized
+   * - rel6a
+     - as rel6 (global route stage in a scratch folder, 4 threads, 8 probe cells swapped for buf_8)
+     - global route stopped with GRT-0116 after 30 overflow iterations; first with GRT-0029 on a probe cell
+     - not reached
+     -
+     - 671 tracks (around the channel between the history and list macros)
+     - not run
+     - 482,963 synthesized
    * - fpA, fpB
      - ``ea1fb63`` (flow of ``e4c1916`` in progress, trial, 4 threads)
      - global placement with unit fences and the timing-driven repair kept; diverged (HPWL 2.0 m to 42.6 m, 79,452 buffers), stopped (``flow_floorplan_units.rst``)

@@ -22,7 +22,7 @@ Figures come from the runs in `runs/runs.rst`. The sign-off figures are those of
 | clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 0.591 ns at ss, no pin over (cts-t6) |
 | port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | within 0.115 ns at every corner (cts-t6, scratch script) |
 | fall-minus-rise delay, clock ports to clk_core | 60 ps | -55.4 ps worst (clk_scan, ss, shift) | unchanged muxes, not measured |
-| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 0 (fpE, scratch route without a tree) |
+| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 671 tracks with the tree and repair (rel6a), around the channel between the history and list macros; 0 in the scratch route of fpE without a tree |
 | routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | not routed |
 | standard-cell idle power / full load, cruise | 15% | 4.27% (tt, final netlist with SPEF) | not measured |
 | static IR drop per rail | 3% | 0.35% (6.29 mV) | not measured |
@@ -99,7 +99,7 @@ Closed: the specification and review tables, the reference model and cases, the 
 
 Open, each with its figure in `signoff/pending`:
 
-- Routing, DRC, LVS and antennas of the new flow. It routes globally without `-allow_congestion` and fails on any overflow, routes in detail without a pass limit and repairs antennas after detailed routing, but no detailed route of it has been run. The figures in `signoff/pending` are those of route-5.
+- Routing, DRC, LVS and antennas of the new flow. Its global route with the tree and the repair after placement stopped on 671 tracks of overflow around the channel between the history and list macros (rel6a, `runs/flow_floorplan_units.rst`). The flow routes globally without `-allow_congestion` and fails on any overflow, routes in detail without a pass limit and repairs antennas after detailed routing, but no detailed route of it has been run. The figures in `signoff/pending` are those of route-5.
 - Timing. On the new placement, setup reads -0.151 ns after the repair on placement estimates in rel6 (-0.649 ns in fpE, before the report unit moved east). Approach, shift and hold at tt and ff on the new flow are measured only on the trial tree. The ECO stage on the routed database (`flow/eco.tcl`, `runs/flow_eco.rst`) is still a trial and not in the flow.
 - Clock tree. The top-down tree (`runs/clock_tree_topdown.rst`) takes insertion from 6.74 to 3.505 ns and skew from 2.64 to 0.745 ns at ss on place-6, but both still miss their limits at ss (review rows AR-5 and AR-6). It passes at tt and ff, and its clock-path slew passes. The gate copies are not yet through the sign-off's equivalence check (AR-9), and standby power on the new tree is not measured (AR-8).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager's move into the tracker's region (AR-2) is judged in trial fpG.
