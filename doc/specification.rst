@@ -188,7 +188,7 @@ Scan uses mux-D flip-flops in eight chains. Chains 0 to 6 hold ``clk_core`` regi
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze at 2,219.96 x 1,635.30 um, which gave 44.2% starting utilization with the first floorplan. Starting utilization is the synthesized standard-cell area over the placeable core area, which is the core less the macros and their keep-outs (halos and channels carry routing only). The floorplan below keeps the outline and gives the rows more of it, so the starting utilization is now 40.1% (482,963 um2 of cells over 1,203,026 um2).
+The outline was fixed at RTL freeze at 2,219.96 x 1,635.30 um, which gave 44.2% starting utilization with the first floorplan. Starting utilization is the synthesized standard-cell area over the placeable core area, which is the core less the macros and their keep-outs (halos and channels carry routing only). The floorplan below keeps the outline and gives the rows more of it, so the starting utilization is now 41.0% (482,963 um2 of cells over 1,177,867 um2).
 
 Macro rows
 ~~~~~~~~~~
@@ -200,9 +200,9 @@ The write pins, the tied mask pins and read-address bits 7 and 8 face the outer 
 Middle band
 ~~~~~~~~~~~
 
-The middle band between the rows is 730 um of rows high. The two 256x32 macros (479.78 x 397.5 um) sit side by side in its east part, centred in its height, with a 60 um channel between them and 170 um of band east of them for the host logic. The history macro lies to the west, next to the tracker, and the list macro to the east, between the two detectors' strips. Both face their read edges to the strip above the pair and their write edges to the strip below it, so the tracker reaches the history macro round its west end.
+The middle band between the rows is 730 um of rows high. The two 256x32 macros (479.78 x 397.5 um) sit side by side in its east part, centred in its height, with a 120 um channel between them and 170 um of band east of them for the host logic. The nets between the two detector strips and the macros' channel-side pins cross the pair there, and a 60 um channel overflowed in global routing (run rel6a). The history macro lies to the west, next to the tracker, and the list macro to the east, between the two detectors' strips. Both face their read edges to the strip above the pair and their write edges to the strip below it, so the tracker reaches the history macro round its west end.
 
-Each unit is fenced into a region chosen from its connections while global placement runs. The fences are removed afterwards, so that repair and legalization move cells freely, and the units stay where global placement put them. The areas are those of the cells that global placement moves (scan flops included, the cells at the SRAM pins excluded).
+Each unit is fenced into a region chosen from its connections while global placement runs. The fences are removed afterwards, so that repair and legalization move cells freely, and the units stay where global placement put them. The areas are those of the cells that global placement moves (scan flops included, the cells at the SRAM pins excluded), as ``flow/place_units.tcl`` reports them in trial fpH.
 
 .. list-table::
    :header-rows: 1
@@ -212,24 +212,24 @@ Each unit is fenced into a region chosen from its connections while global place
      - cell area (um2)
      - region
      - region area (um2), fill
-   * - tracker
-     - 202,518
+   * - tracker and averager
+     - 225,654
      - x 330 um to the history macro, full band height
-     - 492,614, 41%
+     - 448,840, 50%
    * - up detector and detection list
      - 92,735
      - strip above the pair
-     - 163,065, 57%
+     - 172,477, 54%
    * - down detector
      - 86,688
      - strip below the pair
-     - 161,340, 54%
-   * - ingest, averager, loops, clocks
-     - 86,702
+     - 170,652, 51%
+   * - ingest, loops, clocks
+     - 63,566
      - west end of the band, x 15 to 330 um
-     - 229,680, 38%
+     - 229,680, 28%
    * - report and host
-     - 56,376
+     - 56,377
      - east end of the band, east of the pair
      - 116,730, 48%
 

@@ -77,12 +77,15 @@ set band_mid [expr {($band_ly + $band_uy) / 2.0}]
 # List and history macros
 # The two 256x32 macros sit side by side in the east part of the band, the
 # history macro to the west next to the tracker and the list macro to the east,
-# with a 60 um channel between them and room for the host logic east of them.
+# with a 120 um channel between them and room for the host logic east of them.
+# A 60 um channel overflowed in global routing with the tree (run rel6a), since
+# the nets between the two detector strips and the macros' channel-side pins
+# cross the pair there.
 # TRK_PAIR chooses the pair's height: centred in the band, which leaves a strip
 # for each detector above and below it, or low in the band with a 37 um channel
 # for the down banks' read pins, which leaves one strip above it.
 set host_strip 170.0
-set channel_list 60.0
+set channel_list 120.0
 set x_list [expr {$core_ux - $host_strip - $list_w}]
 set x_hist [expr {$x_list - $channel_list - $list_w}]
 set pair [expr {[info exists ::env(TRK_PAIR)] ? $::env(TRK_PAIR) : "centre"}]

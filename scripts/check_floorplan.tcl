@@ -170,10 +170,10 @@ if {[dict size $macro_boxes] == 8} {
   }
   lassign [box_of u_detlist.u_list.u_macro] llx lly lux luy
   lassign [box_of u_tracker.u_hist.u_macro] hlx hly hux huy
-  if {$hly < $south_uy || $huy > $north_ly || $lly != $hly || ![near [expr {$llx - $hux}] 60.0 0.5] || $hlx + $lux < $core_lx + $core_ux} {
-    fail "history and list macros are not side by side, history to the west, in the east part of the middle band"
+  if {$hly < $south_uy || $huy > $north_ly || $lly != $hly || ![near [expr {$llx - $hux}] 120.0 0.5] || $hlx + $lux < $core_lx + $core_ux} {
+    fail "history and list macros are not 120 um apart, history to the west, in the east part of the middle band"
   } else {
-    pass "history and list macros side by side in the east of the middle band, history to the west"
+    pass "history and list macros 120 um apart in the east of the middle band, history to the west"
   }
 }
 
@@ -303,8 +303,8 @@ if {$counted == 0 || $row_area <= 0} {
 } else {
   set utilization [expr {100.0 * $cell_area / $row_area}]
   set message [format "starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 placeable)" $utilization $cell_area $row_area]
-  if {![near $utilization 40.1 1.0]} {
-    fail "$message, not 40.1%"
+  if {![near $utilization 41.0 1.0]} {
+    fail "$message, not 41.0%"
   } else {
     pass $message
   }
