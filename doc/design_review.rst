@@ -247,7 +247,7 @@ The first full pass (route-5 and signoff-4) was read against the requirements: t
      - CI runs the whole placement, about 31 minutes against the 20 aimed at.
      - minor
      - CI stops after global placement and runs ``signoff --early`` and the floorplan check on that database. Global placement without the timing-driven mode takes under 3 minutes.
-     - CI run ci6
+     - CI runs ci6 and ci7 (8 passed, 0 failed, 9 to 10 minutes)
 
 Review of the new floorplan and clock tree
 ------------------------------------------
