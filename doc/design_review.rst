@@ -227,7 +227,7 @@ The first full pass (route-5 and signoff-4) was read against the requirements: t
      - Insertion 6.74 ns at ss against 3.5 ns and skew 2.64 ns against 0.6 ns, from four to five clkbuf_16 stages below the root gates, local gates on leaves of the ungated tree and balance buffers.
      - serious
      - A tree of five cells from ``clk_core`` to every sink, built by the project's hooks, with local gates copied at the leaves and balance by sizing only (specification, Clocks).
-     - ``clock_tree_topdown.rst``: insertion 3.505 ns and skew 0.745 ns at ss on place-6 (both still over), slew 0.591 ns
+     - ``clock_tree_topdown.rst``: trial 19 on the rel6 placement, insertion 3.426 and 3.461 ns, slew 0.681 ns, skew 0.767 ns at ss (still over)
    * - FP-7
      - The skew script applied the late and early derates over the whole path from the port, so the delay that every sink shares added skew that no timing path sees.
      - minor
@@ -286,13 +286,13 @@ The new floorplan and clock tree were reviewed before the release build, by read
    * - AR-5
      - Trial 6 misses the 3.5 ns insertion limit (3.505 ns in cruise, 3.555 ns in approach at ss). The root cell takes 0.782 ns where a gate drives ten root buffers, against 0.65 ns budgeted, and the budget does not separate the two rate modes.
      - serious
-     - Open: at most six root buffers per gate, with copies of the root gates on the root net.
-     - next tree trial on the new placement
+     - At most six root buffers per gate, with copies of the root gates on the root net. The root-cell stage fell from 0.75 to 0.79 ns to 0.60 to 0.65 ns.
+     - trials 18 and 19 (``clock_tree_topdown.rst``): 3.426 ns in cruise and 3.461 ns in approach at ss on rel6
    * - AR-6
      - The derates below the common point add about 0.22 ns to the skew, so the nominal spread must stay within about 0.38 ns; trial 6 leaves 0.56 ns and gives 0.745 ns derated.
      - serious
-     - Open: a nominal skew budget of 0.35 ns for the balance.
-     - next tree trial on the new placement
+     - The balance measures every size on updated timing (it saw the same arrival at every size before) and resizes about 246 cells. A nominal skew budget is not yet written.
+     - trial 19 on rel6: 0.767 ns at ss (0.623 ns without derates), still over; trial 18 on fpE: 0.498 ns
    * - AR-7
      - The specification says that the balance aims the SRAM clock pins at their capture registers, but the balance treats them as ordinary sinks, and they end at the late end of the spread.
      - minor

@@ -89,7 +89,7 @@ Clocks
 
 At 86.4 MHz a phase is 5.787 ns, 87 ps above the 5.7 ns floor. Common AND, OR and MUX2 cells delay a falling edge up to 0.27 ns more than a rising one at ss. Both muxes are therefore built from NAND2 cells in matched pairs (``out = NAND(NAND(clk_a, en_a), NAND(clk_b, en_b))``), so every edge passes one rising and one falling NAND2 transition. The fall-minus-rise delay from a clock port to ``clk_core`` must stay within 60 ps at every corner.
 
-Three root clock gates sit next to the root: one for the averager, one for the detectors and the list, and one for the tracker. Every gate is a test-enable cell, forced open when ``scan_mode`` is high. Standby closes the three gates once their units are idle. The configuration, report and host registers have their own local gates on the ungated tree, which keeps running in standby.
+Three root clock gates sit next to the root: one for the averager, one for the detectors and the list, and one for the tracker. Every gate is a test-enable cell, forced open when ``scan_mode`` is high. A root gate that needs more than six root buffers is copied beside itself on the root net, with the same enable and test enable, so that no gate cell drives more than six. Standby closes the three gates once their units are idle. The configuration, report and host registers have their own local gates on the ungated tree, which keeps running in standby.
 
 The tree has a fixed number of levels. Every ``clk_core`` sink is exactly five cells below ``clk_core``, and every host sink three cells below the host mux:
 
@@ -104,11 +104,11 @@ The tree has a fixed number of levels. Every ``clk_core`` sink is exactly five c
      - one clkbuf_16
      - beside the test mux, driving about 1 mm of met3 and met4 to the root, 60 um west of the history macro
    * - root cell
-     - the three root gates, and three clock buffers for the ungated tree
-     - at the root; a root gate drives only the inputs of its root buffers
+     - the three root gates with their copies, and three clock buffers for the ungated tree
+     - at the root; a root gate or copy drives only the inputs of at most six root buffers
    * - root buffer
      - clkbuf_16, four to ten per root gate
-     - beside its root gate, each driving the long wire to the branch buffers of one sector of about 0.28 pF; the ungated tree has six equal sectors with their root buffers at their centroids, two to each root cell
+     - beside its root gate, each driving the long wire to the branch buffers of one sector of about 0.28 pF; the ungated tree has six equal sectors with their root buffers at their centroids, shared among its three root cells so that the heaviest root-cell net is as light as possible
    * - branch buffer
      - clkbuf_16
      - at the centroid of a region of leaves, about 0.16 pF
@@ -119,9 +119,9 @@ The tree has a fixed number of levels. Every ``clk_core`` sink is exactly five c
      - register or SRAM clock pin
      -
 
-A local gate whose registers spread is copied for each group of them, and each copy takes the place of a leaf buffer, so no level is added. A copy has the original's enable and test enable nets, so standby, which closes only the root gates, and shift, in which ``scan_mode`` opens every gate and ``clk_scan`` enters through the test mux, act on every copy as on the original. The flow checks that every sink is behind the same gates, enables and test enables as before the tree, and at the same depth. The equivalence check of the sign-off proves each register's gated clock as an enable, so a copy shows there as one more gate with the same enable, and LVS compares the layout with the final netlist, which holds the copies. The registers of each port interface start a leaf group of their own. The SRAM clock pins are sinks like any register, at the same depth, so the balance aims them at the arrival of the capture registers at the read pins.
+A local gate whose registers spread is copied for each group of them, and each copy takes the place of a leaf buffer, so no level is added. A copy has the original's enable and test enable nets, so standby, which closes only the root gates, and shift, in which ``scan_mode`` opens every gate and ``clk_scan`` enters through the test mux, act on every copy as on the original. The flow checks that every sink is behind the same gates, enables and test enables as before the tree, and at the same depth. The equivalence check of the sign-off proves each register's gated clock as an enable, so a copy shows there as one more gate with the same enable, and LVS compares the layout with the final netlist, which holds the copies. The registers of each port interface start a leaf group of their own. The SRAM clock pins are sinks like any register, at the same depth. The balance does not yet aim them at the arrival of their capture registers at the read pins (design review row AR-7).
 
-All trees are built by the project's own hooks. The tree builder is given only the net from the test mux to the trunk buffer, which has one load, so it adds nothing. After legalization, the buffers of each level are sized, from the root down, so that the sinks below each cell see the clock at one time: clkbuf_1 to clkbuf_16, and the kit's clock delay buffers at light leaves. No buffer is added for balance, and gates keep their cells.
+All trees are built by the project's own hooks. The tree builder is given only the net from the test mux to the trunk buffer, which has one load, so it adds nothing. After legalization, the buffers of each level are sized, from the root down, so that the sinks below each cell see the clock at one time: clkbuf_1 to clkbuf_16, and the kit's clock delay buffers at light leaves. Every size is measured on timing updated after the swap, and the balance stops if a cell measures the same at every size. No buffer is added for balance, and gates keep their cells.
 
 Insertion delay is measured as sign-off times it, with the 5% late derate, against the 3.5 ns limit. The budget along the latest path, late-derated at ss, is:
 

@@ -84,17 +84,22 @@ proc balance_input {inst} {
   error "clock_balance: [$inst getName] has no clock input"
 }
 
+# Read the arrivals before the slews, on timing updated after the swaps. In the
+# flow's session, once the slews at the register clock pins had been read after
+# a swap, the timer returned the arrivals from before it, so every size of a
+# leaf measured the same.
 proc balance_measure {inst} {
-  set slew [balance_slew [balance_output $inst]]
-  foreach term [balance_loads $inst] {
-    set slew [expr {max($slew, [balance_slew $term])}]
-  }
   set sum 0.0
   set sinks [dict get $::balance_below $inst]
   foreach term $sinks {
     set sum [expr {$sum + [balance_arrival $term]}]
   }
-  return [list [expr {$sum / [llength $sinks] - [balance_arrival [balance_input $inst]]}] $slew]
+  set below [expr {$sum / [llength $sinks] - [balance_arrival [balance_input $inst]]}]
+  set slew [balance_slew [balance_output $inst]]
+  foreach term [balance_loads $inst] {
+    set slew [expr {max($slew, [balance_slew $term])}]
+  }
+  return [list $below $slew]
 }
 
 # Swap a cell's master, and stop where the timer does not hold the new cell
@@ -112,6 +117,7 @@ proc balance_swap {inst size} {
 proc balance_update {} {
   estimate_parasitics -placement
   sta::delays_invalid
+  sta::find_timing_cmd 0
 }
 
 # Collect the levels of each group of trees
@@ -208,6 +214,19 @@ while 1 {
   }
   dict for {inst entry} $family {
     balance_swap $inst [lindex $entry 0]
+  }
+
+  # Stop where the sizes of a cell all measured the same, which means the timer
+  # did not follow the swaps
+  set unchanged 0
+  dict for {inst sizes} $options {
+    set means [dict values $sizes]
+    if {[llength $means] > 1 && [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] < 1e-6} {
+      incr unchanged
+    }
+  }
+  if {$unchanged} {
+    error "clock_balance: level $depth, $unchanged cells measured the same at every size"
   }
 
   # Take the arrival that the worst cell misses least, on a 5 ps grid, and

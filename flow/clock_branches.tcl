@@ -19,11 +19,47 @@ set root_offset 12.0
 
 # Each root buffer loads a root gate with 7.5 fF. A gate drives four to ten, as
 # many as its sectors need to stay within the load, each sector a run of equal
-# load around the gate.
+# load around the gate. A gate that needs more than six gets copies of itself
+# on the root net, each driving a run of neighbouring sectors.
 set root_load 0.28
 set min_root_buffers 4
 set max_root_buffers 10
+set gate_root_buffers 6
+set gate_offset 6.0
 set spread_sectors 6
+
+# Split items {name x y load} into at most a given number of groups, each driven
+# from one point, so that the heaviest estimated net is lightest: a list of that
+# load and the groups, searched over every split
+proc clock_lightest_split {items count driver} {
+  if {![llength $items]} {
+    return [list 0.0 {}]
+  }
+  if {$count == 1} {
+    return [list [clock_net_load $items $driver] [list $items]]
+  }
+
+  # Take each group that holds the first item, and split the rest
+  set rest [lassign $items first]
+  set best {}
+  for {set mask 0} {$mask < (1 << [llength $rest])} {incr mask} {
+    set group [list $first]
+    set others {}
+    for {set k 0} {$k < [llength $rest]} {incr k} {
+      if {$mask & (1 << $k)} {
+        lappend group [lindex $rest $k]
+      } else {
+        lappend others [lindex $rest $k]
+      }
+    }
+    lassign [clock_lightest_split $others [expr {$count - 1}] $driver] heaviest groups
+    set heaviest [expr {max($heaviest, [clock_net_load $group $driver])}]
+    if {![llength $best] || $heaviest < [lindex $best 0]} {
+      set best [list $heaviest [concat [list $group] $groups]]
+    }
+  }
+  return $best
+}
 
 foreach tree $::clock_trees {
   lassign $tree name net_name
@@ -63,19 +99,48 @@ foreach tree $::clock_trees {
       }
       incr wanted
     }
-    set sector_nets [lrepeat [llength $sectors] $net]
+
+    # Give each run of sectors beyond the first its own copy of the root gate,
+    # with the original's clock, enable and test enable, placed toward the run
+    set cells 1
+    if {[clock_is_gate $driver]} {
+      set cells [expr {int(ceil([llength $sectors] / double($gate_root_buffers)))}]
+    }
+    set sector_nets {}
     set sector_points {}
-    foreach sector $sectors {
-      lassign [clock_centroid $sector] x y
-      set distance [expr {max(1.0, hypot($x - $root_x, $y - $root_y))}]
-      lappend sector_points [list [expr {$root_x + $root_offset * ($x - $root_x) / $distance}] \
-        [expr {$root_y + $root_offset * ($y - $root_y) / $distance}]]
+    set first 0
+    for {set k 0} {$k < $cells} {incr k} {
+      set last [expr {round(($k + 1) * [llength $sectors] / double($cells)) - 1}]
+      set run [lrange $sectors $first $last]
+      set cell_net $net
+      set cell_x $root_x
+      set cell_y $root_y
+      if {$k > 0} {
+        lassign [clock_centroid [concat {*}$run]] x y
+        set distance [expr {max(1.0, hypot($x - $root_x, $y - $root_y))}]
+        set cell_x [expr {$root_x + $gate_offset * ($x - $root_x) / $distance}]
+        set cell_y [expr {$root_y + $gate_offset * ($y - $root_y) / $distance}]
+        set copy [clock_cell "[$driver getName]_$k" [[$driver getMaster] getName] $cell_x $cell_y]
+        foreach pin {CLK GATE SCE} {
+          [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
+        }
+        set cell_net [clock_new_net "${net_name}_$k"]
+        [$copy findITerm GCLK] connect $cell_net
+      }
+      foreach sector $run {
+        lassign [clock_centroid $sector] x y
+        set distance [expr {max(1.0, hypot($x - $cell_x, $y - $cell_y))}]
+        lappend sector_nets $cell_net
+        lappend sector_points [list [expr {$cell_x + $root_offset * ($x - $cell_x) / $distance}] \
+          [expr {$cell_y + $root_offset * ($y - $cell_y) / $distance}]]
+      }
+      set first [expr {$last + 1}]
     }
   } else {
 
     # Below a clkbuf_16 root cell, cut equal sectors with their root buffers at
-    # their centroids, and give each pair of sectors a root cell of its own
-    # beside the first, on the same input net
+    # their centroids, and share them out among the root cell and its copies
+    # beside it, on the same input net
     set sectors [clock_partition $branches $spread_sectors {}]
     set items {}
     foreach sector $sectors {
@@ -84,19 +149,23 @@ foreach tree $::clock_trees {
     set sector_nets [lrepeat [llength $sectors] {}]
     set sector_points [lmap item $items {lrange $item 1 2}]
     set input [[$driver findITerm A] getNet]
+
+    # Share the sectors out so that the heaviest net of a root cell is lightest
+    lassign [clock_pin_xy [$driver findITerm X]] driver_x driver_y
+    set shares [lindex [clock_lightest_split $items [expr {([llength $items] + 1) / 2}] [list $driver_x $driver_y]] 1]
     set k 0
-    foreach pair [clock_partition $items [expr {([llength $items] + 1) / 2}] {}] {
+    foreach share $shares {
       if {$k == 0} {
-        set pair_net $net
+        set share_net $net
       } else {
         lassign [clock_pin_xy [$driver findITerm X]] x y
         set copy [clock_cell "[$driver getName]_$k" [[$driver getMaster] getName] $x [expr {$y + 2.72 * $k}]]
-        set pair_net [clock_new_net "${net_name}_$k"]
+        set share_net [clock_new_net "${net_name}_$k"]
         [$copy findITerm A] connect $input
-        [$copy findITerm X] connect $pair_net
+        [$copy findITerm X] connect $share_net
       }
-      foreach item $pair {
-        lset sector_nets [lindex $item 0] $pair_net
+      foreach item $share {
+        lset sector_nets [lindex $item 0] $share_net
       }
       incr k
     }
@@ -112,8 +181,8 @@ foreach tree $::clock_trees {
     }
     incr sector_count
   }
-  puts [format "clock_branches: %s: %d leaves, %d branch buffers, %d root buffers on %s" \
-    $name [llength [dict get $::clock_leaves $name]] $count $sector_count $net_name]
+  puts [format "clock_branches: %s: %d leaves, %d branch buffers, %d root buffers on %d root cells from %s" \
+    $name [llength [dict get $::clock_leaves $name]] $count $sector_count [llength [lsort -unique $sector_nets]] $net_name]
 }
 global_connect
 

@@ -139,8 +139,7 @@ Cause of the remaining skew
 In the flow the balance resizes only about ten cells. In a session outside the
 flow, on the same tree before legalization and with the flow's constraints, it
 resized 362 and left the mean arrivals below the leaves within 3.120 to
-3.445 ns. The difference was not found, and it is the first thing to look at
-next.
+3.445 ns. The cause was found on the new floorplan (below).
 
 The balance brings the sinks below each cell to one time only as far as the sizes
 reach within 0.6 ns of slew, and its target is set by the cells at either end
@@ -154,6 +153,188 @@ cannot be sized, so their own spread of about 0.13 ns stays. The next trial
 should give a root gate that needs more than six root buffers a copy of itself on
 the root net, with the same enable and test enable, as the ungated tree has
 three root cells.
+
+Trials on floorplan fpE
+-----------------------
+
+Trials 8 to 10, 13, 15, 17 and 18 ran the tree stage on ``3_place.odb`` of
+trial fpE, where the root gates sit about 60 um west of the history macro
+(x 955 um, y 817 um). Trials 11, 12, 14, 16 and 19 ran it on the placement of
+the release build rel6, in which the report unit lies further east. Each ran in
+a work folder of its own and was measured as before. The port registers were
+read in the scratch session at ss. The hooks as they now stand built trials 18
+and 19.
+
+.. list-table:: ``clk_core`` at ss, late-derated insertion in cruise / approach
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Insertion
+     - Skew
+     - Port registers
+     - Setup / hold after repair
+   * - 8 (fpE)
+     - trial 6 as committed
+     - 3.495 / 3.530 ns
+     - 0.736 (0.520) ns
+     - 0.152 ns
+     - -0.486 / +0.059 ns, 13 hold buffers
+   * - 9 (fpE)
+     - balance on updated timing
+     - 3.472 / 3.507 ns
+     - 0.517 (0.292) ns
+     - not read
+     - -0.918 / +0.051 ns, 7
+   * - 10 (fpE)
+     - a root gate copy for every six root buffers
+     - 3.286 / 3.321 ns
+     - 0.498 (0.291) ns
+     - 0.056 ns
+     - -0.896 / +0.053 ns, 12
+   * - 11 (rel6)
+     - trial 10
+     - 3.910 ns cruise
+     - not read
+     - not read
+     - -0.234 / +0.052 ns, 36
+   * - 12 (rel6)
+     - ungated sectors paired by angle about the root cell
+     - stopped
+     - stopped
+     - stopped
+     - stopped
+   * - 13 (fpE)
+     - trial 12
+     - stopped
+     - stopped
+     - stopped
+     - stopped
+   * - 14 (rel6)
+     - ungated sectors paired for the shortest distance within a pair
+     - stopped
+     - stopped
+     - stopped
+     - stopped
+   * - 15 (fpE)
+     - trial 14
+     - stopped
+     - stopped
+     - stopped
+     - stopped
+   * - 16 (rel6)
+     - ungated sectors paired for the lightest root-cell net
+     - stopped
+     - stopped
+     - stopped
+     - stopped
+   * - 17 (fpE)
+     - trial 16
+     - stopped
+     - stopped
+     - stopped
+     - stopped
+   * - 18 (fpE)
+     - ungated sectors shared out in groups of any size for the lightest root-cell net
+     - 3.286 / 3.321 ns
+     - 0.498 (0.291) ns
+     - 0.052 ns
+     - -0.471 / +0.061 ns, 13
+   * - 19 (rel6)
+     - trial 18
+     - 3.426 / 3.461 ns
+     - 0.767 (0.623) ns
+     - 0.225 ns
+     - -0.025 / +0.052 ns, 19
+
+In trial 10 the tree also passes at tt (insertion 1.892 / 1.913 ns, skew
+0.289 ns) and ff (1.303 / 1.318 ns, 0.204 ns). The clock-path slew is 0.637 ns
+at ss in all three modes, worst at ``clk_branch_host_0/A``, 0 of 11,498 pins
+over, as in trial 8, and the same in trial 18. In trial 19 it is 0.681 ns at
+the same pin, 0 of 11,496 pins over. The ``clk_host`` port registers lie within
+0.080 ns of their mean in every trial read. Trial 9 was measured at ss only.
+
+Balance measurement
+~~~~~~~~~~~~~~~~~~~
+
+Trial 8 resized 25 cells. A replay of the flow's session that printed every
+size's measurement showed that below level 1 each cell measured the same at
+every size, from clkbuf_1 to clkdlybuf4s50_2::
+
+   dbg: depth 3 clk_leaf_trk_151 clkbuf_8 before 2.934 in 2.690 opts clkbuf_8 2.934 clkbuf_1 2.934 clkbuf_16 2.934 ... clkdlybuf4s50_2 2.934
+
+The balance read the slews at the cell's output and loads before the arrivals.
+Once those slews had been read after a swap, the timer returned the arrivals from
+before it. With one arrival read first, the same cell measured 2.970 ns as
+clkbuf_1 and 3.667 ns as clkdlybuf4s50_2. A session that reads the written
+database does not show the fault (242 cells resized on the tree of trial 8), and
+why the two sessions differ was not found. The balance now updates the timing
+after every swap, reads the arrivals first, and stops if a cell measures the
+same at every size. In trial 9 it resized 246 cells, and the mean arrivals below
+the leaves lie within 3.166 to 3.468 ns (2.934 to 3.494 ns before).
+
+Root gate copies
+~~~~~~~~~~~~~~~~
+
+After trial 9 the latest sinks still lay below the averager's and the
+detectors' gates, which drive ten root buffers each (root cell 0.789 and
+0.745 ns late-derated, against 0.565 ns for the tracker's gate with four in
+trial 8). A
+root gate that needs more than six root buffers now gets a copy beside it on the
+root net, with the same enable and test enable, and each drives a run of five
+neighbouring sectors. The flow's check still finds every sink behind the same
+gates and four cells below the root net. In trial 10 the root cell stage takes
+0.597 to 0.647 ns on the gated trees, the mean arrivals below the root cells lie
+within 3.009 to 3.131 ns (2.999 to 3.322 ns in trial 9), and the latest path is
+3.321 ns in approach::
+
+   stage        budget  latest              u_clocks.u_gate_avg.u_icg_1gate_avg   ...
+   root cell     0.650  0.592/0.622         0.616/0.647         0.588/0.617 ...
+   total         3.470  3.163/3.321         3.068/3.221         3.026/3.177 ...
+
+The report of ``insertion_delay`` named a copy by its full name, which ran into
+the next column, and now names it ``gate_avg_1``.
+
+Ungated root cells on the release placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the placement of rel6, trial 11 gave 3.910 ns. The three ungated root cells
+divided the six sectors of the ungated tree by equal estimated wire, not two to
+each. ``clk_core_free_buf`` drove root buffers at x 181, 307 and 2,046 um, so its
+net spanned the die, and the sinks below it arrived at 3.808 ns on average,
+against 3.099 and 3.200 ns below its copies. Trials 12 to 17 paired the six
+sectors, by angle about the root cell, by the shortest distance within a pair and
+by the lightest net of a root cell. On rel6 all three brought the sinks below the
+root cells to 3.052 to 3.325 ns, but on fpE they spread to 3.009 to 3.398 ns
+(3.364 ns for the last two), against 3.009 to 3.131 ns in trial 10. Those
+trials were stopped after the balance's first level. The sectors are now shared out among the three root cells
+in groups of any size, over every split, so that the heaviest root-cell net is
+as light as possible. Trial 18 gives 3.009 to 3.131 ns on fpE, as trial 10 did.
+
+On rel6, trial 19 meets the insertion limit (3.426 / 3.461 ns) but not the skew
+at ss: 0.767 ns (0.623 ns without derates) from ``u_ingest.u_regs.det_drops[10]``
+to ``u_loops.acc_slope[13]``, two sinks of the ungated tree that part at
+``clk_core_free_buf/X``. The balance left the sinks below the root buffers
+within 2.725 to 3.358 ns. The early end is ``clk_root_free_3``, already a
+clkbuf_4, the smallest size the balance offers above the leaves. At tt and ff the
+skew is 0.464 and 0.327 ns. Smaller sizes or delay cells at the upper levels, or
+a lighter split of the ungated sectors, were not tried.
+
+Setup after the repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+The setup repair after the tree does not end at the same figure twice. Trials 10
+and 18 built the same tree on fpE (the same arrivals at every level, 3.321 ns
+insertion and 0.498 ns skew), and the repair ended at -0.896 ns on 58 endpoints
+in trial 10 and at -0.471 ns on 30 in trial 18, against -0.486 ns on 31 in trial
+8. The worst path of trial 10 runs from ``u_host.u_rd_sync.q[4]`` to
+``u_report.fifo_wr_data[56]`` across the die, through 19 buffers of the repair.
+Its capture clock arrives 0.42 ns before its launch clock, and 0.46 ns before it
+in trial 8, so the tree does not make it worse. Its data path takes 10.20 ns,
+against 9.81 ns in trial 8, where the repair had removed two more of the buffers
+that placement had put on it. With ideal clocks the placement's WNS is already
+-0.649 ns. On rel6, where the report unit lies further east, the repair ends at
+-0.025 ns on 2 endpoints (trial 19).
 
 Skew measurement
 ----------------
@@ -191,3 +372,8 @@ Not checked
 - Whether repair at global route adds cells on clock nets.
 - The sign-off's own port-skew and clock checks, which run on the final layout.
 - Skew in shift, which has no limit.
+- Trials 12 to 17 past the balance's first level, the slew and the port
+  registers of trial 9, and the port registers at tt and ff in the trials on
+  fpE and rel6.
+- How far the setup repair after the tree varies from run to run beyond the two
+  runs of trials 10 and 18.

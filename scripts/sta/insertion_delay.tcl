@@ -116,7 +116,7 @@ foreach key $groups {
   if {$key eq "all"} {
     lappend titles latest
   } else {
-    lappend titles [regsub {^u_clocks\.u_(gate_\w+)\.u_icg$} $key {\1}]
+    lappend titles [regsub {^u_clocks\.u_(gate_[a-z]+)\.u_icg(_[0-9]+)?$} $key {\1\2}]
   }
 }
 puts "$check_name: stage delays in ns as nominal/late-derated, against the late-derated budget"

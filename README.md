@@ -16,11 +16,11 @@ Figures come from the runs in `runs/runs.rst`. The sign-off figures are those of
 | --- | --- | --- | --- |
 | setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | placed: -0.151 ns on 32 endpoints (rel6, report unit with the host); global route with repair not yet measured |
 | setup, approach and shift, ss | slack >= 0 | met (+2.490 and +3.496 ns) | not measured |
-| hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | trial tree cts-t6: +0.146 (ss), +0.113 (tt), +0.057 ns (ff), each corner alone |
-| clk_core skew, cruise and approach, every corner | 0.6 ns | 2.644 ns (approach, ss, derates over the whole path) | 0.745 ns at ss, 0.441 ns at tt, 0.308 ns at ff, derates below the common point (cts-t6 on place-6) |
-| insertion delay, port to sinks, derated | 3.5 ns | 6.736 ns at ss (approach), 3.758 ns at tt | 3.505 ns (cruise) and 3.555 ns (approach) at ss, 2.0 ns at tt (cts-t6) |
-| clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 0.591 ns at ss, no pin over (cts-t6) |
-| port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | within 0.115 ns at every corner (cts-t6, scratch script) |
+| hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | +0.052 ns after the tree's repair (trial 19, both corners loaded); +0.146 (ss), +0.113 (tt), +0.057 ns (ff) each corner alone on place-6 (cts-t6) |
+| clk_core skew, cruise and approach, every corner | 0.6 ns | 2.644 ns (approach, ss, derates over the whole path) | 0.767 ns at ss, 0.464 ns at tt, 0.327 ns at ff on the rel6 placement (tree trial 19); 0.498 ns at ss on fpE (trial 18); derates below the common point |
+| insertion delay, port to sinks, derated | 3.5 ns | 6.736 ns at ss (approach), 3.758 ns at tt | 3.426 ns (cruise) and 3.461 ns (approach) at ss on rel6 (trial 19); 3.286 and 3.321 ns on fpE (trial 18) |
+| clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 0.681 ns at ss, no pin over (trial 19) |
+| port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | within 0.225 ns at ss (trial 19, scratch script) |
 | fall-minus-rise delay, clock ports to clk_core | 60 ps | -55.4 ps worst (clk_scan, ss, shift) | unchanged muxes, not measured |
 | global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 671 tracks with the tree and repair (rel6a), around the channel between the history and list macros; 0 in the scratch route of fpE without a tree |
 | routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | not routed |
@@ -101,7 +101,7 @@ Open, each with its figure in `signoff/pending`:
 
 - Routing, DRC, LVS and antennas of the new flow. Its global route with the tree and the repair after placement stopped on 671 tracks of overflow around the channel between the history and list macros (rel6a, `runs/flow_floorplan_units.rst`). The flow routes globally without `-allow_congestion` and fails on any overflow, routes in detail without a pass limit and repairs antennas after detailed routing, but no detailed route of it has been run. The figures in `signoff/pending` are those of route-5.
 - Timing. On the new placement, setup reads -0.151 ns after the repair on placement estimates in rel6 (-0.649 ns in fpE, before the report unit moved east). Approach, shift and hold at tt and ff on the new flow are measured only on the trial tree. The ECO stage on the routed database (`flow/eco.tcl`, `runs/flow_eco.rst`) is still a trial and not in the flow.
-- Clock tree. The top-down tree (`runs/clock_tree_topdown.rst`) takes insertion from 6.74 to 3.505 ns and skew from 2.64 to 0.745 ns at ss on place-6, but both still miss their limits at ss (review rows AR-5 and AR-6). It passes at tt and ff, and its clock-path slew passes. The gate copies are not yet through the sign-off's equivalence check (AR-9), and standby power on the new tree is not measured (AR-8).
+- Clock tree. The top-down tree (`runs/clock_tree_topdown.rst`) takes insertion from 6.74 to 3.426 ns in cruise and 3.461 ns in approach at ss and its clock-path slew to 0.681 ns on the rel6 placement (trial 19), but skew there is 0.767 ns at ss against 0.6 ns (0.498 ns on fpE, trial 18). The worst pair parts at the ungated tree's root buffer, whose early sector is already at the smallest size the balance offers. The trials ran the tree stage on placement estimates; no routed figure exists. The gate copies are not yet through the sign-off's equivalence check (AR-9), standby power on the new tree is not measured (AR-8), and the SRAM clock pins are not aimed at their capture registers (AR-7).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager's move into the tracker's region (AR-2) is judged in trial fpG.
 - The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
 - Mutants 21, 96 and 106 survive. They change nothing at the ports: 21 only changes clock activity in standby, 96's live and held M-of-N masks differ only while the tracker is idle (the `validation` case checks the rule it breaks), and 106 changes the reciprocal only before it is used.
