@@ -271,8 +271,8 @@ The new floorplan and clock tree were reviewed before the release build, by read
    * - AR-2
      - With the averager fenced at the west end, 710 nets run from x < 330 um to x > 1,005 um, among them 112 bank read-data nets from the capture registers, and up to 28 of 32 bank B read nets detour about 2.5 mm through the channels and outer strips.
      - serious
-     - The averager shares the tracker's region, between the read ports of the leakage banks and those of the A banks; the report unit moved east to the host FIFO.
-     - trial fpG
+     - The report unit moved east to the host FIFO. The averager, tried in the tracker's region between the read ports of the leakage banks and those of the A banks, stays at the west end: there the placed slack fell from -0.151 ns to -1.647 ns. The cross-die read-data nets remain open.
+     - runs rel6 and rel7
    * - AR-3
      - The specification said that one write-data register drives four banks in both rows. Only the write address does; the write data of each direction drives the two banks of its row.
      - minor

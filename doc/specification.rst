@@ -202,7 +202,7 @@ Middle band
 
 The middle band between the rows is 730 um of rows high. The two 256x32 macros (479.78 x 397.5 um) sit side by side in its east part, centred in its height, with a 120 um channel between them and 170 um of band east of them for the host logic. The nets between the two detector strips and the macros' channel-side pins cross the pair there, and a 60 um channel overflowed in global routing (run rel6a). The history macro lies to the west, next to the tracker, and the list macro to the east, between the two detectors' strips. Both face their read edges to the strip above the pair and their write edges to the strip below it, so the tracker reaches the history macro round its west end.
 
-Each unit is fenced into a region chosen from its connections while global placement runs. The fences are removed afterwards, so that repair and legalization move cells freely, and the units stay where global placement put them. The areas are those of the cells that global placement moves (scan flops included, the cells at the SRAM pins excluded), as ``flow/place_units.tcl`` reports them in trial fpH.
+Each unit is fenced into a region chosen from its connections while global placement runs. The fences are removed afterwards, so that repair and legalization move cells freely, and the units stay where global placement put them. The areas are those of the cells that global placement moves (scan flops included, the cells at the SRAM pins excluded), as ``flow/place_units.tcl`` reports them: the cell areas of run rel6 and the region areas of trial fpH, which has the 120 um channel.
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +212,10 @@ Each unit is fenced into a region chosen from its connections while global place
      - cell area (um2)
      - region
      - region area (um2), fill
-   * - tracker and averager
-     - 225,654
+   * - tracker
+     - 202,518
      - x 330 um to the history macro, full band height
-     - 448,840, 50%
+     - 448,840, 45%
    * - up detector and detection list
      - 92,735
      - strip above the pair
@@ -224,16 +224,16 @@ Each unit is fenced into a region chosen from its connections while global place
      - 86,688
      - strip below the pair
      - 170,652, 51%
-   * - ingest, loops, clocks
-     - 63,566
+   * - ingest, averager, loops, clocks
+     - 86,702
      - west end of the band, x 15 to 330 um
-     - 229,680, 28%
+     - 229,680, 38%
    * - report and host
      - 56,377
      - east end of the band, east of the pair
      - 116,730, 48%
 
-The regions follow the data flow. The stream enters at the west edge, so the ingest unit, the loops and the clock cells sit at the west end. The averager reads a leakage bank and an accumulation bank on every bin, so it shares the region east of the west end with the tracker, between the read ports of the leakage banks and those of the A banks. The tracker is 40% of the logic. It reads the history macro on every update and takes detections from the list, so it gets one compact region between the west end and the history macro, rather than two strips round the pair. Each detector takes the strip of the band that faces the read ports of its own banks A and B. The detection list merges both detectors and writes the list macro, whose read edge faces the up detector's strip. The report and host logic lie between the list macro and the host pins on the east edge, since the report writes the host FIFO on every report word.
+The regions follow the data flow. The stream enters at the west edge, so the ingest unit, the loops and the clock cells sit at the west end, next to the stream and clock pins. The averager stays there too. It reads a leakage bank and an accumulation bank on every bin, and in the tracker's region, between the read ports of the leakage banks and those of the A banks, the placed slack fell from -0.151 ns to -1.647 ns (runs rel6 and rel7). The tracker is 40% of the logic. It reads the history macro on every update and takes detections from the list, so it gets one compact region between the west end and the history macro, rather than two strips round the pair. Each detector takes the strip of the band that faces the read ports of its own banks A and B. The detection list merges both detectors and writes the list macro, whose read edge faces the up detector's strip. The report and host logic lie between the list macro and the host pins on the east edge, since the report writes the host FIFO on every report word.
 
 Pins and grid
 ~~~~~~~~~~~~~

@@ -29,9 +29,10 @@ puts "place_units: [dict size $labels] cells labelled"
 
 # Regions
 # The band lies between the bank rows, and its rows start one halo inside it.
-# The tracker and the averager take the band from x = 330 um to the history
-# macro, which puts the averager between the read ports of the leakage banks and
-# those of the A banks, and the detectors the strips beside the pair. With the pair centred,
+# The tracker takes the band from x = 330 um to the history macro, and the
+# detectors the strips beside the pair. The averager stays at the west end with
+# the ingest unit: in the tracker's region the placed slack fell from -0.151 ns
+# to -1.647 ns (runs rel6 and rel7). With the pair centred,
 # the up detector and the list take the strip above the pair and the down
 # detector the strip below it. With the pair low, both share the strip above it,
 # the up detector in its upper half. The report and host logic take the strip east
@@ -112,8 +113,6 @@ dict for {name unit} $labels {
   }
   if {$unit in {u_host u_report}} {
     set unit east_end
-  } elseif {$unit eq "u_avg"} {
-    set unit u_tracker
   } elseif {![dict exists $groups $unit]} {
     set unit west_end
   }
