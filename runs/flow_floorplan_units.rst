@@ -72,7 +72,21 @@ The placed slack of -0.151 ns lies within 5% of the period. The tree stage built
 
 Global routing then failed twice. First a comment line of ``flow/route_layers.tcl`` that had lost its hash stopped the script (``invalid command name "room,"``). Then, in a run of the stage from the same tree database in a scratch folder (rel6a, 4 threads), the router stopped with GRT-0029 on ``load_slew5357``, a ``probe_p_8`` cell whose only output shape is on met5. The repair after detailed placement had put in 8 probe cells, because the detailed placement step sets no dont-use cells, and ``flow/place_repair.tcl`` now sets them. With the 8 cells swapped for buf_8 in the scratch copy, the stage ran its 30 overflow iterations and stopped with GRT-0116 on 671 tracks of overflow (220 on met1, 327 on met2, 102 on met3, 22 on met4). The overflow lies in and around the 60 um channel between the history and list macros and along the pair's long edges next to it, where the nets between the two detector strips and the macros' channel-side pins cross.
 
-The fpE scratch route had no tree and no repair after placement, so it missed this. Trial fpH widens the channel between the two macros to 120 um, and rel7 (the same clone at commit ``5c926eb``, with the averager in the tracker's region) runs the same stages again.
+The fpE scratch route had no tree and no repair after placement, so it missed this. Trial fpH widens the channel between the two macros to 120 um (with the averager in the tracker's region), and the flow now has the wider channel.
+
+Release build rel7
+------------------
+
+The same clone, updated to commit ``5c926eb``, placed the averager in the tracker's region, between the read ports of the leakage banks and those of the A banks (review row AR-2). The placed slack fell to -1.647 ns on 199 endpoints (TNS -25.9), worst into ``u_report.g_entry[1].addr[2]``, against -0.151 ns in rel6, so the averager stays at the west end. Why that path got longer was not traced, and placed slack also varies from run to run (the tree trials saw the same tree end its repair at -0.896 and -0.471 ns), so this rests on one run each. The tree's repair reached -1.197 ns and +0.050 ns of hold.
+
+Its global route overflowed less than rel6a's, by 273 tracks after 30 iterations (GRT-0116), 234 of them on met3. The last reported gcells lie on the read edges of the history and list macros (``u_tracker.hist_rd_data``, ``u_detlist.rd_addr``), where the gcell row that holds the macros' top edge has a vertical capacity of 0 or 1::
+
+   Total          1163551        514478           44.22%             2 /  2 / 273
+   srcs: net:u_tracker.hist_rd_data\[11\] net:u_tracker.hist_rd_data\[30\]
+   comment: capacity:1 usage:2 overflow:1
+   bbox = (1407.6000, 1014.3000) - (1414.5000, 1021.2000) on Layer -
+
+Trial fpH (120 um channel, averager in the tracker's region) was still running when this record was written. FPH_GRT
 
 Pictures
 --------

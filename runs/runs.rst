@@ -223,6 +223,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - rel7
+     - ``ea1fb63`` (flow ``5c926eb``, the clone of rel6 updated, 8 threads)
+     - placement with the averager in the tracker's region, tree, global route
+     - -1.647 / -25.9 placed (199 endpoints, worst into ``u_report.g_entry[1].addr[2]``); -1.197 / -14.3 after the tree's repair
+     - +0.050 after the tree's repair (36 hold buffers)
+     - 273 tracks after 30 iterations (GRT-0116), at the read edges of the history and list macros
+     - not run
+     - 482,963 synthesized
    * - rel6
      - ``ea1fb63`` (flow ``63e9205``, ``make grt`` in a clean clone, 8 threads)
      - placement (report unit east), top-down tree; global route stopped on a broken comment line
