@@ -4,6 +4,8 @@ jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar a
 
 ![Layout](runs/layout.png)
 
+The picture shows route-5, the last routed layout. The new floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE).
+
 **Status: not signed off.** The last layout through the sign-off is route-5 (signoff-4, SIGNOFF OPEN), built by the flow of commit `973484a`. Since then the floorplan, the unit placement and the clock tree have been redesigned; the new flow is judged at placement, the trial tree and global route, and has not yet been routed in detail or signed off. What is closed and what is open is listed at the end.
 
 ## Targets
@@ -95,7 +97,7 @@ Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`
 
 ## Open items
 
-Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`), the self-checking testbench with coverage and mutants in CI, the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout with the sign-off command and all eleven own checks (run `signoff-4` of the earlier flow), the hand-off views read back by their tools (`make handoff`), the floorplan redesigned from the data flow with zero global-route overflow in trial fpE (`runs/flow_floorplan_units.rst`), the skew measurement with derates below the common point, and CI stopped after global placement (9 minutes).
+Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`), the self-checking testbench with coverage and mutants in CI, the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout with the sign-off command and all eleven own checks (run `signoff-4` of the earlier flow), the hand-off views read back by their tools (`make handoff`), the floorplan redesigned from the data flow with its units fenced during global placement (`runs/flow_floorplan_units.rst`; its global route with the tree still overflows, see below), the clock tree built top down by the project's hooks, the skew measurement with derates below the common point, and CI stopped after global placement (9 minutes).
 
 Open, each with its figure in `signoff/pending`:
 
