@@ -86,7 +86,11 @@ Its global route overflowed less than rel6a's, by 273 tracks after 30 iterations
    comment: capacity:1 usage:2 overflow:1
    bbox = (1407.6000, 1014.3000) - (1414.5000, 1021.2000) on Layer -
 
-Trial fpH (120 um channel, averager in the tracker's region) was still running when this record was written. FPH_GRT
+Trial fpH (120 um channel, averager in the tracker's region, the tree of commit ``5c926eb``, 4 threads) placed at -1.278 ns and reached -0.823 ns and +0.052 ns after the tree's repair. Its global route left 261 tracks after 30 iterations (GRT-0116), 203 of them on met3, and none in the channel. Every one of the 33 gcells in the last report lies in the row from y = 1,014.3 to 1,021.2 um, which holds the pair's top edge at 1,015.1 um and its read pins (``u_detlist.rd_data``, ``u_tracker.hist_rd_data``, ``rb_hist_data``)::
+
+   Total          1163567        502332           43.17%             3 /  3 / 261
+
+The wider channel removed the overflow there. Why the gcell row on the pair's read edge has so little vertical capacity was not found; the pair keeps the banks' rule of a top edge 0.8 um above a multiple of 6.9 um, which was derived for pins that face away from the band. That is the next thing to judge at global route.
 
 Pictures
 --------

@@ -223,6 +223,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - fpH
+     - ``ea1fb63`` (flow ``5c926eb`` with a 120 um channel between the history and list macros, trial, 4 threads)
+     - placement with the averager in the tracker's region, tree, global route
+     - -1.278 / -8.6 placed; -0.823 / -2.2 after the tree's repair
+     - +0.052 after the tree's repair
+     - 261 tracks after 30 iterations (GRT-0116), all on the pair's read edge
+     - not run
+     - 482,963 synthesized
    * - rel7
      - ``ea1fb63`` (flow ``5c926eb``, the clone of rel6 updated, 8 threads)
      - placement with the averager in the tracker's region, tree, global route

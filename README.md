@@ -24,7 +24,7 @@ Figures come from the runs in `runs/runs.rst`. The sign-off figures are those of
 | clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 0.681 ns at ss, no pin over (trial 19) |
 | port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | within 0.225 ns at ss (trial 19, scratch script) |
 | fall-minus-rise delay, clock ports to clk_core | 60 ps | -55.4 ps worst (clk_scan, ss, shift) | unchanged muxes, not measured |
-| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 671 tracks with the tree and repair (rel6a), around the 60 um channel between the history and list macros; 273 in rel7, at the two macros' read edges; 0 in the scratch route of fpE without a tree; the 120 um channel now in the flow has not been through a global route with the tree |
+| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 671 tracks with the tree and repair (rel6a), around the 60 um channel between the history and list macros; 273 in rel7, at the two macros' read edges; 261 with the 120 um channel now in the flow (trial fpH), all in the gcell row on the pair's read edge; 0 in the scratch route of fpE without a tree |
 | routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | not routed |
 | standard-cell idle power / full load, cruise | 15% | 4.27% (tt, final netlist with SPEF) | not measured |
 | static IR drop per rail | 3% | 0.35% (6.29 mV) | not measured |
@@ -104,7 +104,7 @@ Open, each with its figure in `signoff/pending`:
 - Routing, DRC, LVS and antennas of the new flow. Its global route with the tree and the repair after placement stopped on 671 tracks of overflow around the channel between the history and list macros (rel6a, `runs/flow_floorplan_units.rst`). The flow routes globally without `-allow_congestion` and fails on any overflow, routes in detail without a pass limit and repairs antennas after detailed routing, but no detailed route of it has been run. The figures in `signoff/pending` are those of route-5.
 - Timing. On the new placement, setup reads -0.151 ns after the repair on placement estimates in rel6 (-0.649 ns in fpE, before the report unit moved east). Approach, shift and hold at tt and ff on the new flow are measured only on the trial tree. The ECO stage on the routed database (`flow/eco.tcl`, `runs/flow_eco.rst`) is still a trial and not in the flow.
 - Clock tree. The top-down tree (`runs/clock_tree_topdown.rst`) takes insertion from 6.74 to 3.426 ns in cruise and 3.461 ns in approach at ss and its clock-path slew to 0.681 ns on the rel6 placement (trial 19), but skew there is 0.767 ns at ss against 0.6 ns (0.498 ns on fpE, trial 18). The worst pair parts at the ungated tree's root buffer, whose early sector is already at the smallest size the balance offers. The trials ran the tree stage on placement estimates; no routed figure exists. The gate copies are not yet through the sign-off's equivalence check (AR-9), standby power on the new tree is not measured (AR-8), and the SRAM clock pins are not aimed at their capture registers (AR-7).
-- Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2); moved into the tracker's region it made the placed slack worse (-1.647 ns in rel7 against -0.151 ns in rel6), so it stays at the west end. The channel between the history and list macros is now 120 um after rel6a overflowed at the 60 um one; the widened channel has been run only in trial fpH.
+- Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2); moved into the tracker's region it made the placed slack worse (-1.647 ns in rel7 against -0.151 ns in rel6), so it stays at the west end. The channel between the history and list macros is now 120 um after rel6a overflowed at the 60 um one; in trial fpH that removed the overflow in the channel, and 261 tracks remain in the gcell row on the pair's read edge, whose cause was not found.
 - The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
 - Mutants 21, 96 and 106 survive. They change nothing at the ports: 21 only changes clock activity in standby, 96's live and held M-of-N masks differ only while the tracker is idle (the `validation` case checks the rule it breaks), and 106 changes the reciprocal only before it is used.
 - The rate-switch and power results, the release run and release 1.0 wait for a signed-off layout.
