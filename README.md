@@ -61,8 +61,8 @@ The outline was fixed at freeze from 44% starting utilization with the routing c
 | scan shift through all eight chains, standby set first (`scripts/sim/scan_shift.sh`) | pass on the final netlist, chains of 89 to 1,357 flops |
 | four-state reset simulation (`scripts/sim/reset_xcheck.sh`) | pass on the final netlist |
 | rate-switch simulation with SDF of the routed layout at ss and ff (`scripts/sim/rate_switch.sh`) | pass, 7 rate changes each (signoff-4) |
-| `signoff run --early` on the globally placed database (`3_3_place_gp.odb`) | PARTIAL: placement, sdc, constrained, exceptions pass; lock N/A in the clean clone (CI run ci7 on commit `ae8b107`) |
-| floorplan and scan targets on the globally placed database (`scripts/check_floorplan.tcl`) | pass, eight chains of 9,582 flops (ci7) |
+| `signoff run --early` on the globally placed database (`3_3_place_gp.odb`) | PARTIAL: placement, sdc, constrained, exceptions pass; lock N/A in the clean clone (CI run ci8 on commit `21ab683`) |
+| floorplan and scan targets on the globally placed database (`scripts/check_floorplan.tcl`) | pass, eight chains of 9,582 flops (ci8) |
 | supply connection of the macros and cells in CI | not judged: the early run leaves out the macros and grid checks, and the floorplan check reads only the VDD and VSS ports; `make signoff` judges them on the final layout |
 | hand-off views read back by their tools (`make handoff`) | 19 views of route-5 read back, 11 of 11 damaged views caught (`runs/handoff.rst`) |
 
@@ -74,7 +74,7 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `ae8b107` with an empty home it took 9 minutes (8 passed, 0 failed; global placement 198 s). `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `21ab683` with an empty home it took 10 minutes (8 passed, 0 failed; global placement 206 s); later commits change only documents. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing and antenna repair, detailed route, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS took about four hours for route-5, of which detailed routing took 3 h 05 min; with the new floorplan, placement takes about 40 minutes, most of it in the repair after global placement; the sign-off command then took 21 minutes and each rate-switch simulation 45 minutes beside it.
 
