@@ -50,10 +50,14 @@ set x_leak $core_lx
 set x_bank_a [expr {$x_leak + $bank_w + $channel_west}]
 set x_bank_b [expr {$x_bank_a + $bank_w + $channel_east}]
 
-# Put a macro's top edge 0.8 um above a multiple of 6.9 um, which gave its pins
-# clean access in routing.
+# Put a macro's top edge on a boundary of the global router's 6.9 um gcells
+# The router blocks the vertical tracks of the whole gcell row that holds a
+# macro's top edge. With the edge 0.8 um into a row, the read pins and their
+# capture registers had no met2 or met4 track up out of that row, and the
+# read-data nets overflowed along it (trial fpH, run record "Macro edges on
+# gcell boundaries").
 proc top_aligned {top} {
-  return [expr {6.9 * floor(($top - 0.8) / 6.9) + 0.8}]
+  return [expr {6.9 * floor($top / 6.9)}]
 }
 
 # Leave a strip of rows between each bank row and the core edge, where the

@@ -109,9 +109,9 @@ foreach {name master row slot orient} $macro_table {
     fail "macro $name is not fixed"
   }
   set top [um [$box yMax]]
-  set offset [expr {$top - 6.9 * floor($top / 6.9)}]
-  if {![near $offset 0.8 0.1]} {
-    fail "macro $name has its top edge $offset um above a multiple of 6.9 um, not 0.8"
+  set offset [expr {$top - 6.9 * round($top / 6.9)}]
+  if {![near $offset 0.0 0.01]} {
+    fail "macro $name has its top edge $offset um from a multiple of 6.9 um"
   }
 }
 
