@@ -275,3 +275,35 @@ Timing-critical paths
      - muxes next to the ports, one-stage trunk, gates at the root, five cells to every sink, balance by sizing
 
 The SRAM timing rests on a typical-only model, so every figure that depends on it is an estimate.
+
+Verification
+------------
+
+The top-level testbench drives the block at its ports and compares every report word and every loop update with the reference model's cases. The sign-off runs it on the RTL and on the netlists and counts the mutants that its runs catch. As the sign-off requires, it reads nothing but the ports.
+
+Standby clocks
+~~~~~~~~~~~~~~
+
+Whether a root gate stops its clock in standby shows at no port, so ``make bench`` binds one more check into the design, which the sign-off's testbench does not carry. It watches the three root gate outputs, ``clk_avg`` (averager), ``clk_det`` (detectors and detection list) and ``clk_trk`` (tracker), against ``clk_core``. A gated clock fails the check if it has an edge while standby holds and no stream word has been sampled for 1,000 edges, or if it has no edge by the third ``clk_core`` edge after the edge that samples the standby exit word. The 1,000 edges cover the update of a pair that completed before standby, 760 edges after its completion edge. The third edge is the one at which a bin sampled right after the exit word reaches the averager. The ``idle`` run holds standby for about 19,500 such edges, and you can run it alone with ``tests/bench/run_bench.sh idle``.
+
+Mutants that the testbench cannot catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three of the sign-off's mutants survive every run (run function-5). None of them changes a port or a read-back register under any input, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 55
+
+   * - mutant
+     - change
+     - why no port or register shows it
+   * - 21
+     - the detectors' busy flags, which feed the enable of the detectors' root gate, stuck at 1
+     - The detectors' gate stays open in standby. The detectors and the list have no scan and no read-back then, so no valid, done or busy flag rises, and the data registers that the extra edges load are read only with those flags. Only the clock activity changes. The standby clock check of ``make bench`` fails on it in the ``idle`` run.
+   * - 96
+     - the tracker's M-of-N mask loads in every cycle instead of at the scan start
+     - The mask is formed from the active ``MN`` value, which loads only at a pair's completion edge. The tracker reads the mask only between the scan start and the end of its work on that pair, which comes before the pair's update, 760 edges after its completion edge. The next completion edge is at least 1,024 edges after the last, since a pair holds at least one sweep of each direction. The live and held masks therefore differ only while the tracker is idle, from reset to the first scan start and from a completion that changes N to the following scan start.
+   * - 106
+     - the slope reciprocal takes every partial quotient of its division instead of the last one
+     - The reciprocal differs from the design only in the 17 cycles after the scan start, after which it holds the final quotient as before. It is read only to convert a detection to range. With ``CFAR_REF`` 8 a detector reports no edge below cell 21 of the scan, and the threshold pipeline, divider and list follow, so the first detection reaches the tracker 40 cycles after the scan start at the earliest.

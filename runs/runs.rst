@@ -398,6 +398,9 @@ Sign-off runs of the function group (``signoff run signoff/trk.toml --only lock,
    * - function-4
      - ``9db59af``
      - PASS; mutants 29 of 30 and 18 of 20 (the ``ties`` case catches mutant 98)
+   * - function-5
+     - ``7be4b94``
+     - PASS; lines 99.7%, branches 97.5%; mutants 29 of 30 and 18 of 20. Mutants 21, 96 and 106 survive, and the Specification (Verification) gives why no port or register shows them. The standby clock check that ``make bench`` binds into the design, which the sign-off does not run, fails on mutant 21's change in a copy of the RTL (``idle``: ``clk_det`` toggles at the first idle edge of standby) and passes on the RTL
    * - signoff-4
      - ``973484a`` (layout of route-5)
      - OPEN, 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical open (``signoff_full.rst``); lines 99.7%, branches 97.4%; mutants 29 of 30 and 18 of 20
