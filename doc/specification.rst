@@ -279,17 +279,19 @@ The SRAM timing rests on a typical-only model, so every figure that depends on i
 Verification
 ------------
 
-The top-level testbench drives the block at its ports and compares every report word and every loop update with the reference model's cases. The sign-off runs it on the RTL and on the netlists and counts the mutants that its runs catch. As the sign-off requires, it reads nothing but the ports.
+The top-level testbench drives the block at its ports and compares every report word and every loop update with the reference model's cases. The sign-off runs it on the RTL and on the netlists and counts the mutants that its runs catch. As the sign-off requires, it never reaches inside the design. Besides the ports, it reads only the clock edge counts that the SRAM models keep.
 
 Standby clocks
 ~~~~~~~~~~~~~~
 
-Whether a root gate stops its clock in standby shows at no port, so ``make bench`` binds one more check into the design, which the sign-off's testbench does not carry. It watches the three root gate outputs, ``clk_avg`` (averager), ``clk_det`` (detectors and detection list) and ``clk_trk`` (tracker), against ``clk_core``. A gated clock fails the check if it has an edge while standby holds and no stream word has been sampled for 1,000 edges, or if it has no edge by the third ``clk_core`` edge after the edge that samples the standby exit word. The 1,000 edges cover the update of a pair that completed before standby, 760 edges after its completion edge. The third edge is the one at which a bin sampled right after the exit word reaches the averager. The ``idle`` run holds standby for about 19,500 such edges, and you can run it alone with ``tests/bench/run_bench.sh idle``.
+Whether a root gate stops its clock in standby shows at no port, but every root gate clocks macros: the averager's gate the six 512x32 macros, the detectors' gate the list macro and the tracker's gate the history macro. The SRAM models therefore count the rising edges at their clock pins, one count for each instance under its instance path, in a package (``sram_clock_edges``) that the testbench reads. Every run starts by checking that eight models count.
+
+The testbench follows standby from the stream words that it sends and reads the counts after every ``clk_core`` edge. A macro fails the check if its clock has an edge while standby holds and no stream word has been sampled for 1,000 edges, or if it has no edge by the third edge after the one that samples the standby exit word. The 1,000 edges cover the update of a pair that completed before standby, 760 edges after its completion edge. The third edge is the one at which a bin sampled right after the exit word reaches the averager, and the averager's macros restart exactly there. The check is judged in every run that holds standby quiet, so the sign-off's runs on the RTL and on both netlists carry it. The ``idle`` run holds standby quiet for 19,545 edges (run function-6) and fails if the check has judged fewer edges than the case's quiet span. You can run it alone with ``tests/bench/run_bench.sh idle``.
 
 Mutants that the testbench cannot catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three of the sign-off's mutants survive every run (run function-5). None of them changes a port or a read-back register under any input, for the reasons below.
+Two of the sign-off's mutants survive every run (run function-6). Neither changes a port or a read-back register under any input, for the reasons below. Mutant 21, which holds the detectors' busy flags at 1 so that their root gate stays open in standby, is caught by the standby clock check in the ``idle`` run.
 
 .. list-table::
    :header-rows: 1
@@ -298,9 +300,6 @@ Three of the sign-off's mutants survive every run (run function-5). None of them
    * - mutant
      - change
      - why no port or register shows it
-   * - 21
-     - the detectors' busy flags, which feed the enable of the detectors' root gate, stuck at 1
-     - The detectors' gate stays open in standby. The detectors and the list have no scan and no read-back then, so no valid, done or busy flag rises, and the data registers that the extra edges load are read only with those flags. Only the clock activity changes. The standby clock check of ``make bench`` fails on it in the ``idle`` run.
    * - 96
      - the tracker's M-of-N mask loads in every cycle instead of at the scan start
      - The mask is formed from the active ``MN`` value, which loads only at a pair's completion edge. The tracker reads the mask only between the scan start and the end of its work on that pair, which comes before the pair's update, 760 edges after its completion edge. The next completion edge is at least 1,024 edges after the last, since a pair holds at least one sweep of each direction. The live and held masks therefore differ only while the tracker is idle, from reset to the first scan start and from a completion that changes N to the following scan start.

@@ -401,6 +401,9 @@ Sign-off runs of the function group (``signoff run signoff/trk.toml --only lock,
    * - function-5
      - ``7be4b94``
      - PASS; lines 99.7%, branches 97.5%; mutants 29 of 30 and 18 of 20. Mutants 21, 96 and 106 survive, and the Specification (Verification) gives why no port or register shows them. The standby clock check that ``make bench`` binds into the design, which the sign-off does not run, fails on mutant 21's change in a copy of the RTL (``idle``: ``clk_det`` toggles at the first idle edge of standby) and passes on the RTL
+   * - function-6
+     - ``1d432ec`` with the SRAM clock counts
+     - PASS with the gate-level runs (``--only lock,function``); lines 99.7%, branches 97.5%; mutants 30 of 30 and 18 of 20, against 29 of 30 and 18 of 20 for ``1d432ec`` alone. The SRAM models count their clock edges for the testbench, and its standby clock check catches mutant 21 in ``idle``, where the list macro has a clock edge at the first idle edge of standby. The check passes on the RTL and in the eight gate-level ``idle`` runs. Mutants 96 and 106 survive. The check that ``make bench`` bound into the design is removed, because every root gate clocks macros that the new check watches
    * - signoff-4
      - ``973484a`` (layout of route-5)
      - OPEN, 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical open (``signoff_full.rst``); lines 99.7%, branches 97.4%; mutants 29 of 30 and 18 of 20

@@ -1697,8 +1697,8 @@ module trk_tb;
 
   // Standby with the stream idle, also the activity of the idle power figure.
   // No report or update may come once the last complete pair has been reported.
-  // The detectors' busy flags only keep their root clock gate open in standby,
-  // so a gate that stays open changes power and nothing at the ports.
+  // A root gate that stays open in standby shows at no port, so the run also
+  // needs the standby clock check to have judged the whole quiet span.
   task automatic run_idle();
     int enter;
     int leave;
@@ -1731,6 +1731,10 @@ module trk_tb;
     end
     note($sformatf("standby from edge %0d to %0d, quiet from %0d", enter, leave, quiet_from));
     run_loaded_case("idle", 1);
+    if (standby_idle_edges < quiet_to - quiet_from) begin
+      fail($sformatf("the SRAM clocks were judged in %0d idle edges of standby, expected at least %0d",
+                     standby_idle_edges, quiet_to - quiet_from));
+    end
     $display("FIGURE idle_from_ns %0d", longint'(quiet_from_ns));
     $display("FIGURE idle_to_ns %0d", longint'(quiet_to_ns));
   endtask
@@ -2308,6 +2312,120 @@ module trk_tb;
     end
   endtask
 
+  // Standby clocks
+  //
+  // 1,000 quiet edges cover the update of a pair that completed before standby,
+  // and a bin sampled right after the exit word reaches the averager at the third
+  // edge. The SRAM models' edge counts are read 0.5 ns after each edge of the
+  // active leg, once the edge has reached the macros.
+  localparam int SRAM_MODELS = 8;
+  localparam int STANDBY_SETTLE_EDGES = 1000;
+  localparam int STANDBY_OPEN_EDGES = 3;
+
+  int standby_idle_edges = 0;
+
+  initial begin : standby_clocks
+    bit          standby;
+    bit          settled;
+    bit          report_exit;
+    int          quiet_edges;
+    int          settled_edges;
+    int          exit_edges;
+    int          stopped;
+    int unsigned seen [$];
+    bit          flagged [$];
+    bit          opened [$];
+    standby = 0;
+    settled = 0;
+    report_exit = 0;
+    quiet_edges = 0;
+    settled_edges = 0;
+    exit_edges = -1;
+    forever begin
+      active_edge();
+
+      // Follow standby from the word that this edge samples
+      if (rst_core_n !== 1'b1) begin
+        standby = 0;
+        quiet_edges = 0;
+        exit_edges = -1;
+      end else begin
+        if (exit_edges >= 0) begin
+          exit_edges++;
+        end
+        if (fft_valid === 1'b1) begin
+          quiet_edges = 0;
+          if (fft_data[31:28] == 4'h5) begin
+            if (standby && !fft_data[0]) begin
+              exit_edges = 0;
+              opened = '{};
+              foreach (seen[i]) begin
+                opened.push_back(0);
+              end
+            end
+            standby = fft_data[0];
+          end
+        end else if (quiet_edges < STANDBY_SETTLE_EDGES) begin
+          quiet_edges++;
+        end
+      end
+      #0.5;
+      if (seen.size() != sram_clock_edges::edges.size()) begin
+        seen = sram_clock_edges::edges;
+        continue;
+      end
+
+      // Judge the macro clocks in idle standby
+      if (standby && quiet_edges >= STANDBY_SETTLE_EDGES && scan_mode !== 1'b1) begin
+        if (!settled) begin
+          settled = 1;
+          settled_edges = 0;
+          flagged = '{};
+          foreach (seen[i]) begin
+            flagged.push_back(0);
+          end
+          note("standby clocks: units idle, no SRAM clock edge allowed");
+        end
+        settled_edges++;
+        standby_idle_edges++;
+        foreach (seen[i]) begin
+          if (!flagged[i] && sram_clock_edges::edges[i] != seen[i]) begin
+            flagged[i] = 1;
+            fail($sformatf("standby clocks: %s has a clock edge at idle edge %0d of standby",
+                           sram_clock_edges::names[i], settled_edges));
+          end
+        end
+      end else if (settled) begin
+        settled = 0;
+        report_exit = 1;
+        note($sformatf("standby clocks: %0d idle edges of standby judged", settled_edges));
+      end
+
+      // Judge the macro clocks after the exit
+      if (exit_edges >= 0) begin
+        stopped = 0;
+        foreach (opened[i]) begin
+          if (!opened[i] && sram_clock_edges::edges[i] != seen[i]) begin
+            opened[i] = 1;
+          end else if (!opened[i] && exit_edges >= STANDBY_OPEN_EDGES) begin
+            opened[i] = 1;
+            fail($sformatf("standby clocks: %s has no clock edge %0d edges after the standby exit",
+                           sram_clock_edges::names[i], exit_edges));
+          end
+          stopped += opened[i] ? 0 : 1;
+        end
+        if (stopped == 0) begin
+          if (report_exit) begin
+            note($sformatf("standby clocks: every SRAM clock runs again %0d edges after the exit", exit_edges));
+          end
+          report_exit = 0;
+          exit_edges = -1;
+        end
+      end
+      seen = sram_clock_edges::edges;
+    end
+  end
+
   // Control
 
   initial begin : control
@@ -2319,6 +2437,10 @@ module trk_tb;
     allow_time(200000.0);
     probe_acceptance = test_name == "resets";
     initial_reset();
+    if (sram_clock_edges::edges.size() != SRAM_MODELS) begin
+      fail($sformatf("%0d SRAM models count their clock edges, expected %0d", sram_clock_edges::edges.size(),
+                     SRAM_MODELS));
+    end
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();

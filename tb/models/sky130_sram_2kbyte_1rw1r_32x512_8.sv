@@ -1,5 +1,23 @@
 // Behavioural model of the 512x32 SRAM macro
 
+// Both SRAM models carry this package under one guard, because the unit benches
+// and the netlist scripts compile either model alone or both together.
+`ifndef SRAM_CLOCK_EDGES
+`define SRAM_CLOCK_EDGES
+package sram_clock_edges;
+
+  string       names [$];
+  int unsigned edges [$];
+
+  function automatic int add_model(string name);
+    names.push_back(name);
+    edges.push_back(0);
+    return edges.size() - 1;
+  endfunction
+
+endpackage
+`endif
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -70,5 +88,15 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       end
     end
   end
+
+  // Count the clock edges for the testbench
+  import sram_clock_edges::*;
+
+  int clock_index;
+
+  initial clock_index = add_model($sformatf("%m"));
+
+  always @(posedge clk0) edges[clock_index] = edges[clock_index] + 1;
+  always @(posedge clk1) edges[clock_index] = edges[clock_index] + 1;
 
 endmodule

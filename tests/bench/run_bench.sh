@@ -12,14 +12,12 @@ if [ $# -gt 0 ]; then
 fi
 mkdir -p "$build"
 
-# Build the bench with the RTL, the macro models and the two kit cells in the RTL.
-# The standby clock check is bound in here only, because it watches the gated
-# clocks inside the design, which the sign-off's bench may not reach.
-echo "building trk_tb with the standby clock check"
+# Build the bench with the RTL, the macro models and the two kit cells in the RTL
+echo "building trk_tb"
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
      --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
      --top-module trk_tb -Mdir "$build/obj" -o trk_tb \
-     tb/trk_tb.sv rtl/*.sv tb/models/*.sv tests/bench/trk_standby_clocks.sv \
+     tb/trk_tb.sv rtl/*.sv tb/models/*.sv \
      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "build failed, see $build/build.log"
