@@ -121,7 +121,7 @@ The tree has a fixed number of levels. Every ``clk_core`` sink is exactly five c
 
 A local gate whose registers spread is copied for each group of them, and each copy takes the place of a leaf buffer, so no level is added. A copy has the original's enable and test enable nets, so standby, which closes only the root gates, and shift, in which ``scan_mode`` opens every gate and ``clk_scan`` enters through the test mux, act on every copy as on the original. The flow checks that every sink is behind the same gates, enables and test enables as before the tree, and at the same depth. The equivalence check of the sign-off proves each register's gated clock as an enable, so a copy shows there as one more gate with the same enable, and LVS compares the layout with the final netlist, which holds the copies. The registers of each port interface start a leaf group of their own. The SRAM clock pins are sinks like any register, at the same depth. The balance does not yet aim them at the arrival of their capture registers at the read pins (design review row AR-7).
 
-All trees are built by the project's own hooks. The tree builder is given only the net from the test mux to the trunk buffer, which has one load, so it adds nothing. After legalization, the buffers of each level are sized, from the root down, so that the sinks below each cell see the clock at one time: clkbuf_1 to clkbuf_16, and the kit's clock delay buffers at light leaves. Every size is measured on timing updated after the swap, and the balance stops if a cell measures the same at every size. No buffer is added for balance, and gates keep their cells.
+All trees are built by the project's own hooks. The tree builder is given only the net from the test mux to the trunk buffer, which has one load, so it adds nothing. After legalization, the buffers of each level are sized, from the root down. The tree is built with clkbuf_16 root and branch buffers, and its latest sink sets the insertion delay, so the balance only slows the other cells. Each cell takes the slowest size whose latest sink below stays no later than the latest sink of the tree as built, from clkbuf_1 to clkbuf_16 and the kit's clock delay buffers (clkdlybuf4s15 to clkdlybuf4s50), as long as the slew at its output and loads stays within 0.6 ns. Every size is measured on timing updated after the swap, and the balance stops if a cell measures the same at every size. No buffer is added for balance, and gates keep their cells. The six sectors of the ungated tree, like every other group, are cut across the longer side of their region where the estimated loads per sector on both sides come nearest.
 
 Insertion delay is measured as sign-off times it, with the 5% late derate, against the 3.5 ns limit. The budget along the latest path, late-derated at ss, is:
 
@@ -151,6 +151,8 @@ Insertion delay is measured as sign-off times it, with the 5% late derate, again
      - 3.47
 
 Skew within ``clk_core`` must stay within 0.6 ns in both rate modes. Two sinks share the clock path from the port down to the last cell output that both paths pass, and no timing path sees a derate on that shared part. The skew of a pair is therefore taken with the late derate from that common point to the later sink and the early derate from it to the earlier sink, as the timer does with common path pessimism removal. The skew check reports this figure, which is judged, and beside it the figure without derates and the one with derates over the whole path. You can run it with ``make signoff-clock_skew``.
+
+The derates leave about 0.38 ns for the nominal spread of the sink arrivals. The worst pairs part at the output of the trunk buffer, below which the latest sink lies 2.20 ns away at ss without derates (trials 22 and 24 of the run record Top-down clock tree, 3.108 ns from the port less 0.909 ns to the trunk buffer's output in trial 24). The late derate adds 5% of the later sink's path below that point and the early derate takes 5% of the earlier sink's. With both paths taken at 2.20 ns, the derates' share is 0.05 × 2 × 2.20 = 0.22 ns, which leaves 0.6 − 0.22 = 0.38 ns. The earlier path is shorter by the spread itself, which gives back about 0.02 ns, so the 0.38 ns budget holds with that margin. The two trials confirm the share: 0.207 ns in trial 24 (0.454 ns judged, 0.247 ns without derates) and 0.208 ns in trial 22. Pairs that part lower in the tree have shorter paths below their common point and more room.
 
 The slew at each pin of the clock trees must stay within the 0.75 ns limit of the constraints, or within the pin's Liberty limit where that is lower. This covers the clock ports, the muxes, gates, buffers and inverters with their inputs and outputs, and the register and macro clock pins of every clock in the mode. The limit applies to the late slew of both edges, in all three modes at ss, tt and ff, and the tree must meet it at ss. You can measure it on the final layout with ``make signoff-clock_slew``, which runs one timing session per mode and corner and fails on a pin over its limit or a pin without one.
 

@@ -1,17 +1,14 @@
 # Clock tree balance
 
 # The tree has the same number of cells on the way to every sink, but their loads
-# differ by about a factor of two. Size the buffers of each level, from the root
-# down, so that the mean arrival at the sinks below each cell comes as near to one
-# time as the sizes allow within the slew limit. No cell is added. Gates and the
-# host mux keep their cells, and light buffer leaves may take the kit's clock
-# delay buffers. The arrivals are read late at the slow corner.
+# differ by about a factor of two. Insertion delay is set by the latest sink, so
+# the balance only slows the rest. Each level, from the root down, gives every
+# cell the slowest size whose latest sink below stays no later than the latest
+# sink of the tree as built, within the slew limit. No cell is added. Gates and
+# the host mux keep their cells. The arrivals are read late at the slow corner.
 source flow/clock_groups.tcl
 set block [ord::get_db_block]
-set balance_upper {
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-}
-set balance_leaf_buffers {
+set balance_buffers {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
@@ -73,8 +70,8 @@ proc balance_sinks {inst} {
   return $sinks
 }
 
-# Mean delay from a cell's clock input to the sinks below it, and the largest
-# slew at its output and loads
+# Mean and largest delay from a cell's clock input to the sinks below it, and
+# the largest slew at its output and loads
 proc balance_input {inst} {
   foreach term [$inst getITerms] {
     if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
@@ -90,16 +87,19 @@ proc balance_input {inst} {
 # leaf measured the same.
 proc balance_measure {inst} {
   set sum 0.0
+  set latest -1e9
   set sinks [dict get $::balance_below $inst]
   foreach term $sinks {
-    set sum [expr {$sum + [balance_arrival $term]}]
+    set arrival [balance_arrival $term]
+    set sum [expr {$sum + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
   }
-  set below [expr {$sum / [llength $sinks] - [balance_arrival [balance_input $inst]]}]
+  set input [balance_arrival [balance_input $inst]]
   set slew [balance_slew [balance_output $inst]]
   foreach term [balance_loads $inst] {
     set slew [expr {max($slew, [balance_slew $term])}]
   }
-  return [list $below $slew]
+  return [list [expr {$sum / [llength $sinks] - $input}] [expr {$latest - $input}] $slew]
 }
 
 # Swap a cell's master, and stop where the timer does not hold the new cell
@@ -154,11 +154,26 @@ foreach {top levels} $balance_groups {
   }
 }
 
-# Size each level toward one mean arrival at the sinks below its cells
+# Find the latest sink of each group as built
+# Root and branch buffers are built as clkbuf_16, the fastest size, so that sink
+# stays the bound for every level.
+set bounds {}
+foreach {top levels} $balance_groups {
+  set latest -1e9
+  foreach inst [lindex $levels 0] {
+    foreach term [dict get $::balance_below $inst] {
+      set latest [expr {max($latest, [balance_arrival $term])}]
+    }
+  }
+  dict set bounds $top $latest
+  puts [format "clock_balance: %s latest sink as built %.3f ns" $top $latest]
+}
+
+# Slow each level toward the latest sink of its group
 # A swapped cell loses its net's placement parasitics, so each cell is tried on
 # the whole level at once and measured after a new estimate. The cells of one
 # level hardly load each other. The core and host trees are sized together,
-# each toward its own arrival.
+# each toward its own bound.
 set resized 0
 set depth 0
 while 1 {
@@ -173,54 +188,49 @@ while 1 {
   }
 
   # Measure every cell at every size that it may take
-  # Each size is judged by the delay from the cell's input to its sinks, which
+  # Each size is judged by the delays from the cell's input to its sinks, which
   # the other cells' sizes hardly change, added to the input's arrival now.
   set options {}
   set family {}
-  set candidates {}
   set inputs {}
   foreach {inst top} $level {
     set master [[$inst getMaster] getName]
     set arrival [balance_arrival [balance_input $inst]]
     dict set inputs $inst $arrival
-    dict set options $inst $master [expr {$arrival + [lindex [balance_measure $inst] 0]}]
-    set leaf [clock_is_sink [lindex [balance_loads $inst] 0]]
-    foreach sizes [list $balance_upper $balance_leaf_buffers] allowed [list [expr {!$leaf}] $leaf] {
-      if {$allowed && [lsearch -exact $sizes $master] >= 0} {
-        dict set family $inst [list $master $sizes]
-        set candidates [lsort -unique [concat $candidates $sizes]]
-      }
+    lassign [balance_measure $inst] mean latest
+    dict set options $inst $master [list [expr {$arrival + $mean}] [expr {$arrival + $latest}]]
+    if {[lsearch -exact $balance_buffers $master] >= 0} {
+      dict set family $inst $master
     }
   }
   set before [dict create]
   foreach {inst top} $level {
     dict set before $inst [dict get $options $inst [[$inst getMaster] getName]]
   }
-  foreach size $candidates {
-    set tried {}
-    dict for {inst entry} $family {
-      if {[lsearch -exact [lindex $entry 1] $size] >= 0} {
+  if {[dict size $family]} {
+    foreach size $balance_buffers {
+      dict for {inst master} $family {
         balance_swap $inst $size
-        lappend tried $inst
+      }
+      balance_update
+      dict for {inst master} $family {
+        lassign [balance_measure $inst] mean latest slew
+        if {$slew <= $slew_limit} {
+          set input [dict get $inputs $inst]
+          dict set options $inst $size [list [expr {$input + $mean}] [expr {$input + $latest}]]
+        }
       }
     }
-    balance_update
-    foreach inst $tried {
-      lassign [balance_measure $inst] below slew
-      if {$slew <= $slew_limit} {
-        dict set options $inst $size [expr {[dict get $inputs $inst] + $below}]
-      }
+    dict for {inst master} $family {
+      balance_swap $inst $master
     }
-  }
-  dict for {inst entry} $family {
-    balance_swap $inst [lindex $entry 0]
   }
 
   # Stop where the sizes of a cell all measured the same, which means the timer
   # did not follow the swaps
   set unchanged 0
   dict for {inst sizes} $options {
-    set means [dict values $sizes]
+    set means [lmap entry [dict values $sizes] {lindex $entry 0}]
     if {[llength $means] > 1 && [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] < 1e-6} {
       incr unchanged
     }
@@ -229,67 +239,48 @@ while 1 {
     error "clock_balance: level $depth, $unchanged cells measured the same at every size"
   }
 
-  # Take the arrival that the worst cell misses least, on a 5 ps grid, and
-  # the size that comes nearest to it
+  # Take for each cell the size with the latest mean whose latest sink stays
+  # within the bound, or the size with the earliest latest sink where none does
   foreach {top levels} $balance_groups {
-    set low 1e9
-    set high -1e9
-    foreach {inst inst_top} $level {
-      if {$inst_top eq $top} {
-        set means [dict values [dict get $options $inst]]
-        set low [expr {min($low, [tcl::mathfunc::min {*}$means])}]
-        set high [expr {max($high, [tcl::mathfunc::max {*}$means])}]
-      }
-    }
-    if {$low > $high} {
-      continue
-    }
-    set target $low
-    set target_miss 1e9
-    for {set candidate $low} {$candidate <= $high + 0.001} {set candidate [expr {$candidate + 0.005}]} {
-      set miss 0.0
-      foreach {inst inst_top} $level {
-        if {$inst_top eq $top} {
-          set miss [expr {max($miss, [tcl::mathfunc::min {*}[lmap mean [dict values [dict get $options $inst]] {expr {abs($mean - $candidate)}}]])}]
-        }
-      }
-      if {$miss < $target_miss} {
-        set target $candidate
-        set target_miss $miss
-      }
-    }
+    set bound [dict get $bounds $top]
     set after {}
-    set outliers {}
+    set latest_after -1e9
+    set count 0
     foreach {inst inst_top} $level {
       if {$inst_top ne $top} {
         continue
       }
+      set master [[$inst getMaster] getName]
       set sizes [dict get $options $inst]
       set best ""
-      dict for {size mean} $sizes {
-        if {$best eq "" || abs($mean - $target) < abs([dict get $sizes $best] - $target)} {
+      set earliest $master
+      dict for {size entry} $sizes {
+        lassign $entry mean latest
+        if {$latest <= $bound && ($best eq "" || $mean > [lindex [dict get $sizes $best] 0])} {
           set best $size
         }
+        if {$latest < [lindex [dict get $sizes $earliest] 1]} {
+          set earliest $size
+        }
       }
-      if {$best ne [[$inst getMaster] getName]} {
+      if {$best eq ""} {
+        set best $earliest
+      }
+      if {$best ne $master} {
         balance_swap $inst $best
         incr resized
       }
-      lappend after [dict get $sizes $best]
-      if {abs([dict get $sizes $best] - $target) > 0.05} {
-        lappend outliers [format "%s %s %.3f (%s)" [$inst getName] [string map {sky130_fd_sc_hd__ ""} $best] [dict get $sizes $best] [string map {sky130_fd_sc_hd__ ""} [dict map {k v} $sizes {format %.3f $v}]]]
-      }
+      lappend after [lindex [dict get $sizes $best] 0]
+      set latest_after [expr {max($latest_after, [lindex [dict get $sizes $best] 1])}]
+      incr count
     }
-    set first [lmap {inst inst_top} $level {expr {$inst_top eq $top ? [dict get $before $inst] : [continue]}}]
-    puts [format "clock_balance: %s level %d, %d cells: sinks below see %.3f to %.3f ns before, %.3f to %.3f ns after, target %.3f ns" \
-      $top $depth [llength $after] [tcl::mathfunc::min {*}$first] [tcl::mathfunc::max {*}$first] \
-      [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target]
-    foreach line [lrange $outliers 0 9] {
-      puts "clock_balance:   more than 50 ps off: $line"
+    if {!$count} {
+      continue
     }
-    if {[llength $outliers] > 10} {
-      puts "clock_balance:   and [expr {[llength $outliers] - 10}] more"
-    }
+    set first [lmap {inst inst_top} $level {expr {$inst_top eq $top ? [lindex [dict get $before $inst] 0] : [continue]}}]
+    puts [format "clock_balance: %s level %d, %d cells: mean arrivals below %.3f to %.3f ns before, %.3f to %.3f ns after, latest sink %.3f ns, bound %.3f ns" \
+      $top $depth $count [tcl::mathfunc::min {*}$first] [tcl::mathfunc::max {*}$first] \
+      [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $latest_after $bound]
   }
   balance_update
   incr depth

@@ -75,7 +75,8 @@ proc clock_net_load {items {driver {}}} {
 
 # Split items into a given number of groups of about equal load
 # Each cut goes across the longer side, where the loads of the two sides per
-# group that each will hold are equal.
+# group that each will hold are nearest equal. The estimate jumps where a distant
+# item joins a side, so both cuts beside the crossing are compared.
 proc clock_partition {items count driver} {
   set groups {}
   set stack [list [list $items $count]]
@@ -103,6 +104,16 @@ proc clock_partition {items count driver} {
         set low [expr {$middle + 1}]
       } else {
         set high $middle
+      }
+    }
+    if {$low > 1} {
+      set heavier {}
+      foreach cut [list [expr {$low - 1}] $low] {
+        lappend heavier [expr {max([clock_net_load [lrange $sorted 0 [expr {$cut - 1}]] $driver] / $first,
+          [clock_net_load [lrange $sorted $cut end] $driver] / $second)}]
+      }
+      if {[lindex $heavier 0] < [lindex $heavier 1]} {
+        incr low -1
       }
     }
     lappend stack [list [lrange $sorted 0 [expr {$low - 1}]] $first] [list [lrange $sorted $low end] $second]

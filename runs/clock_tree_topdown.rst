@@ -162,8 +162,8 @@ trial fpE, where the root gates sit about 60 um west of the history macro
 (x 955 um, y 817 um). Trials 11, 12, 14, 16 and 19 ran it on the placement of
 the release build rel6, in which the report unit lies further east. Each ran in
 a work folder of its own and was measured as before. The port registers were
-read in the scratch session at ss. The hooks as they now stand built trials 18
-and 19.
+read in the scratch session at ss. Trials 18 and 19 were built by the hooks
+before the changes of the section Spread on the release placement.
 
 .. list-table:: ``clk_core`` at ss, late-derated insertion in cruise / approach
    :header-rows: 1
@@ -335,6 +335,220 @@ against 9.81 ns in trial 8, where the repair had removed two more of the buffers
 that placement had put on it. With ideal clocks the placement's WNS is already
 -0.649 ns. On rel6, where the report unit lies further east, the repair ends at
 -0.025 ns on 2 endpoints (trial 19).
+
+Spread on the release placement
+-------------------------------
+
+Trial 19 missed the skew limit at ss by 0.167 ns. Its nominal sink arrivals
+(``clock_skew`` without derates, read sink by sink in a scratch session) ran from
+2.640 to 3.263 ns, but without the earliest group and the latest sector they lay
+within 2.86 to 3.16 ns. Read cell by cell, the two ends of the worst pair were::
+
+   cell                                    size       fanout  output, nominal
+   clk_core_free_buf                       clkbuf_16   2      1.511 ns
+   early: clk_root_free_2                  clkbuf_8    3      1.987 ns
+          clk_branch_free_12               clkbuf_4    1      2.294 ns
+          u_ingest.u_regs.u_gate_count.u_icg_10 sdlclkp_4  4  2.639 ns, sink u_ingest.u_regs.det_drops[10] 2.640 ns
+   late:  clk_root_free_0                  clkbuf_16  12      2.197 ns
+          clk_branch_free_7                clkbuf_16  13      2.769 ns
+          u_loops.u_gate_step.u_icg_1      sdlclkp_4  10      3.262 ns, sink u_loops.acc_slope[13] 3.263 ns
+
+The early end was a branch buffer that fed a single gate copy with four
+registers. The late end was the sector of ``clk_root_free_0``, which drove 12 of
+the 34 branch buffers of the ungated tree (0.52 ns of slew at its output), over
+branch buffers with 10 to 16 gate copies each. ``clk_root_free_3`` drove a
+single branch buffer and ``clk_root_free_2`` three.
+
+Cause
+~~~~~
+
+Both ends came from the cut of the ungated tree into six sectors. The
+partition sorts a region along its longer side and cuts it where the estimated
+load per sector on the first side first reaches that on the second. The first
+cut sorted the 34 branch buffers by x. The 16th of them was
+``clk_branch_free_0`` at x 2,046 um, beside the eastern group, and with it the
+western side's estimate jumped from 0.108 to 0.262 pF per sector, against
+0.098 pF on the eastern side. The cut was taken after it, although the cut
+before it gave 0.108 against 0.109 pF. Inside the western side that branch
+buffer then took a sector of its own (``clk_root_free_3``), three took a
+second and the remaining twelve the third, so the sector estimates ran from
+0.007 to 0.257 pF.
+
+The balance could not make up for it. It aimed each level at the one mean that
+the worst cell missed least, and above the leaves it offered only clkbuf_4 to
+clkbuf_16. The heavy sector could not come earlier and the light ones could not
+go later. ``clk_root_free_3`` measured 2.679 ns as clkbuf_16 and 2.725 ns as
+clkbuf_4 against a target of 3.044 ns, and ``clk_branch_free_12``, the
+smallest size already, stayed 0.4 ns ahead of its level.
+
+Fix
+~~~
+
+The partition now compares the cut at the crossing with the cut one item
+before it and takes the one whose heavier side per sector is lighter. On the
+tree of trial 19 the six ungated sectors then hold four to seven branch buffers
+each, estimated at 0.096 to 0.120 pF. The same partition forms the leaf groups
+and the branch regions, which changed with it. The latest sink of the tree as
+built came 0.171 ns earlier on the placement of trial 19 (3.262 ns against
+3.433 ns, late-derated in the flow's session).
+
+The balance no longer aims at a mean. Insertion is set by the latest sink, and
+the tree is built with clkbuf_16 root and branch buffers, so every level, from
+the root down, now gives each cell the slowest size whose latest sink below
+stays no later than the latest sink as built. Every level may take clkbuf_1 to
+clkbuf_16 and the kit's clock delay buffers (clkdlybuf4s15 to clkdlybuf4s50,
+sizes 1 and 2), within the 0.6 ns slew limit at the cell's output and loads as
+before. Gates and the host mux keep their cells. The balance reports the mean
+arrivals below each level before and after and the latest sink against the
+bound::
+
+   clock_balance: clk_core_root latest sink as built 3.263 ns
+   clock_balance: clk_core_root level 2, 79 cells: mean arrivals below 2.802 to 3.237 ns before, 3.054 to 3.237 ns after, latest sink 3.260 ns, bound 3.263 ns
+   clock_balance: clk_core_root level 3, 804 cells: mean arrivals below 2.979 to 3.259 ns before, 3.022 to 3.262 ns after, latest sink 3.262 ns, bound 3.263 ns
+   clock_balance: resized 250 cells
+
+Trials 20 to 25
+~~~~~~~~~~~~~~~
+
+The placement of rel6 was written again after trial 19 had taken its copy, so
+two placements of rel6 were used: the copy that trial 19 used (rel6a) and the
+placement as it now stands (rel6b). Trials 24 and 25 ran on the placement of
+the release build rel8, whose macro top edges lie on gcell boundaries. Each
+trial ran the flow's tree stage in a work folder of its own (4 threads) and was
+measured with ``scripts/sta`` on placement parasitics at ss, tt and ff in
+cruise and approach, and the slew also in shift. The port registers were read
+in the scratch session at ss. Setup and hold are the flow's own figures after
+the post-tree repair, both corners loaded.
+
+.. list-table:: ``clk_core`` at ss, late-derated insertion in cruise / approach
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Insertion
+     - Skew
+     - Slew
+     - Port registers
+     - Setup / hold after repair
+   * - 19 (rel6a)
+     - hooks before these trials
+     - 3.426 / 3.461 ns
+     - 0.767 (0.623) ns
+     - 0.681 ns
+     - 0.225 ns
+     - -0.025 / +0.052 ns, 19 hold buffers
+   * - 20 (rel6a)
+     - balance slows every cell toward the latest sink, all sizes at every level
+     - 3.443 / 3.479 ns
+     - 0.449 (0.225) ns
+     - 0.671 ns
+     - 0.148 ns
+     - -0.066 / +0.057 ns, 10
+   * - 21 (rel6b)
+     - trial 20
+     - 3.558 / 3.598 ns
+     - 0.541 (0.310) ns
+     - 0.692 ns
+     - 0.121 ns
+     - -1.667 / +0.062 ns, 7
+   * - 22 (rel6b)
+     - trial 20 and the partition's cut
+     - 3.278 / 3.318 ns
+     - 0.451 (0.243) ns
+     - 0.692 ns
+     - 0.075 ns
+     - -1.793 / +0.052 ns, 5
+   * - 23 (rel6a)
+     - trial 22
+     - 3.336 / 3.371 ns
+     - 0.474 (0.263) ns
+     - 0.672 ns
+     - 0.074 ns
+     - -0.202 / +0.065 ns, 3
+   * - 24 (rel8)
+     - trial 22
+     - 3.263 / 3.297 ns
+     - 0.454 (0.247) ns
+     - 0.668 ns
+     - not read
+     - -0.459 / +0.059 ns, 4
+   * - 25 (rel8)
+     - hooks of trial 19
+     - 3.335 / 3.368 ns
+     - 0.598 (0.449) ns
+     - 0.677 ns
+     - not read
+     - -0.612 / +0.052 ns, 15
+
+The port registers column gives the largest distance of a port register from
+the mean arrival of its clock, ``clk_core`` or ``clk_host``, whichever is
+larger. The slew is the worst clock-tree pin over all three modes and corners,
+at ss in every trial and at ``clk_branch_host_0/A``, with no pin over 0.75 ns.
+Trial 24 was read in cruise at ss only, and the port registers of trials 24
+and 25 were not read.
+
+Trial 20 alone meets the skew limit on rel6a, but the latest sink stays where
+the heavy sector puts it, and on rel6b that is 3.483 ns as built, so the
+insertion fails. With the partition's cut (trials 22 to 24) the latest sink as
+built is 3.262, 3.263 and 3.228 ns, and the balance then brings the rest toward
+it. On rel8 the hooks of trial 19 pass by 2 ps (0.598 ns, trial 25), and the
+new tree gives 0.454 ns with 0.2 ns more room for insertion. The tree of trials
+22 to 24 is what the hooks now build.
+
+.. list-table:: Trial 22 (rel6b) and trial 24 (rel8) by corner, cruise / approach
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+   * - insertion, trial 22
+     - 3.278 / 3.318 ns
+     - 1.913 / 1.937 ns
+     - 1.324 / 1.342 ns
+   * - skew, trial 22
+     - 0.451 (0.243) ns
+     - 0.291 (0.171) ns
+     - 0.213 (0.130) ns
+   * - insertion, trial 24
+     - 3.263 / 3.297 ns
+     - 1.885 / 1.905 ns
+     - 1.315 / 1.330 ns
+   * - skew, trial 24
+     - 0.454 (0.247) ns
+     - 0.275 (0.156) ns
+     - 0.215 (0.133) ns
+
+Skew is the same in cruise and approach in every trial, since the two share
+the tree below the test mux. In trial 23 the corners give insertion 1.902 /
+1.924 ns at tt and 1.325 / 1.341 ns at ff, and skew 0.260 (0.140) ns at tt and
+0.201 (0.118) ns at ff. The worst pair of trial 22 parts at the trunk buffer's
+output::
+
+   clock_skew: with derates below the common point 0.451 ns, from u_ingest.u_regs.cfg_gain_target[12]$_DFFE_PN1P_/CLK to u_tracker.predict_p_q[13]$_DFF_PN0_/CLK, parting at clk_core_trunk_buf_1/X
+   clock_skew: without derates 0.243 ns, from u_ingest.u_regs.cfg_gain_target[12]$_DFFE_PN1P_/CLK to u_tracker.predict_p_q[13]$_DFF_PN0_/CLK, parting at clk_core_trunk_buf_1/X
+
+What failed or was left open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The latest sink of the written tree lies 10 to 75 ps past the balance's bound
+  (3.336 ns in trial 23 against 3.262 ns, 3.558 ns in trial 21 against
+  3.483 ns). Each size is measured with the whole level at that size, so a slow
+  size is judged on lighter neighbours than it finally has, and the sizes of
+  the next level and the repair and legalization after the balance move the
+  arrivals again. Insertion stays within the limit on rel6b, rel6a and rel8 with
+  the partition's cut, but the bound is not held exactly. Measuring the level
+  again after its swaps and stepping back cells that pass the bound was not
+  tried.
+- Setup after the repair on rel6a ends at -0.202 ns with the new tree, against
+  -0.025 ns in trial 19 and -0.066 ns in trial 20, each from one run. The
+  repair does not end at the same figure twice (below), and which part of the
+  change comes from the tree was not found. On rel6b the repair ends at
+  -1.667 and -1.793 ns (trials 21 and 22), both at
+  ``u_report.fifo_wr_data[39]``. On rel8 the new tree ends at -0.459 ns and
+  the tree of trial 19 at -0.612 ns (trials 24 and 25).
+- The port registers at tt and ff, the macro clock pins against their capture
+  registers (design review row AR-7), and the routed tree.
 
 Skew measurement
 ----------------
