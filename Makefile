@@ -35,7 +35,7 @@ CTS_INPUTS = flow/clock_trunk.tcl flow/clock_groups.tcl flow/clock_branches.tcl 
   flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/route_layers.tcl flow/cell_padding.tcl
 ROUTE_INPUTS =
-FINAL_INPUTS =
+FINAL_INPUTS = flow/eco_fill.tcl
 
 # Run an ORFS stage unless its inputs and the stage before it hash as last time.
 # The settings file is hashed up to the section of the first stage after this
@@ -59,7 +59,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place place-global cts grt route final flow-views
+.PHONY: synth floorplan place place-global cts grt route eco final flow-views
 synth: flow-views
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,Routing layers)
 
@@ -81,10 +81,46 @@ grt: cts
 	$(call flow_stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,Detailed route)
 
 route: grt
-	$(call flow_stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,End)
+	$(call flow_stage,route,grt,$(ROUTE_INPUTS),do-5_2_route,End)
 
-final: route
-	$(call flow_stage,final,route,$(FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,End)
+# Timing ECO on the routed database
+# The ECO reads 5_2_route.odb and writes 5_2_eco.odb, so the detailed route is
+# kept and the ECO can always start again from it. The extraction of each
+# database and the ECO itself have stamps of their own, and the timing table is
+# made again whenever the ECO's result is extracted again.
+ECO_INPUTS = flow/eco.tcl flow/route_layers.tcl flow/cell_padding.tcl $(wildcard constraints/*.sdc)
+ECO_WORK = $(FLOW_WORK)/eco
+ECO_THREADS ?= 8
+ECO_MODES = cruise approach shift
+ECO_CORNERS = ss tt ff
+ECO_EXTRACT = run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
+
+eco: route
+	$(call flow_stage,eco_extract,route,flow/eco_extract.tcl,$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_route_extract ECO_EXTRACT_ODB=5_2_route.odb,End)
+	$(call flow_stage,eco,eco_extract,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco,End)
+	$(call flow_stage,eco_check,eco,flow/eco_extract.tcl,$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract ECO_EXTRACT_ODB=5_2_eco.odb,End)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_WORK)/timing.txt
+
+# Time both databases in every mode, one corner a session as sign-off does
+$(ECO_WORK)/timing.txt: $(FLOW_STAMPS)/eco_check flow/eco_measure.tcl
+	@rm -f $@.part
+	@for db in 5_2_route 5_2_eco; do mkdir -p $(ECO_WORK)/$$db; \
+	  for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	    echo "eco: timing of $$db, $$mode at $$corner"; \
+	    MEASURE_ODB=$(FLOW_RESULTS)/$$db.odb MEASURE_SPEF=$(FLOW_RESULTS)/$${db}_$$corner.spef \
+	    MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_VIEWS=$(FLOW_VIEWS) MEASURE_REPORTS=$(ECO_WORK)/$$db \
+	      openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_measure.tcl > $(ECO_WORK)/$$db/$$mode.$$corner.log 2>&1 || exit 1; \
+	    line=$$(grep '^eco_measure:' $(ECO_WORK)/$$db/$$mode.$$corner.log) || exit 1; \
+	    echo "$$db $${line#eco_measure: }" >> $@.part; \
+	  done; done; \
+	done
+	@mv $@.part $@
+	@echo "eco: database mode corner, setup WNS TNS endpoints, hold WNS TNS endpoints, slew and capacitance violations"
+	@cat $@
+
+final: eco
+	$(call flow_stage,final,eco,$(FINAL_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell \
+	  do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,End)
 
 # SRAM views for the flow
 # The Liberty copy drops the 0.04 ns slew limit of the address and mask pins, which

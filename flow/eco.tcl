@@ -1,43 +1,78 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-source flow/route_layers.tcl
+
+# Read the slow, typical and fast corners
+# The flow's own loading reads only the slow and fast corners, and sign-off also
+# times hold at the typical one.
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners ss tt ff
+foreach {corner library} {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95} {
+  read_liberty -corner $corner $cells/sky130_fd_sc_hd__$library.lib
+  foreach view $::env(ADDITIONAL_LIBS) {
+    read_liberty -corner $corner $view
+  }
+}
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Take the fill out
-# Do it before anything times the design. The parasitic estimator watches the
-# database from its first use, and a removed filler's supply pins would leave
-# it with changed nets that no repair made (EST-0104).
-remove_fillers
+# Set the routing layers and keep every net's rule
+# The routed wires were drawn under the rules in the database, and a rule that
+# changes here would make the detailed router rip up clock nets that the ECO
+# never touched.
+set rules [dict create]
+foreach net [$block getNets] {
+  dict set rules [$net getName] [$net getNonDefaultRule]
+}
+source flow/route_layers.tcl
+dict for {name rule} $rules {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne $rule} {
+    $net setNonDefaultRule $rule
+  }
+}
 
-# Read the constraints and the sign-off's parasitics
+# Read the flow's constraints
+# These are the cruise constraints with the scan ports left free, so that
+# repair also sees the shift paths of every chain. The stage cannot read the
+# three mode files in turn: the port delays count from a reference pin, and
+# OpenSTA can neither replace nor unset such a delay within a session. Each
+# mode is timed afterwards in a session of its own.
 set ::clock_tree_built 1
 source $::env(TRK_FLOW_SDC)
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-puts "eco: before repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+
+# Read the stage's own extraction
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
+}
+
+# Report worst and total slack
+proc eco_report {heading} {
+  puts "eco: $heading:\
+    setup [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3],\
+    hold [sta::format_time [sta::worst_slack_cmd min] 3] [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+}
+
+eco_report "before repair"
 
 # Estimate only the nets that repair changes
-# Every other net keeps its SPEF, and a changed net gets a Steiner estimate.
-# repair_timing would switch a routed design to the detailed-routing source,
-# whose incremental global route has no nets on a routed database and crashes
-# in its first callback (addDirtyNet), and whose rebuffering reads global
-# routes that a routed database does not have (RSZ-0074). Repair therefore
-# runs with the design reported as unrouted.
+# Every other net keeps its extracted parasitics, and a changed net gets a
+# Steiner estimate. repair_timing would switch a routed design to the
+# detailed-routing source, whose incremental global route has no nets on a
+# routed database and crashes in its first callback (addDirtyNet), and whose
+# rebuffering reads global routes that a routed database does not have
+# (RSZ-0074). Repair therefore runs with the design reported as unrouted.
 est::set_parasitics_src placement
-proc trk_repair {command args} {
-  rename design_is_routed trk_stock_design_is_routed
+proc eco_repair {command args} {
+  rename design_is_routed eco_stock_design_is_routed
   proc design_is_routed {args} {
     return 0
   }
   catch {$command {*}$args} result options
   rename design_is_routed ""
-  rename trk_stock_design_is_routed design_is_routed
+  rename eco_stock_design_is_routed design_is_routed
   return -options $options $result
 }
 
@@ -49,7 +84,7 @@ foreach inst [$block getInsts] {
   dict set masters $name [[$inst getMaster] getName]
   dict set status $name [$inst getPlacementStatus]
 }
-proc trk_net_pins {net} {
+proc eco_net_pins {net} {
   set names {}
   foreach term [$net getITerms] {
     lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
@@ -61,23 +96,17 @@ proc trk_net_pins {net} {
 }
 set pins [dict create]
 foreach net [$block getNets] {
-  dict set pins [$net getName] [trk_net_pins $net]
+  dict set pins [$net getName] [eco_net_pins $net]
 }
 
-# Repair setup, then hold
-trk_repair repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) -verbose
-trk_repair repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-puts "eco: after repair, on placement estimates of the changed nets"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+# Repair slew, capacitance, setup and hold
+eco_repair repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+eco_report "after repair_design"
+set setup_margin 0.05
+eco_repair repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
+eco_repair repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_report "after repair, on placement estimates of the changed nets"
 report_checks -path_delay max -fields {capacitance slew fanout} -digits 3
-
-if {!$::env(ECO_ROUTE)} {
-  puts "eco: stopped before legalization"
-  exit
-}
 
 # Legalize only the new and resized cells
 set changed {}
@@ -120,7 +149,7 @@ foreach inst $changed {
 # cells, so compare the pins themselves, not their count.
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [trk_net_pins $net])} {
+  if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [eco_net_pins $net])} {
     dict set dirty $name $net
   }
 }
@@ -129,9 +158,10 @@ puts "eco: [dict size $dirty] nets changed"
 # Take their wires off and route them globally
 # On a routed database the global router routes only the nets without wires,
 # and it writes guides for those nets alone, so every other net keeps its
-# wires and guides. Its incremental mode is no use here: started before repair
-# it stops on the first removed buffer (GRT-0703, it cannot merge the routes of
-# nets that it never routed), and started after it, it sees no change.
+# wires and guides. Its stock 50 overflow iterations sent changed nets on
+# detours of up to 14 times their length (trial eco3-i), and with none the
+# detailed router was still at 4,497 violations after six passes (eco4-b), so
+# the route takes ten.
 set destroyed 0
 dict for {name net} $dirty {
   if {[$net getWire] ne "NULL"} {
@@ -140,7 +170,7 @@ dict for {name net} $dirty {
   }
 }
 puts "eco: took the wires off $destroyed nets"
-global_route -allow_congestion -verbose
+global_route -congestion_iterations 10 -allow_congestion -verbose
 set unguided 0
 dict for {name net} $dirty {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
@@ -152,7 +182,6 @@ if {$unguided > 0} {
   error "eco: $unguided changed nets have no route guides"
 }
 global_connect
-orfs_write_db $::env(OBJECTS_DIR)/eco_global_route.odb
 
 # Free the reset pins
 # Pin access runs with the old wires in place, and the reset pins of some
@@ -168,6 +197,7 @@ foreach net [$block getNets] {
   foreach term [$net getITerms] {
     if {[[$term getMTerm] getName] in {RESET_B SET_B}} {
       odb::dbWire_destroy [$net getWire]
+      dict set dirty [$net getName] $net
       incr reset_nets
       break
     }
@@ -178,33 +208,105 @@ puts "eco: took the wires off $reset_nets reset nets"
 # Route in detail
 # Should the router still stop on a pin without an access point, take that
 # net's wires off too and route again.
-set route [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+set route [list detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1]
+proc eco_detailed_route {} {
+  global block dirty route
+  for {set round 1} {1} {incr round} {
+    set failed [catch {tee -variable output $route} result]
+    if {!$failed} {
+      return
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$round == 3 || $blocked eq ""} {
+      error $result
+    }
+    set destroyed 0
+    foreach {line pin} $blocked {
+      set inst [$block findInst [file dirname $pin]]
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set dirty [$net getName] $net
+        incr destroyed
+      }
+    }
+    puts "eco: detailed route round $round stopped on DRT-1231, took the wires off $destroyed more nets"
+  }
+}
+eco_detailed_route
+
+# Repair the antennas of the changed nets
+# repair_antennas works on every net of the design, so it runs only while a
+# changed net breaks a rule, and each round is followed by another detailed
+# route.
+proc eco_antenna_nets {report} {
+  check_antennas -report_file $report
+  set stream [open $report]
+  set nets [regexp -all -inline -line {^Net: (\S+)} [read $stream]]
+  close $stream
+  set names {}
+  foreach {line name} $nets {
+    lappend names $name
+  }
+  return $names
+}
+set antenna_report $::env(REPORTS_DIR)/5_2_eco_antennas.log
 for {set round 1} {1} {incr round} {
-  set failed [catch {tee -variable output $route} result]
-  if {!$failed} {
-    break
-  }
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$round == 3 || $blocked eq ""} {
-    error $result
-  }
-  set destroyed 0
-  foreach {line pin} $blocked {
-    set inst [$block findInst [file dirname $pin]]
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+  set broken {}
+  foreach name [eco_antenna_nets $antenna_report] {
+    if {[dict exists $dirty $name]} {
+      lappend broken $name
     }
   }
-  puts "eco: detailed route round $round stopped on DRT-1231, took the wires off $destroyed more nets"
+  puts "eco: [llength $broken] changed nets break antenna rules"
+  if {[llength $broken] == 0 || $round > 1} {
+    break
+  }
+  repair_antennas -iterations 1
+  eco_detailed_route
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# Fill and write the database for the final report
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Compare the router's markers with the detailed route's own
+# A marker is the route's when one of the same rule on the same layer lies
+# within a micron of it there.
+proc eco_markers {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach {all rule x0 y0 x1 y1 layer} [regexp -all -inline -line \
+      {violation type: (.*)\n.*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    lappend markers [list $rule $layer $x0 $y0 $x1 $y1]
+  }
+  return $markers
+}
+set baseline [eco_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+set markers [eco_markers $drc_report]
+set added 0
+foreach marker $markers {
+  lassign $marker rule layer x0 y0 x1 y1
+  set known 0
+  foreach old $baseline {
+    lassign $old old_rule old_layer ox0 oy0 ox1 oy1
+    if {$old_rule eq $rule && $old_layer eq $layer && $ox0 <= $x1 + 1 && $x0 <= $ox1 + 1 && $oy0 <= $y1 + 1 && $y0 <= $oy1 + 1} {
+      set known 1
+      break
+    }
+  }
+  if {!$known} {
+    puts "eco: added marker $rule on $layer at ($x0, $y0) - ($x1, $y1)"
+    incr added
+  }
+}
+puts "eco: [llength $markers] router violations against [llength $baseline] after the detailed route, $added added"
+
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+if {$added > 0} {
+  orfs_write_db $::env(OBJECTS_DIR)/5_2_eco_rejected.odb
+  error "eco: detailed routing left $added violations that the ECO added"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 puts "eco: done"

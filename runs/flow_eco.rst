@@ -302,3 +302,223 @@ Trials
    * - eco3-j
      - ``-congestion_iterations 0`` on the global route of the changed nets
      - routed, 374 violations, setup -0.528 ns on OpenROAD's extraction
+
+The ECO as a flow stage
+-----------------------
+
+The ECO now runs inside the flow as ``make eco``, between the detailed route
+and the fill, so ``make final`` and ``make signoff`` include it. It starts from
+``5_2_route.odb``, the detailed route before fill cells, and writes
+``5_2_eco.odb``. The route stage stops at ``5_2_route.odb`` and the ECO never
+writes that file, so after a change to an ECO script the stage starts again
+from the same detailed route. Each step has a stamp of its own and is redone
+only when the content of its inputs or of the step before it changes. The
+stage takes no settings from the environment, so the command line at the top
+of this record no longer applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (stamp)
+     - Script
+     - Reads
+     - Writes
+   * - ``eco_extract``
+     - ``flow/eco_extract.tcl``
+     - ``5_2_route.odb``
+     - ``5_2_route_ss.spef``, ``5_2_route_tt.spef``, ``5_2_route_ff.spef``
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``5_2_route.odb`` and its SPEF, the route stage's ``5_route_drc.rpt``
+     - ``5_2_eco.odb``, ``5_2_eco_drc.rpt``, ``5_2_eco_antennas.log``
+   * - ``eco_check``
+     - ``flow/eco_extract.tcl``
+     - ``5_2_eco.odb``
+     - ``5_2_eco_ss.spef``, ``5_2_eco_tt.spef``, ``5_2_eco_ff.spef``
+   * - (timing table)
+     - ``flow/eco_measure.tcl``
+     - both databases and their SPEF
+     - ``build/flow/eco/timing.txt``
+   * - ``final``
+     - ``flow/eco_fill.tcl``, then ORFS from ``do-5_route`` to ``do-gds``
+     - ``5_2_eco.odb``
+     - ``5_3_fillcell.odb``, ``5_route.odb`` and the ``6_*`` files
+
+The ``eco`` step is also redone when ``flow/route_layers.tcl``,
+``flow/cell_padding.tcl`` or a constraint file changes. The timing table is
+made again whenever the ECO's result is extracted again.
+
+Extraction and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage extracts each corner with the kit's OpenRCX rules
+(``rules.openrcx.sky130A.max.calibre`` at ss, ``nom`` at tt, ``min`` at ff) and
+the technology LEF's via resistances, in a session that never writes the
+database, because ``extract_parasitics`` drops the router's patches. The three
+corners take 1 min 25 s on 4 threads. The timing table comes from one session
+for each mode and corner, with that corner's Liberty alone and the mode's own
+constraint file, which takes about 30 s a session. On route-5 these sessions
+read within 20 ps of signoff-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - signoff-4
+     - ``flow/eco_measure.tcl`` on route-5
+   * - setup, cruise, ss, worst and endpoints
+     - -1.574, 362
+     - -1.554, 359
+   * - setup, approach and shift, ss
+     - +2.490, +3.496
+     - +2.490, +3.496
+   * - hold at ss, tt and ff (every mode alike)
+     - -0.212, -0.194, -0.118
+     - -0.214, -0.197, -0.123
+
+Repair in one mode
+~~~~~~~~~~~~~~~~~~
+
+The repair session loads ss, tt and ff together and reads
+``constraints/trk_flow.sdc``, the cruise constraints with the scan ports left
+free, so that hold repair also sees the shift paths of every chain. Two ways
+of repairing the three mode files in one session failed:
+
+- OpenSTA's scenes (``define_scene`` for each mode and corner, each mode read
+  by ``read_sdc -mode``) gave every cell and wire a delay of 0.00 in the
+  session's reports, on the routed database without SPEF.
+- Reading the mode files in turn, with the clocks deleted in between, aborted
+  in the second mode::
+
+     [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+     ...
+     sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*)
+
+  With the port delays unset before the clocks, the second file stopped in the
+  constraints' own helper::
+
+     host_ready already has an input delay with a reference pin, which OpenSTA
+     can't replace or unset: leave the port out of the earlier set_input_delay
+
+On route-5 hold reads the same worst slack, total and count of endpoints in
+every mode at each corner, so one repair on the flow's constraints can cover
+them, and the timing table checks each mode and
+corner alone afterwards.
+
+Routing the changes
+~~~~~~~~~~~~~~~~~~~
+
+The stage keeps eco3-j's steps: changed cells are legalized with every other
+cell LOCKED, the wires of changed nets and of all reset nets are taken off,
+and the global router routes the changed nets. After the detailed route, the
+stage repairs antennas while a changed net breaks a rule (one round, followed
+by another detailed route), and then compares the router's markers with the
+route stage's report. A marker is the route's when one of the same rule on the
+same layer lies within 1 um of it there. Any other marker fails the stage,
+which then writes its database to ``5_2_eco_rejected.odb`` under ``objects``
+instead of ``5_2_eco.odb``.
+
+Trial eco4-b ran the stage with ``-congestion_iterations 0`` on the global
+route, as eco3-j did. Slew and capacitance repair (``repair_design``) now
+comes first, and the change is far larger than eco3-j's::
+
+   [INFO RSZ-0034] Found 580 slew violations.
+   [INFO RSZ-0036] Found 32 capacitance violations.
+   [INFO RSZ-0039] Resized 392 instances.
+   [INFO RSZ-0038] Inserted 111 buffers in 406 nets.
+   [INFO RSZ-0094] Found 266 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 53 instances: 53 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0046] Found 164 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 189 hold buffers.
+   eco: after repair, on placement estimates of the changed nets: setup 0.052 0.000, hold 0.050 0.000
+   eco: 754 new or resized cells
+   eco: 1857 nets changed
+   Total           571824         48267            8.44%            11 / 13 / 6885
+   eco: took the wires off 486 reset nets
+   [INFO DRT-0199]   Number of violations = 32056.
+   [INFO DRT-0199]   Number of violations = 11103.
+   [INFO DRT-0199]   Number of violations = 9789.
+   [INFO DRT-0199]   Number of violations = 6565.
+   [INFO DRT-0199]   Number of violations = 5297.
+   [INFO DRT-0199]   Number of violations = 4748.
+
+The global route kept 6,885 tracks of overflow, and the passes after the first
+took 5 to 10 minutes each. The run was stopped in the seventh pass, at 4,497
+violations, because sixteen passes would not have ended in the time at hand.
+
+Trial eco4-c takes ten overflow iterations instead, which kept 1,106 tracks of
+overflow for 39% more wire on the changed nets (565,931 um against 407,210 um
+in eco4-b)::
+
+   Total           571824         66525           11.63%             9 /  9 / 1106
+   [INFO DRT-0199]   Number of violations = 24877.
+   [INFO DRT-0199]   Number of violations = 5982.
+   [INFO DRT-0199]   Number of violations = 4792.
+   [INFO DRT-0199]   Number of violations = 2492.
+   [INFO DRT-0199]   Number of violations = 1811.
+   [INFO DRT-0199]   Number of violations = 1444.
+   [INFO DRT-0199]   Number of violations = 1309.
+   [INFO DRT-0199]   Number of violations = 1199.
+   [INFO DRT-0199]   Number of violations = 1186.
+
+In eco4-c the loading, the repair, legalization and global route took 7
+minutes on 4 threads, pin access 7 minutes, and the first detailed pass 6
+minutes. It was stopped in its ninth detailed pass, 1 h 08 min after it started,
+to free the cores for the detailed route of release build rel8. Its passes took
+about 8 minutes each and gained little, and 1,186 violations after the eighth
+pass are three times route-5's 394, so the stage would likely have failed its
+own check on added markers. Its antenna round,
+the comparison of markers and the timing table after the ECO had not run, and
+no figure after the ECO exists yet.
+
+The comparison of markers was seen to fail on a bad input: with route-5's own
+report as both the baseline and the result it counted 0 added markers, and
+with two markers appended to the result, one a short on met2 far from any
+marker of route-5 and one a spacing marker 0.3 um from an old one, it counted
+the short alone::
+
+   eco: added marker Short on met2 at (100.0000, 200.0000) - (100.1000, 200.1000)
+   eco: 396 router violations against 394 after the detailed route, 1 added
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No run has yet reached the end of the stage, so the ECO's timing after
+  routing, its router violations and its antennas are not known. Every
+  figure after repair above is the repair session's own, on Steiner estimates
+  of the changed nets.
+- Hold is repaired on the flow's constraints, not on each mode file, for the
+  reasons above. Each mode is only checked, one corner a session, by the
+  timing table.
+- The fill and final steps after the ECO (``flow/eco_fill.tcl``, then
+  ``do-5_route`` to ``do-gds``) have not run, and neither has ``make signoff``
+  on an ECO database.
+- The extraction takes the technology LEF's via resistances, and the sign-off
+  sets its own. On route-5 the two agree within 20 ps all the same.
+- ``repair_antennas`` has no list of nets, so when a changed net breaks a rule
+  it repairs every net that does. Route-5 was routed without antenna repair
+  after detailed routing (233 nets), so on route-5 the round also repairs nets
+  that the ECO never touched. The route stage of the current flow repairs them
+  itself.
+- The 486 reset nets are still routed again in every run, as in eco3-h.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Outcome
+   * - eco4-a
+     - the three mode files read in turn in the repair session, clocks deleted
+       in between; then with the port delays unset first
+     - aborted in the second mode (ORD-2018); then stopped by the constraints'
+       helper on ``host_ready``
+   * - eco4-b
+     - the stage in the flow, flow constraints, slew and capacitance repair,
+       ``-congestion_iterations 0``
+     - 754 cells, 1,857 nets, 6,885 tracks of overflow; stopped at 4,497
+       violations in the seventh detailed pass
+   * - eco4-c
+     - ``-congestion_iterations 10``
+     - 1,106 tracks of overflow; 1,186 violations after eight detailed
+       passes, stopped in the ninth

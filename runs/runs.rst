@@ -223,6 +223,30 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - rel9
+     - ``ea1fb63`` (flow ``ded1cfc``, placement of rel8, ``make grt`` in a clean clone, 8 threads)
+     - tree with the new balance and sector cut, global route
+     - in progress
+     -
+     -
+     - not run
+     - 482,963 synthesized
+   * - rel8
+     - ``ea1fb63`` (flow ``440639a``, ``make grt`` then ``make route`` in a clean clone, 8 threads)
+     - placement with every macro top edge on a gcell boundary, top-down tree, global route with repair and antenna repair (10 nets left), detailed route in progress
+     - -0.751 / -3.7 placed (``u_report.fifo_wr_data[44]``); -0.612 / -2.1 after the tree's repair; -0.206 / -0.2 after the repair at global route (5 endpoints, ``u_report.fifo_wr_data[50]``)
+     - +0.052 after the tree's repair (15 hold buffers)
+     - 0 (116 clock nets with double spacing)
+     - not run
+     - 482,963 synthesized
+   * - A30, B30, N2
+     - trials on fpH's ``4_cts.odb`` with macros moved onto gcell boundaries, 4 threads (``flow_macro_edges.rst``)
+     - global route, 30 overflow iterations
+     - not timed
+     -
+     - 0 in each (261 with the macros where they were)
+     - not run
+     - 482,963 synthesized
    * - fpH
      - ``ea1fb63`` (flow ``5c926eb`` with a 120 um channel between the history and list macros, trial, 4 threads)
      - placement with the averager in the tracker's region, tree, global route
@@ -319,6 +343,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks (grt-21)
      - 394 router violations (370 in the sign-off's count); 136 DRC markers
      - 482,963 synthesized; 685,202 placed
+   * - eco4-b, eco4-c
+     - ``ea1fb63`` (``make eco`` on ``5_2_route.odb`` of route-5)
+     - ECO stage in the flow: repair on the stage's own extraction, changed nets routed (``flow_eco.rst``); eco4-b stopped in the seventh detailed pass, eco4-c stopped in the ninth to free the cores for the detailed route of rel8
+     - before: -1.554 / -255.7; +2.490; +3.496 (OpenROAD's extraction with the kit's rules, each mode and corner alone); after: not yet measured (session's own reading after repair +0.052, on Steiner estimates of the changed nets)
+     - before: -0.214 (ss), -0.197 (tt), -0.123 (ff) in every mode; after: not yet measured (+0.050 in the session)
+     - 6,885 (eco4-b) and 1,106 (eco4-c) tracks on the changed nets
+     - 4,497 router violations when eco4-b was stopped; 1,186 after eco4-c's eighth pass; 394 after route-5
+     - 754 cells new or resized
    * - eco3-i, eco3-j
      - ``ea1fb63`` (``flow/eco.tcl`` on the final database of route-4)
      - timing repair on the sign-off's SPEF, changed nets routed (``flow_eco.rst``); OpenROAD's extraction, not the sign-off's
