@@ -313,3 +313,68 @@ The new floorplan and clock tree were reviewed before the release build, by read
      - minor
      - Open.
      - the sign-off's hold figures in shift
+
+Review of the redesigned flow before its first detailed route
+-------------------------------------------------------------
+
+The redesigned floorplan and tree were read again before their first detailed route, from the run records, the flow scripts and the pictures, with nothing run. Each finding below names the run that covers its fix, or says that it is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF-1
+     - Global routing with the tree left 261 tracks of overflow, all in the gcell row that holds the top edge of the history and list macros, 0.8 um into the row.
+     - serious
+     - The router blocks the vertical tracks of the whole gcell row that holds a macro's top edge. Every macro's top edge now lies on a gcell boundary, and the floorplan check holds it there.
+     - trials A30, B30 and N2 (``flow_macro_edges.rst``) and the global route of rel8: no overflow
+   * - RF-2
+     - The new flow had not been routed in detail.
+     - serious
+     - The detailed route of rel8 starts from its global route with no overflow.
+     - rel8
+   * - RF-3
+     - Skew at ss was 0.767 ns on rel6 (trial 19) against 0.6 ns, and the nominal spread that the derates leave was not written down.
+     - serious
+     - The early and late ends came from an uneven cut of the ungated tree into sectors (12, 3, 1, 7, 6 and 5 branch buffers), which the balance could not offset with clkbuf_4 to clkbuf_16. The cut now compares both positions beside the load crossing, and the balance only slows cells toward the latest sink, with clkbuf_1 and the clock delay buffers on every level. The specification gives the 0.38 ns nominal spread that the derates leave. rel8 was built with the earlier hooks, whose tree gives 0.598 ns at ss on its placement.
+     - trial 24 on rel8's placement: 0.454 ns at ss (0.247 ns without derates), 0.275 ns at tt, 0.215 ns at ff; rel9 builds this tree; routed figure open
+   * - RF-4
+     - The latest sink was 39 ps inside the 3.5 ns insertion limit on placement estimates, with no routed figure.
+     - minor
+     - Open: compare the estimate with the extracted delay of the trunk, root and branch nets on the first routed layout.
+     - the routed layout of rel8
+   * - RF-5
+     - Every clock net lost its non-default rule before global routing.
+     - minor
+     - The nets from the trunk to the leaves' inputs (clk_core, root and branch nets) get double spacing on met1 to met4, and only they do.
+     - trial N2 (123 nets, no overflow) and rel8 (116 nets, no overflow)
+   * - RF-6
+     - The ECO stage on the routed database was outside the flow.
+     - serious
+     - The stage is in the flow between detailed route and fill (``make eco``), inside ``make final`` and ``make signoff``, and fails on any router marker that the detailed route did not have. Open: on route-5 it left 1,186 router violations after eight passes against 394 (eco4-c), so it does not yet pass.
+     - ``flow_eco.rst``
+   * - RF-7
+     - The tree's repair uses the cruise constraints only, so hold in approach and shift and at each corner alone is not repaired before sign-off.
+     - serious
+     - Open. The ECO stage repairs hold with all three corners loaded on the flow's constraints and times every mode at each corner alone afterwards. Reading the three mode files in one session failed (ORD-2018, and zero delays with OpenSTA's scenes), so each mode is checked but not repaired on its own file.
+     - ``flow_eco.rst``
+   * - RF-8
+     - Review rows AR-1, AR-2, AR-7, AR-8 and AR-9 wait for a routed layout.
+     - minor
+     - Open.
+     - the routed layout of rel8
+   * - RF-9
+     - The same tree on fpE ended its setup repair at -0.896 ns in one trial and -0.471 ns in another.
+     - minor
+     - The two trials ran different versions of the ungated sector split, so the trees differed. Two repeats of trial 18's stage at 4 threads wrote the same database byte for byte, and the hooks walk no unordered collection. The repair is sensitive to small changes of the tree, so one repair run decides little.
+     - ``flow_repeatability.rst``
+   * - RF-10
+     - The repair after global placement takes about 36 minutes in one thread, half of it on its last 2,000 nets (42 min 53 s in rel8).
+     - minor
+     - Open. 99% of the time goes to 968 reset scan flops that the repair sizes up, about 2.5 s each, while the long nets take 26 s in all. The likely cause, not yet shown, is that each swap redoes the parasitic reduction of the reset, scan enable and ideal gated clock nets on the flop's pins. A planned buffer tree for the reset and scan enable before the repair is the next trial.
+     - ``flow_repeatability.rst``
