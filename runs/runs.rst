@@ -225,10 +225,10 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 482,963
    * - rel9
      - ``ea1fb63`` (flow ``ded1cfc``, placement of rel8, ``make grt`` in a clean clone, 8 threads)
-     - tree with the new balance and sector cut, global route
-     - in progress
-     -
-     -
+     - tree with the new balance and sector cut, global route with repair and antenna repair (11 nets left); its detailed route waits for the next run
+     - -0.459 / -1.4 after the tree's repair (``u_report.g_entry[1].data[16]``); -0.014 / -0.0 after the repair at global route (1 endpoint)
+     - +0.059 after the tree's repair (4 hold buffers); +0.051 after the repair at global route (131 hold buffers)
+     - 0
      - not run
      - 482,963 synthesized
    * - rel8
