@@ -27,9 +27,10 @@ SYNTH_INPUTS = $(FLOW_RTL) flow/synth_attributes.tcl $(wildcard constraints/*.sd
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl \
   flow/tapcell.tcl flow/sites.tcl flow/clock_cells.tcl flow/pdn.tcl flow/pdn_pins.tcl
 PLACE_INPUTS = flow/place_units.tcl flow/unit_labels.tcl flow/macro_pins.tcl flow/sites.tcl \
-  flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/cell_padding.tcl
+  flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/clock_groups.tcl \
+  flow/place_repair.tcl flow/cell_padding.tcl
 PLACE_GLOBAL_INPUTS = flow/place_units.tcl flow/unit_labels.tcl flow/macro_pins.tcl flow/sites.tcl \
-  flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl
+  flow/place_global.tcl flow/channels.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/clock_groups.tcl
 CTS_INPUTS = flow/clock_trunk.tcl flow/clock_groups.tcl flow/clock_branches.tcl flow/port_buffers.tcl flow/clock_leaves.tcl \
   flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
   flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)

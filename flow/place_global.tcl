@@ -20,3 +20,6 @@ puts "place_global: removed the unit fences and released [llength $::trk_pin_cel
 source flow/channels.tcl
 clear_channels
 source flow/scan_stitch.tcl
+
+# Buffer the core reset and the scan enable before repair
+source flow/reset_tree.tcl

@@ -223,6 +223,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - rtree-1, rtree-2
+     - ``ea1fb63`` (rel8's global placement with ``flow/reset_tree.tcl``, placement steps after global placement, 4 threads; ``flow_reset_tree.rst``)
+     - placement with buffer trees on the core reset (269 cells) and the scan enable (339 cells) before repair
+     - -0.454 / -2.4 placed (20 endpoints), against -0.751 / -3.7 in rel8
+     - recovery +6.654, removal +1.186 on ideal clocks (rel8: +0.339 / +0.034)
+     - not routed
+     - not run
+     - 482,963 synthesized; repair after global placement 2 min 24 s against 42 min 53 s
    * - rel9
      - ``ea1fb63`` (flow ``ded1cfc``, placement of rel8, ``make grt`` in a clean clone, 8 threads)
      - tree with the new balance and sector cut, global route with repair and antenna repair (11 nets left); its detailed route waits for the next run

@@ -76,7 +76,7 @@ The test command is
 
 which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `d71c394` with an empty home it took 13 minutes (8 passed, 0 failed), beside a detailed route. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing and antenna repair, detailed route, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS took about four hours for route-5, of which detailed routing took 3 h 05 min. With the new floorplan, placement takes about 45 minutes, most of it in the repair after global placement (`runs/flow_repeatability.rst`), the tree about 9 minutes and the global route with its repairs about 46 minutes (rel8). The sign-off command then took 21 minutes on route-5 and each rate-switch simulation 45 minutes beside it.
+`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing and antenna repair, detailed route, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS took about four hours for route-5, of which detailed routing took 3 h 05 min. With the new floorplan, placement took about 45 minutes in rel8, most of it in the repair after global placement, and about 10 minutes with the reset and scan-enable trees now in the flow (`runs/flow_reset_tree.rst`); the tree about 9 minutes and the global route with its repairs about 46 minutes (rel8). The sign-off command then took 21 minutes on route-5 and each rate-switch simulation 45 minutes beside it.
 
 The ECO stage (`make eco`, `runs/flow_eco.rst`) starts from the detailed route (`5_2_route.odb`), extracts each corner, repairs slew, capacitance, setup and hold, routes the changed nets and fails on any router marker that the detailed route did not have. On route-5 it has not yet passed that check (1,186 router violations after eight passes against 394), so `make signoff` stops there until it does.
 
@@ -108,7 +108,7 @@ Open, each with its figure in `signoff/pending` where the sign-off or an own che
 - ECO stage. It is in the flow but has not yet passed its own check on added router markers (`runs/flow_eco.rst`), and it repairs hold on the flow's constraints with both corners loaded, then times each mode at each corner alone; reading the three mode files in one session failed (review row RF-7).
 - Clock tree. Skew with the current hooks is 0.454 ns at ss on placement parasitics (trial 24; 0.598 ns with rel8's tree); no routed figure exists. The gate copies are not yet through the sign-off's equivalence check (AR-9), standby power on the new tree is not measured (AR-8), and the SRAM clock pins are not aimed at their capture registers (AR-7).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
-- Placement repair time. The repair after global placement takes 43 minutes in one thread (rel8); 99% of it goes to 968 reset scan flops that it sizes up (`runs/flow_repeatability.rst`). A planned buffer tree for the reset and scan enable is the next trial.
+- Placement repair time and the reset chain are fixed in the flow but not yet built through routing: buffer trees on the core reset and the scan enable before the repair cut it from 42 min 53 s (rel8) to 2 min 24 s and bound the reset arrival to 4.04 to 4.81 ns (trial rtree-2, `runs/flow_reset_tree.rst`); rel8 and rel9 were placed without them.
 - The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
 - Mutants 96 and 106 survive. The specification (Verification) gives why no port or register shows them.
 - The SRAM models carry the same clock-count package, behind one guard, in both model files, because the sign-off and the unit benches compile each model file alone.
