@@ -376,5 +376,5 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-10
      - The repair after global placement takes about 36 minutes in one thread, half of it on its last 2,000 nets (42 min 53 s in rel8).
      - minor
-     - Open. 99% of the time goes to 968 reset scan flops that the repair sizes up, about 2.5 s each, while the long nets take 26 s in all. The likely cause, not yet shown, is that each swap redoes the parasitic reduction of the reset, scan enable and ideal gated clock nets on the flop's pins. A planned buffer tree for the reset and scan enable before the repair is the next trial.
-     - ``flow_repeatability.rst``
+     - 99% of the time went to 968 reset scan flops that the repair sized up, about 2.5 s each, while the long nets took 26 s in all. The core reset and the scan enable now get buffer trees after global placement, before the repair, and the repair then takes 2 min 24 s. The same trees replace the chains of up to 31 buffers that the repair strung along the reset.
+     - ``flow_repeatability.rst``; trials rtree-1 and rtree-2 (``flow_reset_tree.rst``)
