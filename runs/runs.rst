@@ -223,6 +223,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - rel10
+     - ``ea1fb63`` (flow ``7018adb``, ``make grt`` in a clean clone, 8 threads)
+     - placement with the reset and scan-enable trees, tree, global route; the incremental route after the setup repair stopped the stage (GRT-0116), ``flow_release_rel8.rst``
+     - -0.454 / -2.4 placed; -0.239 / -0.5 after the tree's repair; -0.370 / -0.5 after the repair at global route (19 endpoints)
+     - +0.052 after the tree's repair; +0.051 after the repair at global route
+     - 0 at the first route; overflow after the incremental route (count not reported)
+     - not run
+     - 482,963 synthesized
    * - rtree-1, rtree-2
      - ``ea1fb63`` (rel8's global placement with ``flow/reset_tree.tcl``, placement steps after global placement, 4 threads; ``flow_reset_tree.rst``)
      - placement with buffer trees on the core reset (269 cells) and the scan enable (339 cells) before repair
@@ -241,7 +249,7 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 482,963 synthesized
    * - rel8
      - ``ea1fb63`` (flow ``440639a``, ``make grt`` then ``make route`` in a clean clone, 8 threads)
-     - placement with every macro top edge on a gcell boundary, top-down tree, global route with repair and antenna repair (10 nets left), detailed route in progress
+     - placement with every macro top edge on a gcell boundary, top-down tree, global route with repair and antenna repair (10 nets left); detailed route stopped in its ninth pass at 10,655 violations after pass 8 (route-5: 3,230), ``flow_release_rel8.rst``
      - -0.751 / -3.7 placed (``u_report.fifo_wr_data[44]``); -0.612 / -2.1 after the tree's repair; -0.206 / -0.2 after the repair at global route (5 endpoints, ``u_report.fifo_wr_data[50]``)
      - +0.052 after the tree's repair (15 hold buffers)
      - 0 (116 clock nets with double spacing)
