@@ -76,6 +76,19 @@ proc eco_repair {command args} {
   return -options $options $result
 }
 
+# Read the detailed route's own markers
+proc eco_markers {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach {all rule x0 y0 x1 y1 layer} [regexp -all -inline -line \
+      {violation type: (.*)\n.*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    lappend markers [list $rule $layer $x0 $y0 $x1 $y1]
+  }
+  return $markers
+}
+
 # Note each cell and net
 set masters [dict create]
 set status [dict create]
@@ -99,12 +112,74 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [eco_net_pins $net]
 }
 
-# Repair slew, capacitance, setup and hold
-eco_repair repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Keep slew repair out of the strips that the detailed route left with violations
+# Routes there are already over capacity, and most of the markers left after
+# four passes (eco5-a) and five (eco5-b) lay in those strips, on changed nets.
+# The nets driven by cells within 30 um of one of the route's markers are held
+# for this repair alone. With the cells held, it stopped on a buffer that it
+# could not put in front of them (RSZ-3006), and setup repair stops on a held
+# net (ODB-0372).
+set halo 30
+set strips [dict create]
+foreach marker [eco_markers $::env(REPORTS_DIR)/5_route_drc.rpt] {
+  lassign $marker rule layer x0 y0 x1 y1
+  set box [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  for {set x [expr {int([lindex $box 0] / 100)}]} {$x <= int([lindex $box 2] / 100)} {incr x} {
+    for {set y [expr {int([lindex $box 1] / 100)}]} {$y <= int([lindex $box 3] / 100)} {incr y} {
+      dict lappend strips "$x $y" $box
+    }
+  }
+}
+set units [$block getDbUnitsPerMicron]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set x0 [expr {double([$bbox xMin]) / $units}]
+  set y0 [expr {double([$bbox yMin]) / $units}]
+  set x1 [expr {double([$bbox xMax]) / $units}]
+  set y1 [expr {double([$bbox yMax]) / $units}]
+  set key "[expr {int($x0 / 100)}] [expr {int($y0 / 100)}]"
+  if {![dict exists $strips $key]} {
+    continue
+  }
+  foreach box [dict get $strips $key] {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      lappend held $inst
+      break
+    }
+  }
+}
+set held_nets {}
+foreach inst $held {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isOutputSignal] && $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+puts "eco: [llength $held_nets] nets of [llength $held] cells in the strips held for the repair"
+
+# Repair slew and capacitance to the constraints' own limits
+# The flow's 10% margins are meant for placement estimates. On route-5 they
+# resized 392 cells, and every net on a resized cell is routed again.
+eco_repair repair_design -slew_margin 0 -cap_margin 0
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 eco_report "after repair_design"
+
+# Repair setup, then hold
+# Hold is repaired to 20 ps rather than the flow's 50 ps, because every net
+# but the changed ones keeps its extracted parasitics here.
 set setup_margin 0.05
 eco_repair repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
-eco_repair repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_repair repair_timing -hold -hold_margin 0.02
 eco_report "after repair, on placement estimates of the changed nets"
 report_checks -path_delay max -fields {capacitance slew fanout} -digits 3
 
@@ -155,13 +230,33 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $dirty] nets changed"
 
-# Take their wires off and route them globally
+# Free the reset pins
+# Route-5's own pin access left four cell pins without an access point, and
+# the detailed router stops on such a pin (DRT-1231) only while its net still
+# has wires. Each stop names only a few pins (three, then two in eco3-f), so
+# the wires come off every net that reaches a reset or set pin.
+set reset_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $dirty [$net getName]]} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] in {RESET_B SET_B}} {
+      dict set dirty [$net getName] $net
+      incr reset_nets
+      break
+    }
+  }
+}
+puts "eco: $reset_nets reset nets to route again"
+
+# Take the wires off and route globally
 # On a routed database the global router routes only the nets without wires,
 # and it writes guides for those nets alone, so every other net keeps its
 # wires and guides. Its stock 50 overflow iterations sent changed nets on
-# detours of up to 14 times their length (trial eco3-i), and with none the
-# detailed router was still at 4,497 violations after six passes (eco4-b), so
-# the route takes ten.
+# detours of up to 14 times their length (trial eco3-i), so the route takes
+# ten. The reset nets are routed with the changed ones, so that neither set
+# is planned into space that the other takes.
 set destroyed 0
 dict for {name net} $dirty {
   if {[$net getWire] ne "NULL"} {
@@ -170,6 +265,14 @@ dict for {name net} $dirty {
   }
 }
 puts "eco: took the wires off $destroyed nets"
+
+# Keep the new routes off met1 and met2
+# The router counts the old wires as blockages but not their vias, and met1
+# and met2 are full around the pins. After the first three passes of eco5-a,
+# 3,844 of 4,792 markers lay on met1 and met2 against untouched nets or cells,
+# while met3 and met4 are less than half used.
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.6
 global_route -congestion_iterations 10 -allow_congestion -verbose
 set unguided 0
 dict for {name net} $dirty {
@@ -183,33 +286,11 @@ if {$unguided > 0} {
 }
 global_connect
 
-# Free the reset pins
-# Pin access runs with the old wires in place, and the reset pins of some
-# untouched flops then get no access point. The detailed router stops on such
-# a pin in its first pass (DRT-1231), and the pin is accepted once its own net
-# has no wires. Take the wires off every net that reaches a reset or set pin,
-# and keep its guides, so that the router routes these nets again.
-set reset_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach term [$net getITerms] {
-    if {[[$term getMTerm] getName] in {RESET_B SET_B}} {
-      odb::dbWire_destroy [$net getWire]
-      dict set dirty [$net getName] $net
-      incr reset_nets
-      break
-    }
-  }
-}
-puts "eco: took the wires off $reset_nets reset nets"
-
 # Route in detail
 # Should the router still stop on a pin without an access point, take that
 # net's wires off too and route again.
 set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
-set route [list detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1]
+set route [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 16 -verbose 1]
 proc eco_detailed_route {} {
   global block dirty route
   for {set round 1} {1} {incr round} {
@@ -270,17 +351,6 @@ for {set round 1} {1} {incr round} {
 # Compare the router's markers with the detailed route's own
 # A marker is the route's when one of the same rule on the same layer lies
 # within a micron of it there.
-proc eco_markers {report} {
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set markers {}
-  foreach {all rule x0 y0 x1 y1 layer} [regexp -all -inline -line \
-      {violation type: (.*)\n.*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
-    lappend markers [list $rule $layer $x0 $y0 $x1 $y1]
-  }
-  return $markers
-}
 set baseline [eco_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
 set markers [eco_markers $drc_report]
 set added 0

@@ -522,3 +522,197 @@ What failed or went unchecked
      - ``-congestion_iterations 10``
      - 1,106 tracks of overflow; 1,186 violations after eight detailed
        passes, stopped in the ninth
+
+Convergence of the routing
+--------------------------
+
+Trial eco5-a repeated eco4-c on route-5 for four detailed passes, with the
+router's report written after each. It made the same changes (754 cells,
+1,857 nets, 1,106 tracks of overflow) and the same marker counts, so the stage
+is deterministic. Its report shows two causes.
+
+The first is the way the router treats a routed design. In its first three
+passes it routes only the nets that have no wires, and every net that still has
+wires stays fixed (OpenROAD's ``FlexDR`` turns these passes into incremental ones
+as soon as any net has its initial routing). Each changed net therefore has to
+fit between untouched wires. After the third pass 4,204 of the 4,792 markers lay
+on met1 and met2, and 3,844 of those were against an untouched net or cell,
+while route-5's global route had left met3 and met4 at 40% and 22% of their
+capacity. The global router cannot see this crowding, because it counts the
+old wires of a routed design as blockages but skips their vias, so with the
+flow's small adjustments on met1 and met2 it still routes changed nets there.
+
+The second is where the changes go. Route-5's own 394 markers lie in two
+strips, and the global route of the changed nets overflowed in the same places.
+From the fourth pass on the router may move untouched nets too, and outside the
+strips it cleared nearly everything in one pass::
+
+   eco5-a, after the fourth pass: 2,492 markers, 2,191 not near a marker of route-5
+     north strip (x 900-1200 um, y 900-1200 um):   615 added, 157 near route-5's
+     south strip (x 1400-1800 um, y 300-700 um):   837 added, 139 near route-5's
+     x 900-1200 um, y 400-700 um:                  328 added
+     x 2000-2200 um, y 900-1100 um:                125 added
+     elsewhere:                                    286 added
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - route-5 markers
+     - eco5-a global-route overflow (tracks)
+   * - north strip
+     - 174
+     - 229
+   * - south strip
+     - 213
+     - 652
+   * - x 900-1200 um, y 400-700 um
+     - 1
+     - 88
+   * - x 2000-2200 um, y 900-1100 um
+     - 3
+     - 81
+   * - elsewhere
+     - 3
+     - 56
+
+Two thirds of eco5-a's cells came from slew and capacitance repair (392
+resized, 111 buffers), which aimed 10% inside the limits of the constraints.
+Legalization moved 31 of its new buffers by 50 to 278 um, most of them
+long-wire buffers (``wire*``).
+
+The reset nets are not the cause. They took part in 125 of eco5-a's 2,492
+markers after the fourth pass. Route-5's own pin access already left four pins
+without an access point (``#stdCellPinNoAp = 4`` in its log and in every ECO
+run), so the ECO does not make them. The router raises DRT-1231 when no
+access point of a pin lies inside the worker (``FlexDRWorker::initNet_term``),
+and in the incremental passes that happens only for nets that keep their wires.
+Each stop names only the few pins that the threads reached, so the set of nets
+cannot be found ahead, and the stage keeps taking the wires off all of them.
+
+The fixes
+~~~~~~~~~
+
+Each of the following is in ``flow/eco.tcl``:
+
+- Slew and capacitance are repaired to the limits of the constraints
+  (``-slew_margin 0 -cap_margin 0``), since every net other than the changed
+  ones keeps its extracted parasitics. Hold is repaired to 20 ps instead of 50.
+- The nets driven by cells within 30 um of one of route-5's markers are held
+  (``setDoNotTouch``) during slew and capacitance repair. Timing repair cannot
+  run with them held: setup repair stopped on a held net (ODB-0372) and slew
+  repair on held cells (RSZ-3006).
+- The reset nets lose their wires before the global route and are routed with
+  the changed nets, so that neither set is planned into the space that the
+  other takes.
+- The global route of the ECO sets met1 and met2 to an adjustment of 0.6, so
+  that the changed nets run on met3 and met4.
+
+Trial eco5-b had all but the hold in the strips, and eco5-c all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco5-a (eco4-c)
+     - eco5-b
+     - eco5-c
+   * - slew and capacitance repair: resized, buffers
+     - 392, 111
+     - 164, 58
+     - 145, 58
+   * - setup repair: resized, buffers in, out
+     - 53, 9, 13
+     - 65, 8, 14
+     - 66, 9, 15
+   * - hold buffers
+     - 189
+     - 63
+     - 63
+   * - cells new or resized, nets changed
+     - 754, 1,857
+     - 358, 878
+     - 341, 825
+   * - reset nets routed again
+     - 486
+     - 500
+     - 501
+   * - global route overflow (tracks), wire of the routed nets (um)
+     - 1,106, 565,931 (reset nets kept their guides)
+     - 1,913, 516,948
+     - 1,743, 492,922
+   * - markers after passes 1 to 5
+     - 24,877, 5,982, 4,792, 2,492 (eco4-c: 1,811)
+     - 17,514, 4,334, 3,908, 2,564, 2,052
+     - 16,243, 4,150, 3,427, 1,997, 1,628
+   * - markers after passes 6 to 9
+     - (eco4-c: 1,444, 1,309, 1,199, 1,186)
+     - stopped
+     - 1,494, 1,407, 1,293, 1,278
+   * - not near a marker of route-5
+     - 2,191 after pass 4
+     - 1,753 after pass 5
+     - 1,287 after pass 5, 1,041 after pass 9
+
+The session's own reading after repair was +0.055 ns of setup and +0.021 ns
+of hold in eco5-b and eco5-c, on Steiner estimates of the changed nets.
+Eco5-c took 7 min to repair, legalize and route globally, 6 min for pin
+access, and 4 min 49 s, 3 min 11 s, 1 min 54 s, 8 min 46 s and 5 min 5 s for
+its first five passes on 4 threads.
+
+The fixes halve the change and clear the first passes faster, but by the
+eighth pass eco5-c is no better than eco4-c, and it was stopped in its tenth
+pass. Its report after the ninth pass places the markers that it added like
+this::
+
+   1,278 markers, 1,041 not near a marker of route-5
+     south strip 523, north strip 152, x 900-1200 um y 400-700 um 153, elsewhere 202
+     against a macro: 428 (u_avg.u_bank_dn_b 183, u_detlist.u_list 166, u_tracker.u_hist 79)
+     against VDD or VSS: 141
+     between signal nets: 459
+
+None of route-5's own markers touches a macro, so the ECO's wires now end in
+shorts at the edges of the east bank, list and history macros, and the grid's
+met3 and met4 take the next share. Those are the markers that do not converge.
+Which changed nets run there, and why the router keeps them against the macro
+edges, has not been read yet. The next step is to list the changed nets at the
+three macros (for example buffers that slew and capacitance repair put on SRAM
+outputs, one of which route-5 loads with 206 fF against a limit of 27.56 fF)
+and to keep them out of the macros' blockage in the global route.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No run reached the end of the stage. The antenna round, the comparison of
+  markers and the timing table after the ECO did not run, so no timing after
+  routing exists. The hold margin of 20 ps and the slew repair without margin
+  are judged on the session's own reading only.
+- The effects of the four fixes were not separated. Eco5-b changed three of
+  them at once, and the layer adjustment of 0.6 and the 30 um halo were not
+  varied.
+- Two starts of eco5-c stopped in the repair: with the cells in the strips
+  held, slew repair stopped with RSZ-3006, and with their nets held through
+  setup repair, setup repair stopped with ODB-0372.
+- The comments of ``flow/eco.tcl`` were revised after eco5-c started. The
+  commands are those that eco5-c ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Outcome
+   * - eco5-a
+     - eco4-c again, the router's report after every pass, four passes
+     - the same changes and markers as eco4-c; markers in the congested strips
+       and on met1 and met2 against untouched nets
+   * - eco5-b
+     - repair without the 10% slew and capacitance margins, hold to 20 ps,
+       reset nets in the global route, met1 and met2 at 0.6
+     - 358 cells, 878 nets, 2,052 markers after five passes; stopped
+   * - eco5-c
+     - slew and capacitance repair held off the nets of cells within 30 um of
+       route-5's markers
+     - 341 cells, 825 nets, 1,628 markers after five passes and 1,278 after
+       nine, 1,041 of them added, most at the edges of three macros; stopped
+       in the tenth pass

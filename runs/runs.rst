@@ -359,6 +359,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks (grt-21)
      - 394 router violations (370 in the sign-off's count); 136 DRC markers
      - 482,963 synthesized; 685,202 placed
+   * - eco5-a, eco5-b, eco5-c
+     - ``ea1fb63`` (the ``eco`` step's ``flow/eco.tcl`` on ``5_2_route.odb`` of route-5, 4 threads)
+     - ECO stage up to its detailed route (``flow_eco.rst``, "Convergence of the routing"); eco5-a ran four passes, eco5-b was stopped in its sixth and eco5-c in its tenth
+     - after repair, the session's own reading on Steiner estimates of the changed nets: +0.052 (eco5-a), +0.055 (eco5-b, eco5-c); after routing not measured
+     - +0.050 (eco5-a), +0.021 (eco5-b, eco5-c) in the session; after routing not measured
+     - 1,106 tracks on the changed nets (eco5-a); 1,913 and 1,743 on the changed and reset nets
+     - 2,492 router violations after four passes (eco5-a), 2,052 after five (eco5-b), 1,278 after nine (eco5-c, 1,041 not near a marker of route-5); 394 after route-5
+     - 754, 358 and 341 cells new or resized
    * - eco4-b, eco4-c
      - ``ea1fb63`` (``make eco`` on ``5_2_route.odb`` of route-5)
      - ECO stage in the flow: repair on the stage's own extraction, changed nets routed (``flow_eco.rst``); eco4-b stopped in the seventh detailed pass, eco4-c stopped in the ninth to free the cores for the detailed route of rel8
