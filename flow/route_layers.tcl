@@ -187,3 +187,31 @@ if {[info commands trk_stock_detailed_placement] eq ""} {
     trk_stock_detailed_placement {*}$args
   }
 }
+
+# Route every net again when an incremental route after repair overflows
+# The stock script routes the nets that repair changed incrementally, without
+# overflow passes of its own. In rel10 the buffers of the setup repair left
+# overflow there (GRT-0116) where the first route had none. A full route with
+# the stage's overflow passes then finds room, and it still stops the stage on
+# any overflow that it cannot remove.
+if {[info commands trk_stock_global_route] eq ""} {
+  rename global_route trk_stock_global_route
+  proc global_route {args} {
+    if {[lsearch -exact $args -end_incremental] < 0} {
+      return [trk_stock_global_route {*}$args]
+    }
+    if {![catch {trk_stock_global_route {*}$args} result]} {
+      return $result
+    }
+    if {![string match *GRT-0116* $result]} {
+      error $result
+    }
+    puts "route_layers: the incremental route after repair left overflow, so every net is routed again"
+    set report [lindex $args [expr {[lsearch -exact $args -congestion_report_file] + 1}]]
+    set options [list -congestion_iterations 30 -verbose]
+    if {[lsearch -exact $args -congestion_report_file] >= 0} {
+      lappend options -congestion_report_file $report
+    }
+    return [trk_stock_global_route {*}$options]
+  }
+}

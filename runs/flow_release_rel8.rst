@@ -47,15 +47,15 @@ Setup is the worst slack in cruise at ss as the flow's repair prints it (both co
    * - setup and hold after the repair at global route
      - -0.206 / +0.051 ns (5 endpoints)
      - -0.014 / +0.051 ns (1 endpoint)
-     - -0.370 / +0.051 ns (19 endpoints), then stopped (below)
+     - -0.370 / +0.051 ns (19 endpoints); the first run stopped after it, the rerun (rel10b) ended the stage (below)
    * - antenna nets left on global routes
      - 10
      - 11
-     - not reached
+     - 10 (rel10b)
    * - detailed route
      - stopped in its ninth pass (below)
      - not run
-     - not reached
+     - not run
 
 The first global route of every build had no overflow, in 1 min 35 s to 1 min 52 s. The whole stage, with repair and five antenna rounds, took 46 minutes.
 
@@ -91,4 +91,11 @@ The first global route of rel10 had no overflow, but the incremental route of th
    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 0%
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The stock script routes those nets incrementally with no overflow passes of its own. ``flow/route_layers.tcl`` now catches GRT-0116 from an incremental route and routes every net again with the stage's thirty overflow passes, which still stops the stage on any overflow that they cannot remove. The rerun of rel10's global route stage with that change is recorded in the run table.
+The stock script routes those nets incrementally with no overflow passes of its own. ``flow/route_layers.tcl`` now catches GRT-0116 from an incremental route and routes every net again with the stage's thirty overflow passes, which still stops the stage on any overflow that they cannot remove. In the rerun of rel10's stage (rel10b, same placement and tree) the full route found room::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   route_layers: the incremental route after repair left overflow, so every net is routed again
+   Total          1176687        546295           46.43%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:01:08
+
+The stage then ran its five antenna rounds (2,481 diodes, 10 nets left over the rules on global routes) and ended in 28 min 37 s, with setup at -0.370 ns on 19 endpoints and hold at +0.051 ns after its repair. Its ``5_1_grt.odb`` is the starting point for the next detailed route of the current flow.

@@ -223,6 +223,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - rel10b
+     - ``ea1fb63`` (rel10's clone with ``flow/route_layers.tcl`` of ``ff9ffff`` and its next commit, ``make grt`` again, 8 threads)
+     - global route stage again: the incremental route after the setup repair overflowed, every net was routed again with no overflow, five antenna rounds (10 nets left); detailed route not run
+     - -0.370 / -0.5 after the repair at global route (19 endpoints, ``u_report.fifo_wr_data[25]``)
+     - +0.051 after the repair at global route
+     - 0 after the full route
+     - not run
+     - 482,963 synthesized
    * - rel10
      - ``ea1fb63`` (flow ``7018adb``, ``make grt`` in a clean clone, 8 threads)
      - placement with the reset and scan-enable trees, tree, global route; the incremental route after the setup repair stopped the stage (GRT-0116), ``flow_release_rel8.rst``
