@@ -224,7 +224,7 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - not run
      - 482,963
    * - rel10b
-     - ``ea1fb63`` (rel10's clone with ``flow/route_layers.tcl`` of ``ff9ffff`` and its next commit, ``make grt`` again, 8 threads)
+     - ``ea1fb63`` (rel10's clone with ``flow/route_layers.tcl`` of ``82b4de0``, ``make grt`` again, 8 threads)
      - global route stage again: the incremental route after the setup repair overflowed, every net was routed again with no overflow, five antenna rounds (10 nets left); detailed route not run
      - -0.370 / -0.5 after the repair at global route (19 endpoints, ``u_report.fifo_wr_data[25]``)
      - +0.051 after the repair at global route

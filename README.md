@@ -16,15 +16,15 @@ Figures come from the runs in `runs/runs.rst`. The sign-off figures are those of
 
 | target | limit | signoff-4 (flow `973484a`) | new flow, before detailed routing |
 | --- | --- | --- | --- |
-| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | after the repair at global route: -0.014 ns on 1 endpoint (rel9, current tree), -0.206 ns on 5 (rel8, earlier tree) |
+| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | after the repair at global route: -0.370 ns on 19 endpoints (rel10b, current flow); -0.014 ns on 1 (rel9) and -0.206 ns on 5 (rel8), placed without the reset trees |
 | setup, approach and shift, ss | slack >= 0 | met (+2.490 and +3.496 ns) | not measured |
-| hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | +0.051 ns after the repair at global route (rel9, cruise, both corners loaded); other modes and each corner alone not measured |
+| hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | +0.051 ns after the repair at global route (rel9, rel10b; cruise, both corners loaded); other modes and each corner alone not measured |
 | clk_core skew, cruise and approach, every corner | 0.6 ns | 2.644 ns (approach, ss, derates over the whole path) | current flow (rel10): 0.430 ns at ss, 0.260 ns at tt, 0.196 ns at ff; rel8's tree: 0.598, 0.359 and 0.252 ns; derates below the common point |
 | insertion delay, port to sinks, derated | 3.5 ns | 6.736 ns at ss (approach), 3.758 ns at tt | 3.291 ns (cruise) and 3.324 ns (approach) at ss (rel10); 3.335 and 3.368 ns (rel8) |
 | clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 0.668 ns at ss (rel10), 0.677 ns (rel8), no pin over |
 | port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | within 0.075 ns at ss with the current hooks on rel6's placement (trial 22, scratch script) |
 | fall-minus-rise delay, clock ports to clk_core | 60 ps | -55.4 ps worst (clk_scan, ss, shift) | unchanged muxes, not measured |
-| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 0 with the tree, every repair and double spacing on the upper clock nets (rel8, rel9); 261 before the macro edges moved onto gcell boundaries (fpH) |
+| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 0 with the tree, every repair and double spacing on the upper clock nets (rel8, rel9, and rel10b after a full route that follows an overflowing incremental one); 261 before the macro edges moved onto gcell boundaries (fpH) |
 | routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | 10 nets over the antenna rules on global routes (rel8); rel8's detailed route stopped in pass 9 at 10,655 violations after pass 8 |
 | standard-cell idle power / full load, cruise | 15% | 4.27% (tt, final netlist with SPEF) | not measured |
 | static IR drop per rail | 3% | 0.35% (6.29 mV) | not measured |
@@ -99,14 +99,14 @@ Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`
 
 ## Open items
 
-Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`), the self-checking testbench with coverage and mutants in CI (mutant 21 now caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout with the sign-off command and all eleven own checks (run `signoff-4` of the earlier flow), the hand-off views read back by their tools (`make handoff`), the floorplan redesigned from the data flow with its units fenced during global placement and every macro edge on a gcell boundary, global routing of the new flow with the tree and every repair with no overflow (rel8, rel9), double spacing on the clock nets above the leaves, the clock tree built top down by the project's hooks with skew, insertion and slew within their limits on placement parasitics (trial 24), the skew measurement with derates below the common point, and CI stopped after global placement (13 minutes).
+Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`), the self-checking testbench with coverage and mutants in CI (mutant 21 now caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout with the sign-off command and all eleven own checks (run `signoff-4` of the earlier flow), the hand-off views read back by their tools (`make handoff`), the floorplan redesigned from the data flow with its units fenced during global placement and every macro edge on a gcell boundary, global routing of the new flow with the tree and every repair with no overflow (rel8, rel9, rel10b), double spacing on the clock nets above the leaves, the clock tree built top down by the project's hooks with skew, insertion and slew within their limits on placement parasitics (trial 24), the skew measurement with derates below the common point, and CI stopped after global placement (13 minutes).
 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it:
 
 - Routing, DRC, LVS and antennas of the new flow. The first detailed route of the new flow (rel8) was stopped in its ninth pass with 10,655 violations after pass 8, mostly met1 and met2 shorts and spacing, against 3,230 for route-5 at that pass (which ended at 394); where they lie was not found. The figures in `signoff/pending` are those of route-5.
 - Timing after routing. Setup reads -0.014 ns after the repair at global route with the current tree (rel9) and -0.206 ns with rel8's. The core reset reaches the report FIFO through a chain of about 30 buffers that the placement repair strings along the net, arriving 10.9 ns into the 11.574 ns period (recovery +0.605 ns on ideal clocks at rel8's global route). Approach and shift, and hold at each corner alone, are not measured on the new flow.
 - ECO stage. It is in the flow but has not yet passed its own check on added router markers (`runs/flow_eco.rst`), and it repairs hold on the flow's constraints with both corners loaded, then times each mode at each corner alone; reading the three mode files in one session failed (review row RF-7).
-- Clock tree. Skew with the current flow is 0.430 ns at ss on placement parasitics (rel10; 0.598 ns with rel8's tree); no routed figure exists. The gate copies are not yet through the sign-off's equivalence check (AR-9), standby power on the new tree is not measured (AR-8), and the SRAM clock pins are not aimed at their capture registers (AR-7).
+- Clock tree. Skew with the current flow is 0.430 ns at ss on placement parasitics (rel10; 0.598 ns with rel8's tree); no routed figure exists. The current flow's global route (rel10b, `5_1_grt.odb` in its clean clone) is the starting point for the next detailed route. The gate copies are not yet through the sign-off's equivalence check (AR-9), standby power on the new tree is not measured (AR-8), and the SRAM clock pins are not aimed at their capture registers (AR-7).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
 - Placement repair time and the reset chain are fixed in the flow but not yet built through routing: buffer trees on the core reset and the scan enable before the repair cut it from 42 min 53 s (rel8) to 2 min 24 s and bound the reset arrival to 4.04 to 4.81 ns (trial rtree-2, `runs/flow_reset_tree.rst`); rel8 and rel9 were placed without them.
 - The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
