@@ -332,12 +332,12 @@ The redesigned floorplan and tree were read again before their first detailed ro
      - Global routing with the tree left 261 tracks of overflow, all in the gcell row that holds the top edge of the history and list macros, 0.8 um into the row.
      - serious
      - The router blocks the vertical tracks of the whole gcell row that holds a macro's top edge. Every macro's top edge now lies on a gcell boundary, and the floorplan check holds it there.
-     - trials A30, B30 and N2 (``flow_macro_edges.rst``) and the global route of rel8: no overflow
+     - trials A30, B30 and N2 (``flow_macro_edges.rst``) and the global routes of rel8, rel9 and rel10b: no overflow
    * - RF-2
      - The new flow had not been routed in detail.
      - serious
-     - The detailed route of rel8 starts from its global route with no overflow.
-     - rel8
+     - Open. rel8's detailed route started from its global route with no overflow and was stopped in its ninth pass, at 10,655 violations after pass 8 against route-5's 3,230, mostly met1 and met2 shorts. The current flow's global route (rel10b) is ready for the next detailed route.
+     - rel8 and rel10b (``flow_release_rel8.rst``)
    * - RF-3
      - Skew at ss was 0.767 ns on rel6 (trial 19) against 0.6 ns, and the nominal spread that the derates leave was not written down.
      - serious
