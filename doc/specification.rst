@@ -197,7 +197,9 @@ Macro rows
 
 The six 512x32 macros (683.1 x 416.54 um) form two rows of three. The north row holds the up direction (leakage, bank A, bank B from west to east) and is mirrored about the x axis, so that every read port faces the middle band. The south row holds the down direction unmirrored, with the same effect. The macros at the west end are also mirrored in y, so that their port 0 controls face the 60 um channel. The row width is three macros, a 60 um channel, an 80 um channel and the row ends. Soft blockages keep logic out of both channels.
 
-The write pins, the tied mask pins and read-address bits 7 and 8 face the outer edges. The write address drives four banks in both rows, the leakage data both leakage banks, and each direction's write data both banks of its row, so a pin on an outer edge cannot have its register beside it. Each row therefore stands 23.1 um (south) or 23.5 um (north) inside the core edge, and the four rows (10.9 um) left beyond the halo carry a buffer of its own for every such input pin, the tie cell of every tied pin and the pins' antenna diodes. The buffers and ties are placed beside their pins before global placement. The capture register of every read-data pin is placed the same way, beside its pin on the band side, so that no SRAM output drives more than a few micrometres of wire.
+Every macro's top edge lies on a boundary of the global router's 6.9 um gcells. The router takes a macro's obstruction to block every vertical track of each gcell row that the obstruction reaches, so an edge a little way into a row would leave the standard cells in the rest of that row, among them the capture registers of the read pins, without a met2 or met4 track out of it (run record Macro edges on gcell boundaries). The floorplan check holds each top edge to a multiple of 6.9 um.
+
+The write pins, the tied mask pins and read-address bits 7 and 8 face the outer edges. The write address drives four banks in both rows, the leakage data both leakage banks, and each direction's write data both banks of its row, so a pin on an outer edge cannot have its register beside it. Each row therefore stands 22.3 um (south) or 24.3 um (north) inside the core edge, and the four (south) or five (north) rows left beyond the halo carry a buffer of its own for every such input pin, the tie cell of every tied pin and the pins' antenna diodes. The buffers and ties are placed beside their pins before global placement. The capture register of every read-data pin is placed the same way, beside its pin on the band side, so that no SRAM output drives more than a few micrometres of wire.
 
 Middle band
 ~~~~~~~~~~~
