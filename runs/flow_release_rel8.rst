@@ -99,3 +99,17 @@ The stock script routes those nets incrementally with no overflow passes of its 
    [INFO GRT-0303] Global routing runtime = 00:01:08
 
 The stage then ran its five antenna rounds (2,481 diodes, 10 nets left over the rules on global routes) and ended in 28 min 37 s, with setup at -0.370 ns on 19 endpoints and hold at +0.051 ns after its repair. Its ``5_1_grt.odb`` is the starting point for the next detailed route of the current flow.
+
+Detailed route of rel10b
+------------------------
+
+A detailed route of rel10b was started at the end of the session only to read its first passes, since it could not end before the session did. Its first pass left 111,085 violations, as rel8's did (111,192), so at that pass the reset and scan-enable trees and the new tree made no visible difference to what the router had to clear::
+
+   pass      rel10b     rel8
+   0        111,085  111,192
+   1         75,256   79,630
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing          0     88      0      5      0     10      0     34      0
+   Metal Spacing        0      0  11574      0   5070      0   4561      0    245
+

@@ -225,7 +225,7 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 482,963
    * - rel10b
      - ``ea1fb63`` (rel10's clone with ``flow/route_layers.tcl`` of ``82b4de0``, ``make grt`` again, 8 threads)
-     - global route stage again: the incremental route after the setup repair overflowed, every net was routed again with no overflow, five antenna rounds (10 nets left); detailed route not run
+     - global route stage again: the incremental route after the setup repair overflowed, every net was routed again with no overflow, five antenna rounds (10 nets left); detailed route started for its first passes only (111,085 and 75,256 violations after passes 0 and 1, rel8 111,192 and 79,630), ended with the session
      - -0.370 / -0.5 after the repair at global route (19 endpoints, ``u_report.fifo_wr_data[25]``)
      - +0.051 after the repair at global route
      - 0 after the full route
