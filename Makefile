@@ -34,7 +34,7 @@ PLACE_GLOBAL_INPUTS = flow/place_units.tcl flow/unit_labels.tcl flow/macro_pins.
 CTS_INPUTS = flow/clock_trunk.tcl flow/clock_groups.tcl flow/clock_branches.tcl flow/port_buffers.tcl flow/clock_leaves.tcl \
   flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
   flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
-GRT_INPUTS = flow/route_layers.tcl flow/cell_padding.tcl
+GRT_INPUTS = flow/route_layers.tcl flow/route_clock_rule.tcl flow/cell_padding.tcl
 ROUTE_INPUTS = flow/route_detail.tcl flow/route_round.tcl
 FINAL_INPUTS = flow/eco_fill.tcl
 

@@ -85,6 +85,7 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Global route, detailed route and GDS
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/route_clock_rule.tcl
 # The stage fails on any overflow, which detailed routing cannot clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 export SKIP_REPORT_METRICS = 1
