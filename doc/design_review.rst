@@ -266,8 +266,8 @@ The new floorplan and clock tree were reviewed before the release build, by read
    * - AR-1
      - The detector strips hold 61.0% (up) and 56.6% (down) of cells with the fixed capture registers and taps, above the 0.55 placement density, and a scratch repair after the fences are removed adds 777 buffers in them and 607 over the pair. A scratch global route of that repair gave about 200 tracks of overflow in each strip.
      - serious
-     - Open. The flow's own repair and global route of fpE gave no overflow; the strips stay at their size until a routed run shows otherwise.
-     - rel6 global route and detailed route
+     - Open. The flow's own repair and global route of fpE gave no overflow; the strips stay at their size until a routed run shows otherwise. On rel10's global route the strips use 90% of met1 and 77 to 83% of met3, and after five detailed passes the north mouth of the channel between the history and list macros, filled with the up detector's arithmetic, holds 1,724 of 15,004 markers.
+     - rel6 global route and detailed route; rel10 (``flow_route_convergence.rst``)
    * - AR-2
      - With the averager fenced at the west end, 710 nets run from x < 330 um to x > 1,005 um, among them 112 bank read-data nets from the capture registers, and up to 28 of 32 bank B read nets detour about 2.5 mm through the channels and outer strips.
      - serious
@@ -336,8 +336,8 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-2
      - The new flow had not been routed in detail.
      - serious
-     - Open. rel8's detailed route started from its global route with no overflow and was stopped in its ninth pass, at 10,655 violations after pass 8 against route-5's 3,230, mostly met1 and met2 shorts. The current flow's global route (rel10b) is ready for the next detailed route.
-     - rel8 and rel10b (``flow_release_rel8.rst``)
+     - Open. rel8's detailed route was stopped in its ninth pass at 10,655 violations after pass 8 against route-5's 3,230, and rel10's after pass 9 at 8,265, mostly met1 and met2 shorts. A third of the markers lie at the tracker's corner beside the history macro, where the repair after global placement raises the cell area from 50% to 74%, and another tenth at the north mouth of the channel between the history and list macros. These squares also hold up each pass, whose threads are busy 43% of the time. Trial hA holds global placement to 35% at the corner, which leaves it at 37% after the repair; its detailed route decides the next floorplan step. Heavier layer adjustments (pG), a second global placement (pA, pB), padding (pC) and less met1 outside the strips (pR) failed.
+     - rel8, rel10, trials pG, pA, pB, pC, pR and hA (``flow_route_convergence.rst``)
    * - RF-3
      - Skew at ss was 0.767 ns on rel6 (trial 19) against 0.6 ns, and the nominal spread that the derates leave was not written down.
      - serious
@@ -351,7 +351,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-5
      - Every clock net lost its non-default rule before global routing.
      - minor
-     - The nets from the trunk to the leaves' inputs (clk_core, root and branch nets) get double spacing on met1 to met4, and only they do.
+     - The nets from the trunk to the leaves' inputs (clk_core, root and branch nets) get double spacing on met1 to met4, and only they do. Since RF-12 the rule goes on after the repairs at global route, so the detailed router alone keeps it.
      - trial N2 (123 nets, no overflow) and rel8 (116 nets, no overflow)
    * - RF-6
      - The ECO stage on the routed database was outside the flow.
@@ -378,3 +378,13 @@ The redesigned floorplan and tree were read again before their first detailed ro
      - minor
      - 99% of the time went to 968 reset scan flops that the repair sized up, about 2.5 s each, while the long nets took 26 s in all. The core reset and the scan enable now get buffer trees after global placement, before the repair, and the repair then takes 2 min 24 s. The same trees replace the chains of up to 31 buffers that the repair strung along the reset.
      - ``flow_repeatability.rst``; trials rtree-1 and rtree-2 (``flow_reset_tree.rst``)
+   * - RF-11
+     - Every detailed route of the new flow so far ran longer than its session and was lost with it.
+     - serious
+     - The route stage runs the router in rounds, each in a session of its own, saves the database and the stage's input hash after each round, and a later run with the same inputs goes on from the last round. A round that goes on from a saved database takes the wires off the reset nets first, since the router's pin access otherwise stops on a reset pin (DRT-1231). Open until a resumed round has run on the full design.
+     - trial rR and ``gcd`` (``flow_route_convergence.rst``)
+   * - RF-12
+     - The global router faulted with GRT-0183 (heap underflow) during the repair at global route in three trials, each time on or right after a clock net whose double spacing it had just dropped under congestion.
+     - serious
+     - Every rule comes off before the global route, and the double spacing goes on in a hook after the repairs and antenna rounds (``flow/route_clock_rule.tcl``). hA's stage then ran to its end in 14 min 34 s with no overflow, and its repair of slew and capacitance took 75 s against 841 s.
+     - trials pC, pR and hA (``flow_route_convergence.rst``)

@@ -223,6 +223,38 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - hA
+     - ``ea1fb63`` (current flow with a 35% partial placement blockage at the tracker's corner during global placement, trial, 8 threads; ``flow_route_convergence.rst``)
+     - placement, tree, global route (first try stopped on GRT-0183; again with the clock rule after the repairs, 14 min 34 s, 12 antenna nets left); detailed route in rounds of three passes, 111,178 violations after pass 0 (rel10: 111,085), still running at the landing
+     - -0.347 / -2.1 placed (82 endpoints); -0.356 / -2.4 after the tree's repair; -0.983 / -2.3 after the repair at global route (17 endpoints, ``u_report.fifo_wr_data[2]``)
+     - +0.053 after the tree's repair; +0.050 after the repair at global route
+     - 0
+     - not finished
+     - 482,963 synthesized
+   * - rR
+     - ``ea1fb63`` (rel10's global route, the route stage in rounds, trial, 6 threads)
+     - detailed route in rounds of five passes: 16,985 markers saved after the first round; the second stopped on a reset pin without an access point (DRT-1231); again in rounds of two passes: 20,171 markers saved after the first, the second took the wires off 259 reset nets and was in its pin access at the landing
+     - as rel10b
+     - as rel10b
+     - 0
+     - not finished
+     - 482,963 synthesized
+   * - pG, pA, pB, pC, pR
+     - ``ea1fb63`` (trials on rel10's databases, 3 to 7 threads; ``flow_route_convergence.rst``)
+     - pG: global route with heavier layer adjustments; pA, pB: global placement again after the repair; pC: a free site beside each cell in full squares; pR: less met1 outside the strips
+     - pA -3.585, pB -3.499, pC -0.565 placed
+     -
+     - pG 70,708 tracks (stopped); pC and pR stopped in the repair at global route on GRT-0183
+     - not run
+     - 482,963 synthesized
+   * - rel10 route
+     - ``ea1fb63`` (rel10's clone, ``make route``, 8 threads)
+     - detailed route stopped after pass 9 at 8,265 violations (rel8 after pass 8: 10,655), threads busy 43% of the time, ``flow_route_convergence.rst``
+     - as rel10b
+     - as rel10b
+     - 0
+     - 8,265 router violations after pass 9
+     - 482,963 synthesized
    * - rel10b
      - ``ea1fb63`` (rel10's clone with ``flow/route_layers.tcl`` of ``82b4de0``, ``make grt`` again, 8 threads)
      - global route stage again: the incremental route after the setup repair overflowed, every net was routed again with no overflow, five antenna rounds (10 nets left); detailed route started for its first passes only (111,085 and 75,256 violations after passes 0 and 1, rel8 111,192 and 79,630), ended with the session

@@ -1,0 +1,320 @@
+Detailed route convergence on the new floorplan
+===============================================
+
+The detailed route of the new floorplan converges about twice as slowly as
+route-5's. rel8's router counted 17,578 violations after its fifth pass, where
+route-5's counted 8,154, and rel10 repeats rel8's passes within a few percent. This record
+finds where the violations lie, what the global router leaves the detailed
+router there, and which changes were tried.
+
+Where the violations lie
+------------------------
+
+rel8's router wrote 15,358 markers to its report after pass 5
+(``5_route_drc.rpt-5.rpt``). Nearly all of them are on met1 and met2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule and layer
+     - markers
+   * - short, met1
+     - 7,634
+   * - spacing, met1
+     - 3,791
+   * - short, met2
+     - 2,179
+   * - spacing, met2
+     - 1,405
+   * - met3 and met4, cut rules
+     - 349
+
+Summed on a 100 um grid, the densest squares are the tracker's north-east
+corner beside the history macro's top-left corner (x 800 to 1,000 um, y 1,000
+to 1,100 um, 4,114 markers), the mouth of the channel between the history and
+list macros at the north strip (x 1,500 to 1,600 um, y 1,000 to 1,200 um,
+1,655) and the rest of the north strip and the tracker's top rows. The rest is
+spread over the logic areas at about one or two markers per 10 um square. Clock nets are among the sources of 799 markers
+(446 on nets of the trunk, roots and branches, which carry the double spacing,
+and 353 on leaf nets), so the clock rule is not the cause.
+
+Markers follow the local pin count and cell density. On rel8's global-route
+database, counted per 10 um square:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell area in the square
+     - squares
+     - markers per square
+   * - 30 to 40%
+     - 906
+     - 0.50
+   * - 50 to 60%
+     - 1,984
+     - 1.06
+   * - 70 to 80%
+     - 1,815
+     - 1.79
+   * - 90 to 100%
+     - 624
+     - 2.98
+   * - over 100% (cells straddling the square)
+     - 367
+     - 3.82
+
+Squares with 100 to 120 cell pins have 5.5 markers each, against 0.3 for
+squares with 20 to 40.
+
+What the global router leaves
+-----------------------------
+
+The global router reports 52% of met1 used over the whole die, but the logic
+areas are far fuller. Usage against the router's own capacity, read from the
+gcell grid of rel10's ``5_1_grt.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - met1
+     - met2
+     - met3
+     - met4
+   * - north strip above the history macro
+     - 92%
+     - 70%
+     - 83%
+     - 24%
+   * - tracker's top rows (y 1,000 to 1,181 um)
+     - 92%
+     - 80%
+     - 85%
+     - 43%
+   * - west mouth of the north strip (x 860 to 955 um)
+     - 95%
+     - 95%
+     - 91%
+     - 75%
+   * - south strip below the history macro
+     - 90%
+     - 64%
+     - 77%
+     - 18%
+   * - tracker, y 452 to 1,000 um
+     - 86%
+     - 82%
+     - 66%
+     - 49%
+   * - west end (x 15 to 330 um)
+     - 71%
+     - 68%
+     - 23%
+     - 36%
+   * - east end (x 2,045 to 2,205 um)
+     - 78%
+     - 79%
+     - 31%
+     - 57%
+
+The horizontal layers carry the load. In the strips and the tracker's top rows
+both met1 and met3 are near full, since every east-west net of the band must
+pass the pair there, and the detectors themselves are 1,100 um long. In the
+west end, the east end and the tracker's lower part the router still puts most
+horizontal wiring on met1, although met3 is a quarter to two thirds used.
+
+The placement adds to it. Global placement packs each unit to the 0.55 target
+inside its region, and the repair after it adds 17% of cell area over the die
+(545,423 to 639,489 um2, 4,817 buffers and 3,479 resized cells for 3,485 slew
+and 466 capacitance violations). In the tracker's north-east corner the cell
+area grows from 50% to 74%, mostly buffers on the high-fanout select nets of
+the track-word multiplexers (63 buf_16, 106 buf_6 and 43 buf_8 in 25,000 um2).
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - outcome
+   * - pG
+     - layer adjustments 0.5, 0.4, 0.1 and 0.1 on met1 to met4, against the
+       flow's 0.15, 0.2, 0 and 0 (the platform's default is 0.2 on every layer)
+     - stopped: 70,708 tracks of overflow after ten of the extra rounds, 64,501 of them on
+       gcells of no capacity over the history and list macros. The strips
+       cannot carry the band's east-west nets with less met1.
+   * - pA, pB
+     - global placement again after the repair, from the legal placement,
+       without the unit fences (density 0.60 and 0.65)
+     - the 10 um squares over 80% cell area fell from 1,394 to 543 (pA), but the
+       placer first pulled the design together (overflow up to 0.76) and then
+       spread it again, and setup fell from -0.454 to -3.585 ns (pA) and
+       -3.499 ns (pB)
+   * - pC
+     - one free site beside each cell in squares over 70% (26,058 cells) at
+       the last legalization
+     - setup -0.565 ns placed (-0.454 before). The global route used 1% more
+       met1 and stopped in its repair on a router fault (GRT-0183, heap
+       underflow, right after the router dropped a clock net's rule)
+   * - pR
+     - met1 reduced by 0.45 in the west and east ends and by 0.3 in the
+       tracker's lower part, the strips left as they are
+     - the first global route had no overflow, with met1 demand 160,506
+       against 185,276 and met3 163,834 against 141,220. The repair after it
+       then took 60 minutes instead of 6, since its incremental routes met the
+       smaller met1, and stopped in the setup repair on the same router fault
+       (GRT-0183 on ``clk_det_branch_3``), after 90 minutes in all
+
+rel10's own markers after five passes (15,004) lie in the same places as
+rel8's: 4,734 in the squares x 700 to 1,000 um, y 1,000 to 1,100 um, and 1,724
+at the north mouth of the channel between the history and list macros.
+
+The clock rule and the router fault
+-----------------------------------
+
+Three trials (pC, pR and hA) stopped in the repair at global route on the same
+router fault, each time on or right after a clock net with the double-spacing
+rule that the router had just dropped to relieve congestion::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_avg_root_8
+   [ERROR GRT-0183] Net clk_det_branch_3: heap underflow during 3D maze routing.
+
+The rule now goes on after the repairs, in a hook that runs once the global
+route and its antenna rounds are done (``flow/route_clock_rule.tcl``), and the
+stage clears every rule before it routes. The global routes of these nets
+(102 in hA) are thus planned without the extra spacing, and the detailed router
+keeps the spacing inside their guides. hA's global route stage then ran to its
+end in 14 min 34 s, where its first attempt had stopped after 29 min 35 s. The
+repair after the first route took 75 s against 841 s, since its incremental
+routes no longer met ruled nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hA global route stage
+     - rule before the route
+     - rule after the repairs
+   * - repair of slew and capacitance
+     - 841 s
+     - 75 s
+   * - setup repair
+     - stopped on GRT-0183
+     - 265 s, from -1.395 to -0.983 ns (17 endpoints)
+   * - hold after the repair
+     - not reached
+     - +0.050 ns (27 hold buffers)
+   * - overflow, antenna nets left
+     - not reached
+     - 0, 12
+
+Setup after this repair is worse than rel10b's -0.370 ns. The worst paths end
+in the report unit's FIFO at the east end, as in rel10, and start at -1.395 ns
+on global-route parasitics where the tree's repair read -0.356 ns on placement
+parasitics; hA's tracker corner lies further from the east end.
+
+Why the passes take so long
+---------------------------
+
+rel10's detailed route ran ten passes before it was stopped to free its
+threads, ahead of rel8 from pass 6 on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - rel10
+     - 111,085
+     - 75,256
+     - 69,774
+     - 37,087
+     - 23,386
+     - 16,932
+     - 14,225
+     - 11,392
+     - 9,569
+     - 8,265
+   * - rel8
+     - 111,192
+     - 79,630
+     - 72,432
+     - 37,580
+     - 23,134
+     - 17,578
+     - 13,944
+     - 12,431
+     - 10,655
+     -
+
+Pass 8 took 22 min 43 s on 8 threads with 1 h 17 min of processor time, so
+the threads were busy only 43% of the time. The router works the die in
+squares, and the few squares at the two hot spots keep it waiting: in pass 9
+the step from 20% to 30% of the squares took 11 minutes of the pass's 23.
+More threads would therefore gain little, and the hot spots set both the
+marker count and the run time.
+
+Trial hA held global placement to 35% cell area at the tracker's corner (x 700
+to 955 um, y 1,000 to 1,181 um) with a partial placement blockage, removed
+right after global placement. OpenROAD's global placer honours such a
+blockage: on ``gcd`` a 20% blockage over the core's middle ninth took that
+area from 48% to 13%. In hA the corner came out at 18% after global placement
+and 37% after the repair (rel10: 50% and 74%), placed setup improved from
+-0.454 to -0.347 ns, and setup after the tree's repair read -0.356 ns (rel10
+-0.239 ns).
+
+Detailed route in rounds
+------------------------
+
+A detailed route of the new floorplan takes longer than a working session, so
+every route so far was lost when its session ended. The route stage
+(``flow/route_detail.tcl``) now runs the router in rounds of
+``ROUTE_ROUND_PASSES`` passes, each in an OpenROAD session of its own
+(``flow/route_round.tcl``), and saves the database and a key after each round.
+The key is the stage's input hash, so a later ``make route`` with the same
+inputs goes on from the last saved round, and any change of input starts
+again from the global route. Antenna repair after the rounds also runs a
+session a round.
+
+The router accepts a routed database and keeps its wires. On ORFS's small
+``gcd`` design, a route stopped after two passes at 112 violations and taken up
+again in a new session read 112 violations, kept them through three passes and
+cleared all but one in the fourth. The router's sequence of passes starts again
+in every round (its strategy table), and the first three passes, which rip up
+everything, leave nets that already have wires alone. Rounds are therefore
+long. A second detailed route in the same session counted 223 violations for
+112 on ``gcd`` and cleared none of them (the saved database, routed again in a
+new session, read 112), which is why each round has its own session.
+
+On the full design (trial rR, rel10's global route, rounds of five passes at
+6 threads) the first round saved its database after five passes with 16,985
+markers in the router's report. The second round stopped in its pin access::
+
+   route_round: going on after 5 passes with 16985 violations
+   [ERROR DRT-1231] Pin u_cfar_up.u_div.den_in\[63\]$_DFF_PN0_/RESET_B does not have access point
+
+The ECO stage met the same stop on route-5 and cured it by taking the wires
+off every net that reaches a reset or set pin. A round that goes on from a
+saved database now does the same, and a round that still stops on such a pin
+names the pin's net, whose wires come off in the next of up to three tries.
+Since the scripts changed, the stage's input hash changed with them, and the
+saved round was dropped as it should be, so rR started again in rounds of two
+passes. Its first round saved 20,171 markers, and the second took the wires off
+259 reset nets and was in its pin access when this was written. The counts in
+the router's report after a round are lower than the count that its log gives
+for the same pass (16,985 against 23,386 after five passes), and the rounds
+compare the report's.
+
+hA's detailed route (rounds of three passes) left 111,178 violations after
+pass 0, against rel10's 111,085; its later passes were still running when this
+was written.

@@ -6,7 +6,7 @@ jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar a
 
 The picture shows route-5, the last routed layout through the sign-off. The new floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE).
 
-**Status: not signed off.** The last layout through the sign-off is route-5 (signoff-4, SIGNOFF OPEN), built by the flow of commit `973484a`. Since then the floorplan, the unit placement and the clock tree have been redesigned. The redesigned flow now routes globally with the tree and every repair with no overflow (release build rel8, flow of `440639a`), since every macro's top edge lies on a boundary of the global router's gcells (`runs/flow_macro_edges.rst`). The first detailed route of the new flow (rel8) was stopped in its ninth pass, converging more slowly than route-5's (10,655 violations after pass 8 against 3,230), and no layout of the new flow has been through the sign-off (`runs/flow_release_rel8.rst`). What is closed and what is open is listed at the end.
+**Status: not signed off.** The last layout through the sign-off is route-5 (signoff-4, SIGNOFF OPEN), built by the flow of commit `973484a`. Since then the floorplan, the unit placement and the clock tree have been redesigned. The redesigned flow now routes globally with the tree and every repair with no overflow (release build rel8, flow of `440639a`), since every macro's top edge lies on a boundary of the global router's gcells (`runs/flow_macro_edges.rst`). No detailed route of the new flow has ended. The current flow's route (rel10) was stopped after ten passes at 8,265 violations, converging about twice as slowly as route-5's, because two hot spots (the tracker's corner beside the history macro and the north mouth of the channel between the history and list macros) hold about 40% of the markers and most of each pass's time (`runs/flow_route_convergence.rst`). No layout of the new flow has been through the sign-off. What is closed and what is open is listed at the end.
 
 ## Targets
 
@@ -25,7 +25,7 @@ Figures come from the runs in `runs/runs.rst`. The sign-off figures are those of
 | port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | within 0.075 ns at ss with the current hooks on rel6's placement (trial 22, scratch script) |
 | fall-minus-rise delay, clock ports to clk_core | 60 ps | -55.4 ps worst (clk_scan, ss, shift) | unchanged muxes, not measured |
 | global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 0 with the tree, every repair and double spacing on the upper clock nets (rel8, rel9, and rel10b after a full route that follows an overflowing incremental one); 261 before the macro edges moved onto gcell boundaries (fpH) |
-| routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | 10 nets over the antenna rules on global routes (rel8); rel8's detailed route stopped in pass 9 at 10,655 violations after pass 8 |
+| routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | 10 nets over the antenna rules on global routes (rel10b); rel10's detailed route stopped after pass 9 at 8,265 violations (rel8: 10,655 after pass 8) |
 | standard-cell idle power / full load, cruise | 15% | 4.27% (tt, final netlist with SPEF) | not measured |
 | static IR drop per rail | 3% | 0.35% (6.29 mV) | not measured |
 | update latency after a pair's last bin | 800 cycles | 760 (bench `workload`, `dense`) | RTL unchanged |
@@ -76,7 +76,7 @@ The test command is
 
 which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `d71c394` with an empty home it took 13 minutes (8 passed, 0 failed), beside a detailed route. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing and antenna repair, detailed route, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS took about four hours for route-5, of which detailed routing took 3 h 05 min. With the new floorplan, placement took about 45 minutes in rel8, most of it in the repair after global placement, and about 10 minutes with the reset and scan-enable trees now in the flow (`runs/flow_reset_tree.rst`); the tree about 9 minutes and the global route with its repairs about 46 minutes (rel8). The sign-off command then took 21 minutes on route-5 and each rate-switch simulation 45 minutes beside it.
+`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing and antenna repair, detailed route, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS took about four hours for route-5, of which detailed routing took 3 h 05 min. With the new floorplan, placement took about 45 minutes in rel8, most of it in the repair after global placement, and about 10 minutes with the reset and scan-enable trees now in the flow (`runs/flow_reset_tree.rst`); the tree about 9 minutes and the global route with its repairs about 46 minutes (rel8), and 14 min 34 s in trial hA, once the clock nets' double spacing went on after the repairs (`runs/flow_route_convergence.rst`). The sign-off command then took 21 minutes on route-5 and each rate-switch simulation 45 minutes beside it. The detailed route of the new floorplan takes longer than four hours (rel10 ran ten passes in 3 h 36 min), so `make route` runs the router in rounds of ten passes, each in a session of its own, and saves the database after each round; a later `make route` with the same inputs goes on from the last saved round (`flow/route_detail.tcl`).
 
 The ECO stage (`make eco`, `runs/flow_eco.rst`) starts from the detailed route (`5_2_route.odb`), extracts each corner, repairs slew, capacitance, setup and hold, routes the changed nets and fails on any router marker that the detailed route did not have. On route-5 it has not yet passed that check (1,186 router violations after eight passes against 394), so `make signoff` stops there until it does.
 
@@ -99,16 +99,16 @@ Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`
 
 ## Open items
 
-Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`), the self-checking testbench with coverage and mutants in CI (mutant 21 now caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout with the sign-off command and all eleven own checks (run `signoff-4` of the earlier flow), the hand-off views read back by their tools (`make handoff`), the floorplan redesigned from the data flow with its units fenced during global placement and every macro edge on a gcell boundary, global routing of the new flow with the tree and every repair with no overflow (rel8, rel9, rel10b), double spacing on the clock nets above the leaves, the clock tree built top down by the project's hooks with skew, insertion and slew within their limits on placement parasitics (trial 24), the skew measurement with derates below the common point, and CI stopped after global placement (13 minutes).
+Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`), the self-checking testbench with coverage and mutants in CI (mutant 21 now caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout with the sign-off command and all eleven own checks (run `signoff-4` of the earlier flow), the hand-off views read back by their tools (`make handoff`), the floorplan redesigned from the data flow with its units fenced during global placement and every macro edge on a gcell boundary, global routing of the new flow with the tree and every repair with no overflow (rel8, rel9, rel10b), double spacing on the clock nets above the leaves (put on after the repairs at global route, which the global router faulted on otherwise), the clock tree built top down by the project's hooks with skew, insertion and slew within their limits on placement parasitics (trial 24), the skew measurement with derates below the common point, and CI stopped after global placement (13 minutes).
 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it:
 
-- Routing, DRC, LVS and antennas of the new flow. The first detailed route of the new flow (rel8) was stopped in its ninth pass with 10,655 violations after pass 8, mostly met1 and met2 shorts and spacing, against 3,230 for route-5 at that pass (which ended at 394); where they lie was not found. The figures in `signoff/pending` are those of route-5.
-- Timing after routing. Setup reads -0.014 ns after the repair at global route with the current tree (rel9) and -0.206 ns with rel8's. The core reset reaches the report FIFO through a chain of about 30 buffers that the placement repair strings along the net, arriving 10.9 ns into the 11.574 ns period (recovery +0.605 ns on ideal clocks at rel8's global route). Approach and shift, and hold at each corner alone, are not measured on the new flow.
+- Routing, DRC, LVS and antennas of the new flow. rel10's detailed route was stopped after pass 9 at 8,265 violations, mostly met1 and met2 shorts and spacing (route-5 ended at 394). A third of the markers lie at the tracker's corner beside the history macro, where the repair after global placement raises the cell area from 50% to 74%, and a tenth at the north mouth of the channel between the history and list macros; both areas use about 90% of met1 and met3 on global routes. Trial hA keeps the corner at 37% with a partial placement blockage during global placement; its detailed route decides whether the flow takes it. Heavier layer adjustments, a second global placement, padding and less met1 outside the strips failed (`runs/flow_route_convergence.rst`). The route in rounds has saved and read back a round on the full design, but a resumed round has not yet run there: the first try stopped on a reset pin without an access point, which the rounds now handle as the ECO stage does. The figures in `signoff/pending` are those of route-5.
+- Timing after routing. Setup after the repair at global route reads -0.370 ns on 19 endpoints with the current flow (rel10b), -0.014 ns with rel10's tree hooks on rel8's placement (rel9) and -0.983 ns in trial hA, with the worst paths into the report unit's FIFO each time. On rel10's global route with placement parasitics, each mode read alone, hold is +0.319 ns at ss and +0.079 ns at ff in all three modes, and setup at ss is +0.130 ns (cruise), +2.526 ns (approach) and +3.572 ns (shift); tt and routed parasitics are not measured.
 - ECO stage. It is in the flow but has not yet passed its own check on added router markers (`runs/flow_eco.rst`), and it repairs hold on the flow's constraints with both corners loaded, then times each mode at each corner alone; reading the three mode files in one session failed (review row RF-7).
-- Clock tree. Skew with the current flow is 0.430 ns at ss on placement parasitics (rel10; 0.598 ns with rel8's tree); no routed figure exists. The current flow's global route (rel10b, `5_1_grt.odb` in its clean clone) is the starting point for the next detailed route. The gate copies are not yet through the sign-off's equivalence check (AR-9), standby power on the new tree is not measured (AR-8), and the SRAM clock pins are not aimed at their capture registers (AR-7).
+- Clock tree. Skew with the current flow is 0.430 ns at ss on placement parasitics (rel10; 0.598 ns with rel8's tree); no routed figure exists. The gate copies are not yet through the sign-off's equivalence check (AR-9), standby power on the new tree is not measured (AR-8), and the SRAM clock pins are not aimed at their capture registers (AR-7).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
-- Placement repair time and the reset chain are fixed in the flow but not yet built through routing: buffer trees on the core reset and the scan enable before the repair cut it from 42 min 53 s (rel8) to 2 min 24 s and bound the reset arrival to 4.04 to 4.81 ns (trial rtree-2, `runs/flow_reset_tree.rst`); rel8 and rel9 were placed without them.
+- Placement repair time and the reset chain are fixed in the flow: buffer trees on the core reset and the scan enable before the repair cut it from 42 min 53 s (rel8) to 2 min 24 s and bound the reset arrival to 4.04 to 4.81 ns (trial rtree-2, `runs/flow_reset_tree.rst`). rel10 was built with them through global route and ten detailed passes; no layout with them is finished.
 - The synthesized count of 63,316 cells is far above the planned 38,000 even at `CFAR_REF` = 8. The tracker holds most of the excess (about 30,000 cells in a hierarchical count against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
 - Mutants 96 and 106 survive. The specification (Verification) gives why no port or register shows them.
 - The SRAM models carry the same clock-count package, behind one guard, in both model files, because the sign-off and the unit benches compile each model file alone.
