@@ -35,7 +35,7 @@ CTS_INPUTS = flow/clock_trunk.tcl flow/clock_groups.tcl flow/clock_branches.tcl 
   flow/clock_balance.tcl flow/cell_padding.tcl flow/sites.tcl \
   flow/post_cts.tcl flow/channels.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/route_layers.tcl flow/route_clock_rule.tcl flow/cell_padding.tcl
-ROUTE_INPUTS = flow/route_detail.tcl flow/route_round.tcl
+ROUTE_INPUTS =
 FINAL_INPUTS = flow/eco_fill.tcl
 
 # Run an ORFS stage unless its inputs and the stage before it hash as last time.
@@ -81,9 +81,8 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,cts,$(GRT_INPUTS),do-5_1_grt,Detailed route)
 
-# Detailed route in rounds, which a later run with the same inputs goes on from
 route: grt
-	$(call flow_stage,route,grt,$(ROUTE_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/route_detail.tcl RUN_LOG_NAME_STEM=5_2_route ROUTE_KEY=$$hash,End)
+	$(call flow_stage,route,grt,$(ROUTE_INPUTS),do-5_2_route,End)
 
 # Timing ECO on the routed database
 # The ECO reads 5_2_route.odb and writes 5_2_eco.odb, so the detailed route is

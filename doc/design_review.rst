@@ -336,7 +336,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-2
      - The new flow had not been routed in detail.
      - serious
-     - Open. rel8's detailed route was stopped in its ninth pass at 10,655 violations after pass 8 against route-5's 3,230, and rel10's after pass 9 at 8,265, mostly met1 and met2 shorts. A third of the markers lie at the tracker's corner beside the history macro, where the repair after global placement raises the cell area from 50% to 74%, and another tenth at the north mouth of the channel between the history and list macros. These squares also hold up each pass, whose threads are busy 43% of the time. Trial hA holds global placement to 35% at the corner, which leaves it at 37% after the repair; its detailed route decides the next floorplan step. Heavier layer adjustments (pG), a second global placement (pA, pB), padding (pC) and less met1 outside the strips (pR) failed.
+     - Open. rel8's detailed route was stopped in its ninth pass at 10,655 violations after pass 8 against route-5's 3,230, and rel10's after pass 9 at 8,265, mostly met1 and met2 shorts. A third of the markers lie at the tracker's corner beside the history macro, where the repair after global placement raises the cell area from 50% to 74%, and another tenth at the north mouth of the channel between the history and list macros. These squares also hold up each pass, whose threads are busy 43% of the time. Trial hA holds global placement to 35% at the corner, which leaves it at 37% after the repair, but its first two detailed passes counted 111,178 and 81,340 violations against rel10's 111,085 and 75,256, and its later passes did not run before the landing. Heavier layer adjustments (pG), a second global placement (pA, pB), padding (pC) and less met1 outside the strips (pR) failed.
      - rel8, rel10, trials pG, pA, pB, pC, pR and hA (``flow_route_convergence.rst``)
    * - RF-3
      - Skew at ss was 0.767 ns on rel6 (trial 19) against 0.6 ns, and the nominal spread that the derates leave was not written down.
@@ -381,7 +381,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-11
      - Every detailed route of the new flow so far ran longer than its session and was lost with it.
      - serious
-     - The route stage runs the router in rounds, each in a session of its own, saves the database and the stage's input hash after each round, and a later run with the same inputs goes on from the last round. A round that goes on from a saved database takes the wires off the reset nets first, since the router's pin access otherwise stops on a reset pin (DRT-1231). Open until a resumed round has run on the full design.
+     - Open. A route in rounds that saves the database after each round was tried and taken out again: on the full design the router's first passes of a resumed round rip up every net again (83,121 and 77,280 violations after its two passes), and the round crashed writing its wires. The route has to fit in one session, which the hot spots of RF-2 decide.
      - trial rR and ``gcd`` (``flow_route_convergence.rst``)
    * - RF-12
      - The global router faulted with GRT-0183 (heap underflow) during the repair at global route in three trials, each time on or right after a clock net whose double spacing it had just dropped under congestion.

@@ -99,9 +99,3 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # routes break, in up to three rounds, each followed by an incremental route.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-# Each round of the detailed route is saved, so that a stopped run loses at most
-# one round (flow/route_detail.tcl). The router starts its cost schedule again
-# in each round and spends the first three passes on nets without wires, hence
-# long rounds.
-export ROUTE_ROUND_PASSES = 10
-export ROUTE_MAX_PASSES = 60

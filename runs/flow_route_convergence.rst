@@ -271,50 +271,48 @@ blockage: on ``gcd`` a 20% blockage over the core's middle ninth took that
 area from 48% to 13%. In hA the corner came out at 18% after global placement
 and 37% after the repair (rel10: 50% and 74%), placed setup improved from
 -0.454 to -0.347 ns, and setup after the tree's repair read -0.356 ns (rel10
--0.239 ns).
+-0.239 ns). Its detailed route (in the trial rounds below, three passes a
+round, 8 threads) counted 111,178 and 81,340 violations after passes 0 and 1,
+against rel10's 111,085 and 75,256, so the emptier corner did not help the
+first passes. Its third pass was still running at the landing, and the passes
+that would show the hot spot clearing were not reached.
 
 Detailed route in rounds
 ------------------------
 
 A detailed route of the new floorplan takes longer than a working session, so
-every route so far was lost when its session ended. The route stage
-(``flow/route_detail.tcl``) now runs the router in rounds of
-``ROUTE_ROUND_PASSES`` passes, each in an OpenROAD session of its own
-(``flow/route_round.tcl``), and saves the database and a key after each round.
-The key is the stage's input hash, so a later ``make route`` with the same
-inputs goes on from the last saved round, and any change of input starts
-again from the global route. Antenna repair after the rounds also runs a
-session a round.
+every route so far was lost when its session ended. A trial version of the
+route stage ran the router in rounds, each in an OpenROAD session of its own,
+saved the database and the stage's input hash after each round, and went on
+from the last round in a later run. It was taken out of the flow again, since
+a resumed round routes the design anew and then crashed.
 
-The router accepts a routed database and keeps its wires. On ORFS's small
-``gcd`` design, a route stopped after two passes at 112 violations and taken up
-again in a new session read 112 violations, kept them through three passes and
-cleared all but one in the fourth. The router's sequence of passes starts again
-in every round (its strategy table), and the first three passes, which rip up
-everything, leave nets that already have wires alone. Rounds are therefore
-long. A second detailed route in the same session counted 223 violations for
-112 on ``gcd`` and cleared none of them (the saved database, routed again in a
-new session, read 112), which is why each round has its own session.
+On ORFS's small ``gcd`` design, a route stopped after two passes at 112
+violations and taken up again in a new session read 112 violations, kept them
+through three passes and cleared all but one in the fourth. A second detailed
+route in the same session counted 223 violations for 112 and cleared none of
+them (the saved database, routed again in a new session, read 112).
 
-On the full design (trial rR, rel10's global route, rounds of five passes at
-6 threads) the first round saved its database after five passes with 16,985
-markers in the router's report. The second round stopped in its pin access::
+On the full design (trial rR, rel10's global route, 6 threads) the first round
+of five passes saved its database. The second stopped in its pin access::
 
    route_round: going on after 5 passes with 16985 violations
    [ERROR DRT-1231] Pin u_cfar_up.u_div.den_in\[63\]$_DFF_PN0_/RESET_B does not have access point
 
-The ECO stage met the same stop on route-5 and cured it by taking the wires
-off every net that reaches a reset or set pin. A round that goes on from a
-saved database now does the same, and a round that still stops on such a pin
-names the pin's net, whose wires come off in the next of up to three tries.
-Since the scripts changed, the stage's input hash changed with them, and the
-saved round was dropped as it should be, so rR started again in rounds of two
-passes. Its first round saved 20,171 markers, and the second took the wires off
-259 reset nets and was in its pin access when this was written. The counts in
-the router's report after a round are lower than the count that its log gives
-for the same pass (16,985 against 23,386 after five passes), and the rounds
-compare the report's.
+as the ECO stage had on route-5. With the wires taken off the 259 reset nets
+first, as the ECO stage does, the next try (rounds of two passes) passed the pin
+access, but its first two passes counted 83,121 and 77,280 violations, where
+the saved round's own passes had counted 111,085 and 75,256. The router's
+first passes rip up every net in each square (its strategy table gives them
+the mode ALL), so a resumed round throws the saved work away. The round then
+crashed while writing its wires back to the database::
 
-hA's detailed route (rounds of three passes) left 111,178 violations after
-pass 0, against rel10's 111,085; its later passes were still running when this
-was written.
+   Signal 11 received
+    2# odb::dbWireEncoder::newPath(odb::dbTechLayer*, odb::dbWireType, odb::dbTechLayerRule*)
+    3# drt::io::Writer::updateDbConn(odb::dbBlock*, odb::dbTech*, bool)
+
+The frame names a layer rule, and rel10's database carries the clock rule from
+before the global route. The route stage is the stock one again. A route that
+must survive a session's end needs a router that can start at a later pass,
+which this one cannot, so the route has to fit in one session: the hot spots
+above set its length.

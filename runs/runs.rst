@@ -225,15 +225,15 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 482,963
    * - hA
      - ``ea1fb63`` (current flow with a 35% partial placement blockage at the tracker's corner during global placement, trial, 8 threads; ``flow_route_convergence.rst``)
-     - placement, tree, global route (first try stopped on GRT-0183; again with the clock rule after the repairs, 14 min 34 s, 12 antenna nets left); detailed route in rounds of three passes, 111,178 violations after pass 0 (rel10: 111,085), still running at the landing
+     - placement, tree, global route (first try stopped on GRT-0183; again with the clock rule after the repairs, 14 min 34 s, 12 antenna nets left); detailed route in the trial rounds of three passes, 111,178 and 81,340 violations after passes 0 and 1 (rel10: 111,085 and 75,256), still running at the landing
      - -0.347 / -2.1 placed (82 endpoints); -0.356 / -2.4 after the tree's repair; -0.983 / -2.3 after the repair at global route (17 endpoints, ``u_report.fifo_wr_data[2]``)
      - +0.053 after the tree's repair; +0.050 after the repair at global route
      - 0
      - not finished
      - 482,963 synthesized
    * - rR
-     - ``ea1fb63`` (rel10's global route, the route stage in rounds, trial, 6 threads)
-     - detailed route in rounds of five passes: 16,985 markers saved after the first round; the second stopped on a reset pin without an access point (DRT-1231); again in rounds of two passes: 20,171 markers saved after the first, the second took the wires off 259 reset nets and was in its pin access at the landing
+     - ``ea1fb63`` (rel10's global route, the route stage in rounds, trial, 6 threads; taken out of the flow again)
+     - detailed route in rounds of five passes: the second round stopped on a reset pin without an access point (DRT-1231); in rounds of two passes with the reset nets' wires taken off, the resumed round counted 83,121 and 77,280 after its two passes (the saved round's passes: 111,085 and 75,256), then crashed writing its wires (SIGSEGV in ``dbWireEncoder::newPath``)
      - as rel10b
      - as rel10b
      - 0
@@ -554,4 +554,4 @@ Netlist simulations (``scripts/sim/``) on the flow's databases of ``cts-3`` (``4
 
 Each run had 7 rate changes in both directions, a switch between the two sweeps of a pair and 5 core resets, one in each phase of each leg. After each, the first pair showed the surface at its expected bin and the lead track stayed valid. On the earlier tree without the trunk (``cts-1``) the same check failed at ff: every cruise high phase was 5.667 ns and fall minus rise was -120 ps. Each script was also seen to fail on a bad netlist (a reset pin tied, a chain cut, the leg enables moved to the rising edge, a FIFO that publishes without stepping). The scan shift, four-state reset and rate-switch checks ran again on the routed netlist of route-3 in signoff-2 and passed, the rate switches with SDF from extracted wires at ss and ff (``signoff_full.rst``).
 
-The records of the runs that changed the flow are ``flow_link_dont_touch.rst``, ``flow_place_first.rst``, ``flow_place_electrical.rst``, ``flow_outline.rst``, ``flow_route_congestion.rst``, ``flow_route_detail.rst`` and ``flow_route_macros.rst``. ``clock_tree_trial.rst`` gives the trial trees and ``clock_tree_replan.rst`` the replanned tree.
+The records of the runs that changed the flow are ``flow_link_dont_touch.rst``, ``flow_place_first.rst``, ``flow_place_electrical.rst``, ``flow_outline.rst``, ``flow_route_congestion.rst``, ``flow_route_detail.rst``, ``flow_route_macros.rst`` and ``flow_route_convergence.rst``. ``clock_tree_trial.rst`` gives the trial trees and ``clock_tree_replan.rst`` the replanned tree.

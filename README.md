@@ -76,7 +76,7 @@ The test command is
 
 which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `d71c394` with an empty home it took 13 minutes (8 passed, 0 failed), beside a detailed route. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing and antenna repair, detailed route, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS took about four hours for route-5, of which detailed routing took 3 h 05 min. With the new floorplan, placement took about 45 minutes in rel8, most of it in the repair after global placement, and about 10 minutes with the reset and scan-enable trees now in the flow (`runs/flow_reset_tree.rst`); the tree about 9 minutes and the global route with its repairs about 46 minutes (rel8), and 14 min 34 s in trial hA, once the clock nets' double spacing went on after the repairs (`runs/flow_route_convergence.rst`). The sign-off command then took 21 minutes on route-5 and each rate-switch simulation 45 minutes beside it. The detailed route of the new floorplan takes longer than four hours (rel10 ran ten passes in 3 h 36 min), so `make route` runs the router in rounds of ten passes, each in a session of its own, and saves the database after each round; a later `make route` with the same inputs goes on from the last saved round (`flow/route_detail.tcl`).
+`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with timing and antenna repair, detailed route, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS took about four hours for route-5, of which detailed routing took 3 h 05 min. With the new floorplan, placement took about 45 minutes in rel8, most of it in the repair after global placement, and about 10 minutes with the reset and scan-enable trees now in the flow (`runs/flow_reset_tree.rst`); the tree about 9 minutes and the global route with its repairs about 46 minutes (rel8), and 14 min 34 s in trial hA, once the clock nets' double spacing went on after the repairs (`runs/flow_route_convergence.rst`). The sign-off command then took 21 minutes on route-5 and each rate-switch simulation 45 minutes beside it. The detailed route of the new floorplan takes longer than four hours (rel10 ran ten passes in 3 h 36 min) and cannot be resumed once stopped (`runs/flow_route_convergence.rst`).
 
 The ECO stage (`make eco`, `runs/flow_eco.rst`) starts from the detailed route (`5_2_route.odb`), extracts each corner, repairs slew, capacitance, setup and hold, routes the changed nets and fails on any router marker that the detailed route did not have. On route-5 it has not yet passed that check (1,186 router violations after eight passes against 394), so `make signoff` stops there until it does.
 
@@ -103,7 +103,7 @@ Closed: the specification and review tables, the reference model and cases, the 
 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it:
 
-- Routing, DRC, LVS and antennas of the new flow. rel10's detailed route was stopped after pass 9 at 8,265 violations, mostly met1 and met2 shorts and spacing (route-5 ended at 394). A third of the markers lie at the tracker's corner beside the history macro, where the repair after global placement raises the cell area from 50% to 74%, and a tenth at the north mouth of the channel between the history and list macros; both areas use about 90% of met1 and met3 on global routes. Trial hA keeps the corner at 37% with a partial placement blockage during global placement; its detailed route decides whether the flow takes it. Heavier layer adjustments, a second global placement, padding and less met1 outside the strips failed (`runs/flow_route_convergence.rst`). The route in rounds has saved and read back a round on the full design, but a resumed round has not yet run there: the first try stopped on a reset pin without an access point, which the rounds now handle as the ECO stage does. The figures in `signoff/pending` are those of route-5.
+- Routing, DRC, LVS and antennas of the new flow. rel10's detailed route was stopped after pass 9 at 8,265 violations, mostly met1 and met2 shorts and spacing (route-5 ended at 394). A third of the markers lie at the tracker's corner beside the history macro, where the repair after global placement raises the cell area from 50% to 74%, and a tenth at the north mouth of the channel between the history and list macros; both areas use about 90% of met1 and met3 on global routes. Trial hA keeps the corner at 37% with a partial placement blockage during global placement, but its first two detailed passes were no better than rel10's, and its later passes did not run. Heavier layer adjustments, a second global placement, padding and less met1 outside the strips failed, and a route in rounds that could go on after a session's end was taken out again, because a resumed round routes the design anew (`runs/flow_route_convergence.rst`). The figures in `signoff/pending` are those of route-5.
 - Timing after routing. Setup after the repair at global route reads -0.370 ns on 19 endpoints with the current flow (rel10b), -0.014 ns with rel10's tree hooks on rel8's placement (rel9) and -0.983 ns in trial hA, with the worst paths into the report unit's FIFO each time. On rel10's global route with placement parasitics, each mode read alone, hold is +0.319 ns at ss and +0.079 ns at ff in all three modes, and setup at ss is +0.130 ns (cruise), +2.526 ns (approach) and +3.572 ns (shift); tt and routed parasitics are not measured.
 - ECO stage. It is in the flow but has not yet passed its own check on added router markers (`runs/flow_eco.rst`), and it repairs hold on the flow's constraints with both corners loaded, then times each mode at each corner alone; reading the three mode files in one session failed (review row RF-7).
 - Clock tree. Skew with the current flow is 0.430 ns at ss on placement parasitics (rel10; 0.598 ns with rel8's tree); no routed figure exists. The gate copies are not yet through the sign-off's equivalence check (AR-9), standby power on the new tree is not measured (AR-8), and the SRAM clock pins are not aimed at their capture registers (AR-7).
