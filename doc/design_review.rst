@@ -336,8 +336,8 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-2
      - The new flow had not been routed in detail.
      - serious
-     - Open. rel8's detailed route was stopped in its ninth pass at 10,655 violations after pass 8 against route-5's 3,230, and rel10's after pass 9 at 8,265, mostly met1 and met2 shorts. A third of the markers lie at the tracker's corner beside the history macro, where the repair after global placement raises the cell area from 50% to 74%, and another tenth at the north mouth of the channel between the history and list macros. These squares also hold up each pass, whose threads are busy 43% of the time. Trial hA holds global placement to 35% at the corner, which leaves it at 37% after the repair, but its first two detailed passes counted 111,178 and 81,340 violations against rel10's 111,085 and 75,256, and its later passes did not run before the landing. Heavier layer adjustments (pG), a second global placement (pA, pB), padding (pC) and less met1 outside the strips (pR) failed.
-     - rel8, rel10, trials pG, pA, pB, pC, pR and hA (``flow_route_convergence.rst``)
+     - Open. rel10's detailed route was stopped after pass 9 at 8,265 violations (route-5: 3,333 after pass 9, 394 at its end), mostly met1 and met2 shorts. The markers lie in the band's rows level with the two strips, across the whole band: in the strips and in the tracker's top and bottom rows, where the east-west routes run on into the tracker and the repairs' buffers on the track-word multiplexer selects stand (64% of the tracker's top-row markers involve a net that the repairs added). Relieving the corner beside the history macro (hA, routed to pass 10 in one run) cut its markers from 4,734 to 370 but moved more than that to other rows of the same height, and hA stayed behind rel10 in every pass (12,371 after pass 9). Keeping global routes out of those rows overflowed (gA, 3,720 tracks), and so did placement without fences (uF, 50,506). Route-5 had more pins and more nets across the pair but half the markers, which none of the measures read explains. Within this floorplan the load in those rows can only fall with fewer nets or pins there, or with a floorplan in which the pair does not split the band.
+     - rel8, rel10, hA route, rel11, trials pG, pA, pB, pC, pR, gA, uF and hT (``flow_route_convergence.rst``)
    * - RF-3
      - Skew at ss was 0.767 ns on rel6 (trial 19) against 0.6 ns, and the nominal spread that the derates leave was not written down.
      - serious
@@ -381,8 +381,8 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-11
      - Every detailed route of the new flow so far ran longer than its session and was lost with it.
      - serious
-     - Open. A route in rounds that saves the database after each round was tried and taken out again: on the full design the router's first passes of a resumed round rip up every net again (83,121 and 77,280 violations after its two passes), and the round crashed writing its wires. The route has to fit in one session, which the hot spots of RF-2 decide.
-     - trial rR and ``gcd`` (``flow_route_convergence.rst``)
+     - Open. A route in rounds that saves the database after each round was tried and taken out again: on the full design the router's first passes of a resumed round rip up every net again (83,121 and 77,280 violations after its two passes), and the round crashed writing its wires. A route with its passes capped (hA, 11 passes in 3 h 41 min on 10 threads, 7,004 violations left) ends inside a session with a database and its violations, which the sign-off and the timing scripts can read; a route to zero violations has to fit in one session, which the load of RF-2 decides.
+     - trial rR and ``gcd``; hA route (``flow_route_convergence.rst``)
    * - RF-12
      - The global router faulted with GRT-0183 (heap underflow) during the repair at global route in three trials, each time on or right after a clock net whose double spacing it had just dropped under congestion.
      - serious

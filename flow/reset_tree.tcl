@@ -59,12 +59,15 @@ proc tree_site {x y width} {
   return [lmap value $best {expr {$value / double($dbu)}}]
 }
 
-# Place a buffer near a point and drive a new net of the same name from it
+# Place a buffer near a point and drive a new net from it, named after the
+# buffer with "_net" added: a net and an instance of one name in one module is
+# not legal Verilog, and Icarus stopped on 611 of them in the final netlist
+# (trial hA's rate-switch build)
 proc tree_buffer {name master_name x y} {
   set block [ord::get_db_block]
   set width [expr {[[[ord::get_db] findMaster $master_name] getWidth] / double([$block getDefUnits])}]
   set inst [clock_cell $name $master_name {*}[tree_site $x $y $width]]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm X] connect $net
   return $inst
 }

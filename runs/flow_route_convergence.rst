@@ -277,6 +277,210 @@ against rel10's 111,085 and 75,256, so the emptier corner did not help the
 first passes. Its third pass was still running at the landing, and the passes
 that would show the hot spot clearing were not reached.
 
+Markers by rows
+---------------
+
+Mapped on 50 um squares, rel10's 15,004 markers after pass 5 lie in the rows
+of the band that are level with the two strips, across the whole band: in the
+strips beside the pair and in the tracker's top rows (y 1,000 to 1,190 um) and
+bottom rows (y 450 to 650 um) as far west as x = 400 um. The tracker's middle
+rows (y 700 to 950 um) hold almost none, nor do the west and east ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area (um)
+     - rel10, pass 5
+     - hA, pass 5
+   * - tracker's corner, x 700 to 1,000, y 1,000 to 1,100
+     - 4,734
+     - 370
+   * - rest of the tracker, x 330 to 945
+     - 5,728
+     - 9,194
+   * - north strip, x 945 to 2,045 (north mouth of the channel apart)
+     - 1,659
+     - 4,255
+   * - north mouth of the channel, x 1,500 to 1,600, y 1,000 to 1,200
+     - 1,724
+     - 1,899
+   * - south strip, x 945 to 2,045
+     - 946
+     - 1,118
+   * - west end (x < 330) and east end (x > 2,045)
+     - 205
+     - 212
+   * - all
+     - 15,004
+     - 17,067
+
+In the tracker's top rows, 4,432 of the 6,953 markers involve a net that the
+repairs added (``net`` followed by a number), against 29% elsewhere. The nets
+with the most markers there are the slew buffers of the tracker's track-word
+multiplexers: ``u_tracker.select_table[1]``, multiplexer selects driven by
+``inv_8`` and ``nor2_4`` cells into ``a221oi`` and ``o221ai`` cells, and the
+report unit's ``track_index`` and ``word_index`` selects. The 80 x 120 um square
+at the channel's north mouth holds 580 cells at 59% cell area with 4,160 pins
+(0.69 a square micrometre, against 0.38 in a square of the same strip 150 um
+east), mostly ``nand2``, ``nor2`` and ``inv`` cells of the up detector's
+arithmetic (``s2_sum``, ``scale_q``); 1,353 of its 1,621 markers are on met1.
+
+Markers per 10 um square rise with the pins in the square (rel10's pass-5
+report against rel11's global-route placement, which is rel10's placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins in the square
+     - squares
+     - markers per square
+   * - 30 to 39
+     - 1,855
+     - 0.50
+   * - 50 to 59
+     - 1,444
+     - 1.45
+   * - 70 to 79
+     - 766
+     - 3.29
+   * - 100 to 109
+     - 198
+     - 4.20
+   * - 120 and more
+     - 111
+     - 9.13
+
+Trial hA to pass 9
+------------------
+
+hA's global route of the last session (corner held to 35% during global
+placement, clock rule after the repairs) was routed again in one run with the
+router's passes capped at ten (``DETAILED_ROUTE_END_ITERATION = 10``, antenna
+repair after the route left out, 10 threads), so that the run ends with a
+database inside the session. It repeated its first two passes exactly
+(111,178 and 81,340) and stayed behind rel10 in every pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - hA
+     - 111,178
+     - 81,340
+     - 76,948
+     - 45,132
+     - 30,291
+     - 22,914
+     - 18,354
+     - 16,397
+     - 14,363
+     - 12,371
+   * - rel10
+     - 111,085
+     - 75,256
+     - 69,774
+     - 37,087
+     - 23,386
+     - 16,932
+     - 14,225
+     - 11,392
+     - 9,569
+     - 8,265
+
+The cap lets the router run passes 0 to 10, and pass 10 left 7,004
+violations (4,431 shorts and 2,557 spacing, 5,602 on met1), in 3 h 41 min on
+10 threads with 22 h 20 min of processor time (62%). Most of them stay in the
+same rows: 3,036 in the tracker (the squares x 800 to 850 um, y 550 um, with
+529 and 363), 2,202 in the north strip (the squares x 1,450 and 1,500 um,
+y 1,050 to 1,100 um, beside the history macro's top right corner, with 603,
+359, 291 and 204), 882 at the channel's north mouth and 732 in the south
+strip. The route's extraction, timing, fill and sign-off are below.
+
+The corner's markers fell from 4,734 to 370, but the tracker's bottom rows
+(x 700 to 950 um, y 450 to 650 um, up to 671 markers in a 50 um square), its
+top rows further west (x 350 to 500 um) and the north strip (x 1,200 to
+1,300 and 1,450 to 1,600 um) took more than that. The cells kept out of the
+corner went into the rest of the tracker's region, and the east-west routes
+that crossed the corner crossed other rows at the same height.
+
+Trials on the band's capacity
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - outcome
+   * - gA
+     - rel11's tree database; met1 adjustment 0.4 and met3 0.3 in the
+       tracker's rows level with the strips (x 330 to 945 um, y 1,000 to
+       1,181 and 452 to 650 um), so that the band's east-west routes would
+       turn into the tracker's middle rows
+     - GRT-0116: 3,720 tracks of overflow after the first route (1,210 on
+       met1, 1,224 on met2, 810 on met3, 476 on met4), wire length 5.84 m
+       against 4.98 m, met2 use up from 52% to 67%
+   * - uF
+     - no unit fences during global placement, as in route-5's flow, the
+       floorplan unchanged
+     - GRT-0116: 50,506 tracks of overflow, wire length 6.27 m; setup after
+       the tree's repair +0.006 ns
+   * - hT
+     - a 45% partial blockage over the tracker's top rows from x = 450 um to
+       the history macro; fixed fill cells in the fence were tried first and
+       had no effect (global placement leaves fixed cells inside a region out
+       of that region's density), and two such blockages over the top and
+       bottom rows stopped global placement with GPL-0301 (319% in the up
+       detector's region), since the placer counts a blockage against every
+       region
+     - global route with no overflow, setup met after the repair at global
+       route (0.000 ns) and hold +0.051 ns; not routed in detail, since hA
+       had shown that the corner's markers move to other rows
+   * - pC2
+     - pC's padded placement and tree, global route of the current flow
+     - no overflow, setup -0.385 ns (2 endpoints), hold +0.052 ns; 10 um
+       squares over 90% cell area 653 against 801 (rel11), squares with 100
+       pins or more 350 against 404. Its detailed route was stopped in pass 0
+       to free the threads for hT and gA
+
+Route-5 against the new flow
+----------------------------
+
+route-5's detailed route (flow ``973484a``) counted about half of rel10's
+violations in every pass (86,881, 58,315, 53,728, 23,930, 12,556 and 8,748 in
+passes 0 to 5) and ended at 394 after 16 passes. None of the measures read
+here explains the difference: route-5's placement had more pins (541,231
+against 519,682), more 10 um squares with 60 pins or more (3,257 against
+3,038), and more nets across the pair (546 and 390 crossing x = 1,200 um in
+the south and north strips, against 366 and 295), and its global route had
+310 tracks of overflow. It used less met3 on global routes (119,645 against
+137,937) and its first detailed pass had 6% less wire (3.69 m against
+3.91 m). The table above, applied to route-5's placement, would predict
+15,900 markers after pass 5, where it had 8,748.
+
+What follows
+------------
+
+The band's rows level with the strips carry the band's east-west routes and
+the densest logic at once. Relieving one place moved the markers to others
+(hA), keeping routes out of those rows overflowed (gA), and placement without
+fences overflowed (uF). Within this floorplan the router's load there can
+only fall with fewer nets or pins in those rows: fewer cells (the tracker
+holds about 30,000 of the 63,316 synthesized cells against 11,000 planned),
+or a floorplan in which the pair does not split the band into two strips, for
+example the pair at the band's east end with the logic in one block west of
+it. Neither was tried.
+
 Detailed route in rounds
 ------------------------
 

@@ -223,6 +223,30 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - hA route
+     - ``ea1fb63`` (hA's global route, stock route stage with the passes capped at ten and no antenna repair after it, trial, 10 threads; ``flow_route_convergence.rst``)
+     - detailed route of eleven passes (the cap counts from pass 0 to pass 10): 111,178, 81,340, 76,948, 45,132, 30,291, 22,914, 18,354, 16,397, 14,363, 12,371 and 7,004 violations (rel10: 8,265 after pass 9), 3 h 41 min; 204 antenna nets; extracted, timed in every mode at each corner alone (``flow/eco_measure.tcl``), filled and written to GDS without the ECO stage; sign-off signoff-5
+     - routed: -2.347 / -107.1 in cruise at ss (225 endpoints, ``u_report.word_index[1]`` through the tracker's track-word multiplexer to ``u_report.fifo_wr_data[2]``); approach +2.525, shift +3.588; tt and ff met in every mode
+     - routed, every mode: -0.070 at ss (1 endpoint), -0.177 at tt (20), -0.110 at ff (24)
+     - 0
+     - 7,004 router violations after pass 10
+     - 482,963 synthesized
+   * - rel11
+     - ``ea1fb63`` (flow ``d626130``, rel10's stages up to the tree taken over with unchanged input hashes, ``make grt``, 4 threads; detailed route 5 threads)
+     - global route with the clock rule after the repairs, 23 min 58 s, five antenna rounds (10 nets left), double spacing on 103 clock nets; detailed route (5 threads) 107,892, 72,346 and 67,546 violations after passes 0 to 2 (rel10: 111,085, 75,256 and 69,774)
+     - -0.297 / -0.3 after the repair at global route (4 endpoints, ``u_report.fifo_wr_data[34]``)
+     - +0.063 after the repair at global route
+     - 0
+     - not finished
+     - 482,963 synthesized
+   * - gA, uF, hT, pC2
+     - ``ea1fb63`` (trials on rel10's and rel11's databases, 3 to 5 threads; ``flow_route_convergence.rst``)
+     - gA: fewer met1 and met3 tracks in the tracker's rows level with the strips; uF: no unit fences; hT: 45% blockage over the tracker's top rows; pC2: pC's padded placement with the current global route
+     - hT 0.000, pC2 -0.385 after the repair at global route; uF +0.006 after the tree's repair
+     - hT +0.051, pC2 +0.052
+     - gA 3,720 and uF 50,506 tracks (GRT-0116); hT and pC2 0
+     - not run (pC2 stopped in pass 0)
+     - 482,963 synthesized
    * - hA
      - ``ea1fb63`` (current flow with a 35% partial placement blockage at the tracker's corner during global placement, trial, 8 threads; ``flow_route_convergence.rst``)
      - placement, tree, global route (first try stopped on GRT-0183; again with the clock rule after the repairs, 14 min 34 s, 12 antenna nets left); detailed route in the trial rounds of three passes, 111,178 and 81,340 violations after passes 0 and 1 (rel10: 111,085 and 75,256), still running at the landing
