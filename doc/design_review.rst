@@ -342,12 +342,12 @@ The redesigned floorplan and tree were read again before their first detailed ro
      - Skew at ss was 0.767 ns on rel6 (trial 19) against 0.6 ns, and the nominal spread that the derates leave was not written down.
      - serious
      - The early and late ends came from an uneven cut of the ungated tree into sectors (12, 3, 1, 7, 6 and 5 branch buffers), which the balance could not offset with clkbuf_4 to clkbuf_16. The cut now compares both positions beside the load crossing, and the balance only slows cells toward the latest sink, with clkbuf_1 and the clock delay buffers on every level. The specification gives the 0.38 ns nominal spread that the derates leave. rel8 was built with the earlier hooks, whose tree gives 0.598 ns at ss on its placement.
-     - trial 24 on rel8's placement: 0.454 ns at ss (0.247 ns without derates), 0.275 ns at tt, 0.215 ns at ff; rel9 builds this tree; routed figure open
+     - trial 24 on rel8's placement: 0.454 ns at ss (0.247 ns without derates), 0.275 ns at tt, 0.215 ns at ff. Open on the routed layout: trial hA, with 7,004 router violations left, reads 1.501 ns at ss, 0.883 ns at tt and 0.550 ns at ff (own check on signoff-5b's parasitics)
    * - RF-4
      - The latest sink was 39 ps inside the 3.5 ns insertion limit on placement estimates, with no routed figure.
      - minor
-     - Open: compare the estimate with the extracted delay of the trunk, root and branch nets on the first routed layout.
-     - the routed layout of rel8
+     - Open. On trial hA's routed layout the insertion delay reads 4.344 ns at ss in approach, about 1 ns over the estimate at the trial tree (3.297 ns on trial 24), on a layout whose router violations lengthen some clock nets. The trial tree's margin has to hold that difference once a layout routes clean.
+     - hA route, own check insertion_delay on signoff-5b's parasitics
    * - RF-5
      - Every clock net lost its non-default rule before global routing.
      - minor
@@ -362,12 +362,12 @@ The redesigned floorplan and tree were read again before their first detailed ro
      - The tree's repair uses the cruise constraints only, so hold in approach and shift and at each corner alone is not repaired before sign-off.
      - serious
      - Open. The ECO stage repairs hold with all three corners loaded on the flow's constraints and times every mode at each corner alone afterwards. Reading the three mode files in one session failed (ORD-2018, and zero delays with OpenSTA's scenes), so each mode is checked but not repaired on its own file.
-     - ``flow_eco.rst``
+     - ``flow_eco.rst``; on hA's routed layout, each mode at each corner alone, hold is -0.087 ns at ss, -0.189 ns at tt and -0.118 ns at ff in every mode (signoff-5b)
    * - RF-8
      - Review rows AR-1, AR-2, AR-7, AR-8 and AR-9 wait for a routed layout.
      - minor
-     - Open.
-     - the routed layout of rel8
+     - Partly closed on trial hA's routed layout (7,004 router violations left). AR-9: the final netlist with the tree's gate copies passes the sign-off's equivalence check. AR-8: standby power of the standard cells is 4.33 mW at tt against route-5's 3.30 mW, about the 1 mW more expected. AR-1: the strips hold 2,934 of the 7,004 markers and the tracker's rows level with them 3,036 more. AR-2 and AR-7 were not read on it.
+     - hA route, signoff-5b
    * - RF-9
      - The same tree on fpE ended its setup repair at -0.896 ns in one trial and -0.471 ns in another.
      - minor
@@ -388,3 +388,18 @@ The redesigned floorplan and tree were read again before their first detailed ro
      - serious
      - Every rule comes off before the global route, and the double spacing goes on in a hook after the repairs and antenna rounds (``flow/route_clock_rule.tcl``). hA's stage then ran to its end in 14 min 34 s with no overflow, and its repair of slew and capacitance took 75 s against 841 s.
      - trials pC, pR and hA (``flow_route_convergence.rst``)
+   * - RF-13
+     - The buffers of the reset and scan-enable trees drove nets of their own name, which is not legal Verilog: on trial hA's final netlist Yosys stopped the sign-off's netlist checks and Icarus the rate-switch builds, on 611 names.
+     - serious
+     - ``flow/reset_tree.tcl`` names each net after its buffer with ``_net`` added. With hA's nets so renamed, Icarus built the netlist and the sign-off's structure, crossings, equiv, rtl, gatesim and parasitics checks passed.
+     - hA route, signoff-5 and signoff-5b
+   * - RF-14
+     - The sign-off holds the clock-pin slew of registers to 150 ps at tt; the tree's own checks hold every tree pin to the SDC's 0.75 ns at ss only, and on hA's routed layout 5,167 of 9,604 register clock pins read up to 433.4 ps at tt.
+     - serious
+     - Open. The tree itself misses it, not the routing: on rel11's global route, with global-route parasitics at tt, 6,152 of 10,048 register clock pins read over 150 ps (worst 435.6 ps at ``u_tracker.amp_s[5]``). The leaves of the top-down tree drive too much load for the limit, and the trial tree has to judge it too.
+     - hA route, signoff-5b (check clocks); rel11's global route (scratch timing script)
+   * - RF-15
+     - The worst routed setup path (-2.366 ns in cruise at ss on hA) crosses the die four times, between the report unit's word index at the east end and the tracker's multiplexer at the west, because the select decoding is split between the two units.
+     - serious
+     - Open. Trial rS put the report unit at the west end again, as before rel6: setup after the repair at global route fell to -2.798 ns (rel11: -0.297 ns), again into ``u_report.fifo_wr_data``, since the report unit also decides each word from the host FIFO's space and ready at the east end. The unit stays at the east end; the path needs a register between the tracker's multiplexer and the report unit (an RTL change).
+     - hA route, trial rS (``flow_route_convergence.rst``)

@@ -404,7 +404,7 @@ same rows: 3,036 in the tracker (the squares x 800 to 850 um, y 550 um, with
 529 and 363), 2,202 in the north strip (the squares x 1,450 and 1,500 um,
 y 1,050 to 1,100 um, beside the history macro's top right corner, with 603,
 359, 291 and 204), 882 at the channel's north mouth and 732 in the south
-strip. The route's extraction, timing, fill and sign-off are below.
+strip. The route's extraction, timing, fill and sign-off follow below.
 
 The corner's markers fell from 4,734 to 370, but the tracker's bottom rows
 (x 700 to 950 um, y 450 to 650 um, up to 671 markers in a 50 um square), its
@@ -480,6 +480,123 @@ holds about 30,000 of the 63,316 synthesized cells against 11,000 planned),
 or a floorplan in which the pair does not split the band into two strips, for
 example the pair at the band's east end with the logic in one block west of
 it. Neither was tried.
+
+Sign-off of hA's routed layout (signoff-5)
+------------------------------------------
+
+hA's routed database went on without the ECO stage: extraction of each corner
+(``flow/eco_extract.tcl``), timing in every mode at each corner alone
+(``flow/eco_measure.tcl``), fill cells and GDS (the final stage's targets), the
+sign-off command and the own checks, in hA's clone (flow of ``011277b`` with
+hA's placement blockage and the route stage of ``d626130``).
+
+The first sign-off command stopped in every check that reads the final
+netlist (rtl, structure, crossings, equiv, gatesim, power, ir) and the
+rate-switch builds: the buffers of the reset and scan-enable trees drive nets
+of their own name, and a net and an instance of one name in one module is not
+legal Verilog::
+
+   ERROR: Cannot add cell `\core_reset_tree_1_0' because a signal with the
+   same name was already created at .../final.v:53539.7-53539.26!
+
+Icarus stopped on all 611 such names. Its parasitics check also found 610 nets
+without parasitics, the same nets. ``flow/reset_tree.tcl`` now names each net
+after its buffer with ``_net`` added. A netlist written from hA's final
+database with the nets so renamed compiled in Icarus with no error, where the
+original gave 611. The renamed database (same wires and cells) then went
+through the checks that the names had stopped (signoff-5b, ``--only``) and the
+own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - hA's routed layout (7,004 router violations left)
+   * - routing
+     - 1,875 met1 and 513 met2 spacing markers, shorts, 9 mcon cut spacing
+   * - drc
+     - 1,273 m1.2, 349 m2.2, 41 m1.7, 32 m1.1, 9 ct.2 and more
+   * - lvs
+     - 262 shorts, some to VDD and VSS through tap cells
+   * - antenna
+     - 204 nets (worst ratio 2,315 against 400, met3); the route ran no
+       antenna repair after it
+   * - structure, crossings, equiv, rtl, gatesim, parasitics
+     - pass (signoff-5b); equiv with the tree's gate copies (review row AR-9)
+   * - power, ir
+     - pass: 138.38 mW, static drop within the limit
+   * - slack, setup
+     - cruise at ss -2.366 ns (223 of 20,034 endpoints, TNS -108.3),
+       ``u_report.word_index[1]`` through the tracker's track-word
+       multiplexer to ``u_report.fifo_wr_data[2]``; approach +2.525 ns and
+       shift +3.588 ns at ss; tt and ff met
+   * - slack, hold, every mode
+     - -0.087 ns at ss (2 endpoints), -0.189 ns at tt (21), -0.118 ns at ff
+       (24), worst ``u_cfar_dn.u_div.rem_in[0]`` to the scan input of
+       ``u_avg.cap_dn_b[27]``
+   * - electrical
+     - 635 pins over the 0.75 ns slew limit at ss (worst 2.235 ns at
+       ``wire1264/A``), 1 over its capacitance limit
+   * - clocks
+     - port skew passes; clock-pin slew at tt 433.4 ps against the sign-off's
+       150 ps, on 5,167 of 9,604 register clock pins (route-5's tree:
+       135.8 ps)
+   * - clock skew (own check)
+     - 1.501 ns at ss with derates below the common point (1.241 ns without),
+       0.883 ns at tt, 0.550 ns at ff, limit 0.6 ns; from
+       ``u_ingest.fr_data[8]`` to ``u_cfar_dn.u_div.tag_q[68]``
+   * - insertion delay (own check)
+     - 4.344 ns at ss in approach with the late derate (limit 3.5 ns), against
+       3.297 ns on placement parasitics (trial 24)
+   * - clock-path slew (own check)
+     - 1.593 ns at ``clk_branch_avg_8/A`` at ss, 17 of 11,624 pins over
+       0.75 ns
+   * - scan shift, reset X check
+     - pass on the renamed final netlist
+   * - utilization
+     - starting 40.85% against 44.0% within 0.5 points (the current
+       floorplan's outline was fixed at freeze with corridors since dropped),
+       final 56.33%
+
+The tree's figures rest on a layout with 7,004 router violations, whose
+detours lengthen some clock nets, so they bound the routed tree from above
+rather than measure it. Two results stand regardless. The estimate at the
+trial tree was about 1 ns short of the extracted insertion delay (review row
+RF-4), and the tree's leaves miss the sign-off's 150 ps clock-pin slew at tt
+by a factor of three, which neither the trial tree's checks (0.75 ns at ss)
+nor the project's own clock-slew check judge. The tree alone misses it: on
+rel11's global route, with global-route parasitics at tt (a scratch timing
+session on ``5_1_grt.odb`` with the cruise constraints), 6,152 of 10,048
+register clock pins read over 150 ps, worst 435.6 ps at ``u_tracker.amp_s[5]``.
+
+The worst setup path crosses the die four times. It starts at the report
+unit's word index at the east end (x = 2,056 um), goes west to a ``nor2_8`` at
+x = 443 um, east again to a ``nand2_8`` at x = 2,046 um, west to the
+tracker's ``o221ai_4`` multiplexer cell at x = 332 um, and back east to
+``u_report.fifo_wr_data[2]``: 30 stages, 24 of them repair buffers. The select
+decoding is split between the report unit, which the floorplan puts at the
+east end, and the tracker at the west. The same selects carry the slew buffers
+whose nets hold most of the tracker's top-row markers.
+
+Trial rS put the report unit back at the west end with the tracker (the unit
+assignment of trial fpE; the host logic alone at the east end, 41,702 um2 of
+cells there, 101,376 um2 at the west end), with the current flow otherwise
+(3 to 4 threads). Setup after the tree's repair read -0.903 ns on 56
+endpoints, and after the repair at global route -2.798 ns on 64 endpoints
+(TNS -28.4), worst again into ``u_report.fifo_wr_data[27]``, with no
+overflow and hold +0.051 ns; rel11 read -0.297 ns there. The report unit
+decides each word from the host FIFO's space and ready signals as well as
+from the tracker's words, so one side of the die or the other is always a
+crossing away. It stays at the east end; the path needs a register between
+the tracker's multiplexer and the report unit, which is an RTL change.
+
+Rate-switch simulations on hA's routed layout (own checks on signoff-5b's
+netlist and SDF): at ff the shortest ``clk_core`` phases are 5.780 ns high
+and 5.794 ns low and all 7 rate changes resumed within 64 cycles (pass). At
+ss the phases are 5.782 and 5.792 ns and every rate change resumed, but the
+bench stopped on the ``clk_scan`` path's fall-minus-rise delay, -77.0 ps
+against 60 ps (fail), which the own clock_edges check reads as -106.0 ps in
+shift at ss.
 
 Detailed route in rounds
 ------------------------

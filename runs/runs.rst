@@ -223,6 +223,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - signoff-5, signoff-5b
+     - ``ea1fb63`` (hA's routed layout, filled and written to GDS without the ECO stage; 5b after the tree nets were renamed as ``flow/reset_tree.tcl`` of ``8d1a907`` names them, ``--only`` the checks that read the netlist; ``flow_route_convergence.rst``)
+     - sign-off command and own checks: SIGNOFF FAIL; open routing, antenna, drc, lvs, slack, clocks, electrical; record fails against route-5's figures; clock_skew, clock_slew, insertion_delay, clock_edges and utilization fail; scan_shift, reset_xcheck, power_ratio (7.10%) and rate_switch_ff pass; rate_switch_ss fails on the ``clk_scan`` fall-minus-rise delay (-77.0 ps against 60 ps), its phases (5.782 and 5.792 ns) and recoveries within the limits
+     - -2.366 / -108.3 in cruise at ss (223 endpoints); approach and shift met
+     - -0.087 (ss), -0.189 (tt), -0.118 (ff), every mode
+     - 0
+     - 7,004 router violations; 1,273 m1.2, 349 m2.2 and more DRC markers; 262 LVS shorts; 204 antenna nets
+     - 482,963 synthesized
    * - hA route
      - ``ea1fb63`` (hA's global route, stock route stage with the passes capped at ten and no antenna repair after it, trial, 10 threads; ``flow_route_convergence.rst``)
      - detailed route of eleven passes (the cap counts from pass 0 to pass 10): 111,178, 81,340, 76,948, 45,132, 30,291, 22,914, 18,354, 16,397, 14,363, 12,371 and 7,004 violations (rel10: 8,265 after pass 9), 3 h 41 min; 204 antenna nets; extracted, timed in every mode at each corner alone (``flow/eco_measure.tcl``), filled and written to GDS without the ECO stage; sign-off signoff-5
@@ -233,7 +241,7 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 482,963 synthesized
    * - rel11
      - ``ea1fb63`` (flow ``d626130``, rel10's stages up to the tree taken over with unchanged input hashes, ``make grt``, 4 threads; detailed route 5 threads)
-     - global route with the clock rule after the repairs, 23 min 58 s, five antenna rounds (10 nets left), double spacing on 103 clock nets; detailed route (5 threads) 107,892, 72,346 and 67,546 violations after passes 0 to 2 (rel10: 111,085, 75,256 and 69,774)
+     - global route with the clock rule after the repairs, 23 min 58 s, five antenna rounds (10 nets left), double spacing on 103 clock nets; detailed route (5 threads) 107,892, 72,346, 67,546 and 35,184 violations after passes 0 to 3 (rel10: 111,085, 75,256, 69,774 and 37,087), stopped in pass 4 to free threads
      - -0.297 / -0.3 after the repair at global route (4 endpoints, ``u_report.fifo_wr_data[34]``)
      - +0.063 after the repair at global route
      - 0
@@ -241,10 +249,10 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 482,963 synthesized
    * - gA, uF, hT, pC2
      - ``ea1fb63`` (trials on rel10's and rel11's databases, 3 to 5 threads; ``flow_route_convergence.rst``)
-     - gA: fewer met1 and met3 tracks in the tracker's rows level with the strips; uF: no unit fences; hT: 45% blockage over the tracker's top rows; pC2: pC's padded placement with the current global route
-     - hT 0.000, pC2 -0.385 after the repair at global route; uF +0.006 after the tree's repair
-     - hT +0.051, pC2 +0.052
-     - gA 3,720 and uF 50,506 tracks (GRT-0116); hT and pC2 0
+     - gA: fewer met1 and met3 tracks in the tracker's rows level with the strips; uF: no unit fences; hT: 45% blockage over the tracker's top rows; pC2: pC's padded placement with the current global route; rS: the report unit at the west end
+     - hT 0.000, pC2 -0.385, rS -2.798 (64 endpoints) after the repair at global route; uF +0.006 after the tree's repair
+     - hT +0.051, pC2 +0.052, rS +0.051
+     - gA 3,720 and uF 50,506 tracks (GRT-0116); hT, pC2 and rS 0
      - not run (pC2 stopped in pass 0)
      - 482,963 synthesized
    * - hA
