@@ -396,7 +396,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-14
      - The sign-off holds the clock-pin slew of registers to 150 ps at tt; the tree's own checks hold every tree pin to the SDC's 0.75 ns at ss only, and on hA's routed layout 5,167 of 9,604 register clock pins read up to 433.4 ps at tt.
      - serious
-     - Open. The tree itself misses it, not the routing: on rel11's global route, with global-route parasitics at tt, 6,152 of 10,048 register clock pins read over 150 ps (worst 435.6 ps at ``u_tracker.amp_s[5]``). The leaves of the top-down tree drive too much load for the limit, and the trial tree has to judge it too.
+     - Open. The tree itself misses it, not the routing: on rel11's global route, with global-route parasitics at tt, 6,152 of 10,048 register clock pins read over 150 ps (worst 435.6 ps at ``u_tracker.amp_s[5]``). The leaf clusters of about 19 registers miss it even on ``clkbuf_8`` (225 ps), and the balance step's ``clkbuf_4`` and ``clkbuf_2`` leaves reach 325 and 436 ps; the gate copies (5.7 registers each) meet it. Smaller clusters and balance delay above the leaves are the next step, and the trial tree has to judge the limit too.
      - hA route, signoff-5b (check clocks); rel11's global route (scratch timing script)
    * - RF-15
      - The worst routed setup path (-2.366 ns in cruise at ss on hA) crosses the die four times, between the report unit's word index at the east end and the tracker's multiplexer at the west, because the select decoding is split between the two units.

@@ -568,6 +568,53 @@ nor the project's own clock-slew check judge. The tree alone misses it: on
 rel11's global route, with global-route parasitics at tt (a scratch timing
 session on ``5_1_grt.odb`` with the cruise constraints), 6,152 of 10,048
 register clock pins read over 150 ps, worst 435.6 ps at ``u_tracker.amp_s[5]``.
+By the cell that drives them (same session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf driver
+     - drivers
+     - register clock pins
+     - mean fanout
+     - worst slew at tt
+     - drivers over 150 ps
+   * - ``sdlclkp_4`` (gate copies)
+     - 439
+     - 2,510
+     - 5.7
+     - 146 ps
+     - 0
+   * - ``clkbuf_16``
+     - 30
+     - 388
+     - 12.9
+     - 263 ps
+     - 1
+   * - ``clkbuf_8``
+     - 225
+     - 4,392
+     - 19.5
+     - 225 ps
+     - 165
+   * - ``clkbuf_4``
+     - 128
+     - 2,420
+     - 18.9
+     - 325 ps
+     - 124
+   * - ``clkbuf_2``
+     - 25
+     - 334
+     - 13.4
+     - 436 ps
+     - 25
+
+The leaf clusters of about 19 registers are too large for 150 ps even on
+``clkbuf_8``, and the balance step's smaller leaf buffers (``clkbuf_4`` and
+``clkbuf_2``, which slow the early sectors) make it worse. Smaller clusters,
+and balance delay kept above the leaves, are the next step for the tree; not
+tried.
 
 The worst setup path crosses the die four times. It starts at the report
 unit's word index at the east end (x = 2,056 um), goes west to a ``nor2_8`` at
