@@ -16,9 +16,9 @@ Figures come from the runs in `runs/runs.rst`. The sign-off figures are those of
 
 | target | limit | signoff-4 (flow `973484a`) | new flow, before detailed routing | trial hA routed, 7,004 router violations left (signoff-5, 5b) |
 | --- | --- | --- | --- | --- |
-| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | after the repair at global route: -0.370 ns on 19 endpoints (rel10b, current flow); -0.014 ns on 1 (rel9) and -0.206 ns on 5 (rel8), placed without the reset trees | -2.366 ns on 223 endpoints |
+| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | after the repair at global route: -0.297 ns on 4 endpoints (rel11, current flow), -0.370 ns on 19 (rel10b); -0.014 ns on 1 (rel9) and -0.206 ns on 5 (rel8), placed without the reset trees | -2.366 ns on 223 endpoints |
 | setup, approach and shift, ss | slack >= 0 | met (+2.490 and +3.496 ns) | not measured | met (+2.525 and +3.588 ns) |
-| hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | +0.051 ns after the repair at global route (rel9, rel10b; cruise, both corners loaded); other modes and each corner alone not measured | -0.087 ns at ss (2), -0.189 ns at tt (21), -0.118 ns at ff (24), every mode |
+| hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | +0.063 ns after the repair at global route (rel11), +0.051 ns (rel9, rel10b; cruise, both corners loaded); other modes and each corner alone not measured | -0.087 ns at ss (2), -0.189 ns at tt (21), -0.118 ns at ff (24), every mode |
 | clk_core skew, cruise and approach, every corner | 0.6 ns | 2.644 ns (approach, ss, derates over the whole path) | current flow (rel10): 0.430 ns at ss, 0.260 ns at tt, 0.196 ns at ff; rel8's tree: 0.598, 0.359 and 0.252 ns; derates below the common point | 1.501 ns at ss, 0.883 ns at tt, 0.550 ns at ff |
 | insertion delay, port to sinks, derated | 3.5 ns | 6.736 ns at ss (approach), 3.758 ns at tt | 3.291 ns (cruise) and 3.324 ns (approach) at ss (rel10); 3.335 and 3.368 ns (rel8) | 4.344 ns at ss (approach) |
 | clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 0.668 ns at ss (rel10), 0.677 ns (rel8), no pin over | 1.593 ns at ss on 17 pins; sign-off's clock-pin slew at tt 433.4 ps against 150 ps on 5,167 pins |
