@@ -132,7 +132,15 @@ dict for {unit boxes} $regions {
   dict set groups $unit [odb::dbGroup_create $region trk_$unit]
   dict set area $unit 0
 }
+# The report unit's one-hot track select joins no region: it drives the track
+# multiplexer beside the tracker's registers, and fenced with the report unit
+# at the east end its nets crossed the die twice in one cycle
+set free 0
 dict for {name unit} $labels {
+  if {[string match {u_report.track_sel*} $name]} {
+    incr free
+    continue
+  }
   if {$unit eq "u_detlist"} {
     set unit $list_group
   }
@@ -149,6 +157,7 @@ dict for {name unit} $labels {
   set master [$inst getMaster]
   dict set area $unit [expr {[dict get $area $unit] + [$master getWidth] * double([$master getHeight])}]
 }
+puts "place_units: $free cells of the track select in no region"
 dict for {unit boxes} $regions {
   set size 0
   foreach box $boxes {

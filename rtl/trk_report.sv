@@ -66,6 +66,7 @@ module trk_report (
   // Report writer
   logic        report_active;
   logic [3:0]  word_index;
+  logic [7:0]  track_sel;
 
   // Decode the request at the head
   logic [3:0]  head_space;
@@ -274,39 +275,73 @@ module trk_report (
   logic [63:0] pair_head;
   logic [63:0] pair_loops;
   logic [63:0] pair_word;
-  logic [2:0]  track_index;
   logic [63:0] answer_word;
+  logic [62:0] track_sel_word;
 
   assign pair_head = {1'b1, 3'd1, 4'd9, scan_seq, scan_band, up_count, dn_count,
                       lead_id & {3{lead_valid}}, lead_valid, lead_hit && lead_valid,
                       4'd0, 7'd0, over_count};
   assign pair_loops  = {8'd0, slope_word, gain_word, scan_slope};
-  assign track_index = 3'(word_index - 4'd2);
+
+  // Words 2 to 9 carry the tracks, selected by a one-hot copy of the word index
+  // (track_sel, below) so that the multiplexer beside the tracker's registers
+  // need not wait for the word index at this unit's end of the die
+  always_comb begin
+    track_sel_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      track_sel_word |= track_word[i][62:0] & {63{track_sel[i]}};
+    end
+  end
 
   always_comb begin
     case (word_index)
       4'd0:    pair_word = pair_head;
       4'd1:    pair_word = pair_loops;
-      default: pair_word = {1'b0, track_word[track_index][62:0]};
+      default: pair_word = {1'b0, track_sel_word};
     endcase
   end
 
   assign answer_word = {1'b1, 3'd2, 4'd0, head_space, head_addr, 8'd0, head_data};
 
   // Write one word per cycle and abandon a report when the FIFO enters reset
+  logic       report_active_next;
+  logic [3:0] word_index_next;
+
+  always_comb begin
+    report_active_next = report_active;
+    word_index_next    = word_index;
+    if (report_active && !fifo_wr_ready) begin
+      report_active_next = 1'b0;
+      word_index_next    = '0;
+    end else if (pair_next && (word_index == PAIR_LAST)) begin
+      report_active_next = 1'b0;
+      word_index_next    = '0;
+    end else if (pair_next || pair_start) begin
+      report_active_next = 1'b1;
+      word_index_next    = word_index + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_active <= 1'b0;
       word_index    <= '0;
-    end else if (report_active && !fifo_wr_ready) begin
-      report_active <= 1'b0;
-      word_index    <= '0;
-    end else if (pair_next && (word_index == PAIR_LAST)) begin
-      report_active <= 1'b0;
-      word_index    <= '0;
-    end else if (pair_next || pair_start) begin
-      report_active <= 1'b1;
-      word_index    <= word_index + 4'd1;
+    end else begin
+      report_active <= report_active_next;
+      word_index    <= word_index_next;
+    end
+  end
+
+  // One-hot copy of the word index: track_sel[i] is set while word_index is
+  // i + 2, in every cycle. It is registered from the next word index, so that
+  // placement can put it beside the track multiplexer, away from word_index.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_sel <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        track_sel[i] <= (word_index_next == 4'(i + 2));
+      end
     end
   end
 

@@ -225,6 +225,20 @@ module trk_report_tb;
     rb_valid_q = 1'b0;
   endtask
 
+  // The one-hot track select is a registered copy of the word index: bit i is
+  // set exactly while the word index is i + 2, so that the track multiplexer may
+  // be placed away from the word index without a change of any word
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        if (dut.track_sel[i] !== (dut.word_index == 4'(i + 2))) begin
+          fail($sformatf("track select %08b at word index %0d", dut.track_sel, dut.word_index));
+          break;
+        end
+      end
+    end
+  end
+
   // Check each edge's decisions, seen at the following edge
   always @(posedge clk) begin
     logic pair_start;
