@@ -401,7 +401,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-15
      - The worst routed setup path (-2.366 ns in cruise at ss on hA) crosses the die four times, between the report unit's word index at the east end and the tracker's multiplexer at the west, because the select decoding is split between the two units.
      - serious
-     - Open. Trial rS put the report unit at the west end again, as before rel6: setup after the repair at global route fell to -2.798 ns (rel11: -0.297 ns), again into ``u_report.fifo_wr_data``, since the report unit also decides each word from the host FIFO's space and ready at the east end. The unit stays at the east end; the path needs a register between the tracker's multiplexer and the report unit (an RTL change).
+     - Trial rS put the report unit at the west end again, as before rel6: setup after the repair at global route fell to -2.798 ns (rel11: -0.297 ns), again into ``u_report.fifo_wr_data``, since the report unit also decides each word from the host FIFO's space and ready at the east end. The unit stays at the east end. On cRw36's routed layout the path from ``u_report.word_index[0]`` ran east, west to the multiplexer at x = 519 um and back to x = 2,073 um (-1.364 ns at ss in cruise). The report unit now selects the track word with ``track_sel``, a one-hot register loaded from the next word index, which equals the decoded word index in every cycle (the report unit bench checks it each cycle and fails when the copy lags by one cycle), and placement leaves those 8 registers out of the unit regions so that they sit beside the multiplexer: the path crosses the die once.
      - hA route, trial rS (``flow_route_convergence.rst``)
    * - RF-16
      - The floorplan of the unit fences dropped the routing corridors along the list and history macros, for which the outline was sized at freeze. Starting utilization fell to 40.85% against 44.0% within 0.5 points, and every detailed route of that floorplan converged about half as fast as route-5's, which had them, although route-5 had more pins and more nets across the pair.

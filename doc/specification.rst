@@ -276,6 +276,9 @@ Timing-critical paths
    * - clock mux phases
      - 60 ps fall-minus-rise, port to ``clk_core``
      - matched NAND2 pairs
+   * - pair report track words, tracker registers to the host FIFO's write data
+     - one cycle, across the die once
+     - the report unit's one-hot track select, a registered copy of its word index taken from the next index, is placed beside the track multiplexer (no placement region); the word index itself stays at the east end with the FIFO's space and ready
    * - clock insertion
      - 3.5 ns at ss with the late derate (3.47 ns budgeted)
      - muxes next to the ports, one-stage trunk, gates at the root, five cells to every sink, balance by sizing

@@ -6,11 +6,15 @@ source flow/cell_padding.tcl
 # Heavier reservations of 0.3, 0.3, 0.1 and 0.1 left the strips beside the list
 # and history macros short of tracks before the routing corridors, and the
 # router then sent 134 nets over the macros (run record "Routes over the
-# macros"). With the corridors, 0.4 on met1 moves a sixth of its global routes
-# to met3 with no overflow, and the detailed route's passes 0 to 5 left 16,010
-# violations against 22,633 at 0.15 on the same placement (trials cE and
-# cRw36, run record "Detailed route convergence on the new floorplan").
-set_global_routing_layer_adjustment met1 0.4
+# macros"). With the corridors, 0.4 on met1 moved a sixth of its global routes
+# to met3 with no overflow on cRw36's placement, and the detailed route's
+# passes 0 to 5 left 16,010 violations against 22,633 at 0.15 (trials cE and
+# cRw36, run record "Detailed route convergence on the new floorplan"). On the
+# placements since then it overflowed: by 1,418 tracks with the detection list
+# above the pair (trial A) and by 425 with it east of the pair (trial B), and
+# at 0.3 the route after the slew repair did not end in 10 minutes (trial
+# B30), where 0.15 took 29 seconds with no overflow (trial B15).
+set_global_routing_layer_adjustment met1 0.15
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0

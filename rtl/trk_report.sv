@@ -53,6 +53,7 @@ module trk_report (
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
+  logic [2:0]  queue_count_next;
 
   // Memory read of the request at the head
   logic        read_busy;
@@ -66,7 +67,7 @@ module trk_report (
   // Report writer
   logic        report_active;
   logic [3:0]  word_index;
-  logic [7:0]  track_sel;
+  logic [9:0]  word_sel;
 
   // Decode the request at the head
   logic [3:0]  head_space;
@@ -174,11 +175,28 @@ module trk_report (
       if (answer_take) begin
         queue_head <= queue_head + 2'd1;
       end
-      if (queue_push && !answer_take) begin
-        queue_count <= queue_count + 3'd1;
-      end else if (!queue_push && answer_take) begin
-        queue_count <= queue_count - 3'd1;
-      end
+      queue_count <= queue_count_next;
+    end
+  end
+
+  always_comb begin
+    queue_count_next = queue_count;
+    if (queue_push && !answer_take) begin
+      queue_count_next = queue_count + 3'd1;
+    end else if (!queue_push && answer_take) begin
+      queue_count_next = queue_count - 3'd1;
+    end
+  end
+
+  // Registered copy of the queue's occupancy for the standby clock enables at
+  // the west end of the die: rb_pending equals head_valid in every cycle. From
+  // the count itself, synthesis merged the count's decode into the enables'
+  // terms from the west end, and the path crossed the die twice.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_pending <= 1'b0;
+    end else begin
+      rb_pending <= (queue_count_next != 3'd0);
     end
   end
 
@@ -203,8 +221,6 @@ module trk_report (
       rb_drop_count <= rb_drop_count + 16'd1;
     end
   end
-
-  assign rb_pending = head_valid;
 
   // Read the list or the history for the request at the head
   logic       read_issue;
@@ -276,29 +292,22 @@ module trk_report (
   logic [63:0] pair_loops;
   logic [63:0] pair_word;
   logic [63:0] answer_word;
-  logic [62:0] track_sel_word;
 
   assign pair_head = {1'b1, 3'd1, 4'd9, scan_seq, scan_band, up_count, dn_count,
                       lead_id & {3{lead_valid}}, lead_valid, lead_hit && lead_valid,
                       4'd0, 7'd0, over_count};
   assign pair_loops  = {8'd0, slope_word, gain_word, scan_slope};
 
-  // Words 2 to 9 carry the tracks, selected by a one-hot copy of the word index
-  // (track_sel, below) so that the multiplexer beside the tracker's registers
-  // need not wait for the word index at this unit's end of the die
+  // Word 0 is the head, word 1 the loops and words 2 to 9 the tracks. Every
+  // word's data comes from units at the west end of the die, and the word
+  // index from this unit at the east end, so the words are selected by a
+  // one-hot copy of the word index (word_sel, below), which placement can put
+  // beside the multiplexer, and not by the index itself.
   always_comb begin
-    track_sel_word = '0;
+    pair_word = (pair_head & {64{word_sel[0]}}) | (pair_loops & {64{word_sel[1]}});
     for (int i = 0; i < 8; i++) begin
-      track_sel_word |= track_word[i][62:0] & {63{track_sel[i]}};
+      pair_word |= {1'b0, track_word[i][62:0]} & {64{word_sel[i + 2]}};
     end
-  end
-
-  always_comb begin
-    case (word_index)
-      4'd0:    pair_word = pair_head;
-      4'd1:    pair_word = pair_loops;
-      default: pair_word = {1'b0, track_sel_word};
-    endcase
   end
 
   assign answer_word = {1'b1, 3'd2, 4'd0, head_space, head_addr, 8'd0, head_data};
@@ -332,15 +341,15 @@ module trk_report (
     end
   end
 
-  // One-hot copy of the word index: track_sel[i] is set while word_index is
-  // i + 2, in every cycle. It is registered from the next word index, so that
-  // placement can put it beside the track multiplexer, away from word_index.
+  // One-hot copy of the word index: word_sel[i] is set while word_index is i,
+  // in every cycle. It is registered from the next word index, so that
+  // placement can put it beside the word multiplexer, away from word_index.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      track_sel <= '0;
+      word_sel <= 10'd1;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        track_sel[i] <= (word_index_next == 4'(i + 2));
+      for (int i = 0; i < 10; i++) begin
+        word_sel[i] <= (word_index_next == 4'(i));
       end
     end
   end

@@ -225,16 +225,20 @@ module trk_report_tb;
     rb_valid_q = 1'b0;
   endtask
 
-  // The one-hot track select is a registered copy of the word index: bit i is
-  // set exactly while the word index is i + 2, so that the track multiplexer may
-  // be placed away from the word index without a change of any word
+  // The one-hot word select is a registered copy of the word index: bit i is
+  // set exactly while the word index is i, so that the word multiplexer may be
+  // placed away from the word index without a change of any word. The pending
+  // flag is a registered copy of the queue's occupancy in the same way.
   always @(negedge clk) begin
     if (rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        if (dut.track_sel[i] !== (dut.word_index == 4'(i + 2))) begin
-          fail($sformatf("track select %08b at word index %0d", dut.track_sel, dut.word_index));
+      for (int i = 0; i < 10; i++) begin
+        if (dut.word_sel[i] !== (dut.word_index == 4'(i))) begin
+          fail($sformatf("word select %010b at word index %0d", dut.word_sel, dut.word_index));
           break;
         end
+      end
+      if (rb_pending !== (dut.queue_count != 3'd0)) begin
+        fail($sformatf("rb_pending %0b with %0d requests queued", rb_pending, dut.queue_count));
       end
     end
   end
