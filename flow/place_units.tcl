@@ -143,6 +143,13 @@ dict for {name unit} $labels {
     incr free
     continue
   }
+  # The report FIFO's reset synchronizers, one of them on the host clock, join
+  # the host logic that they reset: at the west end with the other clock cells
+  # (trial cRw36) the host clock's root net to their branch buffer ran 1.9 mm,
+  # and its slew reached 0.989 ns at ss against 0.75 ns
+  if {[string match {u_clocks.u_rst_rd.*} $name] || [string match {u_clocks.u_rst_wr.*} $name]} {
+    set unit east_end
+  }
   if {$unit in {u_host u_report u_detlist}} {
     set unit east_end
   } elseif {![dict exists $groups $unit]} {
