@@ -276,9 +276,12 @@ Timing-critical paths
    * - clock mux phases
      - 60 ps fall-minus-rise, port to ``clk_core``
      - matched NAND2 pairs
-   * - pair report track words, tracker registers to the host FIFO's write data
+   * - pair report words, tracker and loop registers to the host FIFO's write data
      - one cycle, across the die once
-     - the report unit's one-hot track select, a registered copy of its word index taken from the next index, is placed beside the track multiplexer (no placement region); the word index itself stays at the east end with the FIFO's space and ready
+     - the report unit's one-hot word select, a registered copy of its word index taken from the next index, is placed beside the word multiplexer (no placement region); the word index itself stays at the east end with the FIFO's space and ready
+   * - report queue occupancy to the standby clock enables
+     - one cycle, across the die once
+     - ``rb_pending`` is a register loaded from the queue's next count, so that synthesis cannot merge the count's decode with the enables' other terms at the west end
    * - clock insertion
      - 3.5 ns at ss with the late derate (3.47 ns budgeted)
      - muxes next to the ports, one-stage trunk, gates at the root, five cells to every sink, balance by sizing

@@ -33,10 +33,10 @@ puts "place_units: [dict size $labels] cells labelled"
 # macro, and the detectors the strips beside the pair and its corridors. The averager stays at the west end with
 # the ingest unit: in the tracker's region the placed slack fell from -0.151 ns
 # to -1.647 ns (runs rel6 and rel7). With the pair centred,
-# the up detector takes the strip above the pair and the down
+# the up detector and the list take the strip above the pair and the down
 # detector the strip below it. With the pair low, both share the strip above it,
-# the up detector in its upper half. The report and host logic and the detection list take the
-# strip east of the pair, where the report writes the host FIFO, and every other unit the
+# the up detector in its upper half. The report and host logic take the strip east
+# of the pair, where the report writes the host FIFO, and every other unit the
 # band's west end, so that no logic fills the
 # macro channels while their soft blockages are lifted. Each region is one box
 # or boxes that touch, since global placement spreads a region's cells over the
@@ -91,6 +91,7 @@ if {$pair_ly - $band_ly > 100 * $dbu} {
     u_cfar_up [list [list $strip_lx $pair_uy $east $band_uy]] \
     u_cfar_dn [list [list $strip_lx $band_ly $east $pair_ly]] \
     west_end $west_end east_end $east_end]
+  set list_group u_cfar_up
 } else {
   set middle [expr {($pair_uy + $band_uy) / 2}]
   set regions [dict create \
@@ -98,6 +99,7 @@ if {$pair_ly - $band_ly > 100 * $dbu} {
     u_cfar_up [list [list $west $middle $east $band_uy]] \
     u_cfar_dn [list [list $west $pair_uy $east $middle]] \
     west_end $west_end east_end $east_end]
+  set list_group u_cfar_dn
 }
 
 # Lift the channels' soft blockages and the corridors' hard ones while the
@@ -118,12 +120,14 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# Fence each unit's cells. The detection list joins the report and host logic
-# east of the pair: in the strip above the pair with the up detector (trial A)
-# it raised that strip to 71% cell area after placement repair, and global
-# routing with 0.4 of met1 reserved overflowed by 1,418 tracks beside the
-# history macro's read edge; east of the pair (trial B) the strip held 65% and
-# the same route overflowed by 425
+# Fence each unit's cells, the detection list with the detector whose strip
+# faces the list macro's read pins. East of the pair with the report and host
+# logic (trials B and G) it left that strip at 65% cell area after placement
+# repair against 71%, but its drop counts and busy flag then crossed the die to
+# the ingest unit's registers: setup after the tree read -0.642 ns at
+# u_ingest.u_regs.det_drops (trial G) against +0.027 ns with the list above the
+# pair (trial H), and the global route overflowed by 139 tracks (G) against none
+# (H)
 set area [dict create]
 dict for {unit boxes} $regions {
   set region [odb::dbRegion_create $block trk_$unit]
@@ -150,7 +154,10 @@ dict for {name unit} $labels {
   if {[string match {u_clocks.u_rst_rd.*} $name] || [string match {u_clocks.u_rst_wr.*} $name]} {
     set unit east_end
   }
-  if {$unit in {u_host u_report u_detlist}} {
+  if {$unit eq "u_detlist"} {
+    set unit $list_group
+  }
+  if {$unit in {u_host u_report}} {
     set unit east_end
   } elseif {![dict exists $groups $unit]} {
     set unit west_end
