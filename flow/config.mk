@@ -86,6 +86,12 @@ export HOLD_SLACK_MARGIN = 0.05
 # Global route, detailed route and GDS
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_clock_rule.tcl
+# No repair between the global routes. On trial H's tree and netlist the
+# incremental route after the slew repair was still in the global router's maze
+# passes after 20 minutes (cRw36's took 19 seconds), also with its passes
+# bounded to 10; trial B30's stopped the same way. The setup slack after the
+# tree is +0.027 ns there, and the repair on extracted wires is the ECO stage's.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The stage fails on any overflow, which detailed routing cannot clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 export SKIP_REPORT_METRICS = 1

@@ -992,3 +992,88 @@ for the next trial of the strips' density:
 
 sB gave the tracker 61% of its region (target 0.70) for the strips' 56% and
 60%, and it came out worse on every count, so it was not taken further.
+
+Report selects, detection list and met1 reservation (trials A to H)
+--------------------------------------------------------------------
+
+The trials below start from synthesis of the RTL named, at 4 to 6 threads up
+to global route; the density counts are 50 um squares of ``3_place.odb``.
+Setup is the worst slack at ss in the flow's constraints after each step's
+repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against the one before
+     - placed setup
+     - setup after the tree
+     - first global route
+     - squares over 80% / 85% cell area
+   * - A
+     - ``1192dcc``: the report unit's track select as a registered one-hot
+       copy of its word index; the tree of ``fec10d9`` with gate leaves of
+       0.03 pF; 0.4 of met1 reserved
+     - -2.697 ns at ``u_ingest.u_regs.read_data[11]``
+     - -2.664 ns, same endpoint
+     - overflow 1,418 tracks (961 of them in gcells of no capacity over the
+       macros, most over the history macro and the upper bank row beside the
+       up detector's strip), 5,751,508 um
+     - 8 / 4
+   * - B
+     - A with the detection list east of the pair
+     - -0.815 ns at ``u_report.fifo_wr_data[45]``
+     - -0.552 ns at ``u_ingest.gate_trk_en``
+     - overflow 425, 5,640,832 um
+     - 6 / 3
+   * - B15, B30
+     - B with 0.15 and 0.3 of met1 reserved
+     - as B
+     - as B
+     - no overflow, 5,166,161 um (B15) and 5,391,011 um (B30); B30's
+       incremental route after the slew repair had not ended after 10
+       minutes and was stopped; B15 after its repair: -1.007 ns at
+       ``u_ingest.gate_trk_en`` (18 endpoints), and its detailed route's
+       pass 0 left 123,685 violations (cRw36: 101,193); stopped
+     - as B
+   * - G
+     - ``1adac87``: B15 with a one-hot word select for all ten words, the
+       pending flag registered from the queue's next count, and the FIFO's
+       reset synchronizers east of the pair
+     - -0.366 ns at ``u_ingest.u_regs.det_drops[13]``
+     - -0.642 ns, same endpoint
+     - overflow 139, 5,268,584 um
+     - 7 / 2
+   * - H
+     - G with the detection list back above the pair (``8dd90ca``)
+     - +0.012 ns
+     - +0.027 ns
+     - no overflow, 5,075,867 um
+     - 13 / 4
+   * - H2
+     - H with one free site beside each cell of a square over 78% for one
+       legalization after the placement repair
+     - (18 squares over 78% before, 13 after)
+     -
+     - overflow 382; rejected
+     -
+
+What the trials show:
+
+- The cross-die paths come from synthesis as much as from placement. In B15
+  the word index still reached the FIFO's write data four times across the
+  die after the track select was registered, through the head and loop
+  words, whose select synthesis spread over both ends; the standby enables
+  took the report queue's count decode east and back twice. Registering a
+  one-hot copy of the whole word select and the pending flag (G, H) removed
+  both from the worst paths.
+- With the detection list east of the pair, its drop counts and busy flag
+  cross the die to the ingest unit's registers (G: -0.642 ns after the
+  tree), and the global route overflows. Above the pair (H) the placement
+  and the tree meet setup.
+- 0.4 of met1 reserved overflowed on every one of these placements; 0.15 did
+  not. The repair's incremental route at 0.3 (B30) and on H's netlist at
+  0.15 did not end; H was routed without the repair between the global
+  routes (``SKIP_INCREMENTAL_REPAIR``).
+- Padding the densest squares for one legalization (H2) moved their cells
+  into the squares around them, and the first global route then overflowed.
