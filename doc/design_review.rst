@@ -401,7 +401,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-15
      - The worst routed setup path (-2.366 ns in cruise at ss on hA) crosses the die four times, between the report unit's word index at the east end and the tracker's multiplexer at the west, because the select decoding is split between the two units.
      - serious
-     - Trial rS put the report unit at the west end again, as before rel6: setup after the repair at global route fell to -2.798 ns (rel11: -0.297 ns), again into ``u_report.fifo_wr_data``, since the report unit also decides each word from the host FIFO's space and ready at the east end. The unit stays at the east end. On cRw36's routed layout the path from ``u_report.word_index[0]`` ran east, west to the multiplexer at x = 519 um and back to x = 2,073 um (-1.364 ns at ss in cruise). The report unit now selects the track word with ``track_sel``, a one-hot register loaded from the next word index, which equals the decoded word index in every cycle (the report unit bench checks it each cycle and fails when the copy lags by one cycle), and placement leaves those 8 registers out of the unit regions so that they sit beside the multiplexer: the path crosses the die once.
+     - Trial rS put the report unit at the west end again, as before rel6: setup after the repair at global route fell to -2.798 ns (rel11: -0.297 ns), again into ``u_report.fifo_wr_data``, since the report unit also decides each word from the host FIFO's space and ready at the east end. The unit stays at the east end. On cRw36's routed layout the path from ``u_report.word_index[0]`` ran east, west to the multiplexer at x = 519 um and back to x = 2,073 um (-1.364 ns at ss in cruise). The report unit now selects every word of a pair report with ``word_sel``, a 10-bit one-hot register loaded from the next word index, which equals the decoded word index in every cycle (the report unit bench checks it each cycle and fails when the copy lags by one cycle), and placement leaves those registers out of the unit regions so that they sit beside the multiplexer. A select of the track words alone (trial B15) left the path through the head and loop words, which still crossed the die four times (-0.707 ns at global route). With the whole select registered, trial H meets setup after placement (+0.012 ns) and after the tree (+0.027 ns); its routed figures are in the route record.
      - hA route, trial rS (``flow_route_convergence.rst``)
    * - RF-16
      - The floorplan of the unit fences dropped the routing corridors along the list and history macros, for which the outline was sized at freeze. Starting utilization fell to 40.85% against 44.0% within 0.5 points, and every detailed route of that floorplan converged about half as fast as route-5's, which had them, although route-5 had more pins and more nets across the pair.
@@ -416,5 +416,20 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-18
      - The global router took 85% of met1 as free for routing in every gcell (adjustment 0.15), also in rows where the cells use most of it for their pins; 70 to 80% of every detailed route's markers were on met1.
      - serious
-     - The met1 adjustment is 0.4. With the corridors the global route has no overflow, a sixth of its met1 demand moves to met3, and passes 0 to 5 of the detailed route left 16,010 violations against 22,633 with 0.15 on the same placement. Setup after the repair at global route read -0.305 ns against -0.189 ns.
+     - Open. At 0.4, on cRw36's placement, the global route had no overflow, a sixth of its met1 demand moved to met3, and passes 0 to 5 of the detailed route left 16,010 violations against 22,633 with 0.15; setup after the repair at global route read -0.305 ns against -0.189 ns. On the placements after the report select changes 0.4 overflowed (trial A: 1,418 tracks, B: 425), and 0.3 (B30) left the repair's incremental route without an end, so the adjustment is 0.15 again; reserving pin tracks in the strips alone was not tried.
      - trials cE and cRw36 (``flow_route_convergence.rst``)
+   * - RF-19
+     - The standby clock enables at the west end took the report queue's pending flag as a decode of its count, and synthesis merged that decode with the enables' other terms, so on trial B15's global route the path from the averager's ``scan_start`` crossed the die to the east end and back twice (-1.07 ns at ``u_ingest.gate_trk_en``).
+     - serious
+     - ``rb_pending`` is a register loaded from the queue's next count (the report unit bench checks it against the count every cycle and fails when it lags by one cycle). The enables' path then crosses once; trial H meets setup after the tree.
+     - report unit bench, trials B15 and H (run record "Detailed route convergence on the new floorplan")
+   * - RF-20
+     - The report FIFO's reset synchronizers sat at the west end with the other clock cells, so the host clock's root net to their branch buffer ran 1.9 mm across the die; on trial cRw36's routed layout its slew was 0.989 ns at ss, against 0.75 ns, at an antenna diode on that net.
+     - serious
+     - The synchronizers are placed east of the pair with the host logic that they reset (``flow/place_units.tcl``).
+     - cRw36 route (own clock_slew check), trial H
+   * - RF-21
+     - The repair between the global routes ended in an incremental route that did not finish: on trial H's netlist it was still in the router's maze passes after 20 minutes, also with its passes bounded to 10, where cRw36's took 19 seconds. The antenna repair's incremental route after its first round (1,852 diodes) stopped the same way after 8 minutes.
+     - serious
+     - Open. The flow skips both (``SKIP_INCREMENTAL_REPAIR``, ``SKIP_ANTENNA_REPAIR``) and leaves repair on extracted wires to the ECO stage and antenna repair to the end of the detailed route, whose own repair also routes incrementally and was not run on H. H meets setup after the tree (+0.027 ns) and hold (+0.066 ns). The cause in the router was not found.
+     - trials B30 and H (run record "Detailed route convergence on the new floorplan")

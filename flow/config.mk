@@ -98,7 +98,10 @@ export SKIP_REPORT_METRICS = 1
 # Antenna repair after global routing, in five rounds, each of which keeps the
 # overflow and gets past diodes that find no site (flow/route_layers.tcl). In
 # trial ant-2 the rounds took the global router's count from 698 nets to 8.
-export SKIP_ANTENNA_REPAIR = 0
+# It is off: on trial H's database the incremental route after the first
+# round's 1,852 diodes was still in the router's maze passes after 8 minutes,
+# as the repair's had been. The antennas are repaired after detailed routing.
+export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 # Route until no violation is left, then repair the antennas that the detailed
