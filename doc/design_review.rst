@@ -401,7 +401,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-15
      - The worst routed setup path (-2.366 ns in cruise at ss on hA) crosses the die four times, between the report unit's word index at the east end and the tracker's multiplexer at the west, because the select decoding is split between the two units.
      - serious
-     - Trial rS put the report unit at the west end again, as before rel6: setup after the repair at global route fell to -2.798 ns (rel11: -0.297 ns), again into ``u_report.fifo_wr_data``, since the report unit also decides each word from the host FIFO's space and ready at the east end. The unit stays at the east end. On cRw36's routed layout the path from ``u_report.word_index[0]`` ran east, west to the multiplexer at x = 519 um and back to x = 2,073 um (-1.364 ns at ss in cruise). The report unit now selects every word of a pair report with ``word_sel``, a 10-bit one-hot register loaded from the next word index, which equals the decoded word index in every cycle (the report unit bench checks it each cycle and fails when the copy lags by one cycle), and placement leaves those registers out of the unit regions so that they sit beside the multiplexer. A select of the track words alone (trial B15) left the path through the head and loop words, which still crossed the die four times (-0.707 ns at global route). With the whole select registered, trial H meets setup after placement (+0.012 ns) and after the tree (+0.027 ns); its routed figures are in the route record.
+     - Trial rS put the report unit at the west end again, as before rel6: setup after the repair at global route fell to -2.798 ns (rel11: -0.297 ns), again into ``u_report.fifo_wr_data``, since the report unit also decides each word from the host FIFO's space and ready at the east end. The unit stays at the east end. On cRw36's routed layout the path from ``u_report.word_index[0]`` ran east, west to the multiplexer at x = 519 um and back to x = 2,073 um (-1.364 ns at ss in cruise). The report unit now selects every word of a pair report with ``word_sel``, a 10-bit one-hot register loaded from the next word index, which equals the decoded word index in every cycle (the report unit bench checks it each cycle and fails when the copy lags by one cycle), and placement leaves those registers out of the unit regions so that they sit beside the multiplexer. A select of the track words alone (trial B15) left the path through the head and loop words, which still crossed the die four times (-0.707 ns at global route). With the whole select registered, trial H meets setup after placement (+0.012 ns) and after the tree (+0.027 ns), and on its routed layout (23,550 router violations left, no repair between the global routes) the FIFO write data is at -0.49 ns against cRw36's -1.364 ns.
      - hA route, trial rS (``flow_route_convergence.rst``)
    * - RF-16
      - The floorplan of the unit fences dropped the routing corridors along the list and history macros, for which the outline was sized at freeze. Starting utilization fell to 40.85% against 44.0% within 0.5 points, and every detailed route of that floorplan converged about half as fast as route-5's, which had them, although route-5 had more pins and more nets across the pair.
@@ -421,7 +421,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-19
      - The standby clock enables at the west end took the report queue's pending flag as a decode of its count, and synthesis merged that decode with the enables' other terms, so on trial B15's global route the path from the averager's ``scan_start`` crossed the die to the east end and back twice (-1.07 ns at ``u_ingest.gate_trk_en``).
      - serious
-     - ``rb_pending`` is a register loaded from the queue's next count (the report unit bench checks it against the count every cycle and fails when it lags by one cycle). The enables' path then crosses once; trial H meets setup after the tree.
+     - Open. ``rb_pending`` is a register loaded from the queue's next count (the report unit bench checks it against the count every cycle and fails when it lags by one cycle). The enables' path then crosses once, and trial H meets setup after the tree; but on H's routed layout the register itself is the worst endpoint (-1.661 ns at ss in cruise), since the next count takes the request valid from the ingest unit at the west end, and the enables of the ingest unit's clock gates ``u_ingest.u_gate_pair`` miss by 1.60 ns. A copy placed with the enables, or the enables' terms registered one cycle earlier with the gate's timing kept, is the next step.
      - report unit bench, trials B15 and H (run record "Detailed route convergence on the new floorplan")
    * - RF-20
      - The report FIFO's reset synchronizers sat at the west end with the other clock cells, so the host clock's root net to their branch buffer ran 1.9 mm across the die; on trial cRw36's routed layout its slew was 0.989 ns at ss, against 0.75 ns, at an antenna diode on that net.

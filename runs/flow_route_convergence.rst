@@ -1077,3 +1077,110 @@ What the trials show:
   routes (``SKIP_INCREMENTAL_REPAIR``).
 - Padding the densest squares for one legalization (H2) moved their cells
   into the squares around them, and the first global route then overflowed.
+
+Trial H routed
+~~~~~~~~~~~~~~
+
+H (the flow of ``8dd90ca`` with the repair and the antenna repair between
+the global routes skipped, as the flow now does) was routed in one run with
+the router's passes capped at 0 to 8 and no antenna repair after them, at 12
+threads (2 h 24 min), then extracted, timed in every mode at each corner
+alone (``flow/eco_measure.tcl``), filled and written to GDS without the ECO
+stage. Its picture, with the remaining violations as white crosses, is
+``route_H.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - H
+     - 115,635
+     - 87,596
+     - 84,006
+     - 54,821
+     - 39,581
+     - 32,841
+     - 28,448
+     - 25,366
+     - 23,550
+   * - cRw36
+     - 101,193
+     - 73,625
+     - 70,732
+     - 41,097
+     - 28,445
+     - 22,633
+     - 19,405
+     - 16,483
+     - 14,797
+
+The router's report of the last pass lists 16,180 markers: 8,915 in the
+north strip and its corridor (3,098 and 2,307 in the 50 um squares at x =
+1,200 and 1,250 um, y = 1,100 um), 6,539 in the tracker's region (1,418 in
+its bottom rows at x = 450 um) and 681 in the south strip; 11,614 on met1.
+cRw36's last report (pass 10) lists 10,263, 6,812 of them in the north
+strip. Wire: 3,975,391 um (cRw36: 3,800,585 um). 775 nets break an antenna
+rule, since no antenna repair ran.
+
+Timing on the routed wires, OpenROAD's extraction, each mode and corner
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup ss
+     - setup tt
+     - setup ff
+     - hold ss
+     - hold tt
+     - hold ff
+   * - cruise
+     - -1.661 ns (571 endpoints)
+     - +4.016
+     - +4.529
+     - +0.194
+     - +0.009
+     - -0.011 (5 endpoints)
+   * - approach
+     - +2.499
+     - +4.016
+     - +4.529
+     - +0.194
+     - +0.009
+     - -0.011 (5)
+   * - shift
+     - +3.525
+     - +4.484
+     - +4.842
+     - +0.194
+     - +0.009
+     - -0.011 (5)
+
+Slew: 2,681 pins over their limit at ss (cRw36: 531), 1,095 at tt, 1,022 at
+ff; capacitance: 43 pins at ss. The report unit's FIFO write data, the worst
+path of cRw36 (-1.364 ns), is at -0.49 ns, and the standby enables no
+longer fail. The worst endpoint is the new pending flag ``u_report.rb_pending``
+(-1.661 ns), whose next count takes the request valid from the ingest unit
+at the west end; then the clock-gate enables of the ingest unit
+(``u_ingest.u_gate_pair``, -1.60 ns), the register read-back
+(``u_ingest.u_regs.read_data``, -1.57 ns), the report queue's entries
+(-1.42 ns) and the tracker's multiplier (-1.52 ns). The hold misses at ff are
+scan inputs of host FIFO words (-0.011 ns).
+
+H converged more slowly than cRw36 in every pass and left more slew and
+setup misses. Two differences from cRw36 bear on it, though neither was
+tried alone: without the repair between the global routes the long nets
+kept the buffering of the placement stage (the report queue's entries, met
+after cRw36's repair at global route, miss by 1.42 ns); and the first global
+route was 4% longer (5,075,867 um against 4,861,339 um).
+The north strip keeps the same squares at the up detector's running sums.

@@ -223,6 +223,54 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - H
+     - ``a2cbc3c`` (clone of ``1adac87`` with the detection list above the pair as in ``8dd90ca`` and the repair and the antenna repair between the global routes skipped as in ``7ac7af4``; trial, 6 and 8 threads up to global route, detailed route of the stock stage with passes 0 to 8 and no antenna repair after them, 12 threads; ``flow_route_convergence.rst``)
+     - placement, tree, global route and detailed route: 13 squares of 50 um over 80% cell area; no overflow, 5,075,867 um of global wire; no register clock pin over 150 ps at tt on the global routes (worst 136.8 ps); passes 0 to 8 (2 h 24 min): 115,635, 87,596, 84,006, 54,821, 39,581, 32,841, 28,448, 25,366 and 23,550 violations (cRw36 101,193 to 14,797 in the same passes); extracted, timed in every mode at each corner alone, filled and written to GDS without the ECO stage
+     - placed +0.012; +0.027 after the tree's repair; -0.81 on global-route estimates without repair (``u_report.rb_pending``); routed -1.661 / -363.2 in cruise at ss (571 endpoints), approach +2.499, shift +3.525; tt and ff met
+     - +0.066 after the tree's repair; routed +0.194 (ss), +0.009 (tt), -0.011 (ff, 5 scan inputs of host FIFO words), every mode
+     - 0
+     - 23,550 router violations after pass 8 (16,180 markers in the router's report); 775 antenna nets
+     - 481,039 synthesized (62,911 cells)
+   * - signoff-7
+     - ``a2cbc3c`` (H's routed layout, filled and written to GDS without the ECO stage; ``signoff_H.rst``)
+     - sign-off command and own checks: SIGNOFF FAIL; 21 checks pass; clocks fails only on its pending row, which nothing fails under any more (register clock-pin slew at tt 128.2 ps, port skew 0.189 ns); record fails on core area, power and wire length; open routing, antenna, drc, lvs, slack, electrical; clock_edges (-26.9 ps), rate_switch_ss (phases 5.787 ns), rate_switch_ff, power_ratio (6.95%), utilization (43.61%), scan_shift and reset_xcheck pass; clock_skew (0.996 ns), clock_slew (1.138 ns at ``clk_root_free_5/A``) and insertion_delay (3.823 ns) fail
+     - -1.667 / -364.4 in cruise at ss (571 endpoints, ``u_report.queue_head[0]`` to ``u_report.rb_pending``); approach and shift met
+     - -0.012 at ff (5 endpoints), every mode
+     - 0
+     - 21,804 router violations in the sign-off's count (6,562 shorts); 4,432 DRC markers; 441 LVS shorts; 775 antenna nets
+     - 481,039 synthesized; 666,600 placed
+   * - H2
+     - ``a2cbc3c`` (H with one free site beside each cell of a 50 um square over 78% cell area for one legalization after the placement repair; trial, 5 threads; ``flow_route_convergence.rst``)
+     - placement: 18 squares over 78% before the padding, 13 after; first global route overflowed by 382 tracks; rejected
+     - not read
+     - not read
+     - 382
+     - not run
+     - 481,039 synthesized
+   * - G
+     - ``1adac87`` (one-hot word select for all ten words of a pair report, pending flag registered from the queue's next count, FIFO reset synchronizers east of the pair, detection list east of the pair, met1 at 0.15; trial, 6 threads; ``flow_route_convergence.rst``)
+     - global route: 7 squares over 80% cell area; first route overflowed by 139 tracks, 5,268,584 um; stopped
+     - placed -0.366 (``u_ingest.u_regs.det_drops[13]``); -0.642 after the tree's repair
+     - +0.059 after the tree's repair
+     - 139
+     - not run
+     - 481,039 synthesized (62,911 cells)
+   * - B15, B30
+     - ``1192dcc`` (B with met1 at 0.15 and at 0.3; trials, 6 threads; ``flow_route_convergence.rst``)
+     - global route: no overflow on the first route (5,166,161 um at 0.15, 5,391,011 um at 0.3); B30's incremental route after the slew repair had not ended after 10 minutes and was stopped; B15's detailed route (8 threads) left 123,685 violations after pass 0 (cRw36: 101,193) and was stopped
+     - B15: -1.007 / -3.5 after the repair at global route (18 endpoints, ``u_ingest.gate_trk_en``, a path across the die four times); ``u_report.fifo_wr_data[49]`` -0.707 from the word index through the head and loop words
+     - B15: +0.052 after the repair at global route
+     - 0
+     - stopped after pass 0
+     - 485,019 synthesized (63,484 cells)
+   * - A, B
+     - ``1192dcc`` (the report's track select as a one-hot register; flow ``97ad473`` with the tree's gate leaves of 0.03 pF; B with the detection list east of the pair; trials, 6 threads; ``flow_route_convergence.rst``)
+     - global route with 0.4 of met1 reserved: overflow 1,418 tracks (A), 425 (B); A: 8 squares over 80% cell area, B: 6
+     - A: placed -2.697 (``u_ingest.u_regs.read_data[11]``), -2.664 after the tree; B: placed -0.815 (``u_report.fifo_wr_data[45]``), -0.552 after the tree (``u_ingest.gate_trk_en``)
+     - not read
+     - 1,418 and 425
+     - not run
+     - 485,019 synthesized (63,484 cells)
    * - sB
      - ``ea1fb63`` (flow ``97ad473`` with the detectors' strips from x 745 um and the detection list in the down detector's strip; trial, 4 threads, placement only; ``flow_route_convergence.rst``)
      - placement: regions at 61% (tracker), 56% and 60% (strips), targets raised to 0.70, 0.60 and 0.64; 30 squares of 50 um over 80% cell area against cRw36's 9; rejected
