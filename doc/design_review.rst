@@ -396,8 +396,8 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-14
      - The sign-off holds the clock-pin slew of registers to 150 ps at tt; the tree's own checks hold every tree pin to the SDC's 0.75 ns at ss only, and on hA's routed layout 5,167 of 9,604 register clock pins read up to 433.4 ps at tt.
      - serious
-     - Partly fixed, open. The tree itself missed it, not the routing: on rel11's global route, with global-route parasitics at tt, 6,152 of 10,048 register clock pins read over 150 ps (worst 435.6 ps at ``u_tracker.amp_s[5]``). The leaf clusters of about 19 registers missed it even on ``clkbuf_8`` (225 ps), and the balance step's ``clkbuf_4`` and ``clkbuf_2`` leaves reached 325 and 436 ps; the gate copies (5.7 registers each) met it. A leaf buffer now takes 0.05 pF (about ten registers), and the balance gives no cell a size that puts a register or SRAM clock pin over 0.22 ns at ss on placement estimates. Over 150 ps at tt, of 9,604 register clock pins: 12 on cR's tree with placement parasitics (worst 150.2 ps; rel11's tree 4,778, worst 392.2 ps), and 543 on cRw36's global route (worst 175.9 ps, 474 of them behind leaves that the balance had downsized to ``clkbuf_4``). With the limit at the sinks lowered to 0.18 ns, trial cE's global route has 18 over, all behind gate copies (worst 157.3 ps), so a gate leaf now takes 0.03 pF instead of 0.035 pF; that last step is not yet run. The routed layout decides it.
-     - hA route, signoff-5b (check clocks); rel11's, cR's and cRw36's trees and global routes (scratch timing script)
+     - Fixed on trial H's routed layout (signoff-7): the sign-off's clocks check passes with 128.2 ps worst at tt. The tree itself had missed it, not the routing: on rel11's global route, with global-route parasitics at tt, 6,152 of 10,048 register clock pins read over 150 ps (worst 435.6 ps at ``u_tracker.amp_s[5]``). The leaf clusters of about 19 registers missed it even on ``clkbuf_8`` (225 ps), and the balance step's ``clkbuf_4`` and ``clkbuf_2`` leaves reached 325 and 436 ps; the gate copies (5.7 registers each) met it. A leaf buffer now takes 0.05 pF (about ten registers), and the balance gives no cell a size that puts a register or SRAM clock pin over 0.22 ns at ss on placement estimates. Over 150 ps at tt, of 9,604 register clock pins: 12 on cR's tree with placement parasitics (worst 150.2 ps; rel11's tree 4,778, worst 392.2 ps), and 543 on cRw36's global route (worst 175.9 ps, 474 of them behind leaves that the balance had downsized to ``clkbuf_4``). With the limit at the sinks lowered to 0.18 ns, trial cE's global route has 18 over, all behind gate copies (worst 157.3 ps), so a gate leaf now takes 0.03 pF instead of 0.035 pF; that last step is not yet run. The routed layout decides it.
+     - hA route, signoff-5b (check clocks); rel11's, cR's and cRw36's trees and global routes (scratch timing script); H route, signoff-7 (check clocks)
    * - RF-15
      - The worst routed setup path (-2.366 ns in cruise at ss on hA) crosses the die four times, between the report unit's word index at the east end and the tracker's multiplexer at the west, because the select decoding is split between the two units.
      - serious
@@ -411,8 +411,8 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-17
      - The port buffer of ``clk_scan`` drove both the test mux beside it and the wire to the host mux at the east edge, so its edges reached ``clk_core`` slow and uneven: fall minus rise -106.0 ps at ss in shift on hA's routed layout and -107.5 ps on cRw36's tree, against 60 ps, and the rate-switch simulation at ss stopped on it (-77.0 ps).
      - serious
-     - ``flow/clock_trunk.tcl`` makes the port buffer a ``clkbuf_16`` beside the test mux and gives the host leg a ``clkbuf_16`` of its own beside it. Trial cE's tree: -19.9 ps at ss in shift, -10.5 ps from ``clk_hi`` in cruise.
-     - own check clock_edges on trials cRw36 and cE (placement parasitics); hA route, signoff-5b
+     - ``flow/clock_trunk.tcl`` makes the port buffer a ``clkbuf_16`` beside the test mux and gives the host leg a ``clkbuf_16`` of its own beside it. Trial cE's tree: -19.9 ps at ss in shift, -10.5 ps from ``clk_hi`` in cruise. On trial H's routed layout the own check passes in all 9 sessions (largest -26.9 ps, from ``clk_scan`` at ff in shift), and the rate-switch simulation at ss passes (phases 5.787 ns, 7 changes resumed within 64 cycles).
+     - own check clock_edges on trials cRw36 and cE (placement parasitics); hA route, signoff-5b; H route, signoff-7 (clock_edges, rate_switch_ss)
    * - RF-18
      - The global router took 85% of met1 as free for routing in every gcell (adjustment 0.15), also in rows where the cells use most of it for their pins; 70 to 80% of every detailed route's markers were on met1.
      - serious
@@ -426,8 +426,8 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-20
      - The report FIFO's reset synchronizers sat at the west end with the other clock cells, so the host clock's root net to their branch buffer ran 1.9 mm across the die; on trial cRw36's routed layout its slew was 0.989 ns at ss, against 0.75 ns, at an antenna diode on that net.
      - serious
-     - The synchronizers are placed east of the pair with the host logic that they reset (``flow/place_units.tcl``).
-     - cRw36 route (own clock_slew check), trial H
+     - The synchronizers are placed east of the pair with the host logic that they reset (``flow/place_units.tcl``). On trial H's routed layout one clock-tree pin is over the limit at ss in cruise and approach, a root buffer's input of the free-running tree (``clk_root_free_5/A``, 1.138 ns), none on the host clock (two in shift); that pin is open under the clock_slew row of the pending list.
+     - cRw36 route (own clock_slew check), H route, signoff-7 (own clock_slew check)
    * - RF-21
      - The repair between the global routes ended in an incremental route that did not finish: on trial H's netlist it was still in the router's maze passes after 20 minutes, also with its passes bounded to 10, where cRw36's took 19 seconds. The antenna repair's incremental route after its first round (1,852 diodes) stopped the same way after 8 minutes.
      - serious
