@@ -63,8 +63,8 @@ The outline was fixed at freeze from 44% starting utilization with the routing c
 | scan shift through all eight chains, standby set first (`scripts/sim/scan_shift.sh`) | pass on the final netlist, chains of 89 to 1,357 flops |
 | four-state reset simulation (`scripts/sim/reset_xcheck.sh`) | pass on the final netlist |
 | rate-switch simulation with SDF of the routed layout at ss and ff (`scripts/sim/rate_switch.sh`) | pass, 7 rate changes each (signoff-4) |
-| `signoff run --early` on the globally placed database (`3_3_place_gp.odb`) | PARTIAL: placement, sdc, constrained, exceptions pass; lock N/A in the clean clone (CI run ci20 on commit `d35bb46`) |
-| floorplan and scan targets on the globally placed database (`scripts/check_floorplan.tcl`) | pass, every macro's top edge on a gcell boundary, no cell in the two routing corridors, starting utilization 43.7%, eight chains of 9,582 flops (ci20) |
+| `signoff run --early` on the globally placed database (`3_3_place_gp.odb`) | PARTIAL: placement, sdc, constrained, exceptions pass; lock N/A in the clean clone (CI run ci22 on commit `ebeeb30`) |
+| floorplan and scan targets on the globally placed database (`scripts/check_floorplan.tcl`) | pass, every macro's top edge on a gcell boundary, no cell in the two routing corridors, starting utilization 43.6%, eight chains (ci22) |
 | supply connection of the macros and cells in CI | not judged: the early run leaves out the macros and grid checks, and the floorplan check reads only the VDD and VSS ports; `make signoff` judges them on the final layout |
 | hand-off views read back by their tools (`make handoff`) | 19 views of route-5 read back, 11 of 11 damaged views caught (`runs/handoff.rst`) |
 
@@ -76,7 +76,7 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `d35bb46` with an empty home it took 9 minutes (8 passed, 0 failed, run ci20), beside the sign-off of a trial. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `ebeeb30` with an empty home it took 9 minutes (8 passed, 0 failed, run ci22); the later commits change only documents. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route (its timing and antenna repairs are skipped since `7ac7af4`, review row RF-21), detailed route with antenna repair at its end, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). On 8 threads the flow from synthesis to GDS took about four hours for route-5, of which detailed routing took 3 h 05 min. With the new floorplan, placement took about 45 minutes in rel8, most of it in the repair after global placement, and about 10 minutes with the reset and scan-enable trees now in the flow (`runs/flow_reset_tree.rst`); the tree about 9 minutes and the global route with its repairs about 46 minutes (rel8), and 14 min 34 s in trial hA, once the clock nets' double spacing went on after the repairs (`runs/flow_route_convergence.rst`). The sign-off command then took 21 minutes on route-5 and each rate-switch simulation 45 minutes beside it. The detailed route of the new floorplan takes longer than four hours (rel10 ran ten passes in 3 h 36 min on 8 threads, trial hA eleven in 3 h 41 min on 10 threads and left 7,004 violations) and cannot be resumed once stopped (`runs/flow_route_convergence.rst`). Trial hA capped the passes with ORFS's `DETAILED_ROUTE_END_ITERATION = 10` on the route target run directly, so that the route ended inside a session with a database to time and sign off; the flow itself routes until no violation is left.
 
