@@ -1,5 +1,5 @@
 Antenna repair after global routing
-==================================
+===================================
 
 The sign-off counts 696 nets that break an antenna rule on route-3. The flow
 leaves antenna repair out, because in grt-10 the global router's incremental
