@@ -12,6 +12,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_ARGS ?=
+# Threads of every flow stage, pinned, since the detailed route's result
+# depends on its thread count
+FLOW_THREADS ?= 13
 FLOW_VIEWS = $(FLOW_WORK)/views
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/trk/base
@@ -20,7 +23,7 @@ SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
-  NUM_CORES=8 TRK_VIEWS=$(FLOW_VIEWS) VERILOG_FILES="$(FLOW_RTL)" $(FLOW_ARGS)
+  NUM_CORES=$(FLOW_THREADS) TRK_VIEWS=$(FLOW_VIEWS) VERILOG_FILES="$(FLOW_RTL)" $(FLOW_ARGS)
 
 SYNTH_INPUTS = $(FLOW_RTL) flow/synth_attributes.tcl $(wildcard constraints/*.sdc) \
   $(foreach m,$(SRAMS),$(FLOW_VIEWS)/$(m).lib $(FLOW_VIEWS)/$(m).lef)

@@ -89,8 +89,12 @@ export POST_GLOBAL_ROUTE_TCL = flow/route_clock_rule.tcl
 # No repair between the global routes. On trial H's tree and netlist the
 # incremental route after the slew repair was still in the global router's maze
 # passes after 20 minutes (cRw36's took 19 seconds), also with its passes
-# bounded to 10; trial B30's stopped the same way. The setup slack after the
-# tree is +0.027 ns there, and the repair on extracted wires is the ECO stage's.
+# bounded to 10. A full route of every net in its place overflowed by 849
+# tracks after 30 overflow passes and by 891 after 100 (trials R1, R2), and the
+# repaired netlist routed alone in a session of its own by 1,021 (trial R6),
+# where the unrepaired one routes with none: the first route needs 18 of its 30
+# overflow passes, and the repair's 225 buffers and 700 resized cells tip it
+# over. The repair on extracted wires is the ECO stage's.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The stage fails on any overflow, which detailed routing cannot clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
@@ -104,7 +108,21 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
-# Route until no violation is left, then repair the antennas that the detailed
-# routes break, in up to three rounds, each followed by an incremental route.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# The router's passes are capped at 0 to 8. On this floorplan no detailed route
+# has ended: trial H's passes 0 to 8 took 2 h 24 min at 12 threads and left
+# 23,550 violations, cRw36's passes 0 to 10 took 2 h 37 min at 13 threads and
+# left 10,263 (run record "Detailed route convergence on the new floorplan").
+# The cap lets the flow end inside a working day; the violations that it leaves
+# are the sign-off's routing, drc and lvs misses.
+export DETAILED_ROUTE_END_ITERATION = 8
+# No antenna repair after the capped route: the stock script follows each round
+# with another detailed route of the whole layout under the same cap, over two
+# hours each. With the repair after global routing off as well (see above),
+# only the ECO stage repairs antennas, when a net that it changed breaks a rule;
+# the others stay the sign-off's antenna miss.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Passes of the ECO stage's detailed route of the changed nets (flow/eco.tcl),
+# capped for the same reason: each pass works every violation that the route
+# left
+export ECO_DROUTE_END_ITERATION = 2

@@ -290,7 +290,11 @@ global_connect
 # Should the router still stop on a pin without an access point, take that
 # net's wires off too and route again.
 set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
-set route [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 16 -verbose 1]
+# The passes are capped like the detailed route's own (ECO_DROUTE_END_ITERATION
+# in flow/config.mk): on a layout that the route leaves with thousands of
+# violations each pass works all of them, about 15 minutes at 12 threads.
+set route [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 \
+  -droute_end_iter $::env(ECO_DROUTE_END_ITERATION) -verbose 1]
 proc eco_detailed_route {} {
   global block dirty route
   for {set round 1} {1} {incr round} {
@@ -374,9 +378,15 @@ puts "eco: [llength $markers] router violations against [llength $baseline] afte
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
-if {$added > 0} {
+# Keep the repaired layout only when it adds no violation, or, on a layout that
+# the capped route left with violations, when it leaves fewer than the route did.
+# Otherwise the routed database goes on to fill unchanged, and the stage says so.
+if {$added > 0 && [llength $markers] >= [llength $baseline]} {
   orfs_write_db $::env(OBJECTS_DIR)/5_2_eco_rejected.odb
-  error "eco: detailed routing left $added violations that the ECO added"
+  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco.odb
+  puts "eco: rejected: $added violations added and [llength $markers] in all against [llength $baseline];\
+    the routed database goes on unchanged as 5_2_eco.odb"
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  puts "eco: done"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
-puts "eco: done"
