@@ -94,7 +94,7 @@ route: grt
 # made again whenever the ECO's result is extracted again.
 ECO_INPUTS = flow/eco.tcl flow/route_layers.tcl flow/cell_padding.tcl $(wildcard constraints/*.sdc)
 ECO_WORK = $(FLOW_WORK)/eco
-ECO_THREADS ?= 8
+ECO_THREADS ?= 4
 ECO_MODES = cruise approach shift
 ECO_CORNERS = ss tt ff
 ECO_EXTRACT = run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
@@ -106,15 +106,21 @@ eco: route
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_WORK)/timing.txt
 
 # Time both databases in every mode, one corner a session as sign-off does
+# The three modes of one database and corner run side by side.
 $(ECO_WORK)/timing.txt: $(FLOW_STAMPS)/eco_check flow/eco_measure.tcl
 	@rm -f $@.part
 	@for db in 5_2_route 5_2_eco; do mkdir -p $(ECO_WORK)/$$db; \
+	  for corner in $(ECO_CORNERS); do \
+	    for mode in $(ECO_MODES); do \
+	      echo "eco: timing of $$db, $$mode at $$corner"; \
+	      MEASURE_ODB=$(FLOW_RESULTS)/$$db.odb MEASURE_SPEF=$(FLOW_RESULTS)/$${db}_$$corner.spef \
+	      MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_VIEWS=$(FLOW_VIEWS) MEASURE_REPORTS=$(ECO_WORK)/$$db \
+	        openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_measure.tcl > $(ECO_WORK)/$$db/$$mode.$$corner.log 2>&1 & \
+	    done; \
+	    wait; \
+	  done; \
 	  for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
-	    echo "eco: timing of $$db, $$mode at $$corner"; \
-	    MEASURE_ODB=$(FLOW_RESULTS)/$$db.odb MEASURE_SPEF=$(FLOW_RESULTS)/$${db}_$$corner.spef \
-	    MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_VIEWS=$(FLOW_VIEWS) MEASURE_REPORTS=$(ECO_WORK)/$$db \
-	      openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_measure.tcl > $(ECO_WORK)/$$db/$$mode.$$corner.log 2>&1 || exit 1; \
-	    line=$$(grep '^eco_measure:' $(ECO_WORK)/$$db/$$mode.$$corner.log) || exit 1; \
+	    line=$$(grep '^eco_measure:' $(ECO_WORK)/$$db/$$mode.$$corner.log) || { echo "eco: no timing line in $(ECO_WORK)/$$db/$$mode.$$corner.log"; exit 1; }; \
 	    echo "$$db $${line#eco_measure: }" >> $@.part; \
 	  done; done; \
 	done

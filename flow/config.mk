@@ -93,7 +93,7 @@ export POST_GLOBAL_ROUTE_TCL = flow/route_clock_rule.tcl
 # tracks after 30 overflow passes and by 891 after 100 (trials R1, R2), and the
 # repaired netlist routed alone in a session of its own by 1,021 (trial R6),
 # where the unrepaired one routes with none: the first route needs 18 of its 30
-# overflow passes, and the repair's 225 buffers and 700 resized cells tip it
+# overflow passes, and the repair's 239 buffers and about 690 resized cells tip it
 # over. The repair on extracted wires is the ECO stage's.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The stage fails on any overflow, which detailed routing cannot clear.
@@ -124,5 +124,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Passes of the ECO stage's detailed route of the changed nets (flow/eco.tcl),
 # capped for the same reason: each pass works every violation that the route
-# left
-export ECO_DROUTE_END_ITERATION = 2
+# left. On trial H's layout (23,550 violations) the ECO's passes 0 to 2 left
+# 42,407, 29,758 and 29,166 at 7 to 11 minutes a pass on 2 threads; the route's
+# own passes fell most from pass 3 on.
+export ECO_DROUTE_END_ITERATION = 5

@@ -18,21 +18,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Set the routing layers and keep every net's rule
-# The routed wires were drawn under the rules in the database, and a rule that
-# changes here would make the detailed router rip up clock nets that the ECO
-# never touched.
-set rules [dict create]
-foreach net [$block getNets] {
-  dict set rules [$net getName] [$net getNonDefaultRule]
-}
+# Set the routing layers, with every net's rule left off
+# flow/route_layers.tcl takes the rules off. The detailed router writes back the
+# wires of every net that it read, and for a net with a rule it takes each via's
+# rule from its lower layer, li1 for the vias onto cell pins, which the clock
+# rule (flow/route_clock_rule.tcl) does not have: with the rules put back, the
+# ECO's route on trial H's layout stopped on signal 11 in
+# dbWireEncoder::newPath as it wrote the wires back. Without its rule the router
+# holds a clock net to the default spacing, which its wires already keep, so it
+# rips up no clock net that the ECO did not touch.
 source flow/route_layers.tcl
-dict for {name rule} $rules {
-  set net [$block findNet $name]
-  if {[$net getNonDefaultRule] ne $rule} {
-    $net setNonDefaultRule $rule
-  }
-}
 
 # Read the flow's constraints
 # These are the cruise constraints with the scan ports left free, so that
@@ -292,13 +287,12 @@ global_connect
 set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
 # The passes are capped like the detailed route's own (ECO_DROUTE_END_ITERATION
 # in flow/config.mk): on a layout that the route leaves with thousands of
-# violations each pass works all of them, about 15 minutes at 12 threads.
-set route [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 \
-  -droute_end_iter $::env(ECO_DROUTE_END_ITERATION) -verbose 1]
-proc eco_detailed_route {} {
+# violations each pass works all of them.
+set route [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1]
+proc eco_detailed_route {passes} {
   global block dirty route
   for {set round 1} {1} {incr round} {
-    set failed [catch {tee -variable output $route} result]
+    set failed [catch {tee -variable output [concat $route -droute_end_iter $passes]} result]
     if {!$failed} {
       return
     }
@@ -319,7 +313,7 @@ proc eco_detailed_route {} {
     puts "eco: detailed route round $round stopped on DRT-1231, took the wires off $destroyed more nets"
   }
 }
-eco_detailed_route
+eco_detailed_route $::env(ECO_DROUTE_END_ITERATION)
 
 # Repair the antennas of the changed nets
 # repair_antennas works on every net of the design, so it runs only while a
@@ -349,7 +343,8 @@ for {set round 1} {1} {incr round} {
     break
   }
   repair_antennas -iterations 1
-  eco_detailed_route
+  # Passes 0 to 2 join the diodes; the acceptance below counts what they leave
+  eco_detailed_route 2
 }
 
 # Compare the router's markers with the detailed route's own

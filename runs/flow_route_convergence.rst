@@ -1184,3 +1184,61 @@ kept the buffering of the placement stage (the report queue's entries, met
 after cRw36's repair at global route, miss by 1.42 ns); and the first global
 route was 4% longer (5,075,867 um against 4,861,339 um).
 The north strip keeps the same squares at the up detector's running sums.
+
+Repair between the global routes again (trials R1 to R7)
+--------------------------------------------------------
+
+These trials started from trial H's tree database (``4_cts.odb``) and ran only
+the global-route step, at 3 or 4 threads, with the flow of ``469cfab``
+changed as named. The stock step routes every net, repairs slew and
+capacitance, routes the changed nets incrementally, repairs timing and routes
+incrementally again. In R1, R2 and R7 the project's wrapper of
+``global_route`` in ``flow/route_layers.tcl`` dropped each incremental start
+and routed every net again at each incremental end, since the incremental
+route had not ended in 20 minutes on H's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - outcome
+   * - R1
+     - repair on, every net routed again after it (30 overflow passes),
+       antenna repair on
+     - first route: no overflow after 18 of 30 passes, 5,075,867 um as H;
+       slew repair: 197 buffers in 292 nets, 640 cells resized; route of
+       every net after it: 849 tracks of overflow (238 met1, 185 met2, 321
+       met3, 105 met4), 5,412,270 um; the step stopped (GRT-0116)
+   * - R2
+     - R1 with 100 overflow passes on the routes after the repair, antenna
+       repair off
+     - 891 tracks of overflow after the slew repair; the router stopped its
+       passes (GRT-0230, no more rises of the overflow allowed); GRT-0116
+   * - R3, R4, R5
+     - 0.3, 0.4 and 0.45 of met1 reserved (R5 also 0.35 of met2), repair on
+     - the first route overflowed: 315 tracks (R3, 292 of them on met3), 452
+       (R4) and 3,662 (R5)
+   * - R6
+     - a session of its own on H's tree database: route every net, repair
+       slew and timing on those routes' parasitics, legalize and write the
+       database; then the stock step on it, with no repair
+     - the repair took setup at ss in cruise from -0.81 ns to -0.04 ns and
+       hold to +0.05 ns on global-route parasitics (196 slew, 28 setup and
+       15 hold buffers, 3 clones, about 690 cells resized); the step's route of the repaired design in its own
+       session overflowed by 1,021 tracks (demand 587,620 against 552,743),
+       with or without antenna repair (R6b)
+   * - R7
+     - R1 with the routes after the repair allowed to keep their overflow
+     - after the slew repair's route the setup repair started from
+       -14.725 ns, the delay of detours round the overflowed gcells; stopped
+
+What the trials show: H's placement routes globally at 0.15 of met1 without
+overflow only after 18 of its 30 overflow passes, and any repair of its
+netlist that adds a few hundred buffers tips it over, whether the changed
+nets are routed alone or every net is routed again, in the same session or
+in a new one. Reserving more met1 overflows the first route on met3. The
+flow therefore keeps the repair between the global routes off
+(``SKIP_INCREMENTAL_REPAIR``) and repairs on the extracted wires of the
+routed layout in the ECO stage. The cause of the incremental route that does
+not end (RF-21) was not found.

@@ -223,6 +223,14 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - R1 to R7
+     - ``a2cbc3c`` (trial H's tree database; flow of ``469cfab`` with the repair between the global routes on, each incremental route replaced by a route of every net (R1, R2, R7), 0.3, 0.4 and 0.45 of met1 (R3 to R5), or the repair in a session of its own before the step (R6); trials, 3 or 4 threads, global route only; ``flow_route_convergence.rst``)
+     - global route: R1 849 and R2 891 tracks of overflow on the route after the slew repair (30 and 100 overflow passes); R3 315, R4 452 and R5 3,662 on the first route; R6's repaired design routed in its own session overflowed by 1,021; R7 stopped; repair between the global routes kept off
+     - R6: -0.81 on H's global routes before repair, -0.04 after it (global-route parasitics); R7: -14.725 before the setup repair on routes with overflow
+     - R6: +0.05 after the repair
+     - 315 to 3,662
+     - not run
+     - 481,039 synthesized (62,911 cells)
    * - H
      - ``a2cbc3c`` (clone of ``1adac87`` with the detection list above the pair as in ``8dd90ca`` and the repair and the antenna repair between the global routes skipped as in ``7ac7af4``; trial, 6 and 8 threads up to global route, detailed route of the stock stage with passes 0 to 8 and no antenna repair after them, 12 threads; ``flow_route_convergence.rst``)
      - placement, tree, global route and detailed route: 13 squares of 50 um over 80% cell area; no overflow, 5,075,867 um of global wire; no register clock pin over 150 ps at tt on the global routes (worst 136.8 ps); passes 0 to 8 (2 h 24 min): 115,635, 87,596, 84,006, 54,821, 39,581, 32,841, 28,448, 25,366 and 23,550 violations (cRw36 101,193 to 14,797 in the same passes); extracted, timed in every mode at each corner alone, filled and written to GDS without the ECO stage
