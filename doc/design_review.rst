@@ -431,5 +431,5 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-21
      - The repair between the global routes ended in an incremental route that did not finish: on trial H's netlist it was still in the router's maze passes after 20 minutes, also with its passes bounded to 10, where cRw36's took 19 seconds. The antenna repair's incremental route after its first round (1,852 diodes) stopped the same way after 8 minutes.
      - serious
-     - Open. The flow skips both (``SKIP_INCREMENTAL_REPAIR``, ``SKIP_ANTENNA_REPAIR``) and leaves repair on extracted wires to the ECO stage and antenna repair to the end of the detailed route, whose own repair also routes incrementally and was not run on H. H meets setup after the tree (+0.027 ns) and hold (+0.066 ns). The cause in the router was not found.
-     - trials B30 and H (run record "Detailed route convergence on the new floorplan")
+     - Open. The flow skips both (``SKIP_INCREMENTAL_REPAIR``, ``SKIP_ANTENNA_REPAIR``) and leaves repair on extracted wires to the ECO stage; the antenna repair after the capped detailed route is off too (``SKIP_ANTENNA_REPAIR_POST_DRT``), since each of its rounds routes the whole layout again, so only the ECO stage repairs antennas, on the nets that it changes. H meets setup after the tree (+0.027 ns) and hold (+0.066 ns). Three ways round the incremental route were tried on H's tree and all overflowed: a route of every net in its place after the slew repair (849 tracks with 30 overflow passes, 891 with 100; trials R1, R2), the repair in a session of its own and the step's route of the repaired design in another (1,021; R6), and more met1 reserved (315 to 3,662 on the first route; R3 to R5). H's placement needs 18 of the first route's 30 overflow passes, and the repair's 239 buffers tip it over. The cause in the router was not found.
+     - trials B30, H and R1 to R7 (run record "Detailed route convergence on the new floorplan")

@@ -118,13 +118,15 @@ export DETAILED_ROUTE_END_ITERATION = 8
 # No antenna repair after the capped route: the stock script follows each round
 # with another detailed route of the whole layout under the same cap, over two
 # hours each. With the repair after global routing off as well (see above),
-# only the ECO stage repairs antennas, when a net that it changed breaks a rule;
-# the others stay the sign-off's antenna miss.
+# the flow repairs no antennas: in the ECO stage on trial H's layout the repair
+# put 2,047 diodes on 792 nets and the detailed router then refused the
+# congested guides of their new global routes (DRT-0352). The antennas are the
+# sign-off's antenna miss.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Passes of the ECO stage's detailed route of the changed nets (flow/eco.tcl),
 # capped for the same reason: each pass works every violation that the route
-# left. On trial H's layout (23,550 violations) the ECO's passes 0 to 2 left
-# 42,407, 29,758 and 29,166 at 7 to 11 minutes a pass on 2 threads; the route's
-# own passes fell most from pass 3 on.
+# left. On trial H's layout (23,550 violations) the ECO's passes 0 to 5 left
+# 37,589, 25,974, 25,443, 21,357, 19,851 and 18,710 on 2 threads, 8 to 20
+# minutes a pass (trial E).
 export ECO_DROUTE_END_ITERATION = 5

@@ -315,10 +315,12 @@ proc eco_detailed_route {passes} {
 }
 eco_detailed_route $::env(ECO_DROUTE_END_ITERATION)
 
-# Repair the antennas of the changed nets
-# repair_antennas works on every net of the design, so it runs only while a
-# changed net breaks a rule, and each round is followed by another detailed
-# route.
+# Count the antennas; no antenna repair
+# repair_antennas works on every net of the design. On trial H's layout, after
+# this stage's route, it put 2,047 diodes on 792 nets (59 of them nets that the
+# ECO changed), its global route of those nets left the guides congested, and
+# the detailed router refused them (DRT-0352), so the stage leaves the
+# antennas as the route left them and lists the nets that break a rule.
 proc eco_antenna_nets {report} {
   check_antennas -report_file $report
   set stream [open $report]
@@ -330,22 +332,14 @@ proc eco_antenna_nets {report} {
   }
   return $names
 }
-set antenna_report $::env(REPORTS_DIR)/5_2_eco_antennas.log
-for {set round 1} {1} {incr round} {
-  set broken {}
-  foreach name [eco_antenna_nets $antenna_report] {
-    if {[dict exists $dirty $name]} {
-      lappend broken $name
-    }
+set antenna_nets [eco_antenna_nets $::env(REPORTS_DIR)/5_2_eco_antennas.log]
+set broken 0
+foreach name $antenna_nets {
+  if {[dict exists $dirty $name]} {
+    incr broken
   }
-  puts "eco: [llength $broken] changed nets break antenna rules"
-  if {[llength $broken] == 0 || $round > 1} {
-    break
-  }
-  repair_antennas -iterations 1
-  # Passes 0 to 2 join the diodes; the acceptance below counts what they leave
-  eco_detailed_route 2
 }
+puts "eco: [llength $antenna_nets] nets break antenna rules, $broken of them changed by the ECO"
 
 # Compare the router's markers with the detailed route's own
 # A marker is the route's when one of the same rule on the same layer lies
