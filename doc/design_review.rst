@@ -356,12 +356,12 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-6
      - The ECO stage on the routed database was outside the flow.
      - serious
-     - The stage is in the flow between detailed route and fill (``make eco``), inside ``make final`` and ``make signoff``, and fails on any router marker that the detailed route did not have. Open: on route-5 it left 1,186 router violations after eight passes against 394 (eco4-c), so it does not yet pass.
-     - ``flow_eco.rst``
+     - The stage is in the flow between detailed route and fill (``make eco``), inside ``make final`` and ``make signoff``. It keeps its result when the router's report lists fewer markers than the route's, and passes the routed database on unchanged otherwise; its route of the changed nets is capped at passes 0 to 5 and runs with every net's rule off (with the rules on, the router stopped on signal 11 writing a ruled clock net's wires back, trial E). In release build rel12 it ran inside ``make signoff`` and kept its result: 14,976 markers against the route's 16,180, slew misses at ss from 2,681 to 1,511, setup endpoints from 571 to 328; but the worst setup path got worse (-2.477 against -1.661 ns, RF-19) and it repairs no antennas. Partly closed: the stage runs in the flow; the misses it leaves are listed under slack and electrical.
+     - ``flow_eco.rst``; trial E and release build rel12 (run record "Detailed route convergence on the new floorplan"); signoff-8
    * - RF-7
      - The tree's repair uses the cruise constraints only, so hold in approach and shift and at each corner alone is not repaired before sign-off.
      - serious
-     - Open. The ECO stage repairs hold with all three corners loaded on the flow's constraints and times every mode at each corner alone afterwards. Reading the three mode files in one session failed (ORD-2018, and zero delays with OpenSTA's scenes), so each mode is checked but not repaired on its own file. On trial cRw36's routed layout, without the ECO stage, hold is met in every mode at each corner alone: +0.342 ns at ss, +0.115 ns at tt and +0.067 ns at ff (``flow/eco_measure.tcl``), and the sign-off's slack check finds no hold miss (+0.067 ns); no repair per mode has run.
+     - Open. The ECO stage repairs hold with all three corners loaded on the flow's constraints and times every mode at each corner alone afterwards. Reading the three mode files in one session failed (ORD-2018, and zero delays with OpenSTA's scenes), so each mode is checked but not repaired on its own file. On trial cRw36's routed layout, without the ECO stage, hold is met in every mode at each corner alone: +0.342 ns at ss, +0.115 ns at tt and +0.067 ns at ff (``flow/eco_measure.tcl``), and the sign-off's slack check finds no hold miss (+0.067 ns); no repair per mode has run. On rel12 after the ECO stage hold misses by 0.014 ns at tt (4 endpoints) and 0.023 ns at ff (8) in every mode, scan inputs of host FIFO words, where the routed layout before it missed by 0.011 ns at ff only (signoff-8).
      - ``flow_eco.rst``; on hA's routed layout, each mode at each corner alone, hold is -0.087 ns at ss, -0.189 ns at tt and -0.118 ns at ff in every mode (signoff-5b); cRw36 route, signoff-6
    * - RF-8
      - Review rows AR-1, AR-2, AR-7, AR-8 and AR-9 wait for a routed layout.
@@ -371,8 +371,8 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-9
      - The same tree on fpE ended its setup repair at -0.896 ns in one trial and -0.471 ns in another.
      - minor
-     - The two trials ran different versions of the ungated sector split, so the trees differed. Two repeats of trial 18's stage at 4 threads wrote the same database byte for byte, and the hooks walk no unordered collection. The repair is sensitive to small changes of the tree, so one repair run decides little.
-     - ``flow_repeatability.rst``
+     - The two trials ran different versions of the ungated sector split, so the trees differed. Two repeats of trial 18's stage at 4 threads wrote the same database byte for byte, and the hooks walk no unordered collection. The repair is sensitive to small changes of the tree, so one repair run decides little. Release build rel12 (13 threads, clean clone) wrote a routed database identical byte for byte to trial H's (12 threads), so the whole flow to the detailed route repeats exactly.
+     - ``flow_repeatability.rst``; rel12 against trial H (run record "Detailed route convergence on the new floorplan", section "Release build rel12")
    * - RF-10
      - The repair after global placement takes about 36 minutes in one thread, half of it on its last 2,000 nets (42 min 53 s in rel8).
      - minor
@@ -421,7 +421,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-19
      - The standby clock enables at the west end took the report queue's pending flag as a decode of its count, and synthesis merged that decode with the enables' other terms, so on trial B15's global route the path from the averager's ``scan_start`` crossed the die to the east end and back twice (-1.07 ns at ``u_ingest.gate_trk_en``).
      - serious
-     - Open. ``rb_pending`` is a register loaded from the queue's next count (the report unit bench checks it against the count every cycle and fails when it lags by one cycle). The enables' path then crosses once, and trial H meets setup after the tree; but on H's routed layout the register itself is the worst endpoint (-1.661 ns at ss in cruise), since the next count takes the request valid from the ingest unit at the west end, and the enables of the ingest unit's clock gates ``u_ingest.u_gate_pair`` miss by 1.60 ns. A copy placed with the enables, or the enables' terms registered one cycle earlier with the gate's timing kept, is the next step.
+     - Open. ``rb_pending`` is a register loaded from the queue's next count (the report unit bench checks it against the count every cycle and fails when it lags by one cycle). The enables' path then crosses once, and trial H meets setup after the tree; but on H's routed layout the register itself is the worst endpoint (-1.661 ns at ss in cruise), since the next count takes the request valid from the ingest unit at the west end, and the enables of the ingest unit's clock gates ``u_ingest.u_gate_pair`` miss by 1.60 ns. A copy placed with the enables, or the enables' terms registered one cycle earlier with the gate's timing kept, is the next step. On rel12 after the ECO stage it is -2.477 ns (signoff-8), the ECO's repair having expected -0.029 ns on placement estimates of the changed nets.
      - report unit bench, trials B15 and H (run record "Detailed route convergence on the new floorplan")
    * - RF-20
      - The report FIFO's reset synchronizers sat at the west end with the other clock cells, so the host clock's root net to their branch buffer ran 1.9 mm across the die; on trial cRw36's routed layout its slew was 0.989 ns at ss, against 0.75 ns, at an antenna diode on that net.

@@ -716,3 +716,17 @@ What failed or went unchecked
      - 341 cells, 825 nets, 1,628 markers after five passes and 1,278 after
        nine, 1,041 of them added, most at the edges of three macros; stopped
        in the tenth pass
+
+On a layout with thousands of router violations
+-----------------------------------------------
+
+The redesigned floorplan's detailed route, capped at passes 0 to 8, leaves
+about 23,550 violations, so a check that the ECO adds no marker at all could
+never pass there. The stage now keeps its result when the router's report
+lists fewer markers than the route's, and passes the routed database on
+unchanged otherwise; its route of the changed nets is capped at passes 0 to 5,
+runs with every net's rule off, and no antenna repair follows it. Trial E (on
+trial H's layout) and release build rel12 (inside ``make signoff``) are
+recorded in the route record "Detailed route convergence on the new
+floorplan", sections "The ECO stage on trial H's layout (trial E)" and
+"Release build rel12".

@@ -223,6 +223,30 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 310 tracks
      - not run
      - 482,963
+   * - signoff-8
+     - ``a2cbc3c`` (release build rel12's layout after the ECO stage; ``make signoff`` in its clean clone beside the project's parent folder; ``signoff_rel12.rst``)
+     - sign-off command and own checks: SIGNOFF FAIL; 23 checks pass, lock and clocks among them; record fails on core area, power, setup and wire length; open routing, antenna, drc, lvs, slack, electrical; rate_switch_ss (phases 5.781 and 5.793 ns), rate_switch_ff (5.779 and 5.795 ns), power_ratio (7.00%), clock_edges (-27.2 ps), utilization (43.61%), scan_shift and reset_xcheck pass; clock_skew (1.166 ns), clock_slew (1.342 ns at ``clk_root_free_5/A``) and insertion_delay (4.031 ns) fail; hand-off views (handoff-2): 17 of 19 read back, the cruise and approach models at ff fail
+     - -2.477 / -264.9 in cruise at ss (328 endpoints, ``u_report.queue_head[0]`` to ``u_report.rb_pending``); approach and shift met
+     - -0.0136 at tt (4 endpoints), -0.0226 at ff (8), every mode
+     - 0
+     - 17,477 router violations in the sign-off's count (5,192 shorts between nets); 3,580 DRC markers; 278 LVS shorts; 792 antenna nets
+     - 481,039 synthesized; 668,730 placed
+   * - rel12
+     - ``a2cbc3c`` (``make signoff`` in a clean clone of ``dbd757e`` at 13 threads, brought to ``d9f7133`` during its detailed route, so that the ECO stage and later ran with that commit's flow; ``flow_route_convergence.rst``, section "Release build rel12")
+     - synthesis to GDS: global route 20 minutes after synthesis, no overflow; detailed route passes 0 to 8 in 2 h 18 min, 23,550 violations, the routed database identical byte for byte to trial H's (12 threads); ECO stage in 53 minutes: 418 new or resized cells, 1,140 nets routed again, passes 0 to 5 left 18,710 violations (14,976 markers against the route's 16,180), result kept; no antenna repair
+     - routed -1.661 (571 endpoints); after the ECO -2.456 / -261.3 in cruise at ss (328 endpoints, ``u_report.rb_pending``), approach +2.531, shift +3.527; tt and ff met
+     - after the ECO +0.135 (ss), -0.013 (tt, 4), -0.021 (ff, 8), every mode
+     - 0
+     - 18,710 router violations after the ECO; 792 antenna nets
+     - 481,039 synthesized (62,911 cells)
+   * - E
+     - ``a2cbc3c`` (the ECO stage of ``a630ade`` on trial H's routed database, 2 threads; ``flow_route_convergence.rst``)
+     - ECO: first run with every net's rule put back stopped on signal 11 as the router wrote its wires back; second run with the rules off: passes 0 to 5 left 37,589 to 18,710 violations, then the antenna repair put 2,047 diodes on 792 nets and the detailed router refused the congested guides (DRT-0352); the stage now has no antenna repair
+     - -1.661 before the repair, -0.029 after it on placement estimates of the changed nets
+     - +0.021 after the repair
+     - not run
+     - 18,710 after the ECO's pass 5
+     - 481,039 synthesized
    * - R1 to R7
      - ``a2cbc3c`` (trial H's tree database; flow of ``469cfab`` with the repair between the global routes on, each incremental route replaced by a route of every net (R1, R2, R7), 0.3, 0.4 and 0.45 of met1 (R3 to R5), or the repair in a session of its own before the step (R6); trials, 3 or 4 threads, global route only; ``flow_route_convergence.rst``)
      - global route: R1 849 and R2 891 tracks of overflow on the route after the slew repair (30 and 100 overflow passes); R3 315, R4 452 and R5 3,662 on the first route; R6's repaired design routed in its own session overflowed by 1,021; R7 stopped; repair between the global routes kept off
@@ -660,7 +684,7 @@ Project scripts (``scripts/sta/run_checks.sh``, one session per mode and corner)
    * - clock-path slew at each clock-tree pin, every mode at ss, tt and ff, on the final layout of route-3 with the parasitics of signoff-2 (``own_checks_clock_slew.rst``)
      - FAIL, 9 of 9 sessions; worst 1.903 ns at ``u_ingest.fr_data[2]`` at ss (limit 0.75 ns), 20 of 13,018 pins over in cruise and approach, 22 of 13,037 in shift; 1.318 ns at tt and 0.919 ns at ff on the same pin only
 
-Continuous integration on a clean clone of commit ``ebeeb30`` with an empty home (``.ci/run``, run ci22): 8 passed, 0 failed in 9 minutes (519 s), global placement 183 s, starting utilization 43.6% in the floorplan check; the later commits change only documents. On commit ``a09044a`` (run ci21): 8 passed, 0 failed, with the function check's mutants at 30 of 30 and 18 of 20 (survivors 96 and 106, as before the report unit's changes). On a clean clone of commit ``d35bb46`` with an empty home (``.ci/run``, run ci20): 8 passed, 0 failed in 9 minutes, global placement 186 s, with the routing corridors and the floorplan check's 44% target; the later commits change only documents. Continuous integration, with the flow stopped after global placement, on a clean clone of commit ``21ab683`` (run ci8): 8 passed, 0 failed in 10 minutes, global placement 206 s; the later commits change only documents. On commit ``ae8b107`` (``bash .ci/run`` with an empty home, run ci7): 8 passed, 0 failed in 9 minutes, global placement 198 s; on commit ``63e9205`` (ci6): 8 passed, 0 failed in 10 minutes. With the whole placement, on a clean clone of commit ``3c157a4`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 30 minutes, placement 24; the later commits change only documents. On commit ``e7fccde``, at the lowest priority beside route-5 and an ECO trial: 8 passed, 0 failed in 34 minutes. On commit ``ca630c9``: 8 passed, 0 failed in 29 minutes, placement 23. On commit ``17aee95``: 8 passed, 0 failed in 31 minutes, placement 24. On commit ``6714be5`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 25. On commit ``d96cdaf``: 8 passed, 0 failed in 31 minutes. On commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
+Continuous integration on a clean clone of commit ``d9f7133`` with an empty home (``.ci/run``, run ci23): 8 passed, 0 failed in 9 minutes (the steps' times add up to 562 s), global placement 227 s at the flow's 13 threads, starting utilization 43.6%; the later commits change only documents. On a clean clone of commit ``ebeeb30`` with an empty home (``.ci/run``, run ci22): 8 passed, 0 failed in 9 minutes (519 s), global placement 183 s, starting utilization 43.6% in the floorplan check; the later commits change only documents. On commit ``a09044a`` (run ci21): 8 passed, 0 failed, with the function check's mutants at 30 of 30 and 18 of 20 (survivors 96 and 106, as before the report unit's changes). On a clean clone of commit ``d35bb46`` with an empty home (``.ci/run``, run ci20): 8 passed, 0 failed in 9 minutes, global placement 186 s, with the routing corridors and the floorplan check's 44% target; the later commits change only documents. Continuous integration, with the flow stopped after global placement, on a clean clone of commit ``21ab683`` (run ci8): 8 passed, 0 failed in 10 minutes, global placement 206 s; the later commits change only documents. On commit ``ae8b107`` (``bash .ci/run`` with an empty home, run ci7): 8 passed, 0 failed in 9 minutes, global placement 198 s; on commit ``63e9205`` (ci6): 8 passed, 0 failed in 10 minutes. With the whole placement, on a clean clone of commit ``3c157a4`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 30 minutes, placement 24; the later commits change only documents. On commit ``e7fccde``, at the lowest priority beside route-5 and an ECO trial: 8 passed, 0 failed in 34 minutes. On commit ``ca630c9``: 8 passed, 0 failed in 29 minutes, placement 23. On commit ``17aee95``: 8 passed, 0 failed in 31 minutes, placement 24. On commit ``6714be5`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 25. On commit ``d96cdaf``: 8 passed, 0 failed in 31 minutes. On commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
 
 The proof of the report FIFO's Gray stepping (``scripts/sim/gray_proof.sh``, abc pdr with z3) passed on commit ``ac9f7cb`` in 7 minutes.
 
