@@ -96,3 +96,5 @@ Hand-off views of the same layout (``make -j 4 handoff HANDOFF_THREADS=3`` in th
    handoff views: FAIL, 2 of 19 views missing, unreadable or incomplete in build/handoff/views
 
 Against signoff-7 (trial H's layout without the ECO stage): ``lock`` is judged and passes, and the clocks check passes with no pending row; the ECO stage took the slew misses at ss from 2,681 to 1,511 (tt 1,095 to 65, ff 1,022 to 10), the endpoints that miss setup from 571 to 328 and the router's count from 21,804 to 17,477, but the worst setup path, from the report queue into the pending flag (review row RF-19), went from -1.667 to -2.477 ns, and hold misses by 0.014 ns at tt and 0.023 ns at ff on scan inputs of host FIFO words. Skew (1.166 ns), insertion (4.031 ns) and clock-path slew (1.342 ns) are worse than on H's layout (0.996, 3.823 and 1.138 ns); the ECO stage took every net's rule off and routed 1,140 nets again, and which clock nets changed was not read. The power ratio is 7.00% at tt and the rate switches pass at ss and ff. Two of the nineteen hand-off views, the cruise and approach models at ff, fail their read-back: the host clock pin carries no insertion delay into the top's clock latency; the cause was not looked into.
+
+The power ratio (``scripts/power/power_ratio.sh``, own check power_ratio) is the standard cells' power at tt_025C_1v80 on the sign-off's tt SPEF, with the activity of netlist simulations of the final netlist at the cruise rate: the full-load window of the workload run from 13,055 to 368,597 ns and the idle window of the idle run from 64,398 to 290,612 ns, every pin annotated from the VCD (4.783 mW idle over 68.305 mW full, 7.00%).
