@@ -225,7 +225,7 @@ Each row is one run that decided something. Timing is at ss_100C_1v60 (setup) an
      - 482,963
    * - signoff-8
      - ``a2cbc3c`` (release build rel12's layout after the ECO stage; ``make signoff`` in its clean clone beside the project's parent folder; ``signoff_rel12.rst``)
-     - sign-off command and own checks: SIGNOFF FAIL; 23 checks pass, lock and clocks among them; record fails on core area, power, setup and wire length; open routing, antenna, drc, lvs, slack, electrical; rate_switch_ss (phases 5.781 and 5.793 ns), rate_switch_ff (5.779 and 5.795 ns), power_ratio (7.00%), clock_edges (-27.2 ps), utilization (43.61%), scan_shift and reset_xcheck pass; clock_skew (1.166 ns), clock_slew (1.342 ns at ``clk_root_free_5/A``) and insertion_delay (4.031 ns) fail; hand-off views (handoff-2): 17 of 19 read back, the cruise and approach models at ff fail
+     - sign-off command and own checks: SIGNOFF FAIL; 23 checks pass, lock and clocks among them; record fails on core area, power, setup and wire length; open routing, antenna, drc, lvs, slack, electrical; rate_switch_ss (phases 5.781 and 5.793 ns), rate_switch_ff (5.779 and 5.795 ns), power_ratio (7.00%), clock_edges (-27.2 ps), utilization (43.61%), scan_shift and reset_xcheck pass; clock_skew (1.166 ns), clock_slew (1.342 ns at ``clk_root_free_5/A``) and insertion_delay (4.031 ns) fail; hand-off views (handoff-2): 17 of 19 read back, the cruise and approach models at ff fail; ``signoff run --release`` on the same clone: SIGNOFF FAIL, 23 passed, failed routing, antenna, drc, lvs, slack, electrical, record
      - -2.477 / -264.9 in cruise at ss (328 endpoints, ``u_report.queue_head[0]`` to ``u_report.rb_pending``); approach and shift met
      - -0.0136 at tt (4 endpoints), -0.0226 at ff (8), every mode
      - 0

@@ -98,3 +98,43 @@ Hand-off views of the same layout (``make -j 4 handoff HANDOFF_THREADS=3`` in th
 Against signoff-7 (trial H's layout without the ECO stage): ``lock`` is judged and passes, and the clocks check passes with no pending row; the ECO stage took the slew misses at ss from 2,681 to 1,511 (tt 1,095 to 65, ff 1,022 to 10), the endpoints that miss setup from 571 to 328 and the router's count from 21,804 to 17,477, but the worst setup path, from the report queue into the pending flag (review row RF-19), went from -1.667 to -2.477 ns, and hold misses by 0.014 ns at tt and 0.023 ns at ff on scan inputs of host FIFO words. Skew (1.166 ns), insertion (4.031 ns) and clock-path slew (1.342 ns) are worse than on H's layout (0.996, 3.823 and 1.138 ns); the ECO stage took every net's rule off and routed 1,140 nets again, and which clock nets changed was not read. The power ratio is 7.00% at tt and the rate switches pass at ss and ff. Two of the nineteen hand-off views, the cruise and approach models at ff, fail their read-back: the host clock pin carries no insertion delay into the top's clock latency; the cause was not looked into.
 
 The power ratio (``scripts/power/power_ratio.sh``, own check power_ratio) is the standard cells' power at tt_025C_1v80 on the sign-off's tt SPEF, with the activity of netlist simulations of the final netlist at the cruise rate: the full-load window of the workload run from 13,055 to 368,597 ns and the idle window of the idle run from 64,398 to 290,612 ns, every pin annotated from the VCD (4.783 mW idle over 68.305 mW full, 7.00%).
+
+Release run on the same clone after ``make signoff`` (``signoff run signoff/trk.toml --release -j 8 --out build/signoff/release``, 860 s), verdict lines as printed::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    6 of 6 items passed, 23 s
+   PASS  bench        18 of 18 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 52 s
+   PASS  placement    4 of 4 items passed, 79 s
+   PASS  crossings    12 of 12 items passed, 89 s
+   FAIL  antenna      0 of 1 items passed, 107 s
+   PASS  coverage     3 of 3 items passed, 158 s
+   PASS  parasitics   3 of 3 items passed, 162 s
+   FAIL  electrical   10 of 28 items passed, 168 s
+   PASS  corners      15 of 15 items passed, 175 s
+   FAIL  slack        80 of 87 items passed, 177 s
+   PASS  macros       11 of 11 items passed, 245 s
+   PASS  constrained  26 of 26 items passed, 300 s
+   PASS  clocks       24 of 24 items passed, 300 s
+   PASS  exceptions   3 of 3 items passed, 300 s
+   PASS  sdc          32 of 32 items passed, 300 s
+   PASS  power        6 of 6 items passed, 347 s
+   PASS  ir           2 of 2 items passed, 401 s
+   FAIL  routing      4 of 18 items passed, 443 s
+   PASS  gatesim      24 of 24 items passed, 454 s
+   PASS  equiv        6 of 6 items passed, 466 s
+   PASS  rtl          6 of 6 items passed, 510 s
+   FAIL  lvs          10 of 11 items passed, 560 s
+   PASS  mutants      2 of 2 items passed, 575 s
+   FAIL  drc          3 of 14 items passed, 860 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       17 of 21 items passed, 0 s
+   SIGNOFF FAIL trk (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the pending rows do not hold items open, so routing, antenna, drc, lvs, slack and electrical fail. Release 1.0 is not marked.

@@ -6,7 +6,7 @@ jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar a
 
 The picture shows the final layout, release build rel12 after its ECO stage, with the router's remaining markers as white crosses. route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The new floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped, its remaining router violations marked as white crosses, in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
 
-**Status: not signed off.** The final layout is release build rel12: `make signoff` in a clean clone of commit `dbd757e` beside the project's parent folder, at 13 threads, brought to `d9f7133` while its detailed route ran, so that the ECO stage and everything after it ran with that commit's flow (`runs/flow_route_convergence.rst`, section "Release build rel12"; `runs/signoff_rel12.rst`). Its verdict, run signoff-8, is SIGNOFF FAIL: 23 checks pass, lock and clocks among them; record fails; routing, antenna, drc, lvs, slack and electrical are open with their rows in `signoff/pending`. The redesigned floorplan does not route clean: the flow caps the detailed route at passes 0 to 8 (23,550 violations, 2 h 18 min) and the ECO stage's route of its changed nets at passes 0 to 5, which leaves 18,710 router violations, 17,477 in the sign-off's count, in the north strip beside the pair and in the tracker's top and bottom rows. rel12's routed database is byte for byte that of trial H, routed at 12 threads, so the flow repeats exactly. The repair between the global routes stays off: every way round its incremental route that does not end overflowed (trials R1 to R7, review row RF-21), so the ECO stage on extracted wires is the only repair after the tree. It took the slew misses at ss from 2,681 to 1,511 and the endpoints that miss setup from 571 to 328, but the worst setup path, from the report queue into the pending flag across the die (RF-19), went from -1.661 to -2.477 ns. No antenna repair runs (792 nets). Among the own checks the rate switches at ss and ff, the power ratio (7.00%), clock_edges, utilization, scan_shift and reset_xcheck pass; skew (1.166 ns), insertion (4.031 ns) and clock-path slew (1.342 ns) fail. The hand-off views of rel12 read back except two timing models (`runs/signoff_rel12.rst`). The release run (`signoff run --release`) and the mark of release 1.0 are in the list at the end. What is closed and what is open is listed at the end.
+**Status: not signed off.** The final layout is release build rel12: `make signoff` in a clean clone of commit `dbd757e` beside the project's parent folder, at 13 threads, brought to `d9f7133` while its detailed route ran, so that the ECO stage and everything after it ran with that commit's flow (`runs/flow_route_convergence.rst`, section "Release build rel12"; `runs/signoff_rel12.rst`). Its verdict, run signoff-8, is SIGNOFF FAIL: 23 checks pass, lock and clocks among them; record fails; routing, antenna, drc, lvs, slack and electrical are open with their rows in `signoff/pending`. The redesigned floorplan does not route clean: the flow caps the detailed route at passes 0 to 8 (23,550 violations, 2 h 18 min) and the ECO stage's route of its changed nets at passes 0 to 5, which leaves 18,710 router violations, 17,477 in the sign-off's count, in the north strip beside the pair and in the tracker's top and bottom rows. rel12's routed database is byte for byte that of trial H, routed at 12 threads, so the flow repeats exactly. The repair between the global routes stays off: every way round its incremental route that does not end overflowed (trials R1 to R7, review row RF-21), so the ECO stage on extracted wires is the only repair after the tree. It took the slew misses at ss from 2,681 to 1,511 and the endpoints that miss setup from 571 to 328, but the worst setup path, from the report queue into the pending flag across the die (RF-19), went from -1.661 to -2.477 ns. No antenna repair runs (792 nets). Among the own checks the rate switches at ss and ff, the power ratio (7.00%), clock_edges, utilization, scan_shift and reset_xcheck pass; skew (1.166 ns), insertion (4.031 ns) and clock-path slew (1.342 ns) fail. The hand-off views of rel12 read back except two timing models (`runs/signoff_rel12.rst`). The release run on rel12 (`signoff run --release`) gives SIGNOFF FAIL, so release 1.0 is not marked. What is closed and what is open is listed at the end.
 
 ## Targets
 
@@ -116,5 +116,5 @@ Open, each with its figure in `signoff/pending` where the sign-off or an own che
 - Mutants 96 and 106 survive. The specification (Verification) gives why no port or register shows them.
 - The SRAM models carry the same clock-count package, behind one guard, in both model files, because the sign-off and the unit benches compile each model file alone.
 - Hand-off views of rel12 (run handoff-2): 17 of 19 read back; the cruise and approach models at ff fail, since their host clock pin carries no insertion delay into the top's clock latency. Not looked into.
-- Release 1.0 is not marked. `signoff run signoff/trk.toml --release` was started on rel12 after its `make signoff`; its verdict is given in `runs/signoff_rel12.rst` if it ended before this commit, and the release bars admit no open item, so it cannot pass while the items above are open.
+- Release 1.0 is not marked. `signoff run signoff/trk.toml --release` on rel12 after its `make signoff` gave SIGNOFF FAIL: 23 passed; failed: routing, antenna, drc, lvs, slack, electrical, record (`runs/signoff_rel12.rst`). The release bars admit no open item, so it cannot pass while the items above are open.
 - CI does not judge the supply connections of macros and cells before the full sign-off (see Verification).
