@@ -684,7 +684,7 @@ Project scripts (``scripts/sta/run_checks.sh``, one session per mode and corner)
    * - clock-path slew at each clock-tree pin, every mode at ss, tt and ff, on the final layout of route-3 with the parasitics of signoff-2 (``own_checks_clock_slew.rst``)
      - FAIL, 9 of 9 sessions; worst 1.903 ns at ``u_ingest.fr_data[2]`` at ss (limit 0.75 ns), 20 of 13,018 pins over in cruise and approach, 22 of 13,037 in shift; 1.318 ns at tt and 0.919 ns at ff on the same pin only
 
-Continuous integration on a clean clone of commit ``d9f7133`` with an empty home (``.ci/run``, run ci23): 8 passed, 0 failed in 9 minutes (the steps' times add up to 562 s), global placement 227 s at the flow's 13 threads, starting utilization 43.6%; the later commits change only documents. On a clean clone of commit ``ebeeb30`` with an empty home (``.ci/run``, run ci22): 8 passed, 0 failed in 9 minutes (519 s), global placement 183 s, starting utilization 43.6% in the floorplan check; the later commits change only documents. On commit ``a09044a`` (run ci21): 8 passed, 0 failed, with the function check's mutants at 30 of 30 and 18 of 20 (survivors 96 and 106, as before the report unit's changes). On a clean clone of commit ``d35bb46`` with an empty home (``.ci/run``, run ci20): 8 passed, 0 failed in 9 minutes, global placement 186 s, with the routing corridors and the floorplan check's 44% target; the later commits change only documents. Continuous integration, with the flow stopped after global placement, on a clean clone of commit ``21ab683`` (run ci8): 8 passed, 0 failed in 10 minutes, global placement 206 s; the later commits change only documents. On commit ``ae8b107`` (``bash .ci/run`` with an empty home, run ci7): 8 passed, 0 failed in 9 minutes, global placement 198 s; on commit ``63e9205`` (ci6): 8 passed, 0 failed in 10 minutes. With the whole placement, on a clean clone of commit ``3c157a4`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 30 minutes, placement 24; the later commits change only documents. On commit ``e7fccde``, at the lowest priority beside route-5 and an ECO trial: 8 passed, 0 failed in 34 minutes. On commit ``ca630c9``: 8 passed, 0 failed in 29 minutes, placement 23. On commit ``17aee95``: 8 passed, 0 failed in 31 minutes, placement 24. On commit ``6714be5`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 25. On commit ``d96cdaf``: 8 passed, 0 failed in 31 minutes. On commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
+Continuous integration on a clean clone of commit ``1bd89fe`` with an empty home (``.ci/run``, run ci24): 8 passed, 0 failed in 9 minutes (the steps' times add up to 535 s); the later commits change only documents. On a clean clone of commit ``d9f7133`` with an empty home (``.ci/run``, run ci23): 8 passed, 0 failed in 9 minutes (the steps' times add up to 562 s), global placement 227 s at the flow's 13 threads, starting utilization 43.6%; the later commits change only documents. On a clean clone of commit ``ebeeb30`` with an empty home (``.ci/run``, run ci22): 8 passed, 0 failed in 9 minutes (519 s), global placement 183 s, starting utilization 43.6% in the floorplan check; the later commits change only documents. On commit ``a09044a`` (run ci21): 8 passed, 0 failed, with the function check's mutants at 30 of 30 and 18 of 20 (survivors 96 and 106, as before the report unit's changes). On a clean clone of commit ``d35bb46`` with an empty home (``.ci/run``, run ci20): 8 passed, 0 failed in 9 minutes, global placement 186 s, with the routing corridors and the floorplan check's 44% target; the later commits change only documents. Continuous integration, with the flow stopped after global placement, on a clean clone of commit ``21ab683`` (run ci8): 8 passed, 0 failed in 10 minutes, global placement 206 s; the later commits change only documents. On commit ``ae8b107`` (``bash .ci/run`` with an empty home, run ci7): 8 passed, 0 failed in 9 minutes, global placement 198 s; on commit ``63e9205`` (ci6): 8 passed, 0 failed in 10 minutes. With the whole placement, on a clean clone of commit ``3c157a4`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 30 minutes, placement 24; the later commits change only documents. On commit ``e7fccde``, at the lowest priority beside route-5 and an ECO trial: 8 passed, 0 failed in 34 minutes. On commit ``ca630c9``: 8 passed, 0 failed in 29 minutes, placement 23. On commit ``17aee95``: 8 passed, 0 failed in 31 minutes, placement 24. On commit ``6714be5`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 31 minutes, placement 25. On commit ``d96cdaf``: 8 passed, 0 failed in 31 minutes. On commit ``347a91f`` (``bash .ci/run`` with an empty home): 8 passed, 0 failed in 36 minutes, of which placement took 30. On commit ``f82977f`` (corridors with their taps removed) it failed twice, in ``signoff --early`` (4.7% of the rows over 15 um from a tap) and in the floorplan check (one nand2 in the list-history channel). On commit ``0fda56c``: 8 passed, 0 failed in 28 minutes, placement 22.
 
 The proof of the report FIFO's Gray stepping (``scripts/sim/gray_proof.sh``, abc pdr with z3) passed on commit ``ac9f7cb`` in 7 minutes.
 
