@@ -228,25 +228,33 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $dirty] nets changed"
 
-# Keep the reset nets' wires
-# Route-5's own pin access left four cell pins without an access point, and the
-# detailed router stops on such a pin (DRT-1231) only while its net still has
-# wires, so earlier rounds took the wires off every net that reaches a reset or
-# set pin. On rel13 that routed the 230 reset nets again across the congested
-# layout: the root net core_reset_tree_5_0_net went from 0.475 to 0.621 pF and
-# the reset path to the ingest unit's clock gate enables lost about 1.1 ns,
-# which made it the worst path in cruise at ss (-1.52 ns; before the ECO the
-# worst was -1.45 ns, on another path). The reset nets now keep their routed
-# wires; should the router stop on a pin without an access point,
-# eco_detailed_route takes the wires off the nets that it names and routes
-# again.
+# Free the reset pins
+# Route-5's own pin access left four cell pins without an access point, and
+# the detailed router stops on such a pin (DRT-1231) only while its net still
+# has wires. Each stop names only a few pins (three, then two in eco3-f), so
+# the wires come off every net that reaches a reset or set pin.
+set reset_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $dirty [$net getName]]} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] in {RESET_B SET_B}} {
+      dict set dirty [$net getName] $net
+      incr reset_nets
+      break
+    }
+  }
+}
+puts "eco: $reset_nets reset nets to route again"
 
 # Take the wires off and route globally
 # On a routed database the global router routes only the nets without wires,
 # and it writes guides for those nets alone, so every other net keeps its
 # wires and guides. Its stock 50 overflow iterations sent changed nets on
 # detours of up to 14 times their length (trial eco3-i), so the route takes
-# ten.
+# ten. The reset nets are routed with the changed ones, so that neither set
+# is planned into space that the other takes.
 set destroyed 0
 dict for {name net} $dirty {
   if {[$net getWire] ne "NULL"} {
@@ -292,7 +300,7 @@ proc eco_detailed_route {passes} {
       return
     }
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$round == 6 || $blocked eq ""} {
+    if {$round == 3 || $blocked eq ""} {
       error $result
     }
     set destroyed 0
