@@ -336,7 +336,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-2
      - The new flow had not been routed in detail.
      - serious
-     - Open. rel10's detailed route was stopped after pass 9 at 8,265 violations (route-5: 3,333 after pass 9, 394 at its end), mostly met1 and met2 shorts. The markers lie in the band's rows level with the two strips, across the whole band: in the strips and in the tracker's top and bottom rows, where the east-west routes run on into the tracker and the repairs' buffers on the track-word multiplexer selects stand (64% of the tracker's top-row markers involve a net that the repairs added). Relieving the corner beside the history macro (hA, routed to pass 10 in one run) cut its markers from 4,734 to 370 but moved more than that to other rows of the same height, and hA stayed behind rel10 in every pass (12,371 after pass 9). Keeping global routes out of those rows overflowed (gA, 3,720 tracks), and so did placement without fences (uF, 50,506). Route-5 had more pins and more nets across the pair but half the markers, which none of the measures read explains. Within this floorplan the load in those rows can only fall with fewer nets or pins there, or with a floorplan in which the pair does not split the band. With the routing corridors back and the detectors' strips denser (cRw36, passes 0 to 10 in 2 h 37 min), 10,263 remained, 5,742 of them in the north strip, whose worst squares sit at 91% cell area and did not clear after pass 5. With met1 reserved for pin access at 0.4 on the same placement (cE), passes 0 to 5 left 16,010 against 22,633, and the same squares stayed.
+     - Open. rel10's detailed route was stopped after pass 9 at 8,265 violations (route-5: 3,333 after pass 9, 394 at its end), mostly met1 and met2 shorts. The markers lie in the band's rows level with the two strips, across the whole band: in the strips and in the tracker's top and bottom rows, where the east-west routes run on into the tracker and the repairs' buffers on the track-word multiplexer selects stand (64% of the tracker's top-row markers involve a net that the repairs added). Relieving the corner beside the history macro (hA, routed to pass 10 in one run) cut its markers from 4,734 to 370 but moved more than that to other rows of the same height, and hA stayed behind rel10 in every pass (12,371 after pass 9). Keeping global routes out of those rows overflowed (gA, 3,720 tracks), and so did placement without fences (uF, 50,506). Route-5 had more pins and more nets across the pair but half the markers, which none of the measures read explains. Within this floorplan the load in those rows can only fall with fewer nets or pins there, or with a floorplan in which the pair does not split the band. With the routing corridors back and the detectors' strips denser (cRw36, passes 0 to 10 in 2 h 37 min), 10,263 remained, 5,742 of them in the north strip, whose worst squares sit at 91% cell area and did not clear after pass 5. With met1 reserved for pin access at 0.4 on the same placement (cE), passes 0 to 5 left 16,010 against 22,633, and the same squares stayed. Release build rel13 (signoff-9), the same flow on the RTL of ``cb729ed``, left 16,806 violations after pass 8 and 11,730 after the ECO stage's route, 10,964 in the sign-off's count, again in the north strip and the tracker's rows at the west end (``runs/route_rel13.png``).
      - rel8, rel10, hA route, rel11, trials pG, pA, pB, pC, pR, gA, uF and hT, cRw36 route, cE (``flow_route_convergence.rst``)
    * - RF-3
      - Skew at ss was 0.767 ns on rel6 (trial 19) against 0.6 ns, and the nominal spread that the derates leave was not written down.
@@ -356,12 +356,12 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-6
      - The ECO stage on the routed database was outside the flow.
      - serious
-     - The stage is in the flow between detailed route and fill (``make eco``), inside ``make final`` and ``make signoff``. It keeps its result when the router's report lists fewer markers than the route's, and passes the routed database on unchanged otherwise; its route of the changed nets is capped at passes 0 to 5 and runs with every net's rule off (with the rules on, the router stopped on signal 11 writing a ruled clock net's wires back, trial E). In release build rel12 it ran inside ``make signoff`` and kept its result: 14,976 markers against the route's 16,180, slew misses at ss from 2,681 to 1,511, setup endpoints from 571 to 328; but the worst setup path got worse (-2.477 against -1.661 ns, RF-19) and it repairs no antennas. Partly closed: the stage runs in the flow; the misses it leaves are listed under slack and electrical.
+     - The stage is in the flow between detailed route and fill (``make eco``), inside ``make final`` and ``make signoff``. It keeps its result when the router's report lists fewer markers than the route's, and passes the routed database on unchanged otherwise; its route of the changed nets is capped at passes 0 to 5 and runs with every net's rule off (with the rules on, the router stopped on signal 11 writing a ruled clock net's wires back, trial E). In release build rel12 it ran inside ``make signoff`` and kept its result: 14,976 markers against the route's 16,180, slew misses at ss from 2,681 to 1,511, setup endpoints from 571 to 328; but the worst setup path got worse (-2.477 against -1.661 ns, RF-19) and it repairs no antennas. Partly closed: the stage runs in the flow; the misses it leaves are listed under slack and electrical. On rel13 the stage kept its result (11,730 markers against the route's 14,600) and took the total negative slack in cruise at ss from -314.7 to -78.3 ns, but the worst slack went from -1.449 to -1.523 ns against its estimate of +0.018 ns: it resized a reset tree buffer and changed the ingest read-gate enable, and their new routes came out 0.15 and 0.14 pF longer than before. Its hold rule held 28,186 nets, since the route's markers lie all over the die (``runs/analysis_rel13.rst``). Keeping the reset nets' wires (trial rel14) stopped its route on reset pins without an access point, and each retry in the same session began from more violations; the rule is back.
      - ``flow_eco.rst``; trial E and release build rel12 (run record "Detailed route convergence on the new floorplan"); signoff-8
    * - RF-7
      - The tree's repair uses the cruise constraints only, so hold in approach and shift and at each corner alone is not repaired before sign-off.
      - serious
-     - Open. The ECO stage repairs hold with all three corners loaded on the flow's constraints and times every mode at each corner alone afterwards. Reading the three mode files in one session failed (ORD-2018, and zero delays with OpenSTA's scenes), so each mode is checked but not repaired on its own file. On trial cRw36's routed layout, without the ECO stage, hold is met in every mode at each corner alone: +0.342 ns at ss, +0.115 ns at tt and +0.067 ns at ff (``flow/eco_measure.tcl``), and the sign-off's slack check finds no hold miss (+0.067 ns); no repair per mode has run. On rel12 after the ECO stage hold misses by 0.014 ns at tt (4 endpoints) and 0.023 ns at ff (8) in every mode, scan inputs of host FIFO words, where the routed layout before it missed by 0.011 ns at ff only (signoff-8).
+     - Open. The ECO stage repairs hold with all three corners loaded on the flow's constraints and times every mode at each corner alone afterwards. Reading the three mode files in one session failed (ORD-2018, and zero delays with OpenSTA's scenes), so each mode is checked but not repaired on its own file. On trial cRw36's routed layout, without the ECO stage, hold is met in every mode at each corner alone: +0.342 ns at ss, +0.115 ns at tt and +0.067 ns at ff (``flow/eco_measure.tcl``), and the sign-off's slack check finds no hold miss (+0.067 ns); no repair per mode has run. On rel12 after the ECO stage hold misses by 0.014 ns at tt (4 endpoints) and 0.023 ns at ff (8) in every mode, scan inputs of host FIFO words, where the routed layout before it missed by 0.011 ns at ff only (signoff-8). On rel13 after the ECO stage (margin 60 ps) hold is met in every mode and corner, each corner alone: +0.376 ns at ss, +0.141 ns at tt, +0.062 ns at ff (signoff-9); the row's finding is closed on that layout, the repair per mode still not run.
      - ``flow_eco.rst``; on hA's routed layout, each mode at each corner alone, hold is -0.087 ns at ss, -0.189 ns at tt and -0.118 ns at ff in every mode (signoff-5b); cRw36 route, signoff-6
    * - RF-8
      - Review rows AR-1, AR-2, AR-7, AR-8 and AR-9 wait for a routed layout.
@@ -421,12 +421,12 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-19
      - The standby clock enables at the west end took the report queue's pending flag as a decode of its count, and synthesis merged that decode with the enables' other terms, so on trial B15's global route the path from the averager's ``scan_start`` crossed the die to the east end and back twice (-1.07 ns at ``u_ingest.gate_trk_en``).
      - serious
-     - Open. ``rb_pending`` is a register loaded from the queue's next count (the report unit bench checks it against the count every cycle and fails when it lags by one cycle). The enables' path then crosses once, and trial H meets setup after the tree; but on H's routed layout the register itself is the worst endpoint (-1.661 ns at ss in cruise), since the next count takes the request valid from the ingest unit at the west end, and the enables of the ingest unit's clock gates ``u_ingest.u_gate_pair`` miss by 1.60 ns. On rel12 after the ECO stage it is -2.477 ns (signoff-8), the ECO's repair having expected -0.029 ns on placement estimates of the changed nets. Read on rel12's final database, the gates that combine the request valid with the queue's state stood beside the ingest unit's request register at the west end (a nor2_8 at x = 278 um, 2.03 ns), so the queue's push, count, entries and pending flag crossed the die twice; 177 of the 282 failing endpoints of that reading are the queue's (``analysis_rel12.rst``). The report unit now keeps its own copy of the request valid, loaded from the ingest register's input (``cb729ed``); synthesis merges the two registers under the report unit's name, so the register stands at the east end and only its output crosses the die. The report unit bench checks the copy every cycle and failed on a wrong copy.
+     - Open. ``rb_pending`` is a register loaded from the queue's next count (the report unit bench checks it against the count every cycle and fails when it lags by one cycle). The enables' path then crosses once, and trial H meets setup after the tree; but on H's routed layout the register itself is the worst endpoint (-1.661 ns at ss in cruise), since the next count takes the request valid from the ingest unit at the west end, and the enables of the ingest unit's clock gates ``u_ingest.u_gate_pair`` miss by 1.60 ns. On rel12 after the ECO stage it is -2.477 ns (signoff-8), the ECO's repair having expected -0.029 ns on placement estimates of the changed nets. Read on rel12's final database, the gates that combine the request valid with the queue's state stood beside the ingest unit's request register at the west end (a nor2_8 at x = 278 um, 2.03 ns), so the queue's push, count, entries and pending flag crossed the die twice; 177 of the 282 failing endpoints of that reading are the queue's (``analysis_rel12.rst``). The report unit now keeps its own copy of the request valid, loaded from the ingest register's input (``cb729ed``); synthesis merges the two registers under the report unit's name, so the register stands at the east end and only its output crosses the die. The report unit bench checks the copy every cycle and failed on a wrong copy. On rel13 (signoff-9) the report unit's failing endpoints are its queue entries (-1.34 ns on the routed layout, -0.69 ns after the ECO stage), no longer the worst; the worst path is the reset path of RF-6's reading. Partly closed.
      - report unit bench, trials B15 and H (run record "Detailed route convergence on the new floorplan")
    * - RF-20
      - The report FIFO's reset synchronizers sat at the west end with the other clock cells, so the host clock's root net to their branch buffer ran 1.9 mm across the die; on trial cRw36's routed layout its slew was 0.989 ns at ss, against 0.75 ns, at an antenna diode on that net.
      - serious
-     - The synchronizers are placed east of the pair with the host logic that they reset (``flow/place_units.tcl``). On trial H's routed layout one clock-tree pin is over the limit at ss in cruise and approach, a root buffer's input of the free-running tree (``clk_root_free_5/A``, 1.138 ns), none on the host clock (two in shift); that pin is open under the clock_slew row of the pending list. On rel12 that pin reads 1.342 ns: its net ``clk_core_free_2``, from the trunk buffer at x = 903 um to the root buffer at x = 2,122 um, runs 1,034.5 um on met1 in the gcell row below the pair (1,722 ohm of its 2,249 ohm), because its global route puts 1,138 um of met1 there although the database's clock layer range is met3 to met4, and it did so again with the range given anew (trial T1, ``analysis_rel12.rst``). The same branch is the late end of skew and insertion. A trunk for the east roots whose path the router cannot choose is the fix; it was not tried.
+     - The synchronizers are placed east of the pair with the host logic that they reset (``flow/place_units.tcl``). On trial H's routed layout one clock-tree pin is over the limit at ss in cruise and approach, a root buffer's input of the free-running tree (``clk_root_free_5/A``, 1.138 ns), none on the host clock (two in shift); that pin is open under the clock_slew row of the pending list. On rel12 that pin reads 1.342 ns: its net ``clk_core_free_2``, from the trunk buffer at x = 903 um to the root buffer at x = 2,122 um, runs 1,034.5 um on met1 in the gcell row below the pair (1,722 ohm of its 2,249 ohm), because its global route puts 1,138 um of met1 there although the database's clock layer range is met3 to met4, and it did so again with the range given anew (trial T1, ``analysis_rel12.rst``). The same branch is the late end of skew and insertion. A trunk for the east roots whose path the router cannot choose is the fix; it was not tried. On rel13 three clock-tree pins are over the limit at ss: ``clk_branch_det_23/A`` (0.798 ns) and the east roots ``clk_root_free_4/A`` (0.779 ns) and ``clk_root_free_5/A`` (0.777 ns, 1.342 ns on rel12), and skew (0.832 ns derated, 0.598 ns without) and insertion (3.807 ns) miss only at ss (signoff-9); the trunk to the east roots was not changed.
      - cRw36 route (own clock_slew check), H route, signoff-7 (own clock_slew check); rel12 and trial T1 (``analysis_rel12.rst``)
    * - RF-21
      - The repair between the global routes ended in an incremental route that did not finish: on trial H's netlist it was still in the router's maze passes after 20 minutes, also with its passes bounded to 10, where cRw36's took 19 seconds. The antenna repair's incremental route after its first round (1,852 diodes) stopped the same way after 8 minutes.
