@@ -3,7 +3,7 @@ Integration notes
 
 The altimeter processor carries one jacksmelt-trk instance, a flat hard block with its own power grid and clock trees. The range-FFT block abuts its west edge, the chirp synthesizer and the receiver gain control lie to the north, and the avionics interface block lies across the die to the east. The ports, packets, registers and reports are given in the interface description (Interface).
 
-The block is not signed off, and its floorplan and clock tree are being redone. The outline stays, but pin positions, clock latency, port slack and IR drop will change. Each figure below therefore names the run that made it: route-5 is the current layout, signoff-4 its sign-off (run record Sign-off runs, section Fourth run), and handoff-1 the ``make handoff`` run on route-5 (run record Hand-off views). On a new layout, run ``make handoff`` and take the handoff figures from the lines of its read-back check, which prints each of them.
+These notes describe release 1.0 (commit ``f4684ea``, tag ``v1.0``), whose layout is release build rel13 (``make signoff`` in a clean clone of commit ``9832387``). The release is not signed off: its sign-off gives SIGNOFF FAIL with routing, antenna, DRC, LVS, slack and electrical misses (run signoff-9, run record Sign-off of release build rel13), so its GDS serves floorplanning and the processor's own checks, not tape-out. Each figure below names the run that made it: handoff-4 is ``make handoff`` on rel13 (all 19 views read back), signoff-9 its sign-off; handoff-1 is the earlier run on route-5, and a figure that names it was not read again on rel13. On a new layout, run ``make handoff`` and take the handoff figures from the lines of its read-back check, which prints each of them.
 
 Outline and pins
 ----------------
@@ -17,16 +17,16 @@ Outline and pins
      - run
    * - outline
      - rectangle of 2,219.96 x 1,635.30 um with its origin at the lower left corner, fixed at RTL freeze
-     - handoff-1
+     - handoff-4
    * - west edge
-     - 57 pins on met3 from y = 642.11 to 931.79 um: stream, core reset, rate select and acknowledge, scan ports, and the clock ports ``clk_lo``, ``clk_hi`` and ``clk_scan`` together at y = 812 to 823 um
-     - handoff-1
+     - 57 pins on met3 from y = 641.43 to 931.41 um: stream, core reset, rate select and acknowledge, scan ports, and the clock ports ``clk_lo``, ``clk_hi`` and ``clk_scan`` together at y = 811.43 to 821.25 um
+     - handoff-4
    * - north edge
-     - 34 pins on met2 from x = 1,448.17 to 1,514.41 um, between up banks A and B: slope and gain words and their update pulses
-     - handoff-1
+     - 34 pins on met2 from x = 705.27 to 751.09 um, in the channel between the two western macros of the north row: slope and gain words and their update pulses
+     - handoff-4
    * - east edge
-     - 68 pins on met3 from y = 649.59 to 984.83 um: ``clk_host``, ``rst_host_n`` and the report port
-     - handoff-1
+     - 68 pins on met3 from y = 648.91 to 983.77 um: ``clk_host``, ``rst_host_n`` and the report port
+     - handoff-4
    * - south edge
      - no pins
      - handoff-1
@@ -42,16 +42,16 @@ The abstract gives the four clock ports ``USE CLOCK``. The edge of every pin fol
 Keep-outs
 ---------
 
-Place nothing of the processor inside the outline. The abstract obstructs the wells, li1 and met1 to met4 over the whole outline, so no signal of the processor can cross the block below met5. On met5 only the block's grid straps are obstructions. They run the full width of the block, 1.6 um wide, one every 27.2 um for each net with ``VDD`` and ``VSS`` 13.6 um apart (58 straps each, handoff-1). Routes of the processor may cross the block on met5 between them at the met5 spacing. Reach each signal pin from outside its edge on the pin's own layer.
+Place nothing of the processor inside the outline. The abstract obstructs the wells, li1 and met1 to met4 over the whole outline, so no signal of the processor can cross the block below met5. On met5 only the block's grid straps are obstructions. They run the full width of the block, 1.6 um wide, one every 27.2 um for each net with ``VDD`` and ``VSS`` 13.6 um apart (58 straps each, handoff-1; the abstract of handoff-4 obstructs met5 at 128 straps, 11.8% of the outline). Routes of the processor may cross the block on met5 between them at the met5 spacing. Reach each signal pin from outside its edge on the pin's own layer.
 
 Power
 -----
 
 The block's grid is fed only at the ends of its met5 straps. Join the processor's ``VDD`` and ``VSS`` to every strap end on both the west and the east edge.
 
-The specification's limit of 3% static IR drop per rail applies at the cells, and the drop of the processor's grid up to the strap ends adds to the drop inside the block. The block takes 1% (18 mV at 1.8 V) of the limit, which holds its 0.35% (6.29 mV, signoff-4) with room for the redone floorplan. The processor's grid may therefore drop up to 2% (36 mV) from the supply to the strap ends. The sign-off still holds the block's own grid to the full 3%, so its share is kept by reading its figure against 1% after each run.
+The specification's limit of 3% static IR drop per rail applies at the cells, and the drop of the processor's grid up to the strap ends adds to the drop inside the block. The block takes 1% (18 mV at 1.8 V) of the limit, which holds its 0.35% (6.23 mV, signoff-9) with room for the redone floorplan. The processor's grid may therefore drop up to 2% (36 mV) from the supply to the strap ends. The sign-off still holds the block's own grid to the full 3%, so its share is kept by reading its figure against 1% after each run.
 
-The sign-off's power estimate on the workload is 154.9 mW (signoff-4). For IR analysis the six 512x32 macros count 6 mW each and the two 256x32 macros 3 mW each, which are estimates. In standby the three root clock gates stop the averager, the detectors and the tracker with their memories, while the registers, the loops and the report path stay clocked.
+The sign-off's power estimate on the workload is 146.1 mW at tt (signoff-9). For IR analysis the six 512x32 macros count 6 mW each and the two 256x32 macros 3 mW each, which are estimates. In standby the three root clock gates stop the averager, the detectors and the tracker with their memories, while the registers, the loops and the report path stay clocked.
 
 Clocks
 ------
@@ -90,28 +90,28 @@ Balance the registers of the processor that exchange data with the block against
      - latest sink at ss, tt, ff (ns)
    * - cruise
      - core, ``clk_hi``
-     - 4.986, 2.765, 1.798
-     - 6.52, 3.65, 2.43
+     - 3.244, 1.781, 1.159
+     - 3.772, 2.090, 1.356
    * - approach
      - core, ``clk_lo``
-     - 5.034, 2.793, 1.817
-     - 6.63, 3.70, 2.46
+     - 3.272, 1.799, 1.172
+     - 3.807, 2.111, 1.370
    * - cruise, approach
      - host, ``clk_host``
-     - 2.006, 1.089, 0.713
-     - 2.15, 1.15, 0.75
+     - 1.412, 0.772, 0.513
+     - not read on rel13
    * - shift
      - core, ``clk_scan``
-     - 5.168, 2.865, 1.858
-     - 6.45, 3.59, 2.28
+     - 3.264, 1.800, 1.173
+     - not read on rel13
    * - shift
      - host, ``clk_scan``
-     - 5.410, 2.934, 1.870
+     - 3.142, 1.736, 1.118
      - (with the core tree)
 
-All figures in this table are from handoff-1. The specification limits the insertion delay from ``clk_hi`` or ``clk_lo`` to the registers to 3.5 ns at ss with the 5% late derate. The current layout gives 6.736 ns at ss and 3.758 ns at tt (approach, signoff-4), so expect the figures above to fall when the tree is redone.
+The mean arrivals are those of handoff-4 (``build/handoff/arrival``), the latest sinks those of signoff-9's insertion-delay check, with the 5% late derate. The specification limits the insertion delay from ``clk_hi`` or ``clk_lo`` to the registers to 3.5 ns at ss with the 5% late derate; rel13 misses it at ss by 0.31 ns in approach and meets it at tt and ff.
 
-The timing models also give a minimum clock tree path of about 0.25 ns at ss on ``clk_hi`` and ``clk_lo``. That path ends at the rate leg's own enable registers next to the port, not in the core tree. A tool that balances a block against the mean of its minimum and maximum paths would aim at about 3.3 ns in cruise at ss, well before the mean arrival of 4.986 ns, so give it the mean arrival above instead.
+The timing models also give a minimum clock tree path of about 0.25 ns at ss on ``clk_hi`` and ``clk_lo``. That path ends at the rate leg's own enable registers next to the port, not in the core tree. A tool that balances a block against the mean of its minimum and maximum paths would aim at about 3.3 ns in cruise at ss, well before the mean arrival of 4.986 ns, so give it the mean arrival above instead. These two figures are handoff-1's; on rel13 the models were read back (handoff-4) but their minimum paths were not read.
 
 Timing budgets at the ports
 ---------------------------
@@ -165,7 +165,7 @@ The budget is the time that the processor may use outside the block, counted fro
 
 Every minimum delay is 0 from the mean arrival. The constraints assume a ``sky130_fd_sc_hd__buf_4`` driving each data input and a ``sky130_fd_sc_hd__clkbuf_8`` driving each clock port. Uncertainty is 0.35 ns for setup and 0.05 ns for hold on every clock, and the slew limit is 0.75 ns. The idle clock port of a mode (``clk_scan`` in cruise and approach, ``clk_host`` in shift) is timed like an input of 3.5 ns or 10 ns.
 
-On the route-5 layout the block's own paths at these ports leave 1.930 ns of setup slack in cruise, 5.673 ns in approach and 24.401 ns in shift at ss, and at least 0.129 ns of hold slack at every corner, with the timing models and the port constraints (handoff-1).
+On the rel13 layout the block's own paths at these ports leave 3.662 ns of setup slack in cruise, 5.583 ns in approach and 25.572 ns in shift at ss, and at least 0.169 ns of hold slack at every corner, with the timing models and the port constraints read in a top (handoff-4).
 
 Resets
 ------
@@ -217,9 +217,9 @@ The port constraints keep the mode's clocks, case analysis on ports, uncertainty
 Open items
 ----------
 
-- The block is not signed off. In signoff-4 the routing (394 router violations), DRC (136 markers), LVS (41 shorts) and antenna (233 nets) checks fail, so the GDS serves floorplanning and checks of the processor, but not tape-out.
-- Inside the block, setup misses by 1.574 ns in cruise at ss and hold by up to 0.212 ns (signoff-4). Registers on port paths are spread by 0.799 ns against 0.5 ns (signoff-4).
-- The clock tree misses its insertion-delay, skew (2.644 ns against 0.6 ns) and slew limits (signoff-4). The tree is being redone, and the mean arrivals, the models and the port constraints change with it.
-- The floorplan is being redone. The outline and the edge of each pin stay, but pin positions along an edge may move.
+- The block is not signed off. In signoff-9 the routing (10,964 router violations in the sign-off's count), DRC (2,275 markers), LVS (233 shorts) and antenna (775 nets) checks fail, so the GDS serves floorplanning and checks of the processor, but not tape-out.
+- Inside the block, setup misses by 1.529 ns in cruise at ss, on paths into the ingest unit's clock gate enables and the report queue; approach, shift, tt and ff meet it, and hold is met in every mode and corner (signoff-9). Registers on port paths are within 0.5 ns of their tree's mean arrival (0.215 ns, signoff-9).
+- At ss the clock tree misses its insertion-delay (3.807 ns against 3.5 ns), skew (0.832 ns with derates against 0.6 ns) and slew limits (0.798 ns against 0.75 ns); it meets them at tt and ff (signoff-9). A later layout changes the mean arrivals, the models and the port constraints.
+- The pin positions along each edge follow the floorplan and moved when it was redone (the north pins from x = 1,448 um to x = 705 um); a later layout may move them again within their edges.
 - The 1% share of the IR-drop limit is not among the sign-off's limits and is read against the block's figure by hand.
 - The timing models apply no derate inside, and the port constraints' 5% derate reaches their delay arcs but not their setup and hold values. The SRAM timing rests on a typical-only model. Port slack from the models is therefore an estimate, and the sign-off of the block remains the reference.
