@@ -71,9 +71,19 @@ Trial rel14: the reset nets' wires kept
 
 Commit ``13b5b22`` kept the routed wires of the reset nets in the stage, on the reading that its rule had lengthened the reset path; the reading of the resized buffer above came after it. Run on rel13's routed database in a clean clone (its earlier stages skipped, their inputs unchanged; 13 threads), the stage repaired exactly as in rel13 and took the wires off 757 nets (987 in rel13), but its detailed route stopped on pins without an access point (DRT-1231) in four rounds, 11 reset pins in all, each on a leaf net of the reset tree (33 to 43 pins, 99 to 176 um across), none near a changed cell (the nearest 21 to 163 um away). Each retry in the same session began from more violations: 28,947 after pass 0 of the second round, 52,983 in the fourth and 77,059 in the fifth (70,836 after its pass 2), against 28,790 in rel13's single round. The trial was stopped there, and ``4190106`` takes the rule back.
 
+Trial E2: a second round of the stage
+-------------------------------------
+
+The stage, unchanged, was run once more on rel13's repaired database (``5_2_eco.odb`` and its extraction as the stage's input, its router report of 11,730 markers as the baseline), in a clone with rel13's build folder, at 13 threads (38 minutes). Its timing table, cruise at ss, against its input::
+
+   input     cruise ss setup -1.523  -78.331 259 hold 0.323 0.000 0 slew 1375 cap 18
+   round 2   cruise ss setup -1.676 -181.942 243 hold 0.337 0.000 0 slew 1003 cap 4
+
+It held 21,046 nets, repaired slew to -1.383 ns and setup to +0.054 ns on its estimates, changed 174 cells and 461 nets, and its route left 10,084 markers (1,884 new); hold stayed met, the slew misses fell at every corner (tt 245 to 43, ff 221 to 9) and the capacitance misses to 4 at ss and none at tt and ff. Setup got worse again, by 1.73 ns against its own estimate: the worst path, from ``u_report.queue_head[0]`` into the report queue's entries, runs through a buffer that the round added behind ``wire838`` (``wire5116``), whose output net carries 0.418 pF and makes the next buffer's stage 1.42 ns slow, and ends through ``wire668`` (0.535 pF into an o21ai_0, 1.40 ns). A second round on the stage's own extraction thus repairs slew and capacitance but does not converge setup, since the new routes of each round's changed long nets come out far longer than their estimates again. The trial stays out of the flow.
+
 What the next attempt needs
 ---------------------------
 
-- The stage's repair resizes and buffers long nets whose new routes in the congested rows come out much longer than their Steiner estimates (the reset tree's upper nets, the ingest read-gate enable, the long wire-buffer chains), so the stage's estimate is optimistic by up to 1.54 ns. A second repair round on the stage's own extraction, or estimates from the stage's global route, would judge the changed nets on their real routes.
+- The stage's repair resizes and buffers long nets whose new routes in the congested rows come out much longer than their Steiner estimates (the reset tree's upper nets, the ingest read-gate enable, the long wire-buffer chains), so the stage's estimate is optimistic by up to 1.54 ns. A second round on the stage's own extraction (trial E2) repeats the error on the nets that it changes; repair on the changed nets' global routes, or changes that keep long routed nets as they are, are what remain to try.
 - The hold rule holds 41% of the placed cells, since the route's markers are spread over the die; the slew misses of the clock gate enables (the host FIFO words' gate copies, 7.6 ns) stay. These nets come from the tree stage's gate copies, after which the flow has no slew repair before the ECO stage.
 - A retry of the detailed route in the same session is not a fresh start; the stage should take off the wires of every net that can stop it before its first round, as it does with the reset nets.
