@@ -106,7 +106,7 @@ Closed: the specification and review tables, the reference model and cases, the 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it. Each has had at least three different attempts, listed there and in `runs/runs.rst`:
 
 - Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel13 leaves 11,730 router violations (10,964 in the sign-off's count, 3,339 shorts between nets), 2,275 DRC markers and 233 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet. Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (the current flow: 17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 775 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
-- Setup in cruise at ss: -1.529 ns on 264 endpoints. Before the ECO stage the routed layout missed by 1.449 ns on 591 endpoints; the stage took the total from -314.7 to -81.2 ns, but its repair resized a reset tree buffer and changed the ingest unit's read-gate enable, and their new routes in the congested rows came out far longer than its Steiner estimates (0.475 to 0.621 pF on the reset root net, 0.090 to 0.226 pF on the enable), so it expected +0.018 ns (`runs/analysis_rel13.rst`). Keeping the reset nets' wires in the stage (trial rel14) stopped its route on reset pins without an access point, and each retry in the same session began from more violations. Earlier attempts: the repair at global route (R1 to R7), the ECO stage (rel12: -2.477 ns), the report unit's own request copy (RF-19, `cb729ed`), which took the report unit's worst endpoints from -2.19 ns (rel12) to -0.69 ns (rel13, both after the stage). 1,377 pins miss the slew limit at ss (245 at tt, 221 at ff), the worst at the enables of the host FIFO's word clock gate copies (7.65 ns at ss), which no stage after the tree repairs; 18 pins miss their capacitance limit.
+- Setup in cruise at ss: -1.529 ns on 264 endpoints. Before the ECO stage the routed layout missed by 1.449 ns on 591 endpoints; the stage took the total from -314.7 to -81.2 ns, but its repair resized a reset tree buffer and changed the ingest unit's read-gate enable, and their new routes in the congested rows came out far longer than its Steiner estimates (0.475 to 0.621 pF on the reset root net, 0.090 to 0.226 pF on the enable), so it expected +0.018 ns (`runs/analysis_rel13.rst`). Keeping the reset nets' wires in the stage (trial rel14) stopped its route on reset pins without an access point, and each retry in the same session began from more violations. A second round of the stage on its own extraction (trial E2) took the slew misses at ss from 1,375 to 1,003 and the router's markers from 11,730 to 10,084, but setup to -1.676 ns, again on new routes of the long nets that it changed; it stays out of the flow. Earlier attempts: the repair at global route (R1 to R7), the ECO stage (rel12: -2.477 ns), the report unit's own request copy (RF-19, `cb729ed`), which took the report unit's worst endpoints from -2.19 ns (rel12) to -0.69 ns (rel13, both after the stage). 1,377 pins miss the slew limit at ss (245 at tt, 221 at ff), the worst at the enables of the host FIFO's word clock gate copies (7.65 ns at ss), which no stage after the tree repairs; 18 pins miss their capacitance limit.
 - Repair between the global routes (RF-21). The incremental route after the slew repair does not end on this netlist, and a route of every net in its place overflows; the cause in the router was not found.
 - Clock tree at ss. Skew 0.832 ns with derates below the common point (0.598 ns without) against 0.6 ns, insertion 3.807 ns against 3.5 ns and clock-path slew 0.798 ns at `clk_branch_det_23/A` against 0.75 ns, with the east roots `clk_root_free_4/A` and `clk_root_free_5/A` at 0.779 and 0.777 ns; all three are met at tt and ff. rel12 had 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
