@@ -15,6 +15,8 @@ foreach {corner library} {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95} {
 }
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Trial E3: estimate the changed nets at twice the platform's met1 wire RC
+set_wire_rc -signal -resistance 1.7858e-03 -capacitance 3.4475e-04
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
