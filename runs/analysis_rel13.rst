@@ -81,9 +81,19 @@ The stage, unchanged, was run once more on rel13's repaired database (``5_2_eco.
 
 It held 21,046 nets, repaired slew to -1.383 ns and setup to +0.054 ns on its estimates, changed 174 cells and 461 nets, and its route left 10,084 markers (1,884 new); hold stayed met, the slew misses fell at every corner (tt 245 to 43, ff 221 to 9) and the capacitance misses to 4 at ss and none at tt and ff. Setup got worse again, by 1.73 ns against its own estimate: the worst path, from ``u_report.queue_head[0]`` into the report queue's entries, runs through a buffer that the round added behind ``wire838`` (``wire5116``), whose output net carries 0.418 pF and makes the next buffer's stage 1.42 ns slow, and ends through ``wire668`` (0.535 pF into an o21ai_0, 1.40 ns). A second round on the stage's own extraction thus repairs slew and capacitance but does not converge setup, since the new routes of each round's changed long nets come out far longer than their estimates again. The trial stays out of the flow.
 
+Trial E3: the changed nets estimated at twice the wire RC
+---------------------------------------------------------
+
+The changed nets' routes on rel13 came out up to 2.5 times their estimates (the read-gate enable 2.5, ``net836`` 1.95, the reset root net 1.3 times its routed capacitance before the stage). Trial E3 ran the stage on rel13's routed database, as rel13 did, with one change: after the platform's wire settings, ``set_wire_rc -signal`` at twice the met1 resistance and capacitance (1.786e-3 kohm and 3.448e-4 pF per um), which the estimates of the changed nets use; the unchanged nets keep their extracted parasitics (the stage's first report, -1.449 ns, equals rel13's). The repair then reached -0.517 ns on its estimates and changed 779 cells and 1,524 nets (rel13: 314 and 856); the route left 12,308 markers (rel13: 11,730). Its timing table, cruise at ss::
+
+   rel13     cruise ss setup -1.523  -78.331 259 hold 0.323 0.000 0 slew 1375 cap 18
+   E3        cruise ss setup -0.869   -6.367  13 hold 0.327 0.000 0 slew 1107 cap 18
+
+Ten of the 13 endpoints are the enables of the ingest unit's output clock gates (-0.87 ns), the rest ``u_ingest.u_regs`` (-0.28 ns) and two report FIFO data inputs (-0.12 ns). Hold stays met (+0.068 ns at ff). The change is in the flow from ``91b9d46``.
+
 What the next attempt needs
 ---------------------------
 
-- The stage's repair resizes and buffers long nets whose new routes in the congested rows come out much longer than their Steiner estimates (the reset tree's upper nets, the ingest read-gate enable, the long wire-buffer chains), so the stage's estimate is optimistic by up to 1.54 ns. A second round on the stage's own extraction (trial E2) repeats the error on the nets that it changes; repair on the changed nets' global routes, or changes that keep long routed nets as they are, are what remain to try.
+- The stage's repair resizes and buffers long nets whose new routes in the congested rows come out much longer than their Steiner estimates (the reset tree's upper nets, the ingest read-gate enable, the long wire-buffer chains), so the stage's estimate is optimistic by up to 1.54 ns. A second round on the stage's own extraction (trial E2) repeats the error on the nets that it changes; estimating them at twice the wire RC (trial E3) takes most of it out, and repair on the changed nets' global routes, or changes that keep long routed nets as they are, are what remain to try for the rest.
 - The hold rule holds 41% of the placed cells, since the route's markers are spread over the die; the slew misses of the clock gate enables (the host FIFO words' gate copies, 7.6 ns) stay. These nets come from the tree stage's gate copies, after which the flow has no slew repair before the ECO stage.
 - A retry of the detailed route in the same session is not a fresh start; the stage should take off the wires of every net that can stop it before its first round, as it does with the reset nets.
