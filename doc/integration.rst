@@ -3,7 +3,7 @@ Integration notes
 
 The altimeter processor carries one jacksmelt-trk instance, a flat hard block with its own power grid and clock trees. The range-FFT block abuts its west edge, the chirp synthesizer and the receiver gain control lie to the north, and the avionics interface block lies across the die to the east. The ports, packets, registers and reports are given in the interface description (Interface).
 
-These notes describe release 1.0 (commit ``f4684ea``, tag ``v1.0``), whose layout is release build rel13 (``make signoff`` in a clean clone of commit ``9832387``). The release is not signed off: its sign-off gives SIGNOFF FAIL with routing, antenna, DRC, LVS, slack and electrical misses (run signoff-9, run record Sign-off of release build rel13), so its GDS serves floorplanning and the processor's own checks, not tape-out. Each figure below names the run that made it: handoff-4 is ``make handoff`` on rel13 (all 19 views read back), signoff-9 its sign-off; handoff-1 is the earlier run on route-5, and a figure that names it was not read again on rel13. On a new layout, run ``make handoff`` and take the handoff figures from the lines of its read-back check, which prints each of them.
+These notes describe release 1.1 (tag ``v1.1``), whose layout is release build rel16 (the route of rel13, ``make signoff`` in a clean clone of commit ``9832387``, with the ECO stage of commit ``91b9d46``). The release is not signed off: its sign-off gives SIGNOFF FAIL with routing, antenna, DRC, LVS, slack and electrical misses (run signoff-10, run record Sign-off of release build rel16), so its GDS serves floorplanning and the processor's own checks, not tape-out. Each figure below names the run that made it: handoff-5 is ``make handoff`` on rel16 (all 19 views read back), signoff-10 its sign-off; handoff-4 and signoff-9 are the same on rel13 (release 1.0), whose pins lie where rel16's do, since both share the route; handoff-1 is the earlier run on route-5, and a figure that names it was not read again on rel13 or rel16. On a new layout, run ``make handoff`` and take the handoff figures from the lines of its read-back check, which prints each of them.
 
 Outline and pins
 ----------------
@@ -49,9 +49,9 @@ Power
 
 The block's grid is fed only at the ends of its met5 straps. Join the processor's ``VDD`` and ``VSS`` to every strap end on both the west and the east edge.
 
-The specification's limit of 3% static IR drop per rail applies at the cells, and the drop of the processor's grid up to the strap ends adds to the drop inside the block. The block takes 1% (18 mV at 1.8 V) of the limit, which holds its 0.35% (6.23 mV, signoff-9) with room for the redone floorplan. The processor's grid may therefore drop up to 2% (36 mV) from the supply to the strap ends. The sign-off still holds the block's own grid to the full 3%, so its share is kept by reading its figure against 1% after each run.
+The specification's limit of 3% static IR drop per rail applies at the cells, and the drop of the processor's grid up to the strap ends adds to the drop inside the block. The block takes 1% (18 mV at 1.8 V) of the limit, which holds its 0.35% (6.24 mV, signoff-10) with room for the redone floorplan. The processor's grid may therefore drop up to 2% (36 mV) from the supply to the strap ends. The sign-off still holds the block's own grid to the full 3%, so its share is kept by reading its figure against 1% after each run.
 
-The sign-off's power estimate on the workload is 146.1 mW at tt (signoff-9). For IR analysis the six 512x32 macros count 6 mW each and the two 256x32 macros 3 mW each, which are estimates. In standby the three root clock gates stop the averager, the detectors and the tracker with their memories, while the registers, the loops and the report path stay clocked.
+The sign-off's power estimate on the workload is 146.4 mW at tt (signoff-10). For IR analysis the six 512x32 macros count 6 mW each and the two 256x32 macros 3 mW each, which are estimates. In standby the three root clock gates stop the averager, the detectors and the tracker with their memories, while the registers, the loops and the report path stay clocked.
 
 Clocks
 ------
@@ -90,28 +90,28 @@ Balance the registers of the processor that exchange data with the block against
      - latest sink at ss, tt, ff (ns)
    * - cruise
      - core, ``clk_hi``
-     - 3.244, 1.781, 1.159
-     - 3.772, 2.090, 1.356
+     - 3.256, 1.788, 1.163
+     - 3.795, 2.101, 1.360
    * - approach
      - core, ``clk_lo``
-     - 3.272, 1.799, 1.172
-     - 3.807, 2.111, 1.370
+     - 3.282, 1.805, 1.174
+     - 3.828, 2.121, 1.374
    * - cruise, approach
      - host, ``clk_host``
-     - 1.412, 0.772, 0.513
-     - not read on rel13
+     - 1.414, 0.773, 0.513
+     - not read on rel16
    * - shift
      - core, ``clk_scan``
-     - 3.264, 1.800, 1.173
-     - not read on rel13
+     - 3.270, 1.803, 1.175
+     - not read on rel16
    * - shift
      - host, ``clk_scan``
-     - 3.142, 1.736, 1.118
+     - 3.155, 1.742, 1.120
      - (with the core tree)
 
-The mean arrivals are those of handoff-4 (``build/handoff/arrival``), the latest sinks those of signoff-9's insertion-delay check, with the 5% late derate. The specification limits the insertion delay from ``clk_hi`` or ``clk_lo`` to the registers to 3.5 ns at ss with the 5% late derate; rel13 misses it at ss by 0.31 ns in approach and meets it at tt and ff.
+The mean arrivals are those of handoff-5 (``build/handoff/arrival``), the latest sinks those of signoff-10's insertion-delay check, with the 5% late derate. The specification limits the insertion delay from ``clk_hi`` or ``clk_lo`` to the registers to 3.5 ns at ss with the 5% late derate; rel16 misses it at ss by 0.33 ns in approach and meets it at tt and ff.
 
-The timing models also give a minimum clock tree path of about 0.25 ns at ss on ``clk_hi`` and ``clk_lo``. That path ends at the rate leg's own enable registers next to the port, not in the core tree. A tool that balances a block against the mean of its minimum and maximum paths would aim at about 3.3 ns in cruise at ss, well before the mean arrival of 4.986 ns, so give it the mean arrival above instead. These two figures are handoff-1's; on rel13 the models were read back (handoff-4) but their minimum paths were not read.
+The timing models also give a minimum clock tree path of about 0.25 ns at ss on ``clk_hi`` and ``clk_lo``. That path ends at the rate leg's own enable registers next to the port, not in the core tree. A tool that balances a block against the mean of its minimum and maximum paths would aim at about 3.3 ns in cruise at ss, well before the mean arrival of 4.986 ns, so give it the mean arrival above instead. These two figures are handoff-1's; on rel16 the models were read back (handoff-5) but their minimum paths were not read.
 
 Timing budgets at the ports
 ---------------------------
@@ -165,7 +165,7 @@ The budget is the time that the processor may use outside the block, counted fro
 
 Every minimum delay is 0 from the mean arrival. The constraints assume a ``sky130_fd_sc_hd__buf_4`` driving each data input and a ``sky130_fd_sc_hd__clkbuf_8`` driving each clock port. Uncertainty is 0.35 ns for setup and 0.05 ns for hold on every clock, and the slew limit is 0.75 ns. The idle clock port of a mode (``clk_scan`` in cruise and approach, ``clk_host`` in shift) is timed like an input of 3.5 ns or 10 ns.
 
-On the rel13 layout the block's own paths at these ports leave 3.662 ns of setup slack in cruise, 5.583 ns in approach and 25.572 ns in shift at ss, and at least 0.169 ns of hold slack at every corner, with the timing models and the port constraints read in a top (handoff-4).
+On the rel16 layout the block's own paths at these ports leave 3.656 ns of setup slack in cruise, 5.298 ns in approach and 25.281 ns in shift at ss, and at least 0.164 ns of hold slack at every corner, with the timing models and the port constraints read in a top (handoff-5).
 
 Resets
 ------
@@ -217,9 +217,9 @@ The port constraints keep the mode's clocks, case analysis on ports, uncertainty
 Open items
 ----------
 
-- The block is not signed off. In signoff-9 the routing (10,964 router violations in the sign-off's count), DRC (2,275 markers), LVS (233 shorts) and antenna (775 nets) checks fail, so the GDS serves floorplanning and checks of the processor, but not tape-out.
-- Inside the block, setup misses by 1.529 ns in cruise at ss, on paths into the ingest unit's clock gate enables and the report queue; approach, shift, tt and ff meet it, and hold is met in every mode and corner (signoff-9). Registers on port paths are within 0.5 ns of their tree's mean arrival (0.215 ns, signoff-9).
-- At ss the clock tree misses its insertion-delay (3.807 ns against 3.5 ns), skew (0.832 ns with derates against 0.6 ns) and slew limits (0.798 ns against 0.75 ns); it meets them at tt and ff (signoff-9). A later layout changes the mean arrivals, the models and the port constraints.
+- The block is not signed off. In signoff-10 the routing (11,517 router violations in the sign-off's count), DRC (2,442 markers), LVS (232 shorts) and antenna (774 nets) checks fail, so the GDS serves floorplanning and checks of the processor, but not tape-out.
+- Inside the block, setup misses by 0.877 ns in cruise at ss on 13 endpoints, mostly the ingest unit's output clock gate enables; approach, shift, tt and ff meet it, and hold is met in every mode and corner (signoff-10). Registers on port paths are within 0.5 ns of their tree's mean arrival (0.226 ns, signoff-10).
+- At ss the clock tree misses its insertion-delay (3.828 ns against 3.5 ns), skew (0.852 ns with derates against 0.6 ns) and slew limits (0.818 ns against 0.75 ns); it meets them at tt and ff (signoff-10). A later layout changes the mean arrivals, the models and the port constraints.
 - The pin positions along each edge follow the floorplan and moved when it was redone (the north pins from x = 1,448 um to x = 705 um); a later layout may move them again within their edges.
 - The 1% share of the IR-drop limit is not among the sign-off's limits and is read against the block's figure by hand.
 - The timing models apply no derate inside, and the port constraints' 5% derate reaches their delay arcs but not their setup and hold values. The SRAM timing rests on a typical-only model. Port slack from the models is therefore an estimate, and the sign-off of the block remains the reference.
