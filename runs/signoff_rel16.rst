@@ -108,3 +108,47 @@ Hand-off views of the same layout (``make -j 2 handoff HANDOFF_THREADS=3`` in th
    ok   trk_shift_tt_025C_1v80.lib: 142,038 bytes, OpenSTA: library trk_shift_tt_025C_1v80, insertion delay at the clock pins clk_scan 1.96 ns
    ok   trk_shift_ff_n40C_1v95.lib: 142,039 bytes, OpenSTA: library trk_shift_ff_n40C_1v95, insertion delay at the clock pins clk_scan 1.27 ns
    handoff views: all 19 read back in build/handoff/views
+
+Record run on the same clone after ``make signoff`` (``signoff run signoff/trk.toml --record -j 8 --out build/signoff/record``, 16 minutes), last line as printed::
+
+   SIGNOFF OPEN trk (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are ``runs/signoff.csv`` of commit ``fef44a1``. Release run on the same clone, brought to ``fef44a1`` (records and documents only) (``signoff run signoff/trk.toml --release -j 8 --out build/signoff/release``, run release-1.1, 15 minutes), verdict lines as printed::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  bench        18 of 18 items passed, 25 s
+   PASS  structure    6 of 6 items passed, 29 s
+   PASS  grid         7 of 7 items passed, 59 s
+   PASS  placement    4 of 4 items passed, 85 s
+   PASS  crossings    12 of 12 items passed, 92 s
+   FAIL  antenna      0 of 1 items passed, 113 s
+   PASS  coverage     3 of 3 items passed, 175 s
+   PASS  parasitics   3 of 3 items passed, 212 s
+   PASS  macros       11 of 11 items passed, 214 s
+   FAIL  electrical   10 of 28 items passed, 217 s
+   PASS  corners      15 of 15 items passed, 220 s
+   FAIL  slack        86 of 87 items passed, 246 s
+   PASS  constrained  26 of 26 items passed, 385 s
+   PASS  clocks       24 of 24 items passed, 385 s
+   PASS  sdc          32 of 32 items passed, 385 s
+   PASS  exceptions   3 of 3 items passed, 385 s
+   PASS  power        6 of 6 items passed, 456 s
+   FAIL  routing      4 of 17 items passed, 467 s
+   PASS  gatesim      24 of 24 items passed, 479 s
+   PASS  ir           2 of 2 items passed, 497 s
+   PASS  equiv        6 of 6 items passed, 501 s
+   PASS  rtl          6 of 6 items passed, 539 s
+   FAIL  lvs          10 of 11 items passed, 602 s
+   PASS  mutants      2 of 2 items passed, 610 s
+   FAIL  drc          3 of 13 items passed, 886 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL trk (not signed off): 24 passed; failed: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the pending rows do not hold items open, so routing, antenna, drc, lvs, slack and electrical fail; record passes against the figures recorded from this layout. Release 1.1 is marked on this layout with these verdicts (README, section Release).

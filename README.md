@@ -2,36 +2,36 @@
 
 jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar altimeter processor. It averages the up- and down-sweep range spectra from the range-FFT block, finds the nearest surface with two cell-averaging CFAR detectors, tracks up to eight surfaces with alpha-beta filters, and closes the chirp slope and receiver gain loops. Reports go to the avionics interface on the host clock. It is one flat sky130hd block with eight SRAM macros, built from SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks, for 86.4 MHz at ss_100C_1v60 in three modes (cruise, approach, shift).
 
-![Layout](runs/route_rel13.png)
+![Layout](runs/route_rel16.png)
 
-The picture shows the final layout, release build rel13 after its ECO stage, with the router's remaining markers as white crosses; they lie in the north strip beside the pair and in the tracker's rows at the west end. Release build rel12 is `runs/route_rel12.png`; route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The new floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
+The picture shows the final layout, release build rel16 after its ECO stage, with the router's remaining markers as white crosses; they lie in the north strip beside the pair and in the tracker's rows at the west end. Release build rel13 (release 1.0) is `runs/route_rel13.png`, rel12 `runs/route_rel12.png`; route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The new floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
 
-**Status: not signed off.** Release 1.0 is the layout of release build rel13: `make signoff` in a clean clone of commit `9832387` beside the project's parent folder, every stage at 13 threads (`runs/signoff_rel13.rst`, `runs/analysis_rel13.rst`). Its verdicts: `make signoff` (run signoff-9) gives SIGNOFF FAIL, with 23 checks passing, lock, clocks and corners among them, record failing against the figures recorded from an earlier layout, and routing, antenna, drc, lvs, slack and electrical open with their rows in `signoff/pending`; `signoff run --release` on the same clone, brought to commit `f4684ea` (records and documents only), gives SIGNOFF FAIL with 24 checks passing, record among them, and routing, antenna, drc, lvs, slack and electrical failing, since the release bars admit no pending item. The figures of rel13 are now the recorded ones (`runs/signoff.csv`, commit `f4684ea`). Setup misses by 1.529 ns in cruise at ss only, on 264 endpoints; approach, shift, tt and ff meet it, and hold is met in every mode and corner. The worst path, from the core reset synchronizer into the ingest unit's output clock gate enables, did not fail before the ECO stage: the stage resized a buffer of the reset tree and its new routes of those nets in the congested rows came out much longer than its estimates. The redesigned floorplan does not route clean: the detailed route, capped at passes 0 to 8, leaves 16,806 violations, and the ECO stage's route of its changed nets 11,730, 10,964 in the sign-off's count (rel12: 17,477). No antenna repair runs (775 nets). The clock tree meets skew, insertion and clock-path slew at tt and ff and misses them at ss (0.832 ns, 3.807 ns, 0.798 ns). The rate switches at ss and ff, the power ratio (6.76%), clock_edges, utilization, scan_shift and reset_xcheck pass. All 19 hand-off views of rel13 read back (handoff-4). What is closed and what is open is listed at the end.
+**Status: not signed off.** The final layout is release build rel16, release 1.1: rel13's route (`make signoff` in a clean clone of commit `9832387`) with the ECO stage of commit `91b9d46`, which estimates the nets that it changes at twice the wire RC, followed by `make signoff` in a clone at `91b9d46` beside the project's parent folder (`runs/signoff_rel16.rst`, `runs/analysis_rel13.rst`). Its verdicts: `make signoff` (run signoff-10) gives SIGNOFF FAIL, with 23 checks passing, lock, clocks and corners among them, record failing on setup slack against rel13's figures, and routing, antenna, drc, lvs, slack and electrical open with their rows in `signoff/pending`; `signoff run --release` on the same clone, brought to commit `fef44a1` (records and documents only), gives SIGNOFF FAIL with 24 checks passing, record among them, and routing, antenna, drc, lvs, slack and electrical failing, since the release bars admit no pending item. Setup misses by 0.877 ns in cruise at ss only, on 13 endpoints (rel13: 1.529 ns on 264); approach, shift, tt and ff meet it, and hold is met in every mode and corner. The redesigned floorplan does not route clean: the detailed route, capped at passes 0 to 8, leaves 16,806 violations, and the ECO stage's route of its changed nets 12,308, 11,517 in the sign-off's count. No antenna repair runs (774 nets). The clock tree meets skew, insertion and clock-path slew at tt and ff and misses them at ss (0.852 ns, 3.828 ns, 0.818 ns). The rate switches at ss and ff, the power ratio (6.77%), clock_edges, utilization, scan_shift and reset_xcheck pass. All 19 hand-off views of rel16 read back (handoff-5). Release 1.0, marked on rel13, stays as recorded (section Release). What is closed and what is open is listed at the end.
 
 ## Targets
 
-Figures come from the runs in `runs/runs.rst`. The first column of figures is signoff-4: the RTL of commit `ea1fb63`, built by `make signoff` in a clean clone of commit `973484a` with the earlier floorplan (placement place-6, tree cts-8, global route grt-21, detailed route route-5), which gave SIGNOFF OPEN with 22 checks passing. The second is release build rel12 (RTL of `a2cbc3c`, `make signoff`, signoff-8, `runs/signoff_rel12.rst`). The last is the final layout, release build rel13 (RTL of `cb729ed`, `make signoff` in a clean clone of `9832387`, signoff-9, `runs/signoff_rel13.rst`). Clock figures of the last two columns come from the own checks of `make signoff` (`scripts/sta/`). The routed trials hA, cRw36 and H are kept in `runs/signoff_hA.rst`, `runs/signoff_cRw36.rst` and `runs/signoff_H.rst` and in `signoff/pending`.
+Figures come from the runs in `runs/runs.rst`. The first column of figures is signoff-4: the RTL of commit `ea1fb63`, built by `make signoff` in a clean clone of commit `973484a` with the earlier floorplan (placement place-6, tree cts-8, global route grt-21, detailed route route-5), which gave SIGNOFF OPEN with 22 checks passing. The second is release build rel13, release 1.0 (RTL of `cb729ed`, `make signoff` in a clean clone of `9832387`, signoff-9, `runs/signoff_rel13.rst`). The last is the final layout, release build rel16, release 1.1 (rel13's route, the ECO stage of `91b9d46`, signoff-10, `runs/signoff_rel16.rst`). Clock figures of the last two columns come from the own checks of `make signoff` (`scripts/sta/`). rel12 (signoff-8) and the routed trials hA, cRw36 and H are kept in `runs/signoff_rel12.rst`, `runs/signoff_hA.rst`, `runs/signoff_cRw36.rst`, `runs/signoff_H.rst` and in `signoff/pending`.
 
-| target | limit | signoff-4 (flow `973484a`) | release build rel12 (signoff-8) | release build rel13 (signoff-9), the final layout |
+| target | limit | signoff-4 (flow `973484a`) | release build rel13, release 1.0 (signoff-9) | release build rel16, release 1.1 (signoff-10), the final layout |
 | --- | --- | --- | --- | --- |
-| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | -2.477 ns on 328 endpoints (`u_report.rb_pending`, RF-19) | -1.529 ns on 264 of 20,112 endpoints (the reset path into the ingest unit's output clock gate enables, lengthened by the ECO stage's new routes) |
-| setup, approach and shift, ss | slack >= 0 | met (+2.490 and +3.496 ns) | met (+2.531 and +3.527 ns) | met (+2.523 and +3.577 ns) |
-| hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | -0.0136 ns at tt (4 endpoints) and -0.0226 ns at ff (8), scan inputs of host FIFO words; met at ss (+0.135) | met: +0.376 ns at ss, +0.141 ns at tt, +0.062 ns at ff |
-| clk_core skew, cruise and approach, every corner | 0.6 ns | 2.644 ns (approach, ss, derates over the whole path) | 1.166 ns at ss (cruise; 0.924 ns without derates) | 0.832 ns at ss (0.598 ns without derates); met at tt (0.470) and ff (0.297) |
-| insertion delay, port to sinks, derated | 3.5 ns | 6.736 ns at ss (approach), 3.758 ns at tt | 4.031 ns at ss (approach) | 3.807 ns at ss (approach), 3.772 ns (cruise); met at tt (2.111) and ff (1.370) |
-| clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 1.342 ns at ss on 4 pins (clk_root_free_5/A) | 0.798 ns at ss on 3 pins (`clk_branch_det_23/A`); met at tt (0.539) and ff |
-| register clock-pin slew at tt (sign-off) | 150 ps | 135.8 ps | pass (sign-off's clocks check) | pass, 132.3 ps |
-| port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | pass (sign-off's clocks check) | pass, 0.215 ns worst (clk_core, ss) |
-| fall-minus-rise delay, clock ports to clk_core | 60 ps | -55.4 ps worst (clk_scan, ss, shift) | pass, -27.2 ps worst (clk_lo, ss, approach) | pass, -36.7 ps worst (clk_lo, ss, approach) |
-| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 0 | 0 |
-| routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | 17,477 router violations in the sign-off's count (18,710 in the router's), 3,580 DRC markers, 278 LVS shorts, 792 antenna nets (no antenna repair) | 10,964 router violations in the sign-off's count (11,730 in the router's), 2,275 DRC markers, 233 LVS shorts, 775 antenna nets (no antenna repair) |
-| standard-cell idle power / full load, cruise | 15% | 4.27% (tt, final netlist with SPEF) | 7.00% (tt, idle 4.78 mW over full 68.31 mW) | 6.76% (tt, idle 4.65 mW over full 68.75 mW) |
-| static IR drop per rail | 3% | 0.35% (6.29 mV) | pass | pass, 0.35% (6.23 mV) |
-| starting utilization | 44% within 0.5 points | 44.2% | pass (43.61%) | pass (43.78%) |
-| update latency after a pair's last bin | 800 cycles | 760 (bench `workload`, `dense`) | RTL of `a2cbc3c`: bench as on the left | 760 (RTL of `cb729ed`, bench `workload`) |
-| bins accepted per 1,000 cycles | 1,000 | 1,000 (bench `workload`) | RTL of `a2cbc3c`: bench as on the left | 1,000 (RTL of `cb729ed`) |
-| netlist rate-switch simulation, shortest clk_core phase, recovery within 64 cycles | 5.7 ns, no corrupted bins | pass at ss and ff: shortest phases 5.781 ns high and 5.793 ns low, 7 rate changes each resumed within 64 cycles | pass at ss (phases 5.781 and 5.793 ns) and ff (5.779 and 5.795 ns), 7 rate changes each resumed within 64 cycles | pass at ss (phases 5.779 and 5.795 ns) and ff (5.782 and 5.792 ns), 7 rate changes each resumed within 64 cycles |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL | SIGNOFF FAIL (`make signoff`); SIGNOFF FAIL (`signoff run --release`) |
+| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | -1.529 ns on 264 of 20,112 endpoints (the reset path into the ingest unit's output clock gate enables, lengthened by the ECO stage's new routes) | -0.877 ns on 13 of 20,112 endpoints (-6.47 ns in all; the enables of the ingest unit's output clock gates, the reset path) |
+| setup, approach and shift, ss | slack >= 0 | met (+2.490 and +3.496 ns) | met (+2.523 and +3.577 ns) | met (+2.523 and +3.577 ns) |
+| hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | met: +0.376 ns at ss, +0.141 ns at tt, +0.062 ns at ff | met: +0.380 ns at ss, +0.156 ns at tt, +0.068 ns at ff |
+| clk_core skew, cruise and approach, every corner | 0.6 ns | 2.644 ns (approach, ss, derates over the whole path) | 0.832 ns at ss (0.598 ns without derates); met at tt (0.470) and ff (0.297) | 0.852 ns at ss (0.617 ns without derates); met at tt (0.480) and ff (0.301) |
+| insertion delay, port to sinks, derated | 3.5 ns | 6.736 ns at ss (approach), 3.758 ns at tt | 3.807 ns at ss (approach), 3.772 ns (cruise); met at tt (2.111) and ff (1.370) | 3.828 ns at ss (approach), 3.795 ns (cruise); met at tt (2.121) and ff (1.374) |
+| clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 0.798 ns at ss on 3 pins (`clk_branch_det_23/A`); met at tt (0.539) and ff | 0.818 ns at ss on 3 pins (`clk_branch_det_23/A`, the east roots at 0.793 and 0.791); met at tt and ff |
+| register clock-pin slew at tt (sign-off) | 150 ps | 135.8 ps | pass, 132.3 ps | pass, 130.7 ps |
+| port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | pass, 0.215 ns worst (clk_core, ss) | pass, 0.226 ns worst (clk_core, ss) |
+| fall-minus-rise delay, clock ports to clk_core | 60 ps | -55.4 ps worst (clk_scan, ss, shift) | pass, -36.7 ps worst (clk_lo, ss, approach) | pass, -37.0 ps worst (clk_lo, ss, approach) |
+| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 0 | 0 (rel13's route) |
+| routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | 10,964 router violations in the sign-off's count (11,730 in the router's), 2,275 DRC markers, 233 LVS shorts, 775 antenna nets (no antenna repair) | 11,517 router violations in the sign-off's count (12,308 in the router's), 2,442 DRC markers, 232 LVS shorts, 774 antenna nets (no antenna repair) |
+| standard-cell idle power / full load, cruise | 15% | 4.27% (tt, final netlist with SPEF) | 6.76% (tt, idle 4.65 mW over full 68.75 mW) | 6.77% (tt, idle 4.67 mW over full 68.95 mW) |
+| static IR drop per rail | 3% | 0.35% (6.29 mV) | pass, 0.35% (6.23 mV) | pass, 0.35% (6.24 mV) |
+| starting utilization | 44% within 0.5 points | 44.2% | pass (43.78%) | pass (43.78%) |
+| update latency after a pair's last bin | 800 cycles | 760 (bench `workload`, `dense`) | 760 (RTL of `cb729ed`, bench `workload`) | 760 (RTL of `cb729ed`) |
+| bins accepted per 1,000 cycles | 1,000 | 1,000 (bench `workload`) | 1,000 (RTL of `cb729ed`) | 1,000 (RTL of `cb729ed`) |
+| netlist rate-switch simulation, shortest clk_core phase, recovery within 64 cycles | 5.7 ns, no corrupted bins | pass at ss and ff: shortest phases 5.781 ns high and 5.793 ns low, 7 rate changes each resumed within 64 cycles | pass at ss (phases 5.779 and 5.795 ns) and ff (5.782 and 5.792 ns), 7 rate changes each resumed within 64 cycles | pass at ss (phases 5.779 and 5.795 ns) and ff (5.782 and 5.792 ns), 7 rate changes each resumed within 64 cycles |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL (`make signoff`); SIGNOFF FAIL (`signoff run --release`) | SIGNOFF FAIL (`make signoff`); SIGNOFF FAIL (`signoff run --release`) |
 
 Synthesized cells: 63,106 including the eight macros (482,933 um2 of standard cells) with the RTL of `cb729ed`, 62,911 (481,039 um2) with that of `a2cbc3c`, 63,316 (482,963 um2) with that of `ea1fb63`, at `CFAR_REF` = 8 (the flow's delay-oriented mapping; 61,432 at the first synthesis with `CFAR_REF` = 16). The planned 38,000 is an estimate, and the tracker alone is about 30,000 cells. `CFAR_REF` is set to 8, the accepted value nearest the planned count.
 
@@ -57,14 +57,14 @@ The outline was fixed at freeze from 44% starting utilization with the routing c
 | unit benches (`make unit`) | all pass |
 | top-level testbench, 12 runs (`make bench`) | 12 passed, about 9 s |
 | coverage and mutants by `signoff` | lines 99.7%, branches 97.5%; mutants 30 of 30 and 18 of 20 (run function-6, gate-level runs included); the SRAM models count their clock edges for the testbench, whose standby clock check catches mutant 21 |
-| gate-level simulation, equivalence, RTL match, structure, crossings (1,053), power (146.1 mW at tt), IR drop | pass (rel13, signoff-9) |
+| gate-level simulation, equivalence, RTL match, structure, crossings (1,053), power (146.4 mW at tt), IR drop | pass (rel16, signoff-10; rel13, signoff-9) |
 | scan shift through all eight chains, standby set first (`scripts/sim/scan_shift.sh`) | pass on the final netlist, chains of 89 to 1,357 flops |
 | four-state reset simulation (`scripts/sim/reset_xcheck.sh`) | pass on the final netlist |
-| rate-switch simulation with SDF of the routed layout at ss and ff (`scripts/sim/rate_switch.sh`) | pass, 7 rate changes each resumed within 64 cycles, shortest clk_core phase 5.779 ns (rel13, signoff-9) |
+| rate-switch simulation with SDF of the routed layout at ss and ff (`scripts/sim/rate_switch.sh`) | pass, 7 rate changes each resumed within 64 cycles, shortest clk_core phase 5.779 ns (rel16, signoff-10; rel13 likewise) |
 | `signoff run --early` on the globally placed database (`3_3_place_gp.odb`) | PARTIAL: placement, sdc, constrained, exceptions pass; lock N/A in the clean clone (CI run ci23 on commit `d9f7133`) |
 | floorplan and scan targets on the globally placed database (`scripts/check_floorplan.tcl`) | pass, every macro's top edge on a gcell boundary, no cell in the two routing corridors, starting utilization 43.6%, eight chains (ci23) |
 | supply connection of the macros and cells in CI | not judged: the early run leaves out the macros and grid checks, and the floorplan check reads only the VDD and VSS ports; `make signoff` judges them on the final layout |
-| hand-off views read back by their tools (`make handoff`) | rel13: 19 of 19 views read back (handoff-4, `runs/signoff_rel13.rst`); rel12: 19 of 19 with the model check's insertion floor at 0.25 ns, 11 of 11 damaged views caught (handoff-3); route-5: 19 of 19 (`runs/handoff.rst`) |
+| hand-off views read back by their tools (`make handoff`) | rel16: 19 of 19 views read back (handoff-5, `runs/signoff_rel16.rst`); rel13: 19 of 19 (handoff-4); rel12: 19 of 19 with the model check's insertion floor at 0.25 ns, 11 of 11 damaged views caught (handoff-3); route-5: 19 of 19 (`runs/handoff.rst`) |
 
 ## Running
 
@@ -74,11 +74,11 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `4a1821e` with an empty home it took 9 minutes (8 passed, 0 failed, run ci26; run ci25 on `9832387`, the last commit that changed the RTL and the hand-off check, 8 passed in 12 minutes); the later commits change only documents. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `fef44a1` with an empty home it took 9 minutes (8 passed, 0 failed, run ci27; `91b9d46` was the last commit that changed the flow, and ci26 on `4a1821e` and ci25 on `9832387`, the last that changed the RTL, passed likewise); the later commits change only documents. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes, its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
+`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes (43 with the doubled estimates of `91b9d46`, trial E3), its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
 
-The ECO stage (`make eco`, `runs/flow_eco.rst`) starts from the detailed route (`5_2_route.odb`), extracts each corner, repairs slew, capacitance, setup and hold on the flow's constraints with the three corners loaded, holds the nets of cells near the route's markers out of the slew repair, routes the changed nets with the router's passes capped at 0 to 5 and every net's rule off, and keeps its result only when the router's report then lists fewer markers than the route's; otherwise the routed database goes on unchanged and the stage says so. It then extracts and times both databases in every mode at each corner alone (`build/flow/eco/timing.txt`). It repairs no antennas (see `flow/config.mk`).
+The ECO stage (`make eco`, `runs/flow_eco.rst`) starts from the detailed route (`5_2_route.odb`), extracts each corner, repairs slew, capacitance, setup and hold on the flow's constraints with the three corners loaded, holds the nets of cells near the route's markers out of the slew repair, estimates the nets that it changes at twice the platform's met1 wire resistance and capacitance (their new routes in the congested rows come out up to 2.5 times their Steiner estimates, trial E3), routes the changed nets with the router's passes capped at 0 to 5 and every net's rule off, and keeps its result only when the router's report then lists fewer markers than the route's; otherwise the routed database goes on unchanged and the stage says so. It then extracts and times both databases in every mode at each corner alone (`build/flow/eco/timing.txt`). It repairs no antennas (see `flow/config.mk`).
 
 Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), redone only when the content of its inputs changes; `make handoff` (GDS, LEF, netlists with and without power pins, SPEF per corner, a Liberty model per mode and corner, SDC per mode, each read back by its tool, see `doc/integration.rst`); `make flow-report` (timing per mode and corner); `make test` (the quick checks only).
 
@@ -99,16 +99,16 @@ Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`
 
 ## Open items
 
-Figures here come from release build rel13 (commit `9832387`, run signoff-9) unless another run is named.
+Figures here come from release build rel16 (run signoff-10; rel13's route with the ECO stage of commit `91b9d46`) unless another run is named.
 
-Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`, with three cycle-exact changes to the report unit since, for review rows RF-15 and RF-19), the self-checking testbench with coverage and mutants in CI (mutant 21 caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout beside the project's parent folder with the sign-off command and all eleven own checks (rel13, signoff-9, lock judged and passing), a flow that repeats exactly at a fixed thread count (rel12's routed database equals trial H's byte for byte; rel14 repaired exactly as rel13), the floorplan redesigned from the data flow with its units fenced during global placement, every macro edge on a gcell boundary and the routing corridors along the list and history macros, starting utilization within its target (43.78%), global routing with the tree and no overflow, the clock tree built top down by the project's hooks, the sign-off's clocks check (register clock-pin slew at tt, port skew) and the clock ports' fall-minus-rise delay (-36.7 ps), hold in every mode and corner, setup in approach and shift and at tt and ff, the ECO stage on the routed database inside `make signoff`, the rate-switch simulations at ss and ff and the power ratio on the final layout, scan shift and the four-state reset simulation on the final netlist, the hand-off views of the final layout read back (19 of 19), the recorded figures (`runs/signoff.csv`, from rel13), and release 1.0 marked on the final layout with its verdicts (below).
+Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`, with three cycle-exact changes to the report unit since, for review rows RF-15 and RF-19), the self-checking testbench with coverage and mutants in CI (mutant 21 caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout beside the project's parent folder with the sign-off command and all eleven own checks (rel13, signoff-9, lock judged and passing), a flow that repeats exactly at a fixed thread count (rel12's routed database equals trial H's byte for byte; rel14 repaired exactly as rel13), the floorplan redesigned from the data flow with its units fenced during global placement, every macro edge on a gcell boundary and the routing corridors along the list and history macros, starting utilization within its target (43.78%), global routing with the tree and no overflow, the clock tree built top down by the project's hooks, the sign-off's clocks check (register clock-pin slew at tt, port skew) and the clock ports' fall-minus-rise delay (-37.0 ps), hold in every mode and corner, setup in approach and shift and at tt and ff, the ECO stage on the routed database inside `make signoff`, the rate-switch simulations at ss and ff and the power ratio on the final layout, scan shift and the four-state reset simulation on the final netlist, the hand-off views of the final layout read back (19 of 19), and releases 1.0 and 1.1 marked with their verdicts (below).
 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it. Each has had at least three different attempts, listed there and in `runs/runs.rst`:
 
-- Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel13 leaves 11,730 router violations (10,964 in the sign-off's count, 3,339 shorts between nets), 2,275 DRC markers and 233 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet. Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (the current flow: 17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 775 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
-- Setup in cruise at ss: -1.529 ns on 264 endpoints. Before the ECO stage the routed layout missed by 1.449 ns on 591 endpoints; the stage took the total from -314.7 to -81.2 ns, but its repair resized a reset tree buffer and changed the ingest unit's read-gate enable, and their new routes in the congested rows came out far longer than its Steiner estimates (0.475 to 0.621 pF on the reset root net, 0.090 to 0.226 pF on the enable), so it expected +0.018 ns (`runs/analysis_rel13.rst`). Keeping the reset nets' wires in the stage (trial rel14) stopped its route on reset pins without an access point, and each retry in the same session began from more violations. A second round of the stage on its own extraction (trial E2) took the slew misses at ss from 1,375 to 1,003 and the router's markers from 11,730 to 10,084, but setup to -1.676 ns, again on new routes of the long nets that it changed; it stays out of the flow. Earlier attempts: the repair at global route (R1 to R7), the ECO stage (rel12: -2.477 ns), the report unit's own request copy (RF-19, `cb729ed`), which took the report unit's worst endpoints from -2.19 ns (rel12) to -0.69 ns (rel13, both after the stage). 1,377 pins miss the slew limit at ss (245 at tt, 221 at ff), the worst at the enables of the host FIFO's word clock gate copies (7.65 ns at ss), which no stage after the tree repairs; 18 pins miss their capacitance limit.
+- Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel16 leaves 12,308 router violations (11,517 in the sign-off's count, 3,566 shorts between nets), 2,442 DRC markers and 232 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet (rel13: 10,964, 2,275 and 233). Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 774 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
+- Setup in cruise at ss: -0.877 ns on 13 endpoints, the enables of the ingest unit's output clock gates on the path from the core reset synchronizer, one ingest register and two report FIFO inputs. The ECO stage's new routes of the long nets that it changes come out up to 2.5 times their Steiner estimates in the congested rows; rel13's stage expected +0.018 ns and gave -1.529 ns on 264 endpoints, and estimating the changed nets at twice the wire RC (trial E3, now in the flow) gave -0.877 ns (`runs/analysis_rel13.rst`). Other attempts: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the report unit's own request copy (RF-19, `cb729ed`), the reset nets' wires kept in the stage (trial rel14: its route stopped on reset pins without an access point), a second round of the stage on its own extraction (trial E2: -1.676 ns). 1,110 pins miss the slew limit at ss (247 at tt, 221 at ff), the worst at the enables of the host FIFO's word clock gate copies (7.69 ns at ss), which no stage after the tree repairs; 18 pins miss their capacitance limit.
 - Repair between the global routes (RF-21). The incremental route after the slew repair does not end on this netlist, and a route of every net in its place overflows; the cause in the router was not found.
-- Clock tree at ss. Skew 0.832 ns with derates below the common point (0.598 ns without) against 0.6 ns, insertion 3.807 ns against 3.5 ns and clock-path slew 0.798 ns at `clk_branch_det_23/A` against 0.75 ns, with the east roots `clk_root_free_4/A` and `clk_root_free_5/A` at 0.779 and 0.777 ns; all three are met at tt and ff. rel12 had 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
+- Clock tree at ss. Skew 0.852 ns with derates below the common point (0.617 ns without) against 0.6 ns, insertion 3.828 ns against 3.5 ns and clock-path slew 0.818 ns at `clk_branch_det_23/A` against 0.75 ns, with the east roots `clk_root_free_4/A` and `clk_root_free_5/A` at 0.793 and 0.791 ns; all three are met at tt and ff. rel13 had 0.832, 3.807 and 0.798 ns, rel12 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
 - The synthesized count of 63,106 cells is far above the planned 38,000. The tracker holds most of the excess (about 30,000 cells against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
 - Mutants 96 and 106 survive. The specification (Verification) gives why no port or register shows them.
@@ -117,7 +117,18 @@ Open, each with its figure in `signoff/pending` where the sign-off or an own che
 
 ## Release
 
-Release 1.0 is commit `f4684ea` (tag `v1.0`), marked on the final layout with its misses listed; it is not signed off.
+Release 1.1 is commit `fef44a1` (tag `v1.1`), marked on the final layout, release build rel16, with its misses listed; it is not signed off.
+
+| item | value |
+| --- | --- |
+| layout | release build rel16: rel13's route (`make signoff` in a clean clone of `9832387`), the ECO stage of `91b9d46`, then `make signoff` in that clone at `91b9d46` beside the project's parent folder (`runs/signoff_rel16.rst`); later commits add records and documents only |
+| `make signoff` (run signoff-10) | SIGNOFF FAIL: 23 passed; failed: record (setup slack against rel13's figures); open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults. Own checks: 7 of 11 pass; command, clock_skew, clock_slew and insertion_delay fail |
+| `signoff run signoff/trk.toml --record` | SIGNOFF OPEN; its figures are `runs/signoff.csv` of `fef44a1` |
+| `signoff run signoff/trk.toml --release` (run release-1.1, 15 minutes, 8 jobs) | SIGNOFF FAIL trk (not signed off): 24 passed; failed: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults |
+| hand-off views | 19 of 19 read back (run handoff-5); `doc/integration.rst` names the release |
+| continuous integration | run ci27 on a clean clone of `fef44a1` with an empty home: 8 passed, 0 failed in 9 minutes; the later commits change only documents |
+
+Release 1.0 is commit `f4684ea` (tag `v1.0`), marked on release build rel13 with its misses listed; it is not signed off.
 
 | item | value |
 | --- | --- |
