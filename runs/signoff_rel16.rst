@@ -152,3 +152,29 @@ Its figures are ``runs/signoff.csv`` of commit ``fef44a1``. Release run on the s
    SIGNOFF FAIL trk (not signed off): 24 passed; failed: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 Under the release bars the pending rows do not hold items open, so routing, antenna, drc, lvs, slack and electrical fail; record passes against the figures recorded from this layout. Release 1.1 is marked on this layout with these verdicts (README, section Release).
+
+Each rate switch of the two netlist simulations on rel16's SDF (own checks rate_switch_ss and rate_switch_ff), as their logs give it: the time of the switch, the clock switched to, the stream's state then, the time from the switch to ``rate_ack`` and the sweeps cut so far. The runs reset the core between most switches and check each cut count against the sweep error count before the reset; each run makes eight switches, of which its summary counts 7 rate changes, and the seventh switch falls just before a reset and awaits no acknowledge. Both runs end with the sweep error count equal to the cut sweeps (41 pair reports at ss, 42 at ff).
+
+ss::
+
+   time (ns)    to      stream at the switch                 rate_ack after   cut
+     64101.617  clk_lo  at bin 141 of an up sweep                  109.0 ns   1
+    218759.408  clk_hi  at bin 78 of a down sweep                   93.0 ns   1
+    327260.120  clk_lo  between the sweeps of a pair               109.0 ns   0
+    483662.507  clk_hi  at bin 353 of an up sweep                   96.0 ns   1
+    588500.981  clk_lo  at bin 64 of an up sweep                    99.0 ns   1
+    636379.981  clk_hi  between the sweeps of a pair                86.0 ns   1
+    663829.981  clk_lo  just before the reset                   not awaited   -
+    757515.231  clk_hi  between pairs                               96.0 ns   0
+
+ff::
+
+   time (ns)    to      stream at the switch                 rate_ack after   cut
+     64101.617  clk_lo  at bin 141 of an up sweep                  109.0 ns   1
+    218759.408  clk_hi  at bin 78 of a down sweep                   93.0 ns   1
+    327250.120  clk_lo  between the sweeps of a pair               101.0 ns   0
+    483645.146  clk_hi  at bin 353 of an up sweep                  102.0 ns   1
+    597132.270  clk_lo  at bin 191 of a down sweep                  96.0 ns   1
+    643898.270  clk_hi  between the sweeps of a pair                91.0 ns   1
+    684341.270  clk_lo  just before the reset                   not awaited   -
+    778724.351  clk_hi  at bin 41 of an up sweep                    90.0 ns   1
