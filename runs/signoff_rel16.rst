@@ -178,3 +178,5 @@ ff::
     643898.270  clk_hi  between the sweeps of a pair                91.0 ns   1
     684341.270  clk_lo  just before the reset                   not awaited   -
     778724.351  clk_hi  at bin 41 of an up sweep                    90.0 ns   1
+
+The power ratio (``scripts/power/power_ratio.sh``, own check power_ratio) is the standard cells' power at tt_025C_1v80 on the sign-off's tt SPEF of rel16, with the activity of netlist simulations of the final netlist at the cruise rate: the full-load window of the workload run from 13,055 to 368,597 ns and the idle window of the idle run from 64,398 to 290,612 ns, every pin of 238,862 annotated from the VCD (4.668 mW idle over 68.955 mW full, 6.77%, against the specification's 15%).
