@@ -155,6 +155,17 @@ foreach inst $held {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {[$term isOutputSignal] && $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      # Trial E4: clock gate enables are repaired even in the strips
+      set enable 0
+      foreach load [$net getITerms] {
+        if {[[$load getMTerm] getName] eq "GATE" && [string match sky130_fd_sc_hd__sdlclkp_* [[[$load getInst] getMaster] getName]]} {
+          set enable 1
+          break
+        }
+      }
+      if {$enable} {
+        continue
+      }
       $net setDoNotTouch 1
       lappend held_nets $net
     }
