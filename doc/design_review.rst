@@ -356,7 +356,7 @@ The redesigned floorplan and tree were read again before their first detailed ro
    * - RF-6
      - The ECO stage on the routed database was outside the flow.
      - serious
-     - The stage is in the flow between detailed route and fill (``make eco``), inside ``make final`` and ``make signoff``. It keeps its result when the router's report lists fewer markers than the route's, and passes the routed database on unchanged otherwise; its route of the changed nets is capped at passes 0 to 5 and runs with every net's rule off (with the rules on, the router stopped on signal 11 writing a ruled clock net's wires back, trial E). In release build rel12 it ran inside ``make signoff`` and kept its result: 14,976 markers against the route's 16,180, slew misses at ss from 2,681 to 1,511, setup endpoints from 571 to 328; but the worst setup path got worse (-2.477 against -1.661 ns, RF-19) and it repairs no antennas. Partly closed: the stage runs in the flow; the misses it leaves are listed under slack and electrical. On rel13 the stage kept its result (11,730 markers against the route's 14,600) and took the total negative slack in cruise at ss from -314.7 to -78.3 ns, but the worst slack went from -1.449 to -1.523 ns against its estimate of +0.018 ns: it resized a reset tree buffer and changed the ingest read-gate enable, and their new routes came out 0.15 and 0.14 pF longer than before. Its hold rule held 28,186 nets, since the route's markers lie all over the die (``runs/analysis_rel13.rst``). Keeping the reset nets' wires (trial rel14) stopped its route on reset pins without an access point, and each retry in the same session began from more violations; the rule is back. Estimating the changed nets at twice the platform's met1 wire RC (trial E3, in the flow from ``91b9d46``) took setup on the same routed database to -0.877 ns on 13 endpoints (rel16, signoff-10), with hold met; a second round on the stage's own extraction (trial E2) made setup worse (-1.676 ns).
+     - The stage is in the flow between detailed route and fill (``make eco``), inside ``make final`` and ``make signoff``. It keeps its result when the router's report lists fewer markers than the route's, and passes the routed database on unchanged otherwise; its route of the changed nets is capped at passes 0 to 5 and runs with every net's rule off (with the rules on, the router stopped on signal 11 writing a ruled clock net's wires back, trial E). In release build rel12 it ran inside ``make signoff`` and kept its result: 14,976 markers against the route's 16,180, slew misses at ss from 2,681 to 1,511, setup endpoints from 571 to 328; but the worst setup path got worse (-2.477 against -1.661 ns, RF-19) and it repairs no antennas. Partly closed: the stage runs in the flow; the misses it leaves are listed under slack and electrical. On rel13 the stage kept its result (11,730 markers against the route's 14,600) and took the total negative slack in cruise at ss from -314.7 to -78.3 ns, but the worst slack went from -1.449 to -1.523 ns against its estimate of +0.018 ns: it resized a reset tree buffer and changed the ingest read-gate enable, and their new routes came out 0.15 and 0.14 pF longer than before. Its hold rule held 28,186 nets, since the route's markers lie all over the die (``runs/analysis_rel13.rst``). Keeping the reset nets' wires (trial rel14) stopped its route on reset pins without an access point, and each retry in the same session began from more violations; the rule is back. Estimating the changed nets at twice the platform's met1 wire RC (trial E3, in the flow from ``91b9d46``) took setup on the same routed database to -0.877 ns on 13 endpoints (rel16, signoff-10), with hold met; a second round on the stage's own extraction (trial E2) made setup worse (-1.676 ns). Leaving the nets that drive clock gate enables out of the hold rule (trial E4, in the flow from ``f00dccf``) gave -0.273 ns on 3 endpoints and 915 slew misses at ss in the stage's own table.
      - ``flow_eco.rst``; trial E and release build rel12 (run record "Detailed route convergence on the new floorplan"); signoff-8
    * - RF-7
      - The tree's repair uses the cruise constraints only, so hold in approach and shift and at each corner alone is not repaired before sign-off.

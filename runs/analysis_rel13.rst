@@ -91,9 +91,20 @@ The changed nets' routes on rel13 came out up to 2.5 times their estimates (the 
 
 Ten of the 13 endpoints are the enables of the ingest unit's output clock gates (-0.87 ns), the rest ``u_ingest.u_regs`` (-0.28 ns) and two report FIFO data inputs (-0.12 ns). Hold stays met (+0.068 ns at ff). The change is in the flow from ``91b9d46``.
 
+Trial E4: the clock gate enables out of the hold rule
+-----------------------------------------------------
+
+The worst slews of rel13 and rel16 are on the enable nets of the clock gate copies, each driven by one gate across a word's or a unit's gate copies, and the worst setup path of both runs through such a net (``u_ingest.u_regs.u_gate_read.enable``). Trial E4 ran the stage of E3 with one more change: a net whose loads include the ``GATE`` pin of a clock gate cell is not held, wherever its driver stands. 14 nets came free; the slew repair then found 241 slew and 28 capacitance violations (E3: 224 and 15; rel13: 210 and 8), resized 176 cells and put in 366 buffers on 221 nets, and the stage changed 892 cells and 1,646 nets. Its timing table, cruise at ss::
+
+   rel13     cruise ss setup -1.523  -78.331 259 hold 0.323 0.000 0 slew 1375 cap 18
+   E3        cruise ss setup -0.869   -6.367  13 hold 0.327 0.000 0 slew 1107 cap 18
+   E4        cruise ss setup -0.273   -0.364   3 hold 0.322 0.000 0 slew  915 cap  5
+
+At tt and ff the slew misses fell to 34 and 6 and the capacitance misses to none; hold stays met (+0.065 ns at ff); the route left 12,203 markers (3,842 new) against the routed database's 14,600. The three endpoints that miss are ``u_ingest.u_regs.read_data[1]`` (-0.27 ns), a report FIFO data input (-0.06 ns) and a tracker range register (-0.03 ns). The change is in the flow from ``f00dccf``; its layout is release build rel17 (``runs.rst``).
+
 What the next attempt needs
 ---------------------------
 
 - The stage's repair resizes and buffers long nets whose new routes in the congested rows come out much longer than their Steiner estimates (the reset tree's upper nets, the ingest read-gate enable, the long wire-buffer chains), so the stage's estimate is optimistic by up to 1.54 ns. A second round on the stage's own extraction (trial E2) repeats the error on the nets that it changes; estimating them at twice the wire RC (trial E3) takes most of it out, and repair on the changed nets' global routes, or changes that keep long routed nets as they are, are what remain to try for the rest.
-- The hold rule holds 41% of the placed cells, since the route's markers are spread over the die; the slew misses of the clock gate enables (the host FIFO words' gate copies, 7.6 ns) stay. These nets come from the tree stage's gate copies, after which the flow has no slew repair before the ECO stage.
+- The hold rule holds 41% of the placed cells, since the route's markers are spread over the die. The clock gate enables now leave it (trial E4); the other slew misses that it keeps (915 pins at ss in E4) wait for a repair that the route's density allows. The enable nets come from the tree stage's gate copies, after which the flow has no slew repair before the ECO stage; a repair there would take them out before the route.
 - A retry of the detailed route in the same session is not a fresh start; the stage should take off the wires of every net that can stop it before its first round, as it does with the reset nets.
