@@ -6,7 +6,7 @@ jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar a
 
 The picture shows the final layout, release build rel16 after its ECO stage, with the router's remaining markers as white crosses; they lie in the north strip beside the pair and in the tracker's rows at the west end. Release build rel13 (release 1.0) is `runs/route_rel13.png`, rel12 `runs/route_rel12.png`; route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The new floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
 
-**Status: not signed off.** The final layout is release build rel16, release 1.1: rel13's route (`make signoff` in a clean clone of commit `9832387`) with the ECO stage of commit `91b9d46`, which estimates the nets that it changes at twice the wire RC, followed by `make signoff` in a clone at `91b9d46` beside the project's parent folder (`runs/signoff_rel16.rst`, `runs/analysis_rel13.rst`). Its verdicts: `make signoff` (run signoff-10) gives SIGNOFF FAIL, with 23 checks passing, lock, clocks and corners among them, record failing on setup slack against rel13's figures, and routing, antenna, drc, lvs, slack and electrical open with their rows in `signoff/pending`; `signoff run --release` on the same clone, brought to commit `fef44a1` (records and documents only), gives SIGNOFF FAIL with 24 checks passing, record among them, and routing, antenna, drc, lvs, slack and electrical failing, since the release bars admit no pending item. Setup misses by 0.877 ns in cruise at ss only, on 13 endpoints (rel13: 1.529 ns on 264); approach, shift, tt and ff meet it, and hold is met in every mode and corner. The redesigned floorplan does not route clean: the detailed route, capped at passes 0 to 8, leaves 16,806 violations, and the ECO stage's route of its changed nets 12,308, 11,517 in the sign-off's count. No antenna repair runs (774 nets). The clock tree meets skew, insertion and clock-path slew at tt and ff and misses them at ss (0.852 ns, 3.828 ns, 0.818 ns). The rate switches at ss and ff, the power ratio (6.77%), clock_edges, utilization, scan_shift and reset_xcheck pass. All 19 hand-off views of rel16 read back (handoff-5). Release 1.0, marked on rel13, stays as recorded (section Release). What is closed and what is open is listed at the end.
+**Status: not signed off.** The final layout is release build rel16, release 1.1: rel13's route (`make signoff` in a clean clone of commit `9832387`) with the ECO stage of commit `91b9d46`, which estimates the nets that it changes at twice the wire RC, followed by `make signoff` in a clone at `91b9d46` beside the project's parent folder (`runs/signoff_rel16.rst`, `runs/analysis_rel13.rst`). Its verdicts: `make signoff` (run signoff-10) gives SIGNOFF FAIL, with 23 checks passing, lock, clocks and corners among them, record failing on setup slack against rel13's figures, and routing, antenna, drc, lvs, slack and electrical open with their rows in `signoff/pending`; `signoff run --release` on the same clone, brought to commit `fef44a1` (records and documents only), gives SIGNOFF FAIL with 24 checks passing, record among them, and routing, antenna, drc, lvs, slack and electrical failing, since the release bars admit no pending item. Setup misses by 0.877 ns in cruise at ss only, on 13 endpoints (rel13: 1.529 ns on 264); approach, shift, tt and ff meet it, and hold is met in every mode and corner. The redesigned floorplan does not route clean: the detailed route, capped at passes 0 to 8, leaves 16,806 violations, and the ECO stage's route of its changed nets 12,308, 11,517 in the sign-off's count. No antenna repair runs (774 nets). The clock tree meets skew, insertion and clock-path slew at tt and ff and misses them at ss (0.852 ns, 3.828 ns, 0.818 ns). The rate switches at ss and ff, the power ratio (6.77%), clock_edges, utilization, scan_shift and reset_xcheck pass. All 19 hand-off views of rel16 read back (handoff-5). Release 1.0, marked on rel13, stays as recorded (section Release). The flow has changed once more since release 1.1: from commit `f00dccf` the ECO stage also repairs the nets that drive clock gate enables near the route's markers. On rel13's routed database that stage (trial E4, release build rel17) gives -0.273 ns on 3 endpoints in cruise at ss in its own timing table, with 915 slew misses at ss and hold met; its `make signoff` (run signoff-11, `runs/runs.rst`) gives SIGNOFF FAIL with setup -0.281 ns on 3 endpoints in cruise at ss, hold met in every mode and corner (+0.065 ns at ff), 915 slew and 5 capacitance misses at ss, 11,441 router violations in the sign-off's count, 2,374 DRC markers, 256 LVS shorts and 780 antenna nets, and at ss skew 0.869 ns, insertion 3.855 ns and clock-path slew 0.835 ns. rel17 is the best layout so far, but its record and release runs were not made and it is not marked as a release. What is closed and what is open is listed at the end.
 
 ## Targets
 
@@ -106,7 +106,7 @@ Closed: the specification and review tables, the reference model and cases, the 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it. Each has had at least three different attempts, listed there and in `runs/runs.rst`:
 
 - Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel16 leaves 12,308 router violations (11,517 in the sign-off's count, 3,566 shorts between nets), 2,442 DRC markers and 232 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet (rel13: 10,964, 2,275 and 233). Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 774 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
-- Setup in cruise at ss: -0.877 ns on 13 endpoints, the enables of the ingest unit's output clock gates on the path from the core reset synchronizer, one ingest register and two report FIFO inputs. The ECO stage's new routes of the long nets that it changes come out up to 2.5 times their Steiner estimates in the congested rows; rel13's stage expected +0.018 ns and gave -1.529 ns on 264 endpoints, and estimating the changed nets at twice the wire RC (trial E3, now in the flow) gave -0.877 ns (`runs/analysis_rel13.rst`). Other attempts: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the report unit's own request copy (RF-19, `cb729ed`), the reset nets' wires kept in the stage (trial rel14: its route stopped on reset pins without an access point), a second round of the stage on its own extraction (trial E2: -1.676 ns). 1,110 pins miss the slew limit at ss (247 at tt, 221 at ff), the worst at the enables of the host FIFO's word clock gate copies (7.69 ns at ss), which no stage after the tree repairs; 18 pins miss their capacitance limit.
+- Setup in cruise at ss: -0.877 ns on 13 endpoints, the enables of the ingest unit's output clock gates on the path from the core reset synchronizer, one ingest register and two report FIFO inputs. The ECO stage's new routes of the long nets that it changes come out up to 2.5 times their Steiner estimates in the congested rows; rel13's stage expected +0.018 ns and gave -1.529 ns on 264 endpoints, and estimating the changed nets at twice the wire RC (trial E3, in the flow from `91b9d46`) gave -0.877 ns (`runs/analysis_rel13.rst`). Leaving the clock gate enables out of the stage's hold rule as well (trial E4, in the flow from `f00dccf`) gave -0.273 ns on 3 endpoints in the stage's own table; release build rel17 carries it (signoff-11: -0.281 ns on 3 endpoints, not marked as a release). Other attempts: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the report unit's own request copy (RF-19, `cb729ed`), the reset nets' wires kept in the stage (trial rel14: its route stopped on reset pins without an access point), a second round of the stage on its own extraction (trial E2: -1.676 ns). 1,110 pins miss the slew limit at ss (247 at tt, 221 at ff), the worst at the enables of the host FIFO's word clock gate copies (7.69 ns at ss), which no stage after the tree repairs; 18 pins miss their capacitance limit.
 - Repair between the global routes (RF-21). The incremental route after the slew repair does not end on this netlist, and a route of every net in its place overflows; the cause in the router was not found.
 - Clock tree at ss. Skew 0.852 ns with derates below the common point (0.617 ns without) against 0.6 ns, insertion 3.828 ns against 3.5 ns and clock-path slew 0.818 ns at `clk_branch_det_23/A` against 0.75 ns, with the east roots `clk_root_free_4/A` and `clk_root_free_5/A` at 0.793 and 0.791 ns; all three are met at tt and ff. rel13 had 0.832, 3.807 and 0.798 ns, rel12 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
