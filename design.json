@@ -3,6 +3,7 @@
   "files": [
     "rtl/trk_sync.sv",
     "rtl/trk_reset_sync.sv",
+    "rtl/trk_reset_follow.sv",
     "rtl/trk_clock_mux.sv",
     "rtl/trk_clock_gate.sv",
     "rtl/trk_clocks.sv",

@@ -56,7 +56,7 @@ module trk #(
   logic        tag_band;
   logic [3:0]  tag_log2;
   logic [23:0] tag_slope;
-  logic [15:0] tag_dt;
+  logic [19:0] tag_dt;
   logic [15:0] tag_seq;
   logic        leak_valid;
   logic        leak_dir;
@@ -72,7 +72,7 @@ module trk #(
   logic [23:0] scan_dn_power;
   logic        scan_band;
   logic [23:0] scan_slope;
-  logic [15:0] scan_dt;
+  logic [19:0] scan_dt;
   logic [15:0] scan_seq;
   logic        avg_busy;
 

@@ -14,7 +14,7 @@ module trk_avg (
   input  logic        tag_band,
   input  logic [3:0]  tag_log2,
   input  logic [23:0] tag_slope,
-  input  logic [15:0] tag_dt,
+  input  logic [19:0] tag_dt,
   input  logic [15:0] tag_seq,
   input  logic        leak_valid,
   input  logic        leak_dir,
@@ -28,7 +28,7 @@ module trk_avg (
   output logic [23:0] scan_dn_power,
   output logic        scan_band,
   output logic [23:0] scan_slope,
-  output logic [15:0] scan_dt,
+  output logic [19:0] scan_dt,
   output logic [15:0] scan_seq,
   output logic        busy
 );
@@ -54,6 +54,7 @@ module trk_avg (
   logic [8:0]  rd_addr_b;
 
   // leakage write
+  logic        macro_rst_n;
   logic        leak_wr_en_up;
   logic        leak_wr_en_dn;
   logic [8:0]  leak_wr_addr;
@@ -136,18 +137,25 @@ module trk_avg (
   assign scan_a = scan_issue & ~scan_bank;
   assign scan_b = scan_issue & scan_bank;
 
+  // Follow the core reset at the falling edge. The registers in front of the
+  // macros take no reset of their own, because a reset that clears them near
+  // a rising edge can write a part-cleared word. Their enables clear from
+  // this copy instead, half a cycle away from the edge, and their addresses
+  // and data keep the last word, so a core reset leaves every entry alone or
+  // writes it with its own word.
+  always_ff @(negedge clk) begin
+    macro_rst_n <= rst_n;
+  end
+
   // Register the read addresses
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       rd_en_leak_up   <= 1'b0;
       rd_en_leak_dn   <= 1'b0;
       rd_en_up_a      <= 1'b0;
       rd_en_up_b      <= 1'b0;
       rd_en_dn_a      <= 1'b0;
       rd_en_dn_b      <= 1'b0;
-      rd_addr_leak    <= 9'd0;
-      rd_addr_a       <= 9'd0;
-      rd_addr_b       <= 9'd0;
     end else begin
       rd_en_leak_up   <= acc_bin & ~bin_dir & leak_loaded[0];
       rd_en_leak_dn   <= acc_bin & bin_dir & leak_loaded[1];
@@ -155,26 +163,30 @@ module trk_avg (
       rd_en_up_b      <= acc_up_b | scan_b;
       rd_en_dn_a      <= acc_dn_a | scan_a;
       rd_en_dn_b      <= acc_dn_b | scan_b;
-      rd_addr_leak    <= bin_addr;
-      rd_addr_a       <= scan_a ? scan_count : bin_addr;
-      rd_addr_b       <= scan_b ? scan_count : bin_addr;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_addr_leak <= bin_addr;
+    rd_addr_a    <= scan_a ? scan_count : bin_addr;
+    rd_addr_b    <= scan_b ? scan_count : bin_addr;
   end
 
   // Register the leakage writes. They take as many edges to the macro as a
   // bin's read does, so a bin always reads the entries written before it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       leak_wr_en_up <= 1'b0;
       leak_wr_en_dn <= 1'b0;
-      leak_wr_addr  <= 9'd0;
-      leak_wr_data  <= 32'd0;
     end else begin
       leak_wr_en_up <= leak_valid & ~leak_dir;
       leak_wr_en_dn <= leak_valid & leak_dir;
-      leak_wr_addr  <= leak_addr;
-      leak_wr_data  <= {8'd0, leak_data};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    leak_wr_addr <= leak_addr;
+    leak_wr_data <= {8'd0, leak_data};
   end
 
   // Carry each bin's bank, first-sweep flag and leakage flag with it
@@ -318,6 +330,7 @@ module trk_avg (
   trk_avg_lane u_lane_up (
     .clk         (clk),
     .rst_n       (rst_n),
+    .macro_rst_n (macro_rst_n),
     .acc_valid   (cap_valid & ~cap_dir),
     .acc_bank    (cap_bank),
     .acc_add     (cap_add),
@@ -338,6 +351,7 @@ module trk_avg (
   trk_avg_lane u_lane_dn (
     .clk         (clk),
     .rst_n       (rst_n),
+    .macro_rst_n (macro_rst_n),
     .acc_valid   (cap_valid & cap_dir),
     .acc_bank    (cap_bank),
     .acc_add     (cap_add),
@@ -356,12 +370,8 @@ module trk_avg (
   );
 
   // Write address of both lanes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_addr <= 9'd0;
-    end else begin
-      wr_addr <= cap_index;
-    end
+  always_ff @(posedge clk) begin
+    wr_addr <= cap_index;
   end
 
   // Start the scan when the pair's last bin enters the write stage, so that
@@ -377,7 +387,7 @@ module trk_avg (
       scan_log2  <= 4'd0;
       scan_band  <= 1'b0;
       scan_slope <= 24'd0;
-      scan_dt    <= 16'd0;
+      scan_dt    <= 20'd0;
       scan_seq   <= 16'd0;
     end else begin
       scan_start <= cap_done;

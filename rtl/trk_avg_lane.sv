@@ -3,6 +3,7 @@
 module trk_avg_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        macro_rst_n,
   input  logic        acc_valid,
   input  logic        acc_bank,
   input  logic        acc_add,
@@ -38,17 +39,20 @@ module trk_avg_lane (
   assign with_bin = base + {8'd0, acc_power} - {8'd0, leak};
   assign sum      = above ? with_bin : base;
 
-  // Write back on port 0
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Write back on port 0. The enables clear from the macros' own copy of the
+  // reset, and the data takes none.
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       wr_en_a <= 1'b0;
       wr_en_b <= 1'b0;
-      wr_data <= 32'd0;
     end else begin
       wr_en_a <= acc_valid & ~acc_bank;
       wr_en_b <= acc_valid & acc_bank;
-      wr_data <= sum;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_data <= sum;
   end
 
   // Scale the finished sum to the average

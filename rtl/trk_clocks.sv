@@ -24,7 +24,6 @@ module trk_clocks (
 );
 
   logic functional_mode;
-  logic fifo_rst_n;
   logic clk_rate;
 
   logic rst_hi_n;
@@ -202,19 +201,22 @@ module trk_clocks (
     .rst_sync_n (core_rst_n)
   );
 
-  // Clear both sides of the report FIFO on either reset
-  assign fifo_rst_n = rst_core_n & rst_host_n;
-
-  trk_reset_sync u_rst_wr (
+  // Clear both sides of the report FIFO on either reset. Each side takes
+  // the reset of its own domain at once and the other domain's reset in
+  // step with its own clock, so that a reset of one domain alone changes no
+  // register of the other between that domain's edges.
+  trk_reset_follow u_rst_wr (
     .clk        (clk_core),
-    .rst_n      (fifo_rst_n),
+    .rst_n      (rst_core_n),
+    .follow_n   (rst_host_n),
     .test_mode  (scan_mode),
     .rst_sync_n (fifo_wr_rst_n)
   );
 
-  trk_reset_sync u_rst_rd (
+  trk_reset_follow u_rst_rd (
     .clk        (clk_hsd),
-    .rst_n      (fifo_rst_n),
+    .rst_n      (rst_host_n),
+    .follow_n   (rst_core_n),
     .test_mode  (scan_mode),
     .rst_sync_n (fifo_rd_rst_n)
   );

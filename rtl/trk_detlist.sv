@@ -35,6 +35,7 @@ module trk_detlist (
   logic [5:0]  take_index;
   logic [7:0]  take_addr;
   logic [7:0]  list_addr;
+  logic        macro_rst_n;
 
   // Scan completion
   logic        up_seen;
@@ -60,22 +61,38 @@ module trk_detlist (
   assign take_index = take_dir ? dn_count[5:0] : up_count[5:0];
   assign take_addr  = {scan_seq[0], take_dir, take_index};
 
+  // Follow the core reset at the falling edge. The registers in front of the
+  // macro take no reset of their own, because a reset that clears them near
+  // a rising edge can write a part-cleared word. Their enables clear from
+  // this copy instead, half a cycle away from the edge, and the address and
+  // data keep the last word.
+  always_ff @(negedge clk) begin
+    macro_rst_n <= rst_n;
+  end
+
   // Write the list and pass the detection on in the same cycle
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      trk_det_valid <= 1'b0;
+    end else begin
+      trk_det_valid <= take_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trk_det_word <= take_word;
+    list_addr    <= take_addr;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid    <= 1'b0;
       wait_word     <= '0;
-      trk_det_valid <= 1'b0;
-      trk_det_word  <= '0;
-      list_addr     <= '0;
       up_count      <= '0;
       dn_count      <= '0;
     end else begin
       wait_valid    <= det_up_valid & det_dn_valid;
       wait_word     <= det_dn_word;
-      trk_det_valid <= take_valid;
-      trk_det_word  <= take_word;
-      list_addr     <= take_addr;
       if (scan_start) begin
         up_count <= '0;
         dn_count <= '0;
@@ -127,21 +144,29 @@ module trk_detlist (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_en    <= 1'b0;
       rd_defer <= 1'b0;
-      rd_addr  <= '0;
       rd_ack   <= 1'b0;
       rb_ack   <= 1'b0;
       busy     <= 1'b0;
     end else begin
-      rd_en    <= (rb_req & ~collide) | rd_defer;
       rd_defer <= rb_req & collide;
       rd_ack   <= rd_en;
       rb_ack   <= rd_ack;
       busy     <= scan_busy_next | rb_req | rd_defer | rd_en | rd_ack;
-      if (rb_req) begin
-        rd_addr <= rb_addr;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      rd_en <= 1'b0;
+    end else begin
+      rd_en <= (rb_req & ~collide) | rd_defer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rb_req) begin
+      rd_addr <= rb_addr;
     end
   end
 

@@ -22,22 +22,22 @@ module trk_host (
 
   logic [63:0] storage [DEPTH];
 
-  logic        ready_seen;
-  logic        ready_seen_q;
+  logic        ready_q;
   logic        write;
   logic [4:0]  wr_ptr;
   logic [4:0]  commit_ptr;
   logic [4:0]  pub_ptr;
   logic [4:0]  pub_ptr_next;
   logic [4:0]  pub_gray;
+  logic [4:0]  rd_gray_sync;
   logic [4:0]  rd_gray_wr;
   logic [4:0]  rd_ptr_wr;
   logic        held;
-  logic [3:0]  held_history;
-  logic        held_before;
+  logic        held_q;
   logic        lost;
   logic        clk_lost;
 
+  logic [4:0]  pub_gray_sync;
   logic [4:0]  pub_gray_rd;
   logic [4:0]  pub_ptr_rd;
   logic [4:0]  rd_ptr;
@@ -51,18 +51,10 @@ module trk_host (
 
   // Write side
 
-  // Give the report unit a synchronous view of the write-side reset, which
-  // asserts at any time. wr_ready drops within two edges of the reset and
-  // rises two edges after its release.
-  trk_sync u_ready_sync (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     (wr_rst_n),
-    .q     (ready_seen)
-  );
-
-  assign wr_ready = ready_seen;
-  assign write    = wr_en & ready_seen;
+  // The write-side reset changes only at clk_core edges unless the core
+  // reset clears the report unit too, so it serves as the ready flag
+  assign wr_ready = wr_rst_n;
+  assign write    = wr_en & wr_rst_n;
 
   // Store words, each on its own gated clock that runs only for its write
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
@@ -110,15 +102,25 @@ module trk_host (
     end
   end
 
-  // Bring the read pointer over
+  // Bring the read pointer over. A host reset clears it at once, so it can
+  // be caught part-cleared. The third stage keeps such a value back until
+  // the write side is in reset, which it is within two edges of the reset.
   trk_sync #(
     .WIDTH (5)
   ) u_rd_sync (
     .clk   (clk_core),
     .rst_n (wr_rst_n),
     .d     (rd_gray),
-    .q     (rd_gray_wr)
+    .q     (rd_gray_sync)
   );
+
+  always_ff @(posedge clk_core or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      rd_gray_wr <= '0;
+    end else begin
+      rd_gray_wr <= rd_gray_sync;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -127,31 +129,26 @@ module trk_host (
   end
 
   // Count free entries, written but unpublished words included. A word
-  // presented in this cycle is not counted until the next.
+  // presented in this cycle is not counted until the next. The report unit
+  // reads the count only while wr_ready is high.
   assign wr_space = 5'd16 - (wr_ptr - rd_ptr_wr);
 
-  // Count losses
-  //
-  // A FIFO reset is counted once, in the cycle in which wr_ready drops, if
-  // the write side held or wrote a word that it had not seen read
-  // (unpublished words included) in any of the three cycles before the edge
-  // that dropped wr_ready. The reset clears the pointers asynchronously, so
-  // their state is kept in a short history on core_rst_n registers. The
-  // first history stage can sample a pointer as it clears and is not used.
+  // Count a FIFO reset once, in the cycle after the edge that drops
+  // wr_ready, if the write side held or wrote a word that it had not seen
+  // read (unpublished words included) in the cycle before that edge
   assign held = write | (wr_ptr != rd_ptr_wr);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      held_history <= '0;
-      ready_seen_q <= 1'b0;
+      held_q  <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      held_history <= {held_history[2:0], held};
-      ready_seen_q <= ready_seen;
+      held_q  <= held;
+      ready_q <= wr_ready;
     end
   end
 
-  assign held_before = |held_history[3:1];
-  assign lost        = ready_seen_q & ~ready_seen & held_before;
+  assign lost = ready_q & ~wr_ready & held_q;
 
   // The loss counter and the output word are clocked only when they load,
   // and also while their reset is low, so that they see clock edges in
@@ -174,15 +171,25 @@ module trk_host (
 
   // Read side
 
-  // Bring the published pointer over
+  // Bring the published pointer over. A core reset clears it at once, so it
+  // can be caught part-cleared. The third stage keeps such a value back until
+  // the read side is in reset, which it is within two edges of the reset.
   trk_sync #(
     .WIDTH (5)
   ) u_wr_sync (
     .clk   (clk_host),
     .rst_n (rd_rst_n),
     .d     (pub_gray),
-    .q     (pub_gray_rd)
+    .q     (pub_gray_sync)
   );
+
+  always_ff @(posedge clk_host or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      pub_gray_rd <= '0;
+    end else begin
+      pub_gray_rd <= pub_gray_sync;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin

@@ -20,7 +20,7 @@ module trk_ingest (
   output logic        tag_band,
   output logic [3:0]  tag_log2,
   output logic [23:0] tag_slope,
-  output logic [15:0] tag_dt,
+  output logic [19:0] tag_dt,
   output logic [15:0] tag_seq,
   output logic        leak_valid,
   output logic        leak_dir,
@@ -158,9 +158,9 @@ module trk_ingest (
   logic [3:0]  sweeps_limited;
 
   // interval
-  logic [15:0] interval;
-  logic [16:0] interval_sum;
-  logic [15:0] interval_next;
+  logic [19:0] interval;
+  logic [20:0] interval_sum;
+  logic [19:0] interval_next;
 
   // leakage and read-back
   logic        leak_accept;
@@ -391,8 +391,8 @@ module trk_ingest (
   // Count 2 per edge in cruise and 3 in approach. In this stage rate_prev
   // holds rate_ack of the edge that sampled the word, so the count follows
   // that edge, and the band tag is taken from it.
-  assign interval_sum  = {1'b0, interval} + (rate_prev ? 17'd3 : 17'd2);
-  assign interval_next = interval_sum[16] ? 16'hFFFF : interval_sum[15:0];
+  assign interval_sum  = {1'b0, interval} + (rate_prev ? 21'd3 : 21'd2);
+  assign interval_next = interval_sum[20] ? 20'hFFFFF : interval_sum[19:0];
 
   // The counts, the sequence and the tags change only at a sweep's first or
   // last bin or at a restart
@@ -444,10 +444,10 @@ module trk_ingest (
   // rate_prev holds a sample from the third edge after reset on
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      interval <= 16'd0;
+      interval <= 20'd0;
     end else begin
       if (pair_complete) begin
-        interval <= 16'd0;
+        interval <= 20'd0;
       end else if (armed[1]) begin
         interval <= interval_next;
       end
@@ -499,7 +499,7 @@ module trk_ingest (
       tag_band  <= 1'b0;
       tag_log2  <= 4'd0;
       tag_slope <= 24'd0;
-      tag_dt    <= 16'd0;
+      tag_dt    <= 20'd0;
       tag_seq   <= 16'd0;
     end else if (pair_complete) begin
       tag_band  <= pair_band;

@@ -6,7 +6,7 @@ module trk_tracker (
   input  logic        scan_start,
   input  logic        scan_band,
   input  logic [23:0] scan_slope,
-  input  logic [15:0] scan_dt,
+  input  logic [19:0] scan_dt,
   input  logic [15:0] scan_seq,
   input  logic        det_valid,
   input  logic [31:0] det_word,
@@ -105,7 +105,7 @@ module trk_tracker (
 
   // Tags and settings of the pair
   logic        band_q;
-  logic [15:0] dt_q;
+  logic [19:0] dt_q;
   logic [4:0]  seq_q;
   logic [15:0] gate_q;
   logic [7:0]  alpha_q;
@@ -287,6 +287,13 @@ module trk_tracker (
   logic [7:0]         hist_wr_addr;
   logic [31:0]        hist_wr_data;
   logic [31:0]        hist_rd_data;
+  logic               macro_rst_n;
+  logic               hist_wr_en_q;
+  logic [7:0]         hist_wr_addr_q;
+  logic [31:0]        hist_wr_data_q;
+  logic               hist_rd_en_q;
+  logic [7:0]         hist_rd_addr_q;
+  logic               read_issued;
   logic               read_pending;
   logic [7:0]         read_addr_q;
   logic               read_return;
@@ -437,7 +444,7 @@ module trk_tracker (
   always_comb begin
     if (predict_active) begin
       mul_x = {predict_rate_q[15], predict_rate_q};
-      mul_y = {8'd0, dt_q};
+      mul_y = {4'd0, dt_q};
     end else if (issue_gain) begin
       mul_x = {9'd0, beta_q};
       mul_y = {7'd0, rdt};
@@ -506,7 +513,7 @@ module trk_tracker (
 
   // Predict every track, then store its up and down positions. The pointer
   // follows the prediction at the product stage during the scan.
-  assign predict_sum  = {2'b00, read_range} + {{5{product[31]}}, product[31:11]};
+  assign predict_sum  = {2'b00, read_range} + {product[35], product[35:11]};
   assign predict_up   = {2'b00, predict_p_q} - {{10{predict_d_q[15]}}, predict_d_q};
   assign predict_down = {2'b00, predict_p_q} + {{10{predict_d_q[15]}}, predict_d_q};
 
@@ -956,13 +963,40 @@ module trk_tracker (
   assign hist_wr_en   = (phase == HISTORY) & ~(read_pending & (read_addr_q == hist_wr_addr));
   assign hist_wr_data = {read_state, read_history[0], 5'd0, read_range};
 
+  // Follow the core reset at the falling edge. The macro's port registers
+  // take no reset of their own, because a reset that clears them near a
+  // rising edge can write a part-cleared word. Their enables clear from this
+  // copy instead, half a cycle away from the edge, and the address and data
+  // keep the last word.
+  always_ff @(negedge clk) begin
+    macro_rst_n <= rst_n;
+  end
+
+  // Register both ports in front of the macro. The write and the read that
+  // it was checked against reach the macro together, a cycle later.
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      hist_wr_en_q <= 1'b0;
+      hist_rd_en_q <= 1'b0;
+    end else begin
+      hist_wr_en_q <= hist_wr_en;
+      hist_rd_en_q <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist_wr_addr_q <= hist_wr_addr;
+    hist_wr_data_q <= hist_wr_data;
+    hist_rd_addr_q <= read_addr_q;
+  end
+
   trk_sram_256x32 u_hist (
     .clk     (clk),
-    .wr_en   (hist_wr_en),
-    .wr_addr (hist_wr_addr),
-    .wr_data (hist_wr_data),
-    .rd_en   (read_pending),
-    .rd_addr (read_addr_q),
+    .wr_en   (hist_wr_en_q),
+    .wr_addr (hist_wr_addr_q),
+    .wr_data (hist_wr_data_q),
+    .rd_en   (hist_rd_en_q),
+    .rd_addr (hist_rd_addr_q),
     .rd_data (hist_rd_data)
   );
 
@@ -972,6 +1006,7 @@ module trk_tracker (
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_addr_q  <= '0;
+      read_issued  <= 1'b0;
       read_return  <= 1'b0;
       rb_ack       <= 1'b0;
       rb_data      <= '0;
@@ -980,12 +1015,13 @@ module trk_tracker (
       if (rb_req) begin
         read_addr_q <= rb_addr;
       end
-      read_return <= read_pending;
+      read_issued <= read_pending;
+      read_return <= read_issued;
       rb_ack      <= read_return;
       rb_data     <= hist_rd_data;
     end
   end
 
-  assign busy = (phase != IDLE) | read_pending | read_return | rb_ack;
+  assign busy = (phase != IDLE) | hist_wr_en_q | read_pending | read_issued | read_return | rb_ack;
 
 endmodule

@@ -5,7 +5,7 @@ module trk_tracker_recip (
   input  logic        rst_n,
   input  logic        start,
   input  logic [23:0] slope,
-  input  logic [15:0] dt,
+  input  logic [19:0] dt,
   output logic [16:0] recip,
   output logic [16:0] rdt,
   output logic        rdt_ready
@@ -59,7 +59,7 @@ module trk_tracker_recip (
           rdt_ready <= 1'b1;
         end else begin
           second    <= 1'b1;
-          divisor   <= (dt[15:11] == 5'd0) ? 24'd2048 : {8'd0, dt};
+          divisor   <= (dt[19:11] == 9'd0) ? 24'd2048 : {4'd0, dt};
           remainder <= 24'd1 << 10;
           recip     <= quotient_next;
         end

@@ -59,7 +59,7 @@ reason = "scan_mode bypasses every reset synchronizer in shift, so neither reset
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n"]
 modes = ["cruise", "approach"]
-reason = "both resets assert asynchronously and are released through a two-flop reset synchronizer on each clock that they clear"
+reason = "both resets assert asynchronously and are released through a two-flop reset synchronizer on each clock that they clear; each also enters the two-flop synchronizer of the report FIFO side that the other domain owns as data, so that it clears that side in step with its clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,9 +84,6 @@ scheme = "synchroniser"
 from = ["u_host.pub_gray"]
 to = ["u_host.u_wr_sync.stage1"]
 reason = "Gray-coded published write pointer of the report FIFO, one bit changes per step"
-
-# u_host.u_ready_sync samples the write-side FIFO reset, a register of clk_core
-# itself, so it is a reset-domain crossing and needs no entry here.
 
 # Synthesis merges the top bit of the Gray free pointer with the equal top bit of
 # the binary one, so free_ptr[4] drives that bit of the synchronizer.

@@ -617,11 +617,20 @@ module trk_tb;
 
   always @(posedge clk_host) host_monitor();
 
+  int core_reset_edges = 0;
+
   function automatic void host_monitor();
     bit in_reset;
     in_reset = rst_host_n !== 1'b1 || rst_core_n !== 1'b1;
+    if (rst_core_n === 1'b1) begin
+      core_reset_edges = 0;
+    end else if (core_reset_edges < 1000) begin
+      core_reset_edges++;
+    end
     if (in_reset) begin
-      if (reset_checks && host_valid !== 1'b0) begin
+      // The host reset clears the read side at once, and a core reset alone
+      // reaches it at the second clk_host edge
+      if (reset_checks && host_valid !== 1'b0 && (rst_host_n !== 1'b1 || core_reset_edges > 2)) begin
         fail("host_valid is high while a reset holds the FIFO read side");
       end
       in_report = 0;

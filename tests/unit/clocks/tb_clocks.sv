@@ -270,17 +270,31 @@ module tb_clocks;
 
   task automatic pulse_core_reset(real length);
     int bin;
+    logic rd_before;
     bin = dut.en_lo_q ? 2 + clk_lo : clk_hi;
     if (dut.en_hi_q || dut.en_lo_q) begin
       cover_assert[bin]++;
     end
+    rd_before = fifo_rd_rst_n;
     rst_core_n = 1'b0;
     last_assert = $realtime;
     #0.01;
     ran(C_RESET);
-    if (core_rst_n !== 1'b0 || fifo_wr_rst_n !== 1'b0 || fifo_rd_rst_n !== 1'b0) begin
-      fail(C_RESET, "a synchronized reset did not assert at once");
+    if (core_rst_n !== 1'b0 || fifo_wr_rst_n !== 1'b0) begin
+      fail(C_RESET, "a core-side reset did not assert at once");
     end
+    if (fifo_rd_rst_n !== rd_before) begin
+      fail(C_RESET, "the FIFO read reset changed between clk_host edges");
+    end
+    fork
+      begin
+        repeat (2) @(posedge clk_host);
+        #0.01;
+        if (fifo_rd_rst_n !== 1'b0) begin
+          fail(C_RESET, "the FIFO read reset did not follow the core reset within two clk_host edges");
+        end
+      end
+    join_none
     #(length - 0.01);
     cover_release[rate_lo ? 2 + clk_lo : clk_hi]++;
     rst_core_n = 1'b1;
@@ -326,13 +340,23 @@ module tb_clocks;
 
   // Host reset alone clears only the FIFO resets
   task automatic check_host_reset();
+    logic wr_before;
+    wr_before = fifo_wr_rst_n;
     rst_host_n = 1'b0;
     #0.01;
     ran(C_RESET);
-    if (fifo_wr_rst_n !== 1'b0 || fifo_rd_rst_n !== 1'b0 || core_rst_n !== 1'b1) begin
-      fail(C_RESET, "host reset did not clear just the FIFO");
+    if (fifo_rd_rst_n !== 1'b0 || core_rst_n !== 1'b1) begin
+      fail(C_RESET, "host reset did not clear just the FIFO read side at once");
     end
-    #80.0;
+    if (fifo_wr_rst_n !== wr_before) begin
+      fail(C_RESET, "the FIFO write reset changed between clk_core edges");
+    end
+    repeat (2) @(posedge clk_core);
+    #0.01;
+    if (fifo_wr_rst_n !== 1'b0) begin
+      fail(C_RESET, "the FIFO write reset did not follow the host reset within two clk_core edges");
+    end
+    #50.0;
     rst_host_n = 1'b1;
     #(3.0 * PERIOD_HOST + 0.1);
     ran(C_RESET);

@@ -12,7 +12,6 @@ module tb_host;
   logic        clk_host = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        rst_host_n = 1'b0;
-  logic        fifo_rst_n;
   logic        core_rst_n;
   logic        fifo_wr_rst_n;
   logic        fifo_rd_rst_n;
@@ -26,8 +25,7 @@ module tb_host;
   logic        host_ready = 1'b0;
   logic [63:0] host_data;
 
-  assign fifo_rst_n = rst_core_n & rst_host_n;
-
+  // Build the resets as the clock unit does
   trk_reset_sync u_rst_core (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
@@ -35,16 +33,18 @@ module tb_host;
     .rst_sync_n (core_rst_n)
   );
 
-  trk_reset_sync u_rst_wr (
+  trk_reset_follow u_rst_wr (
     .clk        (clk_core),
-    .rst_n      (fifo_rst_n),
+    .rst_n      (rst_core_n),
+    .follow_n   (rst_host_n),
     .test_mode  (1'b0),
     .rst_sync_n (fifo_wr_rst_n)
   );
 
-  trk_reset_sync u_rst_rd (
+  trk_reset_follow u_rst_rd (
     .clk        (clk_host),
-    .rst_n      (fifo_rst_n),
+    .rst_n      (rst_host_n),
+    .follow_n   (rst_core_n),
     .test_mode  (1'b0),
     .rst_sync_n (fifo_rd_rst_n)
   );
@@ -309,7 +309,11 @@ module tb_host;
     if (!fifo_rd_rst_n) begin
       in_report = 1'b0;
     end else if (host_valid && host_ready) begin
-      occupancy--;
+      // A core reset clears the write side at once and the read side two
+      // clk_host edges later, so a word taken between them was discarded
+      if (fifo_wr_rst_n) begin
+        occupancy--;
+      end
       last_transfer = $realtime;
       ran(C_WHOLE);
       if (host_data[63]) begin

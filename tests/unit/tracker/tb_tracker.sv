@@ -108,7 +108,7 @@ module tb_tracker;
       shadow[address] = dut.hist_wr_data;
       written[address] = 1'b1;
     end
-    if (rst_n && dut.hist_wr_en && dut.u_hist.rd_en && dut.hist_wr_addr == dut.u_hist.rd_addr) begin
+    if (rst_n && dut.u_hist.wr_en && dut.u_hist.rd_en && dut.u_hist.wr_addr == dut.u_hist.rd_addr) begin
       fail("history read and write meet at one address");
     end
     if (rst_n && rb_req) begin
@@ -391,7 +391,7 @@ module tb_tracker;
       while (rb_queue_delay.size() != 0) begin
         @(negedge clk);
       end
-      repeat (4) @(negedge clk);
+      repeat (5) @(negedge clk);
       pair_active = 1'b0;
       if (rb_expect.size() != 0) begin
         fail("read-back request without an answer");
