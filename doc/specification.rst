@@ -190,7 +190,7 @@ Scan uses mux-D flip-flops in eight chains. Chains 0 to 6 hold ``clk_core`` regi
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze at 2,219.96 x 1,635.30 um, which gave 44.2% starting utilization with the first floorplan. Starting utilization is the synthesized standard-cell area over the placeable core area, which is the core less the macros and their keep-outs (halos and channels carry routing only). The floorplan below keeps the outline and gives the rows more of it, so the starting utilization is now 41.0% (482,963 um2 of cells over 1,177,867 um2).
+The outline was fixed at RTL freeze at 2,219.96 x 1,635.30 um, which gave 44.2% starting utilization with the first floorplan. Starting utilization is the synthesized standard-cell area over the placeable core area, which is the core less the macros and their keep-outs (halos and channels carry routing only). The floorplan below keeps the outline, and with the routing corridors of the middle band its starting utilization is 43.8% (43.78% in the utilization check of ``make signoff``).
 
 Macro rows
 ~~~~~~~~~~
@@ -206,7 +206,7 @@ Middle band
 
 The middle band between the rows is 730 um of rows high. The two 256x32 macros (479.78 x 397.5 um) sit side by side in its east part, centred in its height, with a 120 um channel between them and 170 um of band east of them for the host logic. The nets between the two detector strips and the macros' channel-side pins cross the pair there, and a 60 um channel overflowed in global routing (run rel6a). The history macro lies to the west, next to the tracker, and the list macro to the east, between the two detectors' strips. Both face their read edges to the strip above the pair and their write edges to the strip below it, so the tracker reaches the history macro round its west end.
 
-A routing corridor 36 um high runs along each long side of the pair, outside its halo, over the whole length of the pair and its channel. The rows under the corridors are cut and a hard placement blockage covers them, so that no cell stands there. Every net that runs east and west past the pair has to pass through the two strips beside it, and met5 carries no signal, so met1 and met3 are the only horizontal layers there. In rows full of cells most of met1 serves the cells' pins, and the corridors give those nets met1 tracks that no pin blocks. The outline was sized at freeze with corridors of this kind (run record Outline from the first synthesis), and with them starting utilization is 43.8% of the placeable area against the 44% that the outline was sized for. Without them it was 40.9%, and the detailed route of every layout without them converged about half as fast as route-5's, which had them (run record Detailed route convergence on the new floorplan).
+A routing corridor 36 um high runs along each long side of the pair, outside its halo, over the whole length of the pair and its channel. The rows under the corridors are cut and a hard placement blockage covers them, so that no cell stands there. Every net that runs east and west past the pair has to pass through the two strips beside it, and met5 carries no signal, so met1 and met3 are the only horizontal layers there. In rows full of cells most of met1 serves the cells' pins, and the corridors give those nets met1 tracks that no pin blocks. The outline was sized at freeze with corridors of this kind (run record Outline from the first synthesis), and they keep starting utilization near the 44% that the outline was sized for. Without them it is 40.9%, and the detailed route of every layout without them converged about half as fast as route-5's, which had them (run record Detailed route convergence on the new floorplan).
 
 Each unit is fenced into a region chosen from its connections while global placement runs. The fences are removed afterwards, so that repair and legalization move cells freely, and the units stay where global placement put them. The areas are those of the cells that global placement moves (scan flops included, the cells at the SRAM pins excluded), as ``flow/place_units.tcl`` reports them for the current synthesis. Where a region's cells exceed the placement density of 0.55, global placement raises the region's target to fit (GPL-0302), as the last column gives.
 

@@ -45,9 +45,9 @@ The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a r
 | synthesized standard-cell area | 482,933 um2 with the RTL of `cb729ed`; 481,039 um2 with that of `a2cbc3c`; 482,963 um2 (synthesis report) with that of `ea1fb63`, 483,215 um2 as `scripts/sta/utilization.tcl` counts it |
 | die | 2,219.96 x 1,635.30 um, 3,630,300 um2 |
 | core | (15.18, 2.72) to (2,204.78, 1,632.00) um |
-| starting utilization | 44.2% of the placeable area (1,093,504 um2) with the floorplan at freeze; 41.0% (1,177,867 um2) with the current floorplan |
+| starting utilization | 44.2% of the placeable area (1,093,504 um2) with the floorplan at freeze; 43.78% with the current floorplan (utilization check of `make signoff`, rel16) |
 
-The outline was fixed at freeze from 44% starting utilization with the routing corridors along the list and history macros (`runs/flow_outline.rst`). The current floorplan keeps the outline, drops the corridors and adds strips of rows along the outer macro edges (`runs/flow_floorplan_units.rst`).
+The outline was fixed at freeze from 44% starting utilization with the routing corridors along the list and history macros (`runs/flow_outline.rst`). The current floorplan keeps the outline and the corridors, 36 um high, and adds strips of rows along the outer macro edges (`runs/flow_floorplan_units.rst`, `runs/flow_route_convergence.rst`).
 
 ## Verification
 
