@@ -172,7 +172,7 @@ Resets
 
 Both resets are active low and assert asynchronously. Hold each low for at least 80 ns. Each is released inside the block through a synchronizer on every clock that it serves, so you can release it at any time. The constraints still bound the path from each reset port to its synchronizers by one ``clk_core`` period of the mode without clock latency, and check no hold there.
 
-``rst_core_n`` stops ``clk_core`` while it is low. After it rises, ``clk_core`` starts on the leg that ``rate_lo`` selects within 8 cycles of that leg, and the stream is accepted from the second ``clk_core`` edge after that. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. Either reset clears the report FIFO. With ``scan_mode`` at 1 the resets reach no register. The interface description says what each reset keeps.
+``rst_core_n`` stops ``clk_core`` while it is low. After it rises, ``clk_core`` starts on the leg that ``rate_lo`` selects within 8 cycles of that leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. Either reset clears the report FIFO. With ``scan_mode`` at 1 the resets reach no register. The interface description says what each reset keeps.
 
 Test
 ----

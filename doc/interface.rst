@@ -309,7 +309,7 @@ Read-only registers in the register space, at read-back addresses 16 to 23, 16 b
      - reports dropped because the FIFO had less room than the report
    * - 22
      - ``REPORT_LOSSES``
-     - FIFO resets that discarded at least one word
+     - FIFO resets while the FIFO held a word, as the core side sees it (Resets)
    * - 23
      - ``READBACK_DROPS``
      - read-back requests dropped because four were already waiting
@@ -390,14 +390,14 @@ Both resets assert asynchronously and are released inside the block through sync
      - every core register: settings, counters, tracks, loop words, the rate mux enables (``clk_core`` stops while it is low and restarts on the leg that ``rate_lo`` selects), and the report FIFO on both sides
      - memory contents (leakage, banks, list and history are not cleared, but the leakage-loaded flags are)
    * - ``rst_host_n``
-     - the host side, and the report FIFO on both sides; a report being written is abandoned, and the reset counts once in ``REPORT_LOSSES`` if it discarded at least one word
-     - all core processing, settings, counters and tracks; reports that come while the FIFO is in reset are dropped without a count, and the gap shows in the sequence tags
+     - the host side, and the report FIFO on both sides. A report being written is abandoned, and the reset counts once in ``REPORT_LOSSES`` if, as the core side sees it, the FIFO still held a word. A reset within five ``clk_core`` cycles of the host taking the last word may also count.
+     - all core processing, settings, counters and tracks. Pair reports that come while the FIFO is in reset are dropped without a count, and the gap shows in the sequence tags. Read-back answers wait in the queue until the FIFO leaves reset.
 
-No port accepts a transfer while the logic behind it is in reset. Stream words are ignored from the assertion of ``rst_core_n`` until the second ``clk_core`` edge after the core reset synchronizer releases; ``host_valid`` stays low while either reset holds the FIFO's read side.
+No port accepts a transfer while the logic behind it is in reset, and ``host_valid`` stays low while either reset holds the FIFO's read side. Leakage data words sampled in the last four ``clk_core`` edges before ``rst_core_n`` falls may be lost.
 
 **Minimum length.** Each reset must be held low for at least 80 ns. The longest chain that it must clear is the two-flop reset synchronizer of the slowest clock that it serves, followed by the enable register of that clock. For ``rst_core_n`` these are ``clk_host`` (20 ns, FIFO read side) and ``clk_lo`` (17.361 ns, rate leg enable, which is cleared at the falling edge after its synchronizer asserts): 3 x 20 ns plus a margin of one period gives 80 ns. ``rst_host_n`` reaches the core side through the write-side synchronizer on ``clk_core``, which asserts at once, and the host side on ``clk_host``, so the same 80 ns covers it. A shorter pulse may leave a domain uncleared.
 
-After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the stream is accepted from the second ``clk_core`` edge after that. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge.
+After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. A pair report that starts within four ``clk_core`` cycles after ``rst_host_n`` rises may also be dropped without a count.
 
 Rate switches
 -------------
