@@ -56,7 +56,7 @@ The sign-off's power estimate on the workload is 146.4 mW at tt (signoff-10). Fo
 Clocks
 ------
 
-``clk_hi`` and ``clk_lo`` must come from the same synthesizer. Both may run at all times: the block selects one through its own glitch-free rate mux, and ``rate_lo`` may change at any time, asynchronously. Drive ``clk_scan`` only in test. ``clk_host`` is asynchronous to all others.
+``clk_hi`` and ``clk_lo`` must come from the same synthesizer. Both must run at all times, because every switch between them, and the start after a core reset with ``rate_lo`` high, passes through the enable chains of both legs. The block selects one through its own glitch-free rate mux, and ``rate_lo`` may change at any time, asynchronously. Drive ``clk_scan`` only in test. ``clk_host`` is asynchronous to all others.
 
 .. list-table::
    :header-rows: 1

@@ -402,4 +402,4 @@ After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected 
 Rate switches
 -------------
 
-Changing ``rate_lo`` moves ``clk_core`` to the other leg. The old leg's enable drops in that leg's low phase, and the new leg's enable rises in its own low phase only after the old one has dropped, so ``clk_core`` never has a phase shorter than the shorter leg's phase (5.787 ns in cruise, 8.68 ns in approach), and it pauses for a few cycles of both legs. ``rate_ack`` changes on ``clk_core`` after the new leg runs. The change of ``rate_ack`` restarts the pair in progress. The FFT neighbour is expected to start a new sweep after ``rate_ack`` changes. Pairs already complete keep their own band tag and are tracked with it.
+Changing ``rate_lo`` moves ``clk_core`` to the other leg. The old leg's enable drops in that leg's low phase, and the new leg's enable rises in its own low phase only after the old one has dropped, so ``clk_core`` never has a phase shorter than the shorter leg's phase (5.787 ns in cruise, 8.68 ns in approach), and it pauses for a few cycles of both legs. ``rate_ack`` changes on ``clk_core`` after the new leg runs, and it follows the last change of ``rate_lo`` within 12 cycles of the new leg. The change of ``rate_ack`` restarts the pair in progress. A word sampled at or before the edge at which ``rate_ack`` changes belongs to the old band, and the restart comes before the word sampled at the next edge. The FFT neighbour is expected to start a new sweep after ``rate_ack`` changes. Pairs already complete keep their own band tag and are tracked with it.
