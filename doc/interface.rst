@@ -111,7 +111,7 @@ Every word sampled with ``fft_valid`` high is one of the following, by its type 
      - fields
    * - 0
      - bin
-     - power in 23:0 (unsigned), direction in 24 (0 up, 1 down), first in 25, last in 26, bit 27 ignored
+     - power in 23:0 (unsigned), direction in 24 (0 up, 1 down), first in 25, last in 26
    * - 1
      - register write
      - register address in 27:24, data in 23:0
@@ -131,7 +131,7 @@ Every word sampled with ``fft_valid`` high is one of the following, by its type 
      - unknown
      - ignored and counted in ``PACKET_ERRORS``
 
-A leakage data word with no leakage header since reset is ignored and counted in ``PACKET_ERRORS``. A register write to an address with no writable register is ignored and counted there too. A read-back request with an unknown space is answered with data 0.
+Bits outside a word's fields are ignored. A leakage data word with no leakage header since reset is ignored and counted in ``PACKET_ERRORS``. A register write to an address with no writable register is ignored and counted there too. A read-back request with an unknown space is answered with data 0.
 
 Sweeps and averaged pairs
 -------------------------
@@ -161,9 +161,11 @@ A sweep is 512 bins of one direction. Bins are counted from the bin with first s
    * - change of ``rate_ack``, standby entry, slope search step
      - an open sweep is discarded (``SWEEP_ERRORS`` +1 only if one was open) and the pair restarts, whether or not a sweep was open
 
+A bin with first set is judged by the first-set rows whatever its direction. If it also carries last, the sweep that it opens is discarded at once (``SWEEP_ERRORS`` +1 more).
+
 Every bin of an open sweep is accumulated as it arrives. A discarded sweep has already been added to the bank, so the pair in progress restarts: the sweeps that it holds are dropped, and the next sweep of each direction is written without adding. A restart keeps the pair's bank.
 
-An averaged pair holds ``2^SWEEPS`` complete sweeps of each direction (``SWEEPS`` from 0 to 8; larger values act as 8). ``SWEEPS`` and the band are taken at the first bin of the pair, that is the first bin after reset, after a restart or after the previous pair's completion that opens a sweep. A sweep of a direction that already holds its count in the pair in progress is not accumulated and is counted in ``EXTRA_SWEEPS``; it does not restart the pair. The pair is complete at the edge that samples the last bin of its last sweep. That edge is the pair's completion edge E.
+An averaged pair holds ``2^SWEEPS`` complete sweeps of each direction (``SWEEPS`` from 0 to 8; larger values act as 8). ``SWEEPS`` and the band are taken at the first bin of the pair, that is the first bin after reset, after a restart or after the previous pair's completion that opens a sweep. A sweep of a direction that already holds its count in the pair in progress is not accumulated and does not restart the pair. Such an extra sweep is counted in ``EXTRA_SWEEPS`` at its first bin, and a framing error in it also counts in ``SWEEP_ERRORS`` and restarts the pair. The pair is complete at the edge that samples the last bin of its last sweep. That edge is the pair's completion edge E.
 
 Each pair carries tags latched with it, which every later unit uses in place of the current settings:
 
@@ -182,7 +184,7 @@ Each pair carries tags latched with it, which every later unit uses in place of 
    * - slope
      - the ``slope_word`` output during the cycle before the edge that samples the pair's first bin
    * - interval
-     - the time from the previous completion edge (or from the release of the core reset) to E, counted as 2 per edge in cruise and 3 per edge in approach (``rate_ack`` at that edge), through gaps, restarts and standby, saturating at 65,535. One count is half a ``clk_hi`` period.
+     - the time from the previous completion edge (or from the release of the core reset) to E, counted as 2 per edge in cruise and 3 per edge in approach (``rate_ack`` at that edge, that is the value that the edge samples, before a change at it), through gaps, restarts and standby, saturating at 65,535. One count is half a ``clk_hi`` period. The number of edges between a change of ``rate_lo`` and the change of ``rate_ack`` that follows it is not specified.
 
 The detection and tracking settings (``CFAR_SCALE`` to ``SEARCH``) used for a pair are the register values at its completion edge E. A register write sampled at E or earlier applies to that pair.
 
@@ -349,7 +351,7 @@ Reports are sequences of 64-bit words. Bit 63 is set in a report's first word an
      - detections written to the list, up and down (0 to 64)
    * - 0
      - 24:22, 21, 20
-     - lead track number, lead valid, lead hit in this pair
+     - lead track number (0 when there is no lead), lead valid, lead hit in this pair
    * - 0
      - 15:0
      - detections dropped beyond 64 in this pair, both directions, saturating
@@ -368,11 +370,11 @@ Reports are sequences of 64-bit words. Bit 63 is set in a report's first word an
 
 Every other bit is 0. A free track reads as all zero.
 
-**Read-back response** (type 2, 1 word): start 1, type 2, length 0, space in 55:52, address in 51:40, data in 31:0. Detection list entries are the detection words of the processing description, at address {page, direction, index} (page = bit 0 of the pair's sequence tag, index 0 to 63 in bin order). Track history entries are at address {track, bits 4:0 of the sequence tag}: state in 31:30, hit in 29, range in 23:0. An entry that has not been written since power-up has no defined value.
+**Read-back response** (type 2, 1 word): start 1, type 2, length 0, space in 55:52, address in 51:40, data in 31:0. Detection list entries are the detection words of the processing description, at address {page, direction, index} (page = bit 0 of the pair's sequence tag, index 0 to 63 in bin order). Track history entries are at address {track, bits 4:0 of the sequence tag}: state in 31:30, hit in 29 (bit 0 of the track's hit history, so the entry of a free track is 0), range in 23:0. Addresses 256 to 4095 of the list and history spaces read 0. An entry that has not been written since power-up has no defined value.
 
-**Order.** Reports enter the FIFO whole, in the order in which they are started. A pair report is started when its loop update happens. Read-back requests wait in a queue of four, in stream order, and each is answered when no report is being written; a pair report that is ready in the same cycle goes first. A fifth waiting request is dropped and counted. A read of a list or history entry in the cycle in which that entry is written returns the new value.
+**Order.** Reports enter the FIFO whole, in the order in which they are started. A pair report is started when its loop update happens. Read-back requests wait in a queue of four, in stream order, and each is answered when no report is being written. A pair report that is ready in the same cycle goes first. Apart from that wait, a register read-back holds the head of the queue for one cycle, and a list or history read-back for six (seven when the list writes the entry in the cycle in which it would be read). A fifth waiting request is dropped and counted, so list or history read-backs sent less than six cycles apart can be dropped even when no report is being written. A register read-back returns the value in stream order, unchanged by later writes. A counter read-back returns a value from between the request and its answer. A pair's list entries are written during its scan and its history entries before its update. A read of a list or history entry in the cycle in which that entry is written returns the new value.
 
-**Full FIFO.** The FIFO holds 16 words. A report that is about to start when the FIFO has less free room than the report's length, as seen on the core side, is dropped whole and counted in ``REPORT_DROPS``. The stream and the loops are never stalled.
+**Full FIFO.** The FIFO holds 16 words, the word on offer at ``host_data`` included. A report that is about to start when the FIFO has less free room than the report's length, as seen on the core side, is dropped whole and counted in ``REPORT_DROPS``. A word that the host takes is seen as free room on the core side within three ``clk_core`` cycles of the ``clk_host`` edge that takes it. The stream and the loops are never stalled.
 
 Resets
 ------
