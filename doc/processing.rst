@@ -148,9 +148,9 @@ Both loops act once for each pair, in the pair's update, and their words are dri
    slope_word = sat(slope_word + delta, smin, max(SLOPE_MAX, smin))
    e_prev = e, and the lead track number is kept
 
-The step limit keeps the change of a bin's position between two consecutive sweeps under one bin for positions below 512, so a pair that straddles a slope change is converted with its first sweep's slope with less than one bin of error.
+The step limit keeps the change of a bin's position between two consecutive sweeps under one bin for positions below 512, so a pair that straddles a slope change is converted with its first sweep's slope with less than one bin of error. A limit applies at once. When ``SLOPE_MIN`` or ``SLOPE_MAX`` is written past the slope word, the next step brings the word within the limits, by more than the step limit if need be, and the pair in progress is not restarted.
 
-**Search.** If no track is live after acquisition and ``SEARCH.enable`` is set, a search counter counts pairs. When it reaches ``SEARCH.hold`` (0 acts as 1), it clears, and the slope word steps:
+**Search.** If no track is live after acquisition and ``SEARCH.enable`` is set, a search counter counts pairs. When it reaches or passes ``SEARCH.hold`` (0 acts as 1), it clears, and the slope word steps:
 
 .. code-block:: text
 
