@@ -56,7 +56,7 @@ The sign-off's power estimate on the workload is 146.4 mW at tt (signoff-10). Fo
 Clocks
 ------
 
-``clk_hi`` and ``clk_lo`` must come from the same synthesizer. Both may run at all times: the block selects one through its own glitch-free rate mux, and ``rate_lo`` may change at any time, asynchronously. Drive ``clk_scan`` only in test. ``clk_host`` is asynchronous to all others.
+``clk_hi`` and ``clk_lo`` must come from the same synthesizer. Both must run at all times, because every switch between them, and the start after a core reset with ``rate_lo`` high, passes through the enable chains of both legs. The block selects one through its own glitch-free rate mux, and ``rate_lo`` may change at any time, asynchronously. Drive ``clk_scan`` only in test. ``clk_host`` is asynchronous to all others.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ Resets
 
 Both resets are active low and assert asynchronously. Hold each low for at least 80 ns. Each is released inside the block through a synchronizer on every clock that it serves, so you can release it at any time. The constraints still bound the path from each reset port to its synchronizers by one ``clk_core`` period of the mode without clock latency, and check no hold there.
 
-``rst_core_n`` stops ``clk_core`` while it is low. After it rises, ``clk_core`` starts on the leg that ``rate_lo`` selects within 8 cycles of that leg, and the stream is accepted from the second ``clk_core`` edge after that. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. Either reset clears the report FIFO. With ``scan_mode`` at 1 the resets reach no register. The interface description says what each reset keeps.
+``rst_core_n`` stops ``clk_core`` while it is low. After it rises, ``clk_core`` starts on the leg that ``rate_lo`` selects within 8 cycles of that leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. Either reset clears the report FIFO. With ``scan_mode`` at 1 the resets reach no register. The interface description says what each reset keeps.
 
 Test
 ----
