@@ -184,7 +184,7 @@ Each pair carries tags latched with it, which every later unit uses in place of 
    * - slope
      - the ``slope_word`` output during the cycle before the edge that samples the pair's first bin
    * - interval
-     - the time from the previous completion edge (or from the release of the core reset) to E, counted as 2 per edge in cruise and 3 per edge in approach (``rate_ack`` at that edge, that is the value that the edge samples, before a change at it), through gaps, restarts and standby, saturating at 65,535. One count is half a ``clk_hi`` period. The number of edges between a change of ``rate_lo`` and the change of ``rate_ack`` that follows it is not specified.
+     - the time from the previous completion edge (or from the release of the core reset) to E, counted as 2 per edge in cruise and 3 per edge in approach (``rate_ack`` at that edge, that is the value that the edge samples, before a change at it), through gaps, restarts and standby, 20 bits, saturating at 1,048,575. One count is half a ``clk_hi`` period. The number of edges between a change of ``rate_lo`` and the change of ``rate_ack`` that follows it is not specified.
 
 The detection and tracking settings (``CFAR_SCALE`` to ``SEARCH``) used for a pair are the register values at its completion edge E. A register write sampled at E or earlier applies to that pair.
 
@@ -372,9 +372,9 @@ Every other bit is 0. A free track reads as all zero.
 
 **Read-back response** (type 2, 1 word): start 1, type 2, length 0, space in 55:52, address in 51:40, data in 31:0. Detection list entries are the detection words of the processing description, at address {page, direction, index} (page = bit 0 of the pair's sequence tag, index 0 to 63 in bin order). Track history entries are at address {track, bits 4:0 of the sequence tag}: state in 31:30, hit in 29 (bit 0 of the track's hit history, so the entry of a free track is 0), range in 23:0. Addresses 256 to 4095 of the list and history spaces read 0. An entry that has not been written since power-up has no defined value.
 
-**Order.** Reports enter the FIFO whole, in the order in which they are started. A pair report is started when its loop update happens. Read-back requests wait in a queue of four, in stream order, and each is answered when no report is being written. A pair report that is ready in the same cycle goes first. Apart from that wait, a register read-back holds the head of the queue for one cycle, and a list or history read-back for six (seven when the list writes the entry in the cycle in which it would be read). A fifth waiting request is dropped and counted, so list or history read-backs sent less than six cycles apart can be dropped even when no report is being written. A register read-back returns the value in stream order, unchanged by later writes. A counter read-back returns a value from between the request and its answer. A pair's list entries are written during its scan and its history entries before its update. A read of a list or history entry in the cycle in which that entry is written returns the new value.
+**Order.** Reports enter the FIFO whole, in the order in which they are started. A pair report is started when its loop update happens. Read-back requests wait in a queue of four, in stream order, and each is answered when no report is being written. A pair report that is ready in the same cycle goes first. Apart from that wait, a register read-back holds the head of the queue for one cycle, a list read-back for six (seven when the list writes the entry in the cycle in which it would be read), and a history read-back for seven. A fifth waiting request is dropped and counted, so list or history read-backs sent less than six or seven cycles apart can be dropped even when no report is being written. A register read-back returns the value in stream order, unchanged by later writes. A counter read-back returns a value from between the request and its answer. A pair's list entries are written during its scan and its history entries before its update. A read of a list or history entry in the cycle in which that entry is written returns the new value.
 
-**Full FIFO.** The FIFO holds 16 words, the word on offer at ``host_data`` included. A report that is about to start when the FIFO has less free room than the report's length, as seen on the core side, is dropped whole and counted in ``REPORT_DROPS``. A word that the host takes is seen as free room on the core side within three ``clk_core`` cycles of the ``clk_host`` edge that takes it. The stream and the loops are never stalled.
+**Full FIFO.** The FIFO holds 16 words, the word on offer at ``host_data`` included. A report that is about to start when the FIFO has less free room than the report's length, as seen on the core side, is dropped whole and counted in ``REPORT_DROPS``. A word that the host takes is seen as free room on the core side within four ``clk_core`` cycles of the ``clk_host`` edge that takes it. The stream and the loops are never stalled.
 
 Resets
 ------
@@ -389,17 +389,17 @@ Both resets assert asynchronously and are released inside the block through sync
      - clears
      - keeps
    * - ``rst_core_n``
-     - every core register: settings, counters, tracks, loop words, the rate mux enables (``clk_core`` stops while it is low and restarts on the leg that ``rate_lo`` selects), and the report FIFO on both sides
+     - every core register: settings, counters, tracks, loop words, the rate mux enables (``clk_core`` stops while it is low and restarts on the leg that ``rate_lo`` selects), and the report FIFO on both sides, the write side at once and the read side at the second ``clk_host`` edge after the fall (the third if the fall meets an edge)
      - memory contents (leakage, banks, list and history are not cleared, but the leakage-loaded flags are)
    * - ``rst_host_n``
-     - the host side, and the report FIFO on both sides. A report being written is abandoned, and the reset counts once in ``REPORT_LOSSES`` if, as the core side sees it, the FIFO still held a word. A reset within five ``clk_core`` cycles of the host taking the last word may also count.
+     - the host side, and the report FIFO on both sides, the read side at once and the write side at the second ``clk_core`` edge after the fall (the third if the fall meets an edge). A report being written is abandoned, and the reset counts once in ``REPORT_LOSSES`` if, as the core side sees it, the FIFO still held a word. A reset within three ``clk_core`` cycles of the host taking the last word may also count.
      - all core processing, settings, counters and tracks. Pair reports that come while the FIFO is in reset are dropped without a count, and the gap shows in the sequence tags. Read-back answers wait in the queue until the FIFO leaves reset.
 
-No port accepts a transfer while the logic behind it is in reset, and ``host_valid`` stays low while either reset holds the FIFO's read side. Leakage data words sampled in the last four ``clk_core`` edges before ``rst_core_n`` falls may be lost.
+No port accepts a transfer while the logic behind it is in reset, and ``host_valid`` stays low while either reset holds the FIFO's read side. A reset of one domain alone reaches the other domain's side of the FIFO only at that side's clock edges, so ``host_valid`` and ``host_data`` change only on ``clk_host`` edges, and the report unit sees the write side change only on ``clk_core`` edges. With ``rst_core_n`` alone, ``host_valid`` falls just after the second ``clk_host`` edge after the fall (the third if the fall meets an edge), and a word that the host takes before then is one of the discarded report's words. Leakage data words sampled in the last four ``clk_core`` edges before ``rst_core_n`` falls may be lost.
 
-**Minimum length.** Each reset must be held low for at least 80 ns. The longest chain that it must clear is the two-flop reset synchronizer of the slowest clock that it serves, followed by the enable register of that clock. For ``rst_core_n`` these are ``clk_host`` (20 ns, FIFO read side) and ``clk_lo`` (17.361 ns, rate leg enable, which is cleared at the falling edge after its synchronizer asserts): 3 x 20 ns plus a margin of one period gives 80 ns. ``rst_host_n`` reaches the core side through the write-side synchronizer on ``clk_core``, which asserts at once, and the host side on ``clk_host``, so the same 80 ns covers it. A shorter pulse may leave a domain uncleared.
+**Minimum length.** Each reset must be held low for at least 80 ns. The longest chain that it must clear is the two-flop synchronizer of the slowest clock that it serves, followed by the register that it clears there, and the FIFO side that follows the reset must enter reset before the other side leaves it. For ``rst_core_n`` these are ``clk_host`` (20 ns, the FIFO read side, in reset at most three edges after the fall) and ``clk_lo`` (17.361 ns, rate leg enable, which is cleared at the falling edge after its synchronizer asserts): 3 x 20 ns plus a margin of one period gives 80 ns. ``rst_host_n`` reaches the FIFO write side at most three ``clk_core`` edges after the fall (52.1 ns in approach), so the same 80 ns covers it. A shorter pulse may leave a domain uncleared.
 
-After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. A pair report that starts within four ``clk_core`` cycles after ``rst_host_n`` rises may also be dropped without a count.
+After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. A pair report that starts within three ``clk_core`` cycles after ``rst_host_n`` rises may also be dropped without a count.
 
 Rate switches
 -------------

@@ -55,7 +55,7 @@ Tracker
 
 The tracker holds eight tracks, numbered 0 to 7. Each track has a state (free, acquiring, valid, coasting), range R (24 bits, unsigned), range rate V (16 bits, signed, range units per 2,048 interval counts, that is per 1,024 ``clk_hi`` cycles), Doppler term D (16 bits, signed), amplitude A (16 bits), hit history h (8 bits, newest in bit 0), and a count n (4 bits, saturating at 15). A free track has every field 0. Reset frees every track.
 
-Each pair is processed with its own tags (band, slope, interval dt, sequence) and the detection and tracking settings at its completion edge.
+Each pair is processed with its own tags (band, slope, interval dt, sequence) and the detection and tracking settings at its completion edge. The interval dt is 20 bits wide and saturates at 1,048,575 counts, above a pair of back-to-back sweeps at ``SWEEPS`` 8 (786,432 counts in approach), so V keeps its unit at every ``SWEEPS`` value.
 
 **Per-pair constants.**
 
@@ -99,7 +99,7 @@ Each pair is processed with its own tags (band, slope, interval dt, sequence) an
        R  = P
    h = ((h << 1) | hit) & 0xFF
 
-The products are exact: ``FILTER.beta * e * rdt`` needs 51 bits with its sign.
+The products are exact: ``FILTER.beta * e * rdt`` needs 51 bits with its sign, and ``V * dt`` 36.
 
 **State.** Let ``w = popcount(h & ((1 << N) - 1))``, with M and N from ``MN`` (values 0 act as 1; values above 8 act as 8), and C the coasting limit.
 
