@@ -167,6 +167,22 @@ def test_settings_taken_at_completion():
     assert model.pairs[1]["settings"][tm.MN] == 0x223
 
 
+def test_interval_saturation():
+    # Approach counts 3 per edge. Pair 0 ends at edge 1023, pair 1 after 40,000
+    # idle edges more (123,072 counts) and pair 2 after 400,000 more, which
+    # would be 1,203,072 counts and saturates.
+    stream = []
+    cycle = 0
+    for gap in (0, 40000, 400000):
+        cycle += gap
+        for word in flat_sweep(0, edge=250) + flat_sweep(1, edge=250):
+            stream.append((cycle, word))
+            cycle += 1
+    _, _, model = tm.run(stream, band=1)
+    assert [record["E"] for record in model.pairs] == [1023, 42047, 443071]
+    assert [record["dt"] for record in model.pairs] == [3069, 123072, 1048575]
+
+
 def test_unwritten_entry_is_refused():
     model = tm.TrkModel()
     try:

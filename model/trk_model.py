@@ -52,6 +52,7 @@ STATE_NAMES = "FAVC"
 SLOPE_RESET = 0x100000
 GAIN_RESET = 0x80
 SLOPE_FLOOR = 0x010000
+INTERVAL_LIMIT = 0xFFFFF
 
 
 class ModelError(Exception):
@@ -618,8 +619,8 @@ class TrkModel:
         counts = 0
         for edge in range(start + 1, end + 1):
             counts += 3 if self.band_function(edge) & 1 else 2
-            if counts >= 0xFFFF:
-                return 0xFFFF
+            if counts >= INTERVAL_LIMIT:
+                return INTERVAL_LIMIT
         return counts
 
     def _complete(self, E):
