@@ -79,12 +79,13 @@ class Surface:
 
 
 class Scene:
-    def __init__(self, rng, noise=NOISE, shape=24, surfaces=None, leakage=None):
+    def __init__(self, rng, noise=NOISE, shape=24, surfaces=None, leakage=None, kband=KBAND):
         self.rng = rng
         self.noise = noise
         self.shape = shape
         self.surfaces = surfaces if surfaces is not None else []
         self.leakage = leakage
+        self.kband = kband
 
     def spectrum(self, cycle, direction, slope, gain, spikes=()):
         powers = self.rng.gamma(self.shape, self.noise / self.shape, 512)
@@ -93,7 +94,7 @@ class Scene:
         for surface in self.surfaces:
             if not surface.visible(cycle):
                 continue
-            q = bin_of_range(surface.range_at(centre), slope)
+            q = bin_of_range(surface.range_at(centre), slope, self.kband)
             q += surface.doppler if direction else -surface.doppler
             powers += echo_profile(q, surface.amplitude * factor, **surface.shape)
         for position, level in spikes:
@@ -111,10 +112,11 @@ def bin_word(power, direction, first=False, last=False, spare=False):
 
 
 class Builder:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, band=0):
         self.name = name
+        self.band = band
         self.rng = np.random.default_rng(seed)
-        self.model = tm.TrkModel(cfar_ref=tm.CFAR_REF)
+        self.model = tm.TrkModel(cfar_ref=tm.CFAR_REF, band=band)
         self.lines = []
         self.notes = []
 
@@ -907,6 +909,58 @@ def case_validation():
     return b
 
 
+# Pairs of the long-average case: sweeps per direction as log2, and pairs
+LONG_PHASES = ((4, 10), (5, 10))
+LONG_KBAND = 2
+LONG_COUNTS_PER_EDGE = 3
+
+# The rate update rounds down, so a track can hold a rate up to 2 units below
+# the true one with no further update (4.7% at SWEEPS 5); allow that and no more
+LONG_RATE_TOLERANCE = 0.05
+
+
+def case_long_average():
+    b = Builder("long_average", 1212, band=1)
+    b.write(tm.CFAR_SCALE, SCALE)
+
+    # Hold the slope word at its reset value and stop the search
+    b.write(tm.SLOPE_KI, 0x0000)
+    b.write(tm.SEARCH, 0x00)
+    b.write(tm.GATE, 0x3000)
+
+    # Move the surface one bin per pair, 2,048 range units at the reset slope word
+    step = range_of_bin(1.0, kband=LONG_KBAND)
+    surface = Surface(range_of_bin(200.0, kband=LONG_KBAND), 1.3e6)
+    scene = Scene(b.rng, surfaces=[surface], kband=LONG_KBAND)
+    for sweeps, pairs in LONG_PHASES:
+        b.write(tm.SWEEPS, sweeps)
+        pair_edges = 2 * 512 << sweeps
+        surface.range_units = surface.range_at(b.cycle)
+        surface.reference = b.cycle
+        surface.rate = step / pair_edges
+        for _ in range(pairs):
+            for _ in range(1 << sweeps):
+                b.scene_pair(scene)
+
+        # Check the lead's rate at the end of the phase against the surface
+        record = b.model.pairs[-1]
+        lead = record["result"]["lead"]
+        if lead is None:
+            raise RuntimeError(f"long_average: no lead track at the end of SWEEPS {sweeps}")
+        rate = record["tracks"][lead].V
+        true_rate = step * 2048 / (pair_edges * LONG_COUNTS_PER_EDGE)
+        interval = pair_edges * LONG_COUNTS_PER_EDGE
+        if abs(rate - true_rate) > LONG_RATE_TOLERANCE * true_rate:
+            raise RuntimeError(f"long_average: lead rate {rate} at the end of SWEEPS {sweeps},"
+                               f" the surface moves at {true_rate:.1f}")
+        rates = [r["tracks"][lead].V for r in b.model.pairs[-4:]]
+        b.notes.append(f"At SWEEPS {sweeps} a pair lasts {interval:,} interval counts and the "
+                       f"true rate is {true_rate:.1f}. The lead track ends pair {record['seq']} "
+                       f"at {rate}, with {', '.join(map(str, rates))} over the last four pairs.")
+    b.close()
+    return b
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -919,6 +973,7 @@ CASES = {
     "idle": case_idle,
     "ties": case_ties,
     "validation": case_validation,
+    "long_average": case_long_average,
 }
 
 
@@ -967,6 +1022,11 @@ DESCRIPTIONS = {
                   "N 2, which must apply only to the next pair. Then a track is acquired at "
                   "M 3 of N 8, and M is lowered to 2 between its pair's completion and "
                   "update edges.",
+    "long_average": "Approach band from reset, with the slope word held at 0x100000, the "
+                    "search off and GATE 0x3000. One strong surface moves away by one bin per "
+                    "pair at a constant rate, first in pairs of 16 sweeps per direction and then "
+                    "in pairs of 32, whose interval of 98,304 counts is above 65,535. The lead "
+                    "track's rate must end each part within 5% of the surface's.",
 }
 
 
@@ -985,7 +1045,8 @@ def readme(results):
         "order. NAME.updates.hex gives the number of updates and then one line per "
         "update, with the edge at which ``slope_word`` and ``gain_word`` change in bits "
         "63:32 (counted from the first stimulus line), ``slope_word`` in 31:8 and "
-        f"``gain_word`` in 7:0. Every case runs in cruise with ``CFAR_REF`` {tm.CFAR_REF}, "
+        f"``gain_word`` in 7:0. Every case except long_average runs in cruise, and every "
+        f"case runs with ``CFAR_REF`` {tm.CFAR_REF}, "
         "assumes a host that is always ready, and ends after the last report has been "
         "written. Before its first pair, every case except dense writes ``CFAR_SCALE`` "
         f"{SCALE:#05x}, which puts the threshold at twice the mean of both windows.",
@@ -1031,7 +1092,7 @@ def main(argv=None):
 
         # Check the files against a fresh run of the model
         stream = tm.read_stimulus(os.path.join(args.output, name + ".stim.hex"))
-        again, again_updates, _ = tm.run(stream, cfar_ref=tm.CFAR_REF)
+        again, again_updates, _ = tm.run(stream, band=builder.band, cfar_ref=tm.CFAR_REF)
         if again != reports or again_updates != updates:
             raise SystemExit(f"{name}: model rerun disagrees")
         with open(os.path.join(LOG_DIR, name + ".log"), "w") as handle:

@@ -182,6 +182,16 @@ module trk_tb;
   int hi_edges = 0;
   always @(posedge clk_hi) hi_edges <= hi_edges + 1;
 
+  int lo_edges = 0;
+  always @(posedge clk_lo) lo_edges <= lo_edges + 1;
+
+  // Count the edges of the leg that a file case runs on
+  bit exact_approach = 0;
+
+  function automatic int core_edges();
+    return exact_approach ? lo_edges : hi_edges;
+  endfunction
+
   // Wait for a rising edge of the leg that rate_ack reports
   task automatic active_edge();
     if (rate_ack === 1'b1) begin
@@ -310,7 +320,7 @@ module trk_tb;
     word = 32'h0;
     if (stim_next < stimulus.size()) begin
       if (stim_next == 0) begin
-        stim_base = hi_edges + 1;
+        stim_base = core_edges() + 1;
         exact_on = 1;
       end
       valid = stimulus[stim_next][32];
@@ -591,6 +601,7 @@ module trk_tb;
   real         rate_tolerance = 80.0;
   logic [31:0] update_list [$];
   logic [63:0] last_pair_report [10];
+  bit          lead_notes = 0;
 
   // checks that need the settings
   bit          detection_checks = 0;
@@ -707,7 +718,19 @@ module trk_tb;
       if (!exact_host) begin
         check_pair_report();
       end
+      if (lead_notes && last_pair_report[0][21]) begin
+        note_lead();
+      end
     end
+  endfunction
+
+  function automatic void note_lead();
+    int lead;
+    logic [63:0] track;
+    lead = int'(last_pair_report[0][24:22]);
+    track = last_pair_report[2 + lead];
+    note($sformatf("pair %0d lead %0d range %0d rate %0d", last_pair_report[0][55:40], lead, track[47:24],
+                   $signed(track[23:8])));
   endfunction
 
   // Check a pair report against the report layout and what the bench knows
@@ -955,7 +978,7 @@ module trk_tb;
     end
   end
 
-  // Cycle-exact monitor for runs in cruise, sampled between clk_hi edges
+  // Cycle-exact monitor for file cases, sampled between the edges of the leg in use
   bit          exact_on = 0;
   logic [63:0] expected_updates [$];
   int          exact_update_index = 0;
@@ -986,14 +1009,20 @@ module trk_tb;
   int frame_completions = 0;
 
   always @(negedge clk_hi) begin
-    if (exact_on) begin
+    if (exact_on && !exact_approach) begin
+      exact_step();
+    end
+  end
+
+  always @(negedge clk_lo) begin
+    if (exact_on && exact_approach) begin
       exact_step();
     end
   end
 
   function automatic void exact_step();
     int edge_index;
-    edge_index = hi_edges - stim_base;
+    edge_index = core_edges() - stim_base;
     while (frame_index_queue.size() > 0 && frame_index_queue[0] <= edge_index) begin
       framing_word(frame_index_queue.pop_front(), frame_word_queue.pop_front());
     end
@@ -1585,7 +1614,8 @@ module trk_tb;
 
   task automatic run_loaded_case(string name, bit measure);
     int cycles;
-    allow_time(real'(stimulus.size() + 6000) * hi_period * 1.2 + 20000.0);
+    exact_approach = rate_ack === 1'b1;
+    allow_time(real'(stimulus.size() + 6000) * (exact_approach ? 17.361 : hi_period) * 1.2 + 20000.0);
     expected_sweep_errors = 0;
     exact_host = 1;
     exact_word_index = 0;
@@ -1877,6 +1907,18 @@ module trk_tb;
   // Covers DR-6.
   task automatic run_gaps();
     run_case("gaps", 0);
+  endtask
+
+  // Pairs of 16 and then 32 sweeps per direction in approach, whose interval
+  // of 98,304 counts passes 16 bits. The lead track's rate is compared bit for
+  // bit with the model's.
+  task automatic run_long_average();
+    if (rate_ack !== 1'b1) begin
+      fail("long_average must start in approach");
+      finish_run();
+    end
+    lead_notes = 1;
+    run_case("long_average", 1);
   endtask
 
   // Toggle rate_lo between two stream words and restart the pair at the rate_ack change
@@ -2436,6 +2478,9 @@ module trk_tb;
     note("start");
     allow_time(200000.0);
     probe_acceptance = test_name == "resets";
+
+    // Start in approach for the case that runs there
+    rate_lo = test_name == "long_average";
     initial_reset();
     if (sram_clock_edges::edges.size() != SRAM_MODELS) begin
       fail($sformatf("%0d SRAM models count their clock edges, expected %0d", sram_clock_edges::edges.size(),
@@ -2454,6 +2499,7 @@ module trk_tb;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "fifo_full": run_fifo_full();
+      "long_average": run_long_average();
       default: fail({"unknown test ", test_name});
     endcase
     note($sformatf("done: %0d host words, %0d updates", host_words, update_count));
