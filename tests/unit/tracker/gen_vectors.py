@@ -76,12 +76,14 @@ def arrange(rng, ups, downs, burst):
 def random_dt(rng):
     choice = rng.random()
     if choice < 0.08:
-        return rng.choice([2048, 65535])
+        return rng.choice([2048, 65535, 65536, 0xFFFFF])
     if choice < 0.14:
         return rng.randint(0, 2047)
     if choice < 0.5:
         return rng.randint(2048, 8192)
-    return rng.randint(2048, 65535)
+    if choice < 0.88:
+        return rng.randint(2048, 65535)
+    return rng.randint(65536, 0xFFFFF)
 
 
 def random_settings(rng):
@@ -305,6 +307,13 @@ def directed_scenes(rng):
     scenes.append(SurfaceScene(rng, "interval", 25, [Surface(9_000_000, -150.0, 80, 0x3000)],
                                Settings(gate=0x1000), reference=9_000_000, slope_walk=0.02,
                                band_flip=0.3, clutter=0.1, dt=lambda index: steps[index]))
+
+    # Intervals of averaged pairs above 16 bits, up to the saturation at 1,048,575
+    long_steps = [98_304, 131_072, 786_432, 0xFFFFF, 65_536, 98_304, 0xFFFFF, 393_216]
+    surfaces = [Surface(7_000_000, -5.0, 60, 0x3000), Surface(9_500_000, 2.0, 0, 0x2000)]
+    scenes.append(SurfaceScene(rng, "long_interval", 24, surfaces, Settings(gate=0x3000),
+                               reference=7_000_000, slope_walk=0.02, band_flip=0.2, clutter=0.1,
+                               dt=lambda index: long_steps[index % len(long_steps)]))
 
     # Rate and Doppler limits: wide gate, strong gains, short interval
     surfaces = [Surface(4_000_000, 30_000.0, 31_000, 0x2000, noise=0),
