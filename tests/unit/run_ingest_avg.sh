@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/ingest_avg
 vectors=$work/vectors
-cases="basic framing standby long"
+cases="basic framing standby long interval"
 
 mkdir -p "$work"
 cd "$root"
