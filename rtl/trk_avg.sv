@@ -143,9 +143,11 @@ module trk_avg (
   // this copy instead, half a cycle away from the edge, and their addresses
   // and data keep the last word, so a core reset leaves every entry alone or
   // writes it with its own word.
-  always_ff @(negedge clk) begin
-    macro_rst_n <= rst_n;
-  end
+  trk_reset_fall u_macro_rst (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_fall_n (macro_rst_n)
+  );
 
   // Register the read addresses
   always_ff @(posedge clk or negedge macro_rst_n) begin

@@ -66,9 +66,11 @@ module trk_detlist (
   // a rising edge can write a part-cleared word. Their enables clear from
   // this copy instead, half a cycle away from the edge, and the address and
   // data keep the last word.
-  always_ff @(negedge clk) begin
-    macro_rst_n <= rst_n;
-  end
+  trk_reset_fall u_macro_rst (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_fall_n (macro_rst_n)
+  );
 
   // Write the list and pass the detection on in the same cycle
   always_ff @(posedge clk or negedge macro_rst_n) begin

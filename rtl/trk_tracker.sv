@@ -968,9 +968,11 @@ module trk_tracker (
   // rising edge can write a part-cleared word. Their enables clear from this
   // copy instead, half a cycle away from the edge, and the address and data
   // keep the last word.
-  always_ff @(negedge clk) begin
-    macro_rst_n <= rst_n;
-  end
+  trk_reset_fall u_macro_rst (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_fall_n (macro_rst_n)
+  );
 
   // Register both ports in front of the macro. The write and the read that
   // it was checked against reach the macro together, a cycle later.

@@ -17,7 +17,10 @@ for tool in python3 iverilog vvp; do
 done
 
 # Check the list macro wrapper and its simulation model
-sram=("$root/rtl/trk_sram_256x32.sv" "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv")
+# The list and its falling-edge reset copy, with the kit's cell models
+cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sram=("$root/rtl/trk_sram_256x32.sv" "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
+      "$root/rtl/trk_reset_fall.sv" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v")
 for file in "${sram[@]}"; do
   if [[ ! -f "$file" ]]; then
     echo "run_cfar_detlist: missing $file"
@@ -35,7 +38,7 @@ for ref in 8 16 24; do
   count=$(python3 "$bench/cfar_model.py" --ref "$ref" --out "$cases" | tail -n 1)
 
   echo "run_cfar_detlist: CFAR_REF $ref, compiling"
-  iverilog -g2012 -Wall -Wno-timescale -o "$cases/sim.vvp" \
+  iverilog -g2012 -Wall -Wno-timescale -DFUNCTIONAL -DUNIT_DELAY= -o "$cases/sim.vvp" \
     -P tb_cfar_detlist.CFAR_REF="$ref" \
     "$bench/tb_cfar_detlist.sv" \
     "$root/rtl/trk_cfar.sv" \

@@ -30,7 +30,7 @@ if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module ingest_avg_tb --Mdir "$work/obj" -o ingest_avg_tb \
     tests/unit/ingest_avg/ingest_avg_tb.sv \
     rtl/trk_ingest.sv rtl/trk_ingest_regs.sv rtl/trk_clock_gate.sv \
-    rtl/trk_avg.sv rtl/trk_avg_lane.sv rtl/trk_sram_512x32.sv \
+    rtl/trk_avg.sv rtl/trk_avg_lane.sv rtl/trk_reset_fall.sv rtl/trk_sram_512x32.sv \
     tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     > "$work/build.log" 2>&1; then

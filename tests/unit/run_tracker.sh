@@ -34,7 +34,9 @@ for tool in verilator python3; do
     exit 1
   fi
 done
-memory=("$root/rtl/trk_sram_256x32.sv" "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv")
+cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+memory=("$root/rtl/trk_sram_256x32.sv" "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
+        "$root/rtl/trk_reset_fall.sv" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v")
 for file in "${memory[@]}"; do
   if [ ! -f "$file" ]; then
     echo "FAIL: $file not found"
@@ -60,7 +62,7 @@ compile() {
     sources+=("$rtl/$name")
   done
   mkdir -p "$dir"
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_tracker \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --top-module tb_tracker \
     -Mdir "$dir/obj" "${sources[@]}" "${memory[@]}" "$bench/tb_tracker.sv" > "$dir/compile.log" 2>&1
 }
 
@@ -138,9 +140,9 @@ mutant_list=(
   "trk_tracker.sv@(!lead_found || read_range < lead_range)) begin@(!lead_found || read_range <= lead_range)) begin"
   "trk_tracker.sv@(!far_found || read_range > far_range)@(!far_found || read_range >= far_range)"
   "trk_tracker.sv@(hits == weak_hits && read_range > weak_range)@(hits == weak_hits && read_range >= weak_range)"
-  "trk_tracker.sv@    .rd_en   (read_pending),
-    .rd_addr (read_addr_q),@    .rd_en   (rb_req),
-    .rd_addr (rb_addr),"
+  "trk_tracker.sv@    .rd_en   (hist_rd_en_q),
+    .rd_addr (hist_rd_addr_q),@    .rd_en   (read_pending),
+    .rd_addr (read_addr_q),"
   "trk_tracker.sv@(phase == HISTORY) & ~(read_pending & (read_addr_q == hist_wr_addr))@(phase == HISTORY)"
   "trk_tracker_mul.sv@41'h155_5600_0000@41'h155_5600_0001"
   "trk_tracker_recip.sv@          remainder <= 24'd1 << 10;@          remainder <= 24'd1 << 11;"
