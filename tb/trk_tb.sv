@@ -92,6 +92,7 @@ module trk_tb;
   string test_name = "";
   bit    finished = 0;
   int    errors = 0;
+  int    error_limit = 5;
   real   deadline_ns = 1.0e6;
 
   function automatic void finish_run();
@@ -113,7 +114,7 @@ module trk_tb;
     end
     errors++;
     $display("ERROR at %0.3f ns: %s", $realtime, message);
-    if (errors >= 5) begin
+    if (errors >= error_limit) begin
       finish_run();
     end
   endfunction
@@ -370,6 +371,7 @@ module trk_tb;
   bit          one_sided_pairs = 0;
   int          power_scale = 1;
   int          leakage_level = 0;
+  int          leakage_bins [2][512];
   bit          dip_on = 0;
   int          dip_cell = -1;
   bit          decoys = 0;
@@ -529,7 +531,7 @@ module trk_tb;
       if (!gen_built[gen_dir]) begin
         build_sweep(gen_dir, slope_word, rate_ack);
         for (int i = 0; i < 512; i++) begin
-          gen_store[gen_dir][i] = gen_power[i] + 24'(leakage_level);
+          gen_store[gen_dir][i] = gen_power[i] + 24'(leakage_level) + 24'(leakage_bins[gen_dir][i]);
         end
         gen_built[gen_dir] = 1'b1;
       end
@@ -1226,6 +1228,11 @@ module trk_tb;
   task automatic apply_reset(bit core, bit host, real length_ns, real phase_ns);
     @(posedge clk_hi);
     #(phase_ns);
+    reset_pulse(core, host, length_ns);
+  endtask
+
+  // Apply them from now
+  task automatic reset_pulse(bit core, bit host, real length_ns);
     if (core) begin
       monitor_on = 0;
       spectra_hold = 1;
@@ -2312,6 +2319,440 @@ module trk_tb;
     end
   endtask
 
+  // Resets of one clock domain alone
+  //
+  // A reset of one domain alone may reach the ports, registers and macro
+  // inputs of another domain only at that domain's clock edges. Only the three
+  // tests below arm these checks.
+
+  bit watch_host_port = 0;
+  bit watch_write_side = 0;
+  bit watch_macros = 0;
+
+  edge_check #(
+    .WIDTH      (1),
+    .NAME       ("host_valid"),
+    .CLOCK_NAME ("clk_host")
+  ) u_check_host_valid (
+    .clock (clk_host),
+    .armed (watch_host_port),
+    .value (host_valid)
+  );
+
+  edge_check #(
+    .WIDTH      (64),
+    .NAME       ("host_data"),
+    .CLOCK_NAME ("clk_host")
+  ) u_check_host_data (
+    .clock (clk_host),
+    .armed (watch_host_port),
+    .value (host_data)
+  );
+
+  // Disarm the checks and let them report
+  task automatic disarm_edge_checks();
+    watch_host_port = 0;
+    watch_write_side = 0;
+    watch_macros = 0;
+    #1.0;
+  endtask
+
+  // Stall the host and queue read-back responses in the FIFO
+  task automatic offer_words(int count);
+    int edges;
+    host_mode = HOST_STALL;
+    repeat (2) @(posedge clk_host);
+    for (int address = 0; address < count; address++) begin
+      send_packet(readback_word(0, address));
+      repeat (40) @(posedge clk_hi);
+    end
+    edges = 0;
+    while (host_valid !== 1'b1 && edges < 100) begin
+      @(posedge clk_host);
+      edges++;
+    end
+    if (host_valid !== 1'b1) begin
+      fail("no read-back response waits at the host port");
+    end
+  endtask
+
+  // Pulse rst_core_n for 80 ns, phase_ns after a clk_host edge, with a word on
+  // offer. The clk_host edges up to the fall of host_valid are counted from the
+  // fall of rst_core_n, an edge that the fall meets included.
+  task automatic core_reset_on_offer(bit ready, real phase_ns);
+    logic [63:0] offered;
+    bit          moving;
+    bit          saved_checks;
+    int          edges;
+    int          taken;
+    real         fall_time;
+    @(posedge clk_host);
+    if (phase_ns > 0.0) begin
+      #(phase_ns);
+    end
+    if (host_valid !== 1'b1 || host_ready !== ready) begin
+      fail($sformatf("no word on offer with host_ready %0d before rst_core_n", ready));
+      return;
+    end
+
+    // Drop rst_core_n and follow the port edge by edge. The read side is in
+    // reset only once its synchronizer asserts, so the bench's reset check
+    // waits for host_valid to fall.
+    offered = host_data;
+    saved_checks = reset_checks;
+    reset_checks = 0;
+    monitor_on = 0;
+    rst_core_n = 1'b0;
+    fall_time = $realtime;
+    note($sformatf("rst_core_n falls %0.1f ns after a clk_host edge, host_ready %0d", phase_ns, ready));
+    #0.001;
+    edges = phase_ns > 0.0 ? 0 : 1;
+    taken = 0;
+    while (host_valid === 1'b1 && edges < 3) begin
+      @(posedge clk_host);
+      moving = host_valid === 1'b1 && host_ready === 1'b1;
+      edges++;
+      #0.001;
+      if (moving) begin
+        taken++;
+        offered = host_data;
+      end else if (host_valid === 1'b1 && host_data !== offered) begin
+        fail($sformatf("host_data changed at clk_host edge %0d after rst_core_n while host_ready was low", edges));
+      end
+    end
+    if (host_valid === 1'b1) begin
+      fail($sformatf("host_valid is still high %0d clk_host edges after rst_core_n fell, the limit is 3", edges));
+    end else if (edges == 0) begin
+      note("host_valid fell with rst_core_n, between clk_host edges");
+    end else begin
+      note($sformatf("host_valid fell at clk_host edge %0d after rst_core_n, %0d words taken before", edges, taken));
+    end
+    reset_checks = saved_checks;
+
+    // Release after the specification's minimum length
+    #(RESET_MIN_NS - ($realtime - fall_time));
+    rst_core_n = 1'b1;
+    note("rst_core_n released after 80 ns");
+
+    // Nothing may come out of the FIFO before a new report is written
+    for (int edge_index = 1; edge_index <= 40; edge_index++) begin
+      @(posedge clk_host);
+      if (host_valid !== 1'b0) begin
+        fail($sformatf("host_valid is high at clk_host edge %0d after rst_core_n rose, with no report since", edge_index));
+        break;
+      end
+    end
+    core_reset_expectations();
+    gen_index = -1;
+    gen_dir = 0;
+    gen_sweep_open = 0;
+    check_core_reset_values("after rst_core_n", 1);
+    monitor_on = 1;
+  endtask
+
+  // Take a read-back and a pair report, then pause the spectra and drain
+  task automatic reports_after_core_reset();
+    logic [31:0] data;
+    host_mode = HOST_READY;
+    readback_queue.delete();
+    read_register(REG_GATE, data);
+    if (data != 32'h400) begin
+      fail($sformatf("GATE reads %06h after rst_core_n", data));
+    end
+    spectra_pause = 0;
+    resume_spectra();
+    wait_pair_reports(pair_reports + 1, 4000);
+    note($sformatf("pair report %0d arrived whole after rst_core_n", last_seq));
+    spectra_pause = 1;
+    wait (spectra_paused);
+    repeat (1000) @(posedge clk_hi);
+    readback_queue.delete();
+  endtask
+
+  // rst_core_n alone at the specification's minimum length, with a word on
+  // offer and host_ready low, with words moving, and with the fall on a
+  // clk_host edge. host_valid and host_data change only at clk_host rising
+  // edges, host_valid falls by the third, and the FIFO comes out empty.
+  task automatic run_core_reset_host();
+    allow_time(400000.0);
+    spectra_tags = 1;
+    watch_host_port = 1;
+    note("host port edge checks armed");
+
+    note("one word on offer, host_ready low");
+    offer_words(1);
+    core_reset_on_offer(0, 7.3);
+    reports_after_core_reset();
+
+    note("words moving, host_ready high");
+    offer_words(4);
+    host_mode = HOST_READY;
+    @(negedge clk_host);
+    #1.0;
+    core_reset_on_offer(1, 7.3);
+    reports_after_core_reset();
+
+    note("one word on offer, rst_core_n on a clk_host edge");
+    offer_words(1);
+    core_reset_on_offer(0, 0.0);
+    reports_after_core_reset();
+    disarm_edge_checks();
+  endtask
+
+  // The checks below look inside the design, which the sign-off bench may
+  // not do, so they and their tests are built only with TRK_PROBES.
+`ifdef TRK_PROBES
+
+  // Write side values that the report unit reads, and the loss count
+  edge_check #(
+    .WIDTH      (5),
+    .NAME       ("u_host.wr_space"),
+    .CLOCK_NAME ("clk_core")
+  ) u_check_wr_space (
+    .clock (dut.clk_core),
+    .armed (watch_write_side),
+    .value (dut.u_host.wr_space)
+  );
+
+  edge_check #(
+    .WIDTH      (1),
+    .NAME       ("u_host.wr_ready"),
+    .CLOCK_NAME ("clk_core")
+  ) u_check_wr_ready (
+    .clock (dut.clk_core),
+    .armed (watch_write_side),
+    .value (dut.u_host.wr_ready)
+  );
+
+  edge_check #(
+    .WIDTH      (16),
+    .NAME       ("u_host.lost_count"),
+    .CLOCK_NAME ("clk_core")
+  ) u_check_lost_count (
+    .clock (dut.clk_core),
+    .armed (watch_write_side),
+    .value (dut.u_host.lost_count)
+  );
+
+  // Inputs of the eight macros
+  `define TRK_MACRO_CHECK(name, width, path) \
+    macro_check #( \
+      .ADDR_WIDTH (width), \
+      .NAME       (`"path`") \
+    ) name ( \
+      .armed  (watch_macros), \
+      .clk0   (dut.path.clk0), \
+      .csb0   (dut.path.csb0), \
+      .web0   (dut.path.web0), \
+      .wmask0 (dut.path.wmask0), \
+      .addr0  (dut.path.addr0), \
+      .din0   (dut.path.din0), \
+      .clk1   (dut.path.clk1), \
+      .csb1   (dut.path.csb1), \
+      .addr1  (dut.path.addr1) \
+    );
+
+  `TRK_MACRO_CHECK(u_check_leak_up, 9, u_avg.u_leak_up.u_macro)
+  `TRK_MACRO_CHECK(u_check_bank_up_a, 9, u_avg.u_bank_up_a.u_macro)
+  `TRK_MACRO_CHECK(u_check_bank_up_b, 9, u_avg.u_bank_up_b.u_macro)
+  `TRK_MACRO_CHECK(u_check_leak_dn, 9, u_avg.u_leak_dn.u_macro)
+  `TRK_MACRO_CHECK(u_check_bank_dn_a, 9, u_avg.u_bank_dn_a.u_macro)
+  `TRK_MACRO_CHECK(u_check_bank_dn_b, 9, u_avg.u_bank_dn_b.u_macro)
+  `TRK_MACRO_CHECK(u_check_list, 8, u_detlist.u_list.u_macro)
+  `TRK_MACRO_CHECK(u_check_hist, 8, u_tracker.u_hist.u_macro)
+
+  // rst_host_n alone, 5 ns after a clk_core edge, with a pair report held in
+  // the FIFO by a stalled host. The write side changes only at clk_core rising
+  // edges, the report counts once in REPORT_LOSSES, and the next one is whole.
+  task automatic run_host_reset_core();
+    int first;
+    int words;
+    int cycles;
+    allow_time(400000.0);
+    spectra_tags = 1;
+    detection_checks = 1;
+    loop_checks = 1;
+    watch_write_side = 1;
+    note("write side edge checks armed");
+    resume_spectra();
+    wait_pair_reports(2, 5000);
+
+    // Hold the next pair report in the FIFO
+    host_mode = HOST_STALL;
+    first = last_seq + 1;
+    note($sformatf("host stalls before pair report %0d", first));
+    cycles = 0;
+    while ((dut.u_host.wr_space !== 5'd6 || host_valid !== 1'b1) && cycles < 4000) begin
+      @(posedge clk_hi);
+      cycles++;
+    end
+    @(posedge dut.clk_core);
+    #5.0;
+    if (dut.u_host.wr_space !== 5'd6 || host_valid !== 1'b1) begin
+      fail($sformatf("the FIFO has %0d free entries before rst_host_n, expected 6 with pair report %0d in it",
+                     dut.u_host.wr_space, first));
+    end
+
+    note("rst_host_n falls 5 ns after a clk_core edge, 10 words in the FIFO, 6 free");
+    rst_host_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_host_n = 1'b1;
+    note("rst_host_n released after 80 ns");
+
+    // The next pair report must follow whole
+    seq_expected = first + 1;
+    words = host_words;
+    host_mode = HOST_READY;
+    wait_pair_reports(pair_reports + 1, 4000);
+    if (last_seq != first + 1 || host_words != words + 10) begin
+      fail($sformatf("the host took %0d words up to pair report %0d after rst_host_n, expected 10 of report %0d",
+                     host_words - words, last_seq, first + 1));
+    end else begin
+      note($sformatf("pair report %0d arrived whole, head first, in 10 words", last_seq));
+    end
+    check_register(REG_REPORT_LOSSES, 1, "REPORT_LOSSES");
+    check_register(REG_REPORT_DROPS, 0, "REPORT_DROPS");
+    disarm_edge_checks();
+  endtask
+
+  // Leakage words, every one of the first load unlike every one of the second
+  function automatic logic [23:0] leakage_first(bit dir, int address);
+    return 24'(100000 + 1000 * int'(dir) + 3 * address);
+  endfunction
+
+  function automatic logic [23:0] leakage_second(int address);
+    return 24'(200000 + 5 * address);
+  endfunction
+
+  task automatic load_leakage(bit dir, int start, int count, bit second);
+    send_packet({4'h2, 3'h0, dir, 15'h0, 9'(start)});
+    for (int i = 0; i < count; i++) begin
+      send_packet({4'h3, 4'h0, second ? leakage_second((start + i) % 512) : leakage_first(dir, (start + i) % 512)});
+    end
+  endtask
+
+  function automatic logic [31:0] leakage_entry(bit dir, int address);
+    if (dir) begin
+      return dut.u_avg.u_leak_dn.u_macro.memory[address];
+    end
+    return dut.u_avg.u_leak_up.u_macro.memory[address];
+  endfunction
+
+  // Check that every entry holds its own word of one of the loads, and count
+  // those of the second
+  function automatic int leakage_written(int start, int count);
+    logic [31:0] entry;
+    bit          loaded;
+    int          written;
+    written = 0;
+    for (int dir = 0; dir < 2; dir++) begin
+      for (int address = 0; address < 512; address++) begin
+        entry = leakage_entry(1'(dir), address);
+        loaded = dir == 0 && (address - start + 512) % 512 < count;
+        if (loaded && entry === {8'h0, leakage_second(address)}) begin
+          written++;
+        end else if (entry !== {8'h0, leakage_first(1'(dir), address)}) begin
+          fail($sformatf("leakage entry %0d of direction %0d holds %08h, neither its own earlier nor its own new word",
+                         address, dir, entry));
+        end
+      end
+    end
+    return written;
+  endfunction
+
+  // Send a header alone for each direction. The generator adds the kept
+  // entries to the bins, so the detections are exact only if the banks are
+  // armed and every bin has its own entry subtracted.
+  task automatic rearm_leakage();
+    logic [31:0] entry;
+    for (int dir = 0; dir < 2; dir++) begin
+      for (int address = 0; address < 512; address++) begin
+        entry = leakage_entry(1'(dir), address);
+        leakage_bins[dir][address] = int'(entry[23:0]);
+      end
+      send_packet({4'h2, 3'h0, 1'(dir), 24'h0});
+    end
+    wait (packet_queue.size() == 0);
+    repeat (8) @(posedge clk_hi);
+  endtask
+
+  // rst_core_n alone 0.2 ns before an edge that writes a leakage entry, then
+  // rst_host_n alone and both resets, with spectra flowing. Every macro input
+  // changes only in the time step of an edge of the macro's clock, the kept
+  // leakage entries are whole, and a header alone arms them again.
+  task automatic run_core_reset_macros();
+    int          written;
+    int          cut_address;
+    logic [31:0] cut_word;
+    string       cut_kept;
+    allow_time(900000.0);
+    spectra_tags = 1;
+    detection_checks = 1;
+    loop_checks = 1;
+    watch_macros = 1;
+    note("macro edge checks armed");
+
+    note("leakage loads of both directions");
+    load_leakage(0, 0, 512, 0);
+    load_leakage(1, 0, 512, 0);
+    wait (packet_queue.size() == 0);
+    repeat (8) @(posedge clk_hi);
+    written = leakage_written(0, 0);
+    for (int dir = 0; dir < 2; dir++) begin
+      for (int address = 0; address < 512; address++) begin
+        leakage_bins[dir][address] = int'(leakage_first(1'(dir), address));
+      end
+    end
+    resume_spectra();
+    wait_pairs_checked(2);
+
+    // Cut a load of the up bank in mid-sweep
+    note("rst_core_n 0.2 ns before an edge that writes a leakage entry");
+    wait (gen_index > 100);
+    load_leakage(0, 100, 300, 1);
+    wait (packet_queue.size() <= 180);
+    @(posedge clk_hi);
+    #0.1;
+    if (dut.u_avg.u_leak_up.u_macro.csb0 !== 1'b0) begin
+      fail("no leakage write is on its way to the up leakage bank");
+    end
+    cut_address = int'(dut.u_avg.u_leak_up.u_macro.addr0);
+    cut_word = dut.u_avg.u_leak_up.u_macro.din0;
+    #(hi_period - 0.3);
+    packet_queue.delete();
+    spectra_pause = 1;
+    reset_pulse(1, 0, RESET_MIN_NS);
+    written = leakage_written(100, 300);
+    cut_kept = leakage_entry(0, cut_address) === cut_word ? "new" : "earlier";
+    note($sformatf("%0d entries of the cut load written, the one due 0.2 ns after the fall (%0d) holds its %s word",
+                   written, cut_address, cut_kept));
+
+    note("a header alone arms the kept leakage");
+    rearm_leakage();
+    spectra_pause = 0;
+    wait_pairs_checked(2);
+
+    note("rst_host_n alone in mid-traffic");
+    wait (gen_index > 200);
+    apply_reset(0, 1, RESET_MIN_NS, 2.6);
+    seq_expected = -1;
+    wait_pairs_checked(2);
+
+    note("both resets in mid-traffic");
+    wait (gen_index > 300);
+    spectra_pause = 1;
+    apply_reset(1, 1, RESET_MIN_NS, hi_period - 0.2);
+    if (leakage_written(100, 300) != written) begin
+      fail("both resets changed the kept leakage");
+    end
+    rearm_leakage();
+    spectra_pause = 0;
+    wait_pairs_checked(2);
+    disarm_edge_checks();
+  endtask
+
+`endif
+
   // Standby clocks
   //
   // 1,000 quiet edges cover the update of a pair that completed before standby,
@@ -2433,6 +2874,9 @@ module trk_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    if (!$value$plusargs("error_limit=%d", error_limit)) begin
+      error_limit = 5;
+    end
     note("start");
     allow_time(200000.0);
     probe_acceptance = test_name == "resets";
@@ -2454,10 +2898,219 @@ module trk_tb;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "fifo_full": run_fifo_full();
+      "core_reset_host": run_core_reset_host();
+`ifdef TRK_PROBES
+      "host_reset_core": run_host_reset_core();
+      "core_reset_macros": run_core_reset_macros();
+`else
+      "host_reset_core", "core_reset_macros": fail({test_name, " watches nets inside the design, which needs a build with TRK_PROBES"});
+`endif
       default: fail({"unknown test ", test_name});
     endcase
     note($sformatf("done: %0d host words, %0d updates", host_words, update_count));
     finish_run();
   end
+
+endmodule
+
+// Clock edge check
+
+// A change of value must fall in the time step of a rising edge of clock, or
+// of either edge with BOTH_EDGES. It is judged 1 ps later, because the edge
+// may come later in the same step. A miss is reported at the next edge, which
+// may be the nearer one. The first fails the run and later ones are noted.
+module edge_check #(
+  parameter int    WIDTH      = 1,
+  parameter bit    BOTH_EDGES = 0,
+  parameter string NAME       = "",
+  parameter string CLOCK_NAME = ""
+) (
+  input logic             clock,
+  input logic             armed,
+  input logic [WIDTH-1:0] value
+);
+
+  localparam int NOTED_MISSES = 10;
+
+  real              last_rise = -1.0;
+  real              last_fall = -1.0;
+  logic [WIDTH-1:0] settled;
+  int               misses = 0;
+  real              last_miss = 0.0;
+  real              miss_time [$];
+  real              miss_edge [$];
+  string            miss_edge_kind [$];
+  string            miss_change [$];
+
+  // Report the misses waiting for an edge
+  function automatic void report(bit edge_seen, string edge_kind);
+    string nearest;
+    real   earlier;
+    real   later;
+    while (miss_time.size() > 0) begin
+      earlier = miss_edge[0] < 0.0 ? 1.0e12 : miss_time[0] - miss_edge[0];
+      later = $realtime - miss_time[0];
+      if (edge_seen && later < earlier) begin
+        nearest = $sformatf("the %s edge at %0.3f ns, %0.3f ns later", edge_kind, $realtime, later);
+      end else if (miss_edge[0] >= 0.0) begin
+        nearest = $sformatf("the %s edge at %0.3f ns, %0.3f ns earlier", miss_edge_kind[0], miss_edge[0], earlier);
+      end else begin
+        nearest = "none seen";
+      end
+      if (misses == miss_time.size()) begin
+        trk_tb.fail($sformatf("edge check: %s changed %s at %0.3f ns, off the edges of %s; nearest edge: %s", NAME,
+                              miss_change[0], miss_time[0], CLOCK_NAME, nearest));
+      end else begin
+        trk_tb.note($sformatf("edge check: %s changed %s at %0.3f ns, off the edges of %s; nearest edge: %s", NAME,
+                              miss_change[0], miss_time[0], CLOCK_NAME, nearest));
+      end
+      void'(miss_time.pop_front());
+      void'(miss_edge.pop_front());
+      void'(miss_edge_kind.pop_front());
+      void'(miss_change.pop_front());
+    end
+  endfunction
+
+  always @(posedge clock) begin
+    last_rise = $realtime;
+    report(1, "rising");
+  end
+
+  always @(negedge clock) begin
+    last_fall = $realtime;
+    if (BOTH_EDGES) begin
+      report(1, "falling");
+    end
+  end
+
+  // Judge each change
+  always @(value) begin
+    real              changed;
+    logic [WIDTH-1:0] previous;
+    changed = $realtime;
+    previous = settled;
+    #0.001;
+    settled = value;
+    if (armed && last_rise != changed && !(BOTH_EDGES && last_fall == changed)) begin
+      misses++;
+      last_miss = changed;
+      if (misses <= NOTED_MISSES) begin
+        miss_time.push_back(changed);
+        miss_change.push_back($sformatf("from 'h%0h to 'h%0h", previous, value));
+        if (BOTH_EDGES && last_fall > last_rise) begin
+          miss_edge.push_back(last_fall);
+          miss_edge_kind.push_back("falling");
+        end else begin
+          miss_edge.push_back(last_rise);
+          miss_edge_kind.push_back("rising");
+        end
+      end
+    end
+  end
+
+  // Sum up when disarmed
+  always @(negedge armed) begin
+    report(0, "");
+    if (misses > NOTED_MISSES) begin
+      trk_tb.note($sformatf("edge check: %s missed the edges of %s %0d times in all, the last at %0.3f ns", NAME,
+                            CLOCK_NAME, misses, last_miss));
+    end
+  end
+
+endmodule
+
+// Clock edge checks of one SRAM macro
+
+module macro_check #(
+  parameter int    ADDR_WIDTH = 9,
+  parameter string NAME       = ""
+) (
+  input logic                  armed,
+  input logic                  clk0,
+  input logic                  csb0,
+  input logic                  web0,
+  input logic [3:0]            wmask0,
+  input logic [ADDR_WIDTH-1:0] addr0,
+  input logic [31:0]           din0,
+  input logic                  clk1,
+  input logic                  csb1,
+  input logic [ADDR_WIDTH-1:0] addr1
+);
+
+  // Port 0
+  edge_check #(
+    .BOTH_EDGES (1),
+    .NAME       ({NAME, ".csb0"}),
+    .CLOCK_NAME ({NAME, ".clk0"})
+  ) u_csb0 (
+    .clock (clk0),
+    .armed (armed),
+    .value (csb0)
+  );
+
+  edge_check #(
+    .BOTH_EDGES (1),
+    .NAME       ({NAME, ".web0"}),
+    .CLOCK_NAME ({NAME, ".clk0"})
+  ) u_web0 (
+    .clock (clk0),
+    .armed (armed),
+    .value (web0)
+  );
+
+  edge_check #(
+    .WIDTH      (4),
+    .BOTH_EDGES (1),
+    .NAME       ({NAME, ".wmask0"}),
+    .CLOCK_NAME ({NAME, ".clk0"})
+  ) u_wmask0 (
+    .clock (clk0),
+    .armed (armed),
+    .value (wmask0)
+  );
+
+  edge_check #(
+    .WIDTH      (ADDR_WIDTH),
+    .BOTH_EDGES (1),
+    .NAME       ({NAME, ".addr0"}),
+    .CLOCK_NAME ({NAME, ".clk0"})
+  ) u_addr0 (
+    .clock (clk0),
+    .armed (armed),
+    .value (addr0)
+  );
+
+  edge_check #(
+    .WIDTH      (32),
+    .BOTH_EDGES (1),
+    .NAME       ({NAME, ".din0"}),
+    .CLOCK_NAME ({NAME, ".clk0"})
+  ) u_din0 (
+    .clock (clk0),
+    .armed (armed),
+    .value (din0)
+  );
+
+  // Port 1
+  edge_check #(
+    .BOTH_EDGES (1),
+    .NAME       ({NAME, ".csb1"}),
+    .CLOCK_NAME ({NAME, ".clk1"})
+  ) u_csb1 (
+    .clock (clk1),
+    .armed (armed),
+    .value (csb1)
+  );
+
+  edge_check #(
+    .WIDTH      (ADDR_WIDTH),
+    .BOTH_EDGES (1),
+    .NAME       ({NAME, ".addr1"}),
+    .CLOCK_NAME ({NAME, ".clk1"})
+  ) u_addr1 (
+    .clock (clk1),
+    .armed (armed),
+    .value (addr1)
+  );
 
 endmodule

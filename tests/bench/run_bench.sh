@@ -6,16 +6,18 @@ cd "$(dirname "$0")/../.."
 
 build=build/bench
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-tests=(workload idle config leakage framing dense surfaces_search gaps switch resets reset_min fifo_full)
+tests=(workload idle config leakage framing dense surfaces_search gaps switch resets reset_min fifo_full
+       core_reset_host host_reset_core core_reset_macros)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
 mkdir -p "$build"
 
-# Build the bench with the RTL, the macro models and the two kit cells in the RTL
+# Build the bench with the RTL, the macro models and the two kit cells in the RTL.
+# TRK_PROBES adds the bench's checks inside the design, which its sign-off build leaves out.
 echo "building trk_tb"
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-     --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+     --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -DTRK_PROBES \
      --top-module trk_tb -Mdir "$build/obj" -o trk_tb \
      tb/trk_tb.sv rtl/*.sv tb/models/*.sv \
      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1; then
