@@ -619,11 +619,19 @@ module trk_tb;
 
   always @(posedge clk_host) host_monitor();
 
+  // rst_core_n alone reaches the read side through a synchronizer on
+  // clk_host, so host_valid may still be high at the first two clk_host edges
+  // that see it low.
+  int core_reset_edges = 0;
+
   function automatic void host_monitor();
     bit in_reset;
+    bit read_side_held;
     in_reset = rst_host_n !== 1'b1 || rst_core_n !== 1'b1;
+    core_reset_edges = rst_core_n === 1'b1 ? 0 : core_reset_edges + 1;
+    read_side_held = rst_host_n !== 1'b1 || core_reset_edges > 2;
     if (in_reset) begin
-      if (reset_checks && host_valid !== 1'b0) begin
+      if (reset_checks && read_side_held && host_valid !== 1'b0) begin
         fail("host_valid is high while a reset holds the FIFO read side");
       end
       in_report = 0;
@@ -2382,7 +2390,6 @@ module trk_tb;
   task automatic core_reset_on_offer(bit ready, real phase_ns);
     logic [63:0] offered;
     bit          moving;
-    bit          saved_checks;
     int          edges;
     int          taken;
     real         fall_time;
@@ -2395,12 +2402,8 @@ module trk_tb;
       return;
     end
 
-    // Drop rst_core_n and follow the port edge by edge. The read side is in
-    // reset only once its synchronizer asserts, so the bench's reset check
-    // waits for host_valid to fall.
+    // Drop rst_core_n and follow the port edge by edge
     offered = host_data;
-    saved_checks = reset_checks;
-    reset_checks = 0;
     monitor_on = 0;
     rst_core_n = 1'b0;
     fall_time = $realtime;
@@ -2427,7 +2430,6 @@ module trk_tb;
     end else begin
       note($sformatf("host_valid fell at clk_host edge %0d after rst_core_n, %0d words taken before", edges, taken));
     end
-    reset_checks = saved_checks;
 
     // Release after the specification's minimum length
     #(RESET_MIN_NS - ($realtime - fall_time));
