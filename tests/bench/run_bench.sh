@@ -41,10 +41,10 @@ for test in "${tests[@]}"; do
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
      && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$error' "$log"; then
     passed=$((passed + 1))
-    printf "PASS %-16s %6.1f s\n" "$test" "$seconds"
+    printf "PASS %-18s %6.1f s\n" "$test" "$seconds"
   else
     failed=$((failed + 1))
-    printf "FAIL %-16s %6.1f s  %s\n" "$test" "$seconds" "$(grep -m 1 -E 'ERROR|%Error|BENCH FAIL' "$log")"
+    printf "FAIL %-18s %6.1f s  %s\n" "$test" "$seconds" "$(grep -m 1 -E 'ERROR|%Error|BENCH FAIL' "$log")"
   fi
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
