@@ -2562,6 +2562,7 @@ module trk_tb;
   `TRK_MACRO_CHECK(u_check_bank_dn_b, 9, u_avg.u_bank_dn_b.u_macro)
   `TRK_MACRO_CHECK(u_check_list, 8, u_detlist.u_list.u_macro)
   `TRK_MACRO_CHECK(u_check_hist, 8, u_tracker.u_hist.u_macro)
+  `undef TRK_MACRO_CHECK
 
   // rst_host_n alone, 5 ns after a clk_core edge, with a pair report held in
   // the FIFO by a stalled host. The write side changes only at clk_core rising
@@ -2918,13 +2919,15 @@ endmodule
 // Clock edge check
 
 // A change of value must fall in the time step of a rising edge of clock, or
-// of either edge with BOTH_EDGES. It is judged 1 ps later, because the edge
-// may come later in the same step. A miss is reported at the next edge, which
-// may be the nearer one. The first fails the run and later ones are noted.
+// of either edge with BOTH_EDGES. A change off an edge is held until the next
+// counted edge, which shows whether the edge came later in the same step and
+// which edge was nearest. The first miss fails the run and later ones are
+// noted. FIELDS names the parts of value ("name:width", from the top bit down).
 module edge_check #(
   parameter int    WIDTH      = 1,
   parameter bit    BOTH_EDGES = 0,
   parameter string NAME       = "",
+  parameter string FIELDS     = "",
   parameter string CLOCK_NAME = ""
 ) (
   input logic             clock,
@@ -2936,87 +2939,152 @@ module edge_check #(
 
   real              last_rise = -1.0;
   real              last_fall = -1.0;
+  real              armed_time = -1.0;
   logic [WIDTH-1:0] settled;
   int               misses = 0;
   real              last_miss = 0.0;
-  real              miss_time [$];
-  real              miss_edge [$];
-  string            miss_edge_kind [$];
-  string            miss_change [$];
+  real              held_time [$];
+  real              held_edge [$];
+  string            held_edge_kind [$];
+  logic [WIDTH-1:0] held_from [$];
+  logic [WIDTH-1:0] held_to [$];
 
-  // Report the misses waiting for an edge
-  function automatic void report(bit edge_seen, string edge_kind);
-    string nearest;
-    real   earlier;
-    real   later;
-    while (miss_time.size() > 0) begin
-      earlier = miss_edge[0] < 0.0 ? 1.0e12 : miss_time[0] - miss_edge[0];
-      later = $realtime - miss_time[0];
-      if (edge_seen && later < earlier) begin
-        nearest = $sformatf("the %s edge at %0.3f ns, %0.3f ns later", edge_kind, $realtime, later);
-      end else if (miss_edge[0] >= 0.0) begin
-        nearest = $sformatf("the %s edge at %0.3f ns, %0.3f ns earlier", miss_edge_kind[0], miss_edge[0], earlier);
-      end else begin
-        nearest = "none seen";
-      end
-      if (misses == miss_time.size()) begin
-        trk_tb.fail($sformatf("edge check: %s changed %s at %0.3f ns, off the edges of %s; nearest edge: %s", NAME,
-                              miss_change[0], miss_time[0], CLOCK_NAME, nearest));
-      end else begin
-        trk_tb.note($sformatf("edge check: %s changed %s at %0.3f ns, off the edges of %s; nearest edge: %s", NAME,
-                              miss_change[0], miss_time[0], CLOCK_NAME, nearest));
-      end
-      void'(miss_time.pop_front());
-      void'(miss_edge.pop_front());
-      void'(miss_edge_kind.pop_front());
-      void'(miss_change.pop_front());
+  // Name the fields that changed
+  function automatic string describe(logic [WIDTH-1:0] previous, logic [WIDTH-1:0] current);
+    logic [WIDTH-1:0] mask;
+    string            text;
+    string            field;
+    int               first;
+    int               colon;
+    int               width;
+    int               low;
+    if (FIELDS == "") begin
+      return $sformatf("from 'h%0h to 'h%0h", previous, current);
     end
-  endfunction
-
-  always @(posedge clock) begin
-    last_rise = $realtime;
-    report(1, "rising");
-  end
-
-  always @(negedge clock) begin
-    last_fall = $realtime;
-    if (BOTH_EDGES) begin
-      report(1, "falling");
-    end
-  end
-
-  // Judge each change
-  always @(value) begin
-    real              changed;
-    logic [WIDTH-1:0] previous;
-    changed = $realtime;
-    previous = settled;
-    #0.001;
-    settled = value;
-    if (armed && last_rise != changed && !(BOTH_EDGES && last_fall == changed)) begin
-      misses++;
-      last_miss = changed;
-      if (misses <= NOTED_MISSES) begin
-        miss_time.push_back(changed);
-        miss_change.push_back($sformatf("from 'h%0h to 'h%0h", previous, value));
-        if (BOTH_EDGES && last_fall > last_rise) begin
-          miss_edge.push_back(last_fall);
-          miss_edge_kind.push_back("falling");
-        end else begin
-          miss_edge.push_back(last_rise);
-          miss_edge_kind.push_back("rising");
+    text = "";
+    first = 0;
+    low = WIDTH;
+    for (int i = 0; i <= FIELDS.len(); i++) begin
+      if (i == FIELDS.len() || FIELDS.getc(i) == " ") begin
+        field = FIELDS.substr(first, i - 1);
+        first = i + 1;
+        colon = 0;
+        while (colon < field.len() && field.getc(colon) != ":") begin
+          colon++;
+        end
+        width = field.substr(colon + 1, field.len() - 1).atoi();
+        low -= width;
+        mask = (WIDTH'(1) << width) - WIDTH'(1);
+        if ((((previous ^ current) >> low) & mask) !== '0) begin
+          text = {text, text == "" ? "" : ", ", $sformatf("%s from 'h%0h to 'h%0h", field.substr(0, colon - 1),
+                                                          (previous >> low) & mask, (current >> low) & mask)};
         end
       end
     end
+    return text;
+  endfunction
+
+  // Report the changes held before this time step as misses
+  function automatic void report(bit edge_seen, string edge_kind);
+    string nearest;
+    string message;
+    real   earlier;
+    real   later;
+    while (held_time.size() > 0 && held_time[0] < $realtime) begin
+      misses++;
+      last_miss = held_time[0];
+      earlier = held_edge[0] < 0.0 ? 1.0e12 : held_time[0] - held_edge[0];
+      later = $realtime - held_time[0];
+      if (edge_seen && later < earlier) begin
+        nearest = $sformatf("the %s edge at %0.3f ns, %0.3f ns later", edge_kind, $realtime, later);
+      end else if (held_edge[0] >= 0.0) begin
+        nearest = $sformatf("the %s edge at %0.3f ns, %0.3f ns earlier", held_edge_kind[0], held_edge[0], earlier);
+      end else begin
+        nearest = "none seen";
+      end
+      message = $sformatf("edge check: %s changed %s at %0.3f ns, off the edges of %s; nearest edge: %s", NAME,
+                          describe(held_from[0], held_to[0]), held_time[0], CLOCK_NAME, nearest);
+      if (misses == 1) begin
+        trk_tb.fail(message);
+      end else if (misses <= NOTED_MISSES) begin
+        trk_tb.note(message);
+      end
+      void'(held_time.pop_front());
+      void'(held_edge.pop_front());
+      void'(held_edge_kind.pop_front());
+      void'(held_from.pop_front());
+      void'(held_to.pop_front());
+    end
+  endfunction
+
+  // Gate the clock and the value, so that nothing below wakes while the check
+  // is disarmed
+  logic             armed_clock;
+  logic [WIDTH-1:0] armed_value;
+
+  assign armed_clock = armed & clock;
+  assign armed_value = armed ? value : '0;
+
+  // Note the arming, and report at the disarming. A change in the very time
+  // step of the disarming cannot be judged and is dropped.
+  always @(armed) begin
+    if (armed === 1'b1) begin
+      armed_time = $realtime;
+    end else begin
+      report(0, "");
+      held_time.delete();
+      held_edge.delete();
+      held_edge_kind.delete();
+      held_from.delete();
+      held_to.delete();
+      if (misses > NOTED_MISSES) begin
+        trk_tb.note($sformatf("edge check: %s missed the edges of %s %0d times in all, the last at %0.3f ns", NAME,
+                              CLOCK_NAME, misses, last_miss));
+      end
+    end
   end
 
-  // Sum up when disarmed
-  always @(negedge armed) begin
-    report(0, "");
-    if (misses > NOTED_MISSES) begin
-      trk_tb.note($sformatf("edge check: %s missed the edges of %s %0d times in all, the last at %0.3f ns", NAME,
-                            CLOCK_NAME, misses, last_miss));
+  // Release a change of this time step at a counted edge, and report the older ones
+  always @(armed_clock) begin
+    if (armed_clock === 1'b1 || (BOTH_EDGES && armed === 1'b1)) begin
+      if (armed_clock === 1'b1) begin
+        last_rise = $realtime;
+      end else begin
+        last_fall = $realtime;
+      end
+      if (held_time.size() > 0 && held_time[$] == $realtime) begin
+        void'(held_time.pop_back());
+        void'(held_edge.pop_back());
+        void'(held_edge_kind.pop_back());
+        void'(held_from.pop_back());
+        void'(held_to.pop_back());
+      end
+      report(1, armed_clock === 1'b1 ? "rising" : "falling");
+    end else if (armed === 1'b1) begin
+      last_fall = $realtime;
     end
+  end
+
+  // Hold each change off a counted edge of this time step, but the one that arming makes
+  always @(armed_value) begin
+    if (armed === 1'b1 && $realtime != armed_time && last_rise != $realtime
+        && !(BOTH_EDGES && last_fall == $realtime)) begin
+      if (held_time.size() > 0 && held_time[$] == $realtime) begin
+        held_to[$] = armed_value;
+      end else begin
+        held_time.push_back($realtime);
+        held_from.push_back(settled);
+        held_to.push_back(armed_value);
+        if (BOTH_EDGES && last_fall > last_rise) begin
+          held_edge.push_back(last_fall);
+          held_edge_kind.push_back("falling");
+        end else begin
+          held_edge.push_back(last_rise);
+          held_edge_kind.push_back("rising");
+        end
+      end
+    end
+    settled = armed_value;
   end
 
 endmodule
@@ -3039,80 +3107,28 @@ module macro_check #(
   input logic [ADDR_WIDTH-1:0] addr1
 );
 
-  // Port 0
   edge_check #(
+    .WIDTH      (38 + ADDR_WIDTH),
     .BOTH_EDGES (1),
-    .NAME       ({NAME, ".csb0"}),
+    .NAME       (NAME),
+    .FIELDS     ($sformatf("csb0:1 web0:1 wmask0:4 addr0:%0d din0:32", ADDR_WIDTH)),
     .CLOCK_NAME ({NAME, ".clk0"})
-  ) u_csb0 (
+  ) u_port0 (
     .clock (clk0),
     .armed (armed),
-    .value (csb0)
+    .value ({csb0, web0, wmask0, addr0, din0})
   );
 
   edge_check #(
+    .WIDTH      (1 + ADDR_WIDTH),
     .BOTH_EDGES (1),
-    .NAME       ({NAME, ".web0"}),
-    .CLOCK_NAME ({NAME, ".clk0"})
-  ) u_web0 (
-    .clock (clk0),
-    .armed (armed),
-    .value (web0)
-  );
-
-  edge_check #(
-    .WIDTH      (4),
-    .BOTH_EDGES (1),
-    .NAME       ({NAME, ".wmask0"}),
-    .CLOCK_NAME ({NAME, ".clk0"})
-  ) u_wmask0 (
-    .clock (clk0),
-    .armed (armed),
-    .value (wmask0)
-  );
-
-  edge_check #(
-    .WIDTH      (ADDR_WIDTH),
-    .BOTH_EDGES (1),
-    .NAME       ({NAME, ".addr0"}),
-    .CLOCK_NAME ({NAME, ".clk0"})
-  ) u_addr0 (
-    .clock (clk0),
-    .armed (armed),
-    .value (addr0)
-  );
-
-  edge_check #(
-    .WIDTH      (32),
-    .BOTH_EDGES (1),
-    .NAME       ({NAME, ".din0"}),
-    .CLOCK_NAME ({NAME, ".clk0"})
-  ) u_din0 (
-    .clock (clk0),
-    .armed (armed),
-    .value (din0)
-  );
-
-  // Port 1
-  edge_check #(
-    .BOTH_EDGES (1),
-    .NAME       ({NAME, ".csb1"}),
+    .NAME       (NAME),
+    .FIELDS     ($sformatf("csb1:1 addr1:%0d", ADDR_WIDTH)),
     .CLOCK_NAME ({NAME, ".clk1"})
-  ) u_csb1 (
+  ) u_port1 (
     .clock (clk1),
     .armed (armed),
-    .value (csb1)
-  );
-
-  edge_check #(
-    .WIDTH      (ADDR_WIDTH),
-    .BOTH_EDGES (1),
-    .NAME       ({NAME, ".addr1"}),
-    .CLOCK_NAME ({NAME, ".clk1"})
-  ) u_addr1 (
-    .clock (clk1),
-    .armed (armed),
-    .value (addr1)
+    .value ({csb1, addr1})
   );
 
 endmodule
