@@ -6,16 +6,18 @@ cd "$(dirname "$0")/../.."
 
 build=build/bench
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-tests=(workload idle config leakage framing dense surfaces_search gaps switch resets reset_min fifo_full long_average)
+tests=(workload idle config leakage framing dense surfaces_search gaps switch resets reset_min fifo_full
+       long_average core_reset_host host_reset_core core_reset_macros)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
 mkdir -p "$build"
 
-# Build the bench with the RTL, the macro models and the two kit cells in the RTL
+# Build the bench with the RTL, the macro models and the two kit cells in the RTL.
+# TRK_PROBES adds the bench's checks inside the design, which its sign-off build leaves out.
 echo "building trk_tb"
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-     --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+     --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -DTRK_PROBES \
      --top-module trk_tb -Mdir "$build/obj" -o trk_tb \
      tb/trk_tb.sv rtl/*.sv tb/models/*.sv \
      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1; then
@@ -39,10 +41,10 @@ for test in "${tests[@]}"; do
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
      && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$error' "$log"; then
     passed=$((passed + 1))
-    printf "PASS %-16s %6.1f s\n" "$test" "$seconds"
+    printf "PASS %-18s %6.1f s\n" "$test" "$seconds"
   else
     failed=$((failed + 1))
-    printf "FAIL %-16s %6.1f s  %s\n" "$test" "$seconds" "$(grep -m 1 -E 'ERROR|%Error|BENCH FAIL' "$log")"
+    printf "FAIL %-18s %6.1f s  %s\n" "$test" "$seconds" "$(grep -m 1 -E 'ERROR|%Error|BENCH FAIL' "$log")"
   fi
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
