@@ -291,7 +291,9 @@ The SRAM timing rests on a typical-only model, so every figure that depends on i
 Verification
 ------------
 
-The top-level testbench drives the block at its ports and compares every report word and every loop update with the reference model's cases. The sign-off runs it on the RTL and on the netlists and counts the mutants that its runs catch. As the sign-off requires, it never reaches inside the design. Besides the ports, it reads only the clock edge counts that the SRAM models keep.
+The top-level testbench drives the block at its ports and compares every report word and every loop update with the reference model's cases. The sign-off runs it on the RTL and on the netlists and counts the mutants that its runs catch. As the sign-off requires, the build that it runs never reaches inside the design. Besides the ports, it reads only the clock edge counts that the SRAM models keep.
+
+The project's own build (``make bench``) defines ``TRK_PROBES``, which adds watches on the report FIFO's write side and on the ports of all eight macros. The runs ``host_reset_core`` and ``core_reset_macros`` need them, and fail at once without them. They check that a reset of one clock domain alone changes the other domain's registers and the macro inputs only at that domain's clock edges (a rising edge, or for the macro enables a falling edge), and that a core reset leaves every leakage entry with its old word or its own new one. The run ``core_reset_host`` watches ``host_valid`` and ``host_data`` at the ports, and the run ``long_average`` checks the lead track's range rate at ``SWEEPS`` 4 and 5 in approach. These four runs are not among the sign-off's twelve.
 
 Standby clocks
 ~~~~~~~~~~~~~~
@@ -303,7 +305,7 @@ The testbench follows standby from the stream words that it sends and reads the 
 Mutants that the testbench cannot catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two of the sign-off's mutants survive every run (run function-6). Neither changes a port or a read-back register under any input, for the reasons below. Mutant 21, which holds the detectors' busy flags at 1 so that their root gate stays open in standby, is caught by the standby clock check in the ``idle`` run.
+Three of the sign-off's mutants survive every run (run function-7). None changes a port or a read-back register in a zero-delay simulation, for the reasons below. Mutant 21, which holds the detectors' busy flags at 1 so that their root gate stays open in standby, is caught by the standby clock check in the ``idle`` run.
 
 .. list-table::
    :header-rows: 1
@@ -312,9 +314,12 @@ Two of the sign-off's mutants survive every run (run function-6). Neither change
    * - mutant
      - change
      - why no port or register shows it
+   * - 22
+     - the detection list's falling-edge copy of the core reset never asserts
+     - The copy clears the list macro's enables half a cycle after a core reset is seen, so that a reset that falls within the setup time of a rising edge cannot leave an enable set over a part-cleared address until the clock restarts. In a zero-delay simulation the enable registers sample the cleared logic in front of them at that edge. Only a reset that falls in the high phase while an access is pending shows the mutant: the access is then made at the first edge after the reset (a read, or a write of the entry's own word) instead of being dropped. The ``core_reset_macros`` run of the project's own build checks that every macro enable is inactive from the first falling edge after the fall.
    * - 96
      - the tracker's M-of-N mask loads in every cycle instead of at the scan start
      - The mask is formed from the active ``MN`` value, which loads only at a pair's completion edge. The tracker reads the mask only between the scan start and the end of its work on that pair, which comes before the pair's update, 760 edges after its completion edge. The next completion edge is at least 1,024 edges after the last, since a pair holds at least one sweep of each direction. The live and held masks therefore differ only while the tracker is idle, from reset to the first scan start and from a completion that changes N to the following scan start.
-   * - 106
+   * - 105
      - the slope reciprocal takes every partial quotient of its division instead of the last one
      - The reciprocal differs from the design only in the 17 cycles after the scan start, after which it holds the final quotient as before. It is read only to convert a detection to range. With ``CFAR_REF`` 8 a detector reports no edge below cell 21 of the scan, and the threshold pipeline, divider and list follow, so the first detection reaches the tracker 40 cycles after the scan start at the earliest.
