@@ -16,7 +16,7 @@ work=build/netsim/gray
 props=scripts/sim/trk_host_props.sv
 
 # Check the inputs and the tools
-for file in "$host_rtl" rtl/trk_sync.sv rtl/trk_reset_sync.sv rtl/trk_clock_gate.sv "$props"; do
+for file in "$host_rtl" rtl/trk_sync.sv rtl/trk_reset_sync.sv rtl/trk_reset_follow.sv rtl/trk_clock_gate.sv "$props"; do
   [ -f "$file" ] || fail "missing input $file"
 done
 for tool in sby yosys yosys-abc z3; do
@@ -39,7 +39,7 @@ module sky130_fd_sc_hd__sdlclkp_4 (
   assign GCLK = CLK;
 endmodule
 CELL
-sources="trk_host.sv trk_sync.sv trk_reset_sync.sv trk_clock_gate.sv sky130_fd_sc_hd__sdlclkp_4.sv trk_host_props.sv"
+sources="trk_host.sv trk_sync.sv trk_reset_sync.sv trk_reset_follow.sv trk_clock_gate.sv sky130_fd_sc_hd__sdlclkp_4.sv trk_host_props.sv"
 cat > "$work/gray.sby" <<SBY
 [options]
 mode prove
@@ -58,6 +58,7 @@ trk_host.sv
 sky130_fd_sc_hd__sdlclkp_4.sv
 $PWD/rtl/trk_sync.sv
 $PWD/rtl/trk_reset_sync.sv
+$PWD/rtl/trk_reset_follow.sv
 $PWD/rtl/trk_clock_gate.sv
 $PWD/$props
 SBY
