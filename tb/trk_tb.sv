@@ -2372,12 +2372,17 @@ module trk_tb;
   // Resets of one clock domain alone
   //
   // A reset of one domain alone may reach the ports, registers and macro
-  // inputs of another domain only at that domain's clock edges. Only the three
+  // inputs of another domain only at that domain's clock edges. Only the
   // tests below arm these checks.
 
   bit watch_host_port = 0;
   bit watch_write_side = 0;
   bit watch_macros = 0;
+
+  // Macro ports judged after the last armed fall of rst_core_n, with the time
+  // from the fall to the clock fall at which each was judged
+  bit  watch_pending = 0;
+  real port_judged [string];
 
   edge_check #(
     .WIDTH      (1),
@@ -2404,6 +2409,7 @@ module trk_tb;
     watch_host_port = 0;
     watch_write_side = 0;
     watch_macros = 0;
+    watch_pending = 0;
     #1.0;
   endtask
 
@@ -2796,6 +2802,142 @@ module trk_tb;
     disarm_edge_checks();
   endtask
 
+  // Chip selects of the eight macros at the first clock fall after rst_core_n
+  `define TRK_RESET_CHECK(name, path) \
+    macro_reset_check #( \
+      .NAME (`"path`") \
+    ) name ( \
+      .armed      (watch_pending), \
+      .rst_core_n (rst_core_n), \
+      .clk0       (dut.path.clk0), \
+      .csb0       (dut.path.csb0), \
+      .clk1       (dut.path.clk1), \
+      .csb1       (dut.path.csb1) \
+    );
+
+  `TRK_RESET_CHECK(u_reset_leak_up, u_avg.u_leak_up.u_macro)
+  `TRK_RESET_CHECK(u_reset_bank_up_a, u_avg.u_bank_up_a.u_macro)
+  `TRK_RESET_CHECK(u_reset_bank_up_b, u_avg.u_bank_up_b.u_macro)
+  `TRK_RESET_CHECK(u_reset_leak_dn, u_avg.u_leak_dn.u_macro)
+  `TRK_RESET_CHECK(u_reset_bank_dn_a, u_avg.u_bank_dn_a.u_macro)
+  `TRK_RESET_CHECK(u_reset_bank_dn_b, u_avg.u_bank_dn_b.u_macro)
+  `TRK_RESET_CHECK(u_reset_list, u_detlist.u_list.u_macro)
+  `TRK_RESET_CHECK(u_reset_hist, u_tracker.u_hist.u_macro)
+  `undef TRK_RESET_CHECK
+
+  // Ports that the pending cases set up
+  localparam int PENDING_LEAKAGE = 0;
+  localparam int PENDING_LIST = 1;
+  localparam int PENDING_HISTORY = 2;
+  localparam real PENDING_PHASE_NS = 1.0;
+
+  function automatic string pending_name(int target);
+    case (target)
+      PENDING_LEAKAGE: return "u_avg.u_leak_up.u_macro.csb0";
+      PENDING_LIST: return "u_detlist.u_list.u_macro.csb1";
+      default: return "u_tracker.u_hist.u_macro.csb1";
+    endcase
+  endfunction
+
+  // Clock and chip select of the port
+  function automatic logic [1:0] pending_pins(int target);
+    case (target)
+      PENDING_LEAKAGE: return {dut.u_avg.u_leak_up.u_macro.clk0, dut.u_avg.u_leak_up.u_macro.csb0};
+      PENDING_LIST: return {dut.u_detlist.u_list.u_macro.clk1, dut.u_detlist.u_list.u_macro.csb1};
+      default: return {dut.u_tracker.u_hist.u_macro.clk1, dut.u_tracker.u_hist.u_macro.csb1};
+    endcase
+  endfunction
+
+  // Drop rst_core_n 1 ns after the clk_core edge at which the port's chip
+  // select falls, in the same high phase, so that the access is still
+  // pending. The macro reset checks judge every port at its next clock fall.
+  task automatic reset_on_access(int target);
+    string      name;
+    logic [1:0] pins;
+    bit         selected;
+    bit         found;
+    int         cycles;
+    name = pending_name(target);
+
+    // Find the edge at which the chip select falls
+    pins = pending_pins(target);
+    selected = pins[0] === 1'b0;
+    found = 0;
+    cycles = 0;
+    while (!found && cycles < 200) begin
+      @(posedge dut.clk_core);
+      #0.01;
+      pins = pending_pins(target);
+      found = pins === 2'b10 && !selected;
+      selected = pins[0] === 1'b0;
+      cycles++;
+    end
+    if (!found) begin
+      fail($sformatf("%s did not fall within 200 clk_core cycles", name));
+      return;
+    end
+    packet_queue.delete();
+
+    // Drop the reset while the clock is still high
+    #(PENDING_PHASE_NS - 0.01);
+    if (pending_pins(target) !== 2'b10) begin
+      fail($sformatf("%s is no longer low in the high phase of its clock, %0.1f ns after the edge", name,
+                     PENDING_PHASE_NS));
+      return;
+    end
+    port_judged.delete();
+    note($sformatf("rst_core_n falls %0.1f ns after the edge at which %s fell", PENDING_PHASE_NS, name));
+    reset_pulse(1, 0, RESET_MIN_NS);
+    readback_queue.delete();
+
+    // See that the port was judged
+    if (!port_judged.exists(name)) begin
+      fail($sformatf("%s was not judged, its clock did not fall after rst_core_n", name));
+    end else begin
+      note($sformatf("%0d of 16 macro ports judged, %s at the clock fall %0.3f ns after rst_core_n",
+                     port_judged.num(), name, port_judged[name]));
+    end
+  endtask
+
+  // rst_core_n 1 ns after the edge that sets up a leakage write, a detection
+  // list read and a history read, with the spectra paused. Every macro port
+  // must be deselected at its first clock fall after the reset falls, so
+  // none of the three accesses is made when clk_core restarts. Then two pairs
+  // are read back exactly.
+  task automatic run_core_reset_pending();
+    allow_time(400000.0);
+    spectra_tags = 1;
+    detection_checks = 1;
+    loop_checks = 1;
+    watch_macros = 1;
+    watch_pending = 1;
+    note("macro edge and reset checks armed");
+    resume_spectra();
+    wait_pairs_checked(2);
+
+    // Pause the spectra at the end of a sweep
+    spectra_pause = 1;
+    wait (spectra_paused);
+    wait_readbacks_idle(20);
+
+    note("leakage write to the up bank");
+    load_leakage(0, 0, 16, 0);
+    reset_on_access(PENDING_LEAKAGE);
+
+    note("detection list read-back");
+    send_packet(readback_word(1, 5));
+    reset_on_access(PENDING_LIST);
+
+    note("history read-back");
+    send_packet(readback_word(2, 3));
+    reset_on_access(PENDING_HISTORY);
+
+    note("spectra resume");
+    spectra_pause = 0;
+    wait_pairs_checked(2);
+    disarm_edge_checks();
+  endtask
+
 `endif
 
   // Standby clocks
@@ -2951,8 +3093,10 @@ module trk_tb;
 `ifdef TRK_PROBES
       "host_reset_core": run_host_reset_core();
       "core_reset_macros": run_core_reset_macros();
+      "core_reset_pending": run_core_reset_pending();
 `else
-      "host_reset_core", "core_reset_macros": fail({test_name, " watches nets inside the design, which needs a build with TRK_PROBES"});
+      "host_reset_core", "core_reset_macros", "core_reset_pending":
+        fail({test_name, " watches nets inside the design, which needs a build with TRK_PROBES"});
 `endif
       default: fail({"unknown test ", test_name});
     endcase
@@ -3176,5 +3320,73 @@ module macro_check #(
     .armed (armed),
     .value ({csb1, addr1})
   );
+
+endmodule
+
+// Chip select check of one SRAM macro after a core reset
+
+// Each port must be deselected (csb high) at the first fall of its clock after
+// an armed fall of rst_core_n, or an access set up before the reset is made
+// when the clock restarts. A port is judged 10 ps after the clock fall, once
+// the falling-edge reset copy in front of the macro has acted in that step.
+module macro_reset_check #(
+  parameter string NAME = ""
+) (
+  input logic armed,
+  input logic rst_core_n,
+  input logic clk0,
+  input logic csb0,
+  input logic clk1,
+  input logic csb1
+);
+
+  localparam real SETTLE_NS = 0.01;
+
+  real fall_time = 0.0;
+  bit  waiting0 = 0;
+  bit  waiting1 = 0;
+
+  // Judge one port and keep the time from the reset fall for the test
+  function automatic void judge(string port, string clock, logic select);
+    real delay;
+    delay = $realtime - SETTLE_NS - fall_time;
+    trk_tb.port_judged[{NAME, ".", port}] = delay;
+    if (select !== 1'b1) begin
+      trk_tb.fail({$sformatf("%s.%s is %b at the first fall of %s.%s after rst_core_n fell", NAME, port, select, NAME,
+                             clock),
+                   $sformatf(" (%0.3f ns after the fall), so the access set up before it is still pending", delay)});
+    end
+  endfunction
+
+  // Start waiting at each armed fall of the reset
+  always @(negedge rst_core_n) begin
+    if (armed === 1'b1) begin
+      fall_time = $realtime;
+      waiting0 = 1;
+      waiting1 = 1;
+    end
+  end
+
+  always @(negedge armed) begin
+    waiting0 = 0;
+    waiting1 = 0;
+  end
+
+  // Judge each port at the first fall of its own clock
+  always @(negedge clk0) begin
+    if (waiting0) begin
+      waiting0 = 0;
+      #(SETTLE_NS);
+      judge("csb0", "clk0", csb0);
+    end
+  end
+
+  always @(negedge clk1) begin
+    if (waiting1) begin
+      waiting1 = 0;
+      #(SETTLE_NS);
+      judge("csb1", "clk1", csb1);
+    end
+  end
 
 endmodule
