@@ -293,7 +293,7 @@ Verification
 
 The top-level testbench drives the block at its ports and compares every report word and every loop update with the reference model's cases. The sign-off runs it on the RTL and on the netlists and counts the mutants that its runs catch. As the sign-off requires, the build that it runs never reaches inside the design. Besides the ports, it reads only the clock edge counts that the SRAM models keep.
 
-The project's own build (``make bench``) defines ``TRK_PROBES``, which adds watches on the report FIFO's write side and on the ports of all eight macros. The runs ``host_reset_core`` and ``core_reset_macros`` need them, and fail at once without them. They check that a reset of one clock domain alone changes the other domain's registers and the macro inputs only at that domain's clock edges (a rising edge, or for the macro enables a falling edge), and that a core reset leaves every leakage entry with its old word or its own new one. The run ``core_reset_host`` watches ``host_valid`` and ``host_data`` at the ports, and the run ``long_average`` checks the lead track's range rate at ``SWEEPS`` 4 and 5 in approach. These four runs are not among the sign-off's twelve.
+The project's own build (``make bench``) defines ``TRK_PROBES``, which adds watches on the report FIFO's write side and on the ports of all eight macros. The runs ``host_reset_core``, ``core_reset_macros`` and ``core_reset_pending`` need them, and fail at once without them. They check that a reset of one clock domain alone changes the other domain's registers and the macro inputs only at that domain's clock edges (a rising edge, or for the macro enables a falling edge), that a core reset leaves every leakage entry with its old word or its own new one, and that every macro enable is inactive at the first falling edge of the macro's clock after ``rst_core_n`` falls, also when the reset falls in the high phase with an access pending. The run ``core_reset_host`` watches ``host_valid`` and ``host_data`` at the ports, and the run ``long_average`` checks the lead track's range rate at ``SWEEPS`` 4 and 5 in approach. These five runs are not among the sign-off's twelve.
 
 Standby clocks
 ~~~~~~~~~~~~~~
@@ -316,7 +316,7 @@ Three of the sign-off's mutants survive every run (run function-7). None changes
      - why no port or register shows it
    * - 22
      - the detection list's falling-edge copy of the core reset never asserts
-     - The copy clears the list macro's enables half a cycle after a core reset is seen, so that a reset that falls within the setup time of a rising edge cannot leave an enable set over a part-cleared address until the clock restarts. In a zero-delay simulation the enable registers sample the cleared logic in front of them at that edge. Only a reset that falls in the high phase while an access is pending shows the mutant: the access is then made at the first edge after the reset (a read, or a write of the entry's own word) instead of being dropped. The ``core_reset_macros`` run of the project's own build checks that every macro enable is inactive from the first falling edge after the fall.
+     - The copy clears the list macro's enables half a cycle after a core reset is seen, so that a reset that falls within the setup time of a rising edge cannot leave an enable set over a part-cleared address until the clock restarts. In a zero-delay simulation the enable registers sample the cleared logic in front of them at that edge. Only a reset that falls in the high phase while an access is pending shows the mutant: the access is then made at the first edge after the reset (a read, or a write of the entry's own word) instead of being dropped. The ``core_reset_pending`` run of the project's own build makes that case for a leakage write, a list read-back and a history read-back, and fails on this mutant's change in a copy of the RTL.
    * - 96
      - the tracker's M-of-N mask loads in every cycle instead of at the scan start
      - The mask is formed from the active ``MN`` value, which loads only at a pair's completion edge. The tracker reads the mask only between the scan start and the end of its work on that pair, which comes before the pair's update, 760 edges after its completion edge. The next completion edge is at least 1,024 edges after the last, since a pair holds at least one sweep of each direction. The live and held masks therefore differ only while the tracker is idle, from reset to the first scan start and from a completion that changes N to the following scan start.

@@ -37,12 +37,18 @@ Synthesized cells: 63,106 including the eight macros (482,933 um2 of standard ce
 
 ## RTL freeze
 
-The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a report, a review or a failing test. Since then the report unit has changed three times, for review rows RF-15 and RF-19 (commits `1192dcc`, `a2cbc3c` and `cb729ed`): it selects the words of a pair report with a one-hot register copy of its word index, its pending flag is a register loaded from the queue's next count, and it keeps its own copy of the ingest unit's read-back request valid, which synthesis merges with the ingest unit's register under the report unit's name. Each copy equals the signal that it replaces in every cycle, the report unit bench checks them each cycle, and no port or register changes its behaviour; `cb729ed` is now the last commit that changed `rtl/`. The signoff-4 column comes from the RTL of `ea1fb63`.
+The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a report, a review or a failing test. The report unit changed three times for review rows RF-15 and RF-19 (commits `1192dcc`, `a2cbc3c` and `cb729ed`), each copy equal in every cycle to the signal that it replaces. Commits `b0f3b64` and `ce129fa` then mended four faults, each shown first by a test that failed on the RTL before them:
+
+- The interval tag and the tracker's interval are 20 bits wide and saturate at 1,048,575, so the range rate keeps its unit at every `SWEEPS` value. At 16 bits every interval saturated from `SWEEPS` 5 in approach (6 in cruise), and the rate settled on the true rate times the true interval over 65,535 (bench run `long_average`, unit benches of the tracker and the ingest unit).
+- Each side of the report FIFO takes its own domain's reset at once and the other domain's reset through a two-flop synchronizer on its own clock (`trk_reset_follow`), and each Gray pointer has a third stage. A core reset alone no longer clears `host_valid` and `host_data` between `clk_host` edges, and a host reset alone no longer changes the write side's free count between `clk_core` edges (runs `core_reset_host`, `host_reset_core`).
+- The registers in front of the eight SRAMs take no reset. Their enables clear from a falling-edge copy of the core reset (`trk_reset_fall`, the kit's `dfrtn` cell), so a core reset changes no macro input near the edge at which the macro samples it, and leaves every entry alone or written with its own word. The history macro's ports are registered, so a history read-back is answered one cycle later (run `core_reset_macros`).
+
+`ce129fa` is now the last commit that changed `rtl/`. The signoff-4 column comes from the RTL of `ea1fb63`, the rel13 and rel16 columns from that of `cb729ed`.
 
 | item | value |
 | --- | --- |
-| synthesized cells | 63,106 with the RTL of `cb729ed` (rel13), 62,911 with that of `a2cbc3c` (trial H's synthesis), 63,316 with that of `ea1fb63`, the eight macros included |
-| synthesized standard-cell area | 482,933 um2 with the RTL of `cb729ed`; 481,039 um2 with that of `a2cbc3c`; 482,963 um2 (synthesis report) with that of `ea1fb63`, 483,215 um2 as `scripts/sta/utilization.tcl` counts it |
+| synthesized cells | 63,614 with the RTL of `ce129fa` (rel19), 63,106 with that of `cb729ed` (rel13), 62,911 with that of `a2cbc3c` (trial H's synthesis), 63,316 with that of `ea1fb63`, the eight macros included |
+| synthesized standard-cell area | 486,213 um2 with the RTL of `ce129fa`; 482,933 um2 with that of `cb729ed`; 481,039 um2 with that of `a2cbc3c`; 482,963 um2 (synthesis report) with that of `ea1fb63`, 483,215 um2 as `scripts/sta/utilization.tcl` counts it |
 | die | 2,219.96 x 1,635.30 um, 3,630,300 um2 |
 | core | (15.18, 2.72) to (2,204.78, 1,632.00) um |
 | starting utilization | 44.2% of the placeable area (1,093,504 um2) with the floorplan at freeze; 43.78% with the current floorplan (utilization check of `make signoff`, rel16) |
