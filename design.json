@@ -4,6 +4,7 @@
     "rtl/trk_sync.sv",
     "rtl/trk_reset_sync.sv",
     "rtl/trk_reset_follow.sv",
+    "rtl/trk_reset_catch.sv",
     "rtl/trk_reset_fall.sv",
     "rtl/trk_clock_mux.sv",
     "rtl/trk_clock_gate.sv",

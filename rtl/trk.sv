@@ -40,6 +40,7 @@ module trk #(
   logic core_rst_n;
   logic fifo_wr_rst_n;
   logic fifo_rd_rst_n;
+  logic fifo_wr_open;
   logic gate_avg_en;
   logic gate_det_en;
   logic gate_trk_en;
@@ -178,6 +179,7 @@ module trk #(
     .core_rst_n    (core_rst_n),
     .fifo_wr_rst_n (fifo_wr_rst_n),
     .fifo_rd_rst_n (fifo_rd_rst_n),
+    .fifo_wr_open  (fifo_wr_open),
     .rate_ack      (rate_ack)
   );
 
@@ -445,6 +447,7 @@ module trk #(
   trk_host u_host (
     .clk_core      (clk_core),
     .wr_rst_n      (fifo_wr_rst_n),
+    .wr_open       (fifo_wr_open),
     .wr_en         (fifo_wr_en),
     .wr_data       (fifo_wr_data),
     .wr_last       (fifo_wr_last),

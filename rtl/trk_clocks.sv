@@ -20,6 +20,7 @@ module trk_clocks (
   output logic core_rst_n,
   output logic fifo_wr_rst_n,
   output logic fifo_rd_rst_n,
+  output logic fifo_wr_open,
   output logic rate_ack
 );
 
@@ -201,22 +202,31 @@ module trk_clocks (
     .rst_sync_n (core_rst_n)
   );
 
-  // Clear both sides of the report FIFO on either reset. Each side takes
-  // the reset of its own domain at once and the other domain's reset in
-  // step with its own clock, so that a reset of one domain alone changes no
-  // register of the other between that domain's edges.
-  trk_reset_follow u_rst_wr (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .follow_n   (rst_host_n),
-    .test_mode  (scan_mode),
-    .rst_sync_n (fifo_wr_rst_n)
+  // Clear both sides of the report FIFO on either reset. The write side
+  // takes the core reset at once and the host reset through a catch flop and
+  // a two-flop synchronizer on clk_core, so that a host reset that begins and
+  // ends while clk_core pauses in a rate switch still clears it, and a host
+  // reset alone changes its registers only at clk_core edges. The read side
+  // takes the host reset at once and follows the write side's catch flop on
+  // its own clock, so that it enters reset after a core reset alone only at
+  // clk_host edges, and leaves reset only after the write side has cleared
+  // its pointers.
+  logic fifo_caught_n;
+
+  trk_reset_catch u_rst_wr (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .catch_rst_n (rst_core_n & rst_host_n),
+    .test_mode   (scan_mode),
+    .caught_n    (fifo_caught_n),
+    .rst_sync_n  (fifo_wr_rst_n),
+    .ready       (fifo_wr_open)
   );
 
   trk_reset_follow u_rst_rd (
     .clk        (clk_hsd),
     .rst_n      (rst_host_n),
-    .follow_n   (rst_core_n),
+    .follow_n   (fifo_caught_n),
     .test_mode  (scan_mode),
     .rst_sync_n (fifo_rd_rst_n)
   );

@@ -3,6 +3,7 @@
 module trk_host (
   input  logic        clk_core,
   input  logic        wr_rst_n,
+  input  logic        wr_open,
   input  logic        wr_en,
   input  logic [63:0] wr_data,
   input  logic        wr_last,
@@ -51,10 +52,11 @@ module trk_host (
 
   // Write side
 
-  // The write-side reset changes only at clk_core edges unless the core
-  // reset clears the report unit too, so it serves as the ready flag
-  assign wr_ready = wr_rst_n;
-  assign write    = wr_en & wr_rst_n;
+  // wr_open is a copy of the write-side reset from its synchronizer, which
+  // changes only at clk_core edges unless the core reset clears the report
+  // unit too
+  assign wr_ready = wr_open;
+  assign write    = wr_en & wr_open;
 
   // Store words, each on its own gated clock that runs only for its write
   for (genvar i = 0; i < DEPTH; i++) begin : g_word

@@ -632,15 +632,29 @@ module trk_tb;
 
   // rst_core_n alone reaches the read side through a synchronizer on
   // clk_host, so host_valid may still be high at the first two clk_host edges
-  // that see it low.
-  int core_reset_edges = 0;
+  // after it falls. An edge at the same instant as the fall is not after it,
+  // whichever of the two the simulator takes first.
+  int  core_reset_edges = 0;
+  real core_fall_time = -1.0;
+  real core_first_edge_time = -1.0;
+
+  always @(negedge rst_core_n) core_fall_time = $realtime;
 
   function automatic void host_monitor();
     bit in_reset;
     bit read_side_held;
     in_reset = rst_host_n !== 1'b1 || rst_core_n !== 1'b1;
-    core_reset_edges = rst_core_n === 1'b1 ? 0 : core_reset_edges + 1;
-    read_side_held = rst_host_n !== 1'b1 || core_reset_edges > 2;
+    if (rst_core_n === 1'b1) begin
+      core_reset_edges = 0;
+    end else begin
+      if (core_reset_edges == 0) begin
+        core_first_edge_time = $realtime;
+      end
+      core_reset_edges++;
+    end
+    // The fall time is known here from the second edge on
+    read_side_held = rst_host_n !== 1'b1
+                     || core_reset_edges - (core_fall_time == core_first_edge_time ? 1 : 0) > 2;
     if (in_reset) begin
       if (reset_checks && read_side_held && host_valid !== 1'b0) begin
         fail("host_valid is high while a reset holds the FIFO read side");

@@ -42,14 +42,14 @@ mkdir -p "$out"
 
 clocks_sources() {
   local rtl=$1
-  echo "$cells/primitives.v $cells/sky130_fd_sc_hd.v $rtl/trk_sync.sv $rtl/trk_reset_sync.sv $rtl/trk_reset_follow.sv" \
+  echo "$cells/primitives.v $cells/sky130_fd_sc_hd.v $rtl/trk_sync.sv $rtl/trk_reset_sync.sv $rtl/trk_reset_follow.sv $rtl/trk_reset_catch.sv" \
        "$rtl/trk_clock_mux.sv $rtl/trk_clock_gate.sv $rtl/trk_clocks.sv" \
        "$root/tests/unit/clocks/tb_clocks.sv"
 }
 
 host_sources() {
   local rtl=$1
-  echo "$cells/primitives.v $cells/sky130_fd_sc_hd.v $rtl/trk_sync.sv $rtl/trk_reset_sync.sv $rtl/trk_reset_follow.sv" \
+  echo "$cells/primitives.v $cells/sky130_fd_sc_hd.v $rtl/trk_sync.sv $rtl/trk_reset_sync.sv $rtl/trk_reset_follow.sv $rtl/trk_reset_catch.sv" \
        "$rtl/trk_clock_gate.sv $rtl/trk_host.sv $root/tests/unit/host/tb_host.sv"
 }
 
@@ -145,7 +145,7 @@ if [ $mutants -eq 1 ]; then
     dir=$out/mutant$number
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
-    cp "$root"/rtl/trk_sync.sv "$root"/rtl/trk_reset_sync.sv "$root"/rtl/trk_reset_follow.sv "$root"/rtl/trk_clock_mux.sv \
+    cp "$root"/rtl/trk_sync.sv "$root"/rtl/trk_reset_sync.sv "$root"/rtl/trk_reset_follow.sv "$root"/rtl/trk_reset_catch.sv "$root"/rtl/trk_clock_mux.sv \
        "$root"/rtl/trk_clock_gate.sv "$root"/rtl/trk_clocks.sv "$root"/rtl/trk_host.sv "$dir/rtl/"
     # Apply the change, which must match exactly once; \n stands for a line break
     if ! python3 - "$dir/rtl/$file" "$old" "$new" <<'PY'

@@ -33,18 +33,23 @@ module tb_host;
     .rst_sync_n (core_rst_n)
   );
 
-  trk_reset_follow u_rst_wr (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .follow_n   (rst_host_n),
-    .test_mode  (1'b0),
-    .rst_sync_n (fifo_wr_rst_n)
+  logic        fifo_caught_n;
+  logic        fifo_wr_open;
+
+  trk_reset_catch u_rst_wr (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .catch_rst_n (rst_core_n & rst_host_n),
+    .test_mode   (1'b0),
+    .caught_n    (fifo_caught_n),
+    .rst_sync_n  (fifo_wr_rst_n),
+    .ready       (fifo_wr_open)
   );
 
   trk_reset_follow u_rst_rd (
     .clk        (clk_host),
     .rst_n      (rst_host_n),
-    .follow_n   (rst_core_n),
+    .follow_n   (fifo_caught_n),
     .test_mode  (1'b0),
     .rst_sync_n (fifo_rd_rst_n)
   );
@@ -52,6 +57,7 @@ module tb_host;
   trk_host dut (
     .clk_core   (clk_core),
     .wr_rst_n   (fifo_wr_rst_n),
+    .wr_open    (fifo_wr_open),
     .wr_en      (wr_en),
     .wr_data    (wr_data),
     .wr_last    (wr_last),

@@ -1,0 +1,62 @@
+// Reset synchronizer that catches a second reset however short
+
+module trk_reset_catch (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic catch_rst_n,
+  input  logic test_mode,
+  output logic caught_n,
+  output logic rst_sync_n,
+  output logic ready
+);
+
+  logic catch_clear_n;
+  logic catch_q;
+  logic stage1;
+  logic stage2;
+  logic ready_q;
+
+  // catch_rst_n clears the catch flop at once, even while clk is stopped.
+  // The flop stays low until an edge after the release that finds the
+  // synchronized reset already applied, so every assertion of catch_rst_n
+  // reaches stage2 for at least one edge, whatever the clock does meanwhile.
+  assign catch_clear_n = catch_rst_n | test_mode;
+
+  always_ff @(posedge clk or negedge catch_clear_n) begin
+    if (!catch_clear_n) begin
+      catch_q <= 1'b0;
+    end else begin
+      catch_q <= catch_q | ~stage2;
+    end
+  end
+
+  // Assert at once on rst_n, and at the second edge after catch_rst_n
+  // falls. Release at the second edge after the catch flop rises.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= catch_q;
+      stage2 <= stage1;
+    end
+  end
+
+  // A copy of stage2 with a light load, kept apart from the reset net that
+  // stage2 drives. The kit's flop is placed here by name, because synthesis
+  // merges two registers with the same inputs.
+  sky130_fd_sc_hd__dfrtp_1 u_ready (
+    .CLK     (clk),
+    .D       (stage1),
+    .RESET_B (rst_n),
+    .Q       (ready_q)
+  );
+
+  // The other side follows the catch flop, so it leaves reset only after
+  // this side has been in reset
+  assign caught_n = catch_q;
+
+  assign rst_sync_n = stage2 | test_mode;
+  assign ready      = ready_q | test_mode;
+
+endmodule
