@@ -42,15 +42,16 @@ module trk_reset_catch (
     end
   end
 
-  // A copy of stage2 with a light load, kept apart from the reset net that
-  // stage2 drives. The kit's flop is placed here by name, because synthesis
-  // merges two registers with the same inputs.
-  sky130_fd_sc_hd__dfrtp_1 u_ready (
-    .CLK     (clk),
-    .D       (stage1),
-    .RESET_B (rst_n),
-    .Q       (ready_q)
-  );
+  // Copy stage2 for the ready flag, with a light load, apart from the reset
+  // net that stage2 drives. The copy loads 1 in scan mode, which keeps
+  // synthesis from merging it into stage2.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= stage1 | test_mode;
+    end
+  end
 
   // The other side follows the catch flop, so it leaves reset only after
   // this side has been in reset
