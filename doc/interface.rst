@@ -392,14 +392,14 @@ Both resets assert asynchronously and are released inside the block through sync
      - every core register: settings, counters, tracks, loop words, the rate mux enables (``clk_core`` stops while it is low and restarts on the leg that ``rate_lo`` selects), and the report FIFO on both sides, the write side at once and the read side at the second ``clk_host`` edge after the fall (the third if the fall meets an edge)
      - memory contents (leakage, banks, list and history are not cleared, but the leakage-loaded flags are)
    * - ``rst_host_n``
-     - the host side, and the report FIFO on both sides, the read side at once and the write side at the second ``clk_core`` edge after the fall (the third if the fall meets an edge). A report being written is abandoned, and the reset counts once in ``REPORT_LOSSES`` if, as the core side sees it, the FIFO still held a word. A reset within three ``clk_core`` cycles of the host taking the last word may also count.
+     - the host side, and the report FIFO on both sides, the read side at once and the write side at the second ``clk_core`` edge after the fall (the third if the fall meets an edge), also when the reset has ended by then. If ``clk_core`` pauses in a rate switch, that edge comes at most 12 cycles of the new leg after the last change of ``rate_lo``. The read side leaves reset only after the write side has entered it. A report being written is abandoned, and the reset counts once in ``REPORT_LOSSES`` if, as the core side sees it, the FIFO still held a word. A reset within three ``clk_core`` cycles of the host taking the last word may also count.
      - all core processing, settings, counters and tracks. Pair reports that come while the FIFO is in reset are dropped without a count, and the gap shows in the sequence tags. Read-back answers wait in the queue until the FIFO leaves reset.
 
 No port accepts a transfer while the logic behind it is in reset, and ``host_valid`` stays low while either reset holds the FIFO's read side. A reset of one domain alone reaches the other domain's side of the FIFO only at that side's clock edges, so ``host_valid`` and ``host_data`` change only on ``clk_host`` edges, and the report unit sees the write side change only on ``clk_core`` edges. With ``rst_core_n`` alone, ``host_valid`` falls just after the second ``clk_host`` edge after the fall (the third if the fall meets an edge), and a word that the host takes before then is one of the discarded report's words. Leakage data words sampled in the last four ``clk_core`` edges before ``rst_core_n`` falls may be lost.
 
-**Minimum length.** Each reset must be held low for at least 80 ns. The longest chain that it must clear is the two-flop synchronizer of the slowest clock that it serves, followed by the register that it clears there, and the FIFO side that follows the reset must enter reset before the other side leaves it. For ``rst_core_n`` these are ``clk_host`` (20 ns, the FIFO read side, in reset at most three edges after the fall) and ``clk_lo`` (17.361 ns, rate leg enable, which is cleared at the falling edge after its synchronizer asserts): 3 x 20 ns plus a margin of one period gives 80 ns. ``rst_host_n`` reaches the FIFO write side at most three ``clk_core`` edges after the fall (52.1 ns in approach), so the same 80 ns covers it. A shorter pulse may leave a domain uncleared.
+**Minimum length.** Each reset must be held low for at least 80 ns. For ``rst_core_n`` the longest chain that it must clear is the two-flop synchronizer of the slowest clock that it serves, followed by the register that it clears there. These are ``clk_host`` (20 ns, the FIFO read side, in reset at most three edges after the fall) and ``clk_lo`` (17.361 ns, rate leg enable, which is cleared at the falling edge after its synchronizer asserts): 3 x 20 ns plus a margin of one period gives 80 ns. ``rst_host_n`` clears the host side at once, and a flop on the write side holds it until that side has taken it, so the write side is cleared whatever the reset's length and whether or not ``clk_core`` pauses meanwhile. The same 80 ns minimum applies to ``rst_host_n`` so that both resets have one rule. A shorter pulse may leave a domain uncleared.
 
-After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. A pair report that starts within three ``clk_core`` cycles after ``rst_host_n`` rises may also be dropped without a count.
+After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. A pair report that starts within four ``clk_core`` cycles after ``rst_host_n`` rises may also be dropped without a count.
 
 Rate switches
 -------------
