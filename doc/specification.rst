@@ -150,7 +150,7 @@ Insertion delay is measured as sign-off times it, with the 5% late derate, again
    * - total
      - 3.47
 
-Skew within ``clk_core`` must stay within 0.6 ns in both rate modes. Two sinks share the clock path from the port down to the last cell output that both paths pass, and no timing path sees a derate on that shared part. The skew of a pair is therefore taken with the late derate from that common point to the later sink and the early derate from it to the earlier sink, as the timer does with common path pessimism removal. The skew check reports this figure, which is judged, and beside it the figure without derates and the one with derates over the whole path. You can run it with ``make signoff-clock_skew``.
+Skew within ``clk_core`` must stay within 0.6 ns in both rate modes. Two sinks share the clock path from the port down to the last cell output that both paths pass, and no timing path sees a derate on that shared part. The skew of a pair is therefore taken with the late derate from that common point to the later sink and the early derate from it to the earlier sink, as the timer does with common path pessimism removal. A falling-edge sink (the kit's ``dfrtn`` copies of the core reset) is taken at the fall of ``clk_core``. A pair of a rising-edge and a falling-edge sink is credited at its common point with the smaller of the rise and fall shares, because its shared cells carry a rise to one sink and a fall to the other. The skew check reports this figure, which is judged, and beside it the figure without derates and the one with derates over the whole path. You can run it with ``make signoff-clock_skew``.
 
 The derates leave about 0.38 ns for the nominal spread of the sink arrivals. The worst pairs part at the output of the trunk buffer, below which the latest sink lies 2.20 ns away at ss without derates (trials 22 and 24 of the run record Top-down clock tree, 3.108 ns from the port less 0.909 ns to the trunk buffer's output in trial 24). The late derate adds 5% of the later sink's path below that point and the early derate takes 5% of the earlier sink's. With both paths taken at 2.20 ns, the derates' share is 0.05 × 2 × 2.20 = 0.22 ns, which leaves 0.6 − 0.22 = 0.38 ns. The earlier path is shorter by the spread itself, which gives back about 0.02 ns, so the 0.38 ns budget holds with that margin. The two trials confirm the share: 0.207 ns in trial 24 (0.454 ns judged, 0.247 ns without derates) and 0.208 ns in trial 22. Pairs that part lower in the tree have shorter paths below their common point and more room.
 

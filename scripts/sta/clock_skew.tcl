@@ -5,20 +5,23 @@ set limit_ns 0.6
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] clock_paths.tcl]
 
+# List the sinks with the edge that each captures on
+# A falling-edge sink (the kit's dfrtn) is timed from the fall latency at its pin.
 set sinks [core_sinks]
 set macros 0
-set sink_names {}
+set falling 0
+set sink_edges {}
 foreach sink $sinks {
   lassign $sink pin kind transition
   if {$kind eq "macro"} {
     incr macros
   }
-  if {$transition ne "rise"} {
-    check_fail "[get_full_name $pin] captures on the falling edge, which this check does not trace"
+  if {$transition eq "fall"} {
+    incr falling
   }
-  dict set sink_names [get_full_name $pin] $kind
+  dict set sink_edges [get_full_name $pin] $transition
 }
-puts "$check_name: [expr {[llength $sinks] - $macros}] register and $macros macro clock pins on clk_core"
+puts "$check_name: [expr {[llength $sinks] - $macros}] register and $macros macro clock pins on clk_core, $falling of them on the falling edge"
 
 # Timer pin of a database pin
 proc timer_pin {term} {
@@ -40,7 +43,7 @@ proc trace_node {term} {
     }
     set inst [$load getInst]
     set name [get_full_name [timer_pin $load]]
-    if {[dict exists $::sink_names $name]} {
+    if {[dict exists $::sink_edges $name]} {
       lappend children [list sink $name]
       continue
     }
@@ -66,89 +69,180 @@ proc trace_node {term} {
 set root_term [[$block findInst u_clocks.u_test_mux.u_nand_out] findITerm Y]
 set tree [trace_node $root_term]
 
-# Find the pair of sinks with the largest skew
+# Latest and earliest arrival of one edge at a pin
+# Only paths from the same edge of clk_core count, so that a pin behind an
+# inverting cell of any name fails here.
+proc edge_arrivals {name edge} {
+  set pin [get_pins $name]
+  set source_edge [expr {$edge eq "rise" ? "^" : "v"}]
+  set late [clock_latency $pin clk_core $edge max $source_edge]
+  set early [clock_latency $pin clk_core $edge min $source_edge]
+  if {$late eq "" || $early eq ""} {
+    check_fail "no clk_core $edge arrival from the $edge edge at $name"
+  }
+  return [list $late $early]
+}
+
+# Children that carry one edge, as {arrival name index}, best first
+proc ranked {summaries edge side} {
+  set entries {}
+  set index 0
+  foreach summary $summaries {
+    if {[dict exists $summary $edge]} {
+      lassign [dict get $summary $edge] late late_name early early_name
+      if {$side eq "late"} {
+        lappend entries [list $late $late_name $index]
+      } else {
+        lappend entries [list $early $early_name $index]
+      }
+    }
+    incr index
+  }
+  return [lsort -real [expr {$side eq "late" ? "-decreasing" : "-increasing"}] -index 0 $entries]
+}
+
+# Find the worst pair of sinks for each pair of edges
 # For two sinks whose clock paths part at a node, the late derate counts from the
 # node to the later sink and the early derate from the node to the earlier one.
 # The timer removes the pessimism of the shared path in the same way (common
-# path pessimism removal), since no timing path sees it.
+# path pessimism removal), since no timing path sees it. A node's summary holds,
+# for each edge, the latest and earliest sink below it.
 proc worst_pair {node} {
   lassign $node name children
-  set pin [get_pins $name]
-  set late_here [clock_latency $pin clk_core rise max]
-  set early_here [clock_latency $pin clk_core rise min]
-  if {$late_here eq "" || $early_here eq ""} {
-    check_fail "no clk_core arrival at $name"
+  foreach edge {rise fall} {
+    lassign [edge_arrivals $name $edge] late early
+    dict set credit "$edge $edge" [expr {$late - $early}]
   }
+
+  # Credit a pair of a rising-edge and a falling-edge sink with the smaller of the
+  # rise and fall credits. The shared cells carry a rise to one sink and a fall to
+  # the other, so the true credit lies between the two and this one is no larger.
+  set mixed [expr {min([dict get $credit "rise rise"], [dict get $credit "fall fall"])}]
+  dict set credit "rise fall" $mixed
+  dict set credit "fall rise" $mixed
+
   set summaries {}
-  set worst {-1e9 {} {} {}}
+  set worst {}
   foreach child $children {
     lassign $child kind value
     if {$kind eq "sink"} {
-      set sink_pin [get_pins $value]
-      set late [clock_latency $sink_pin clk_core rise max]
-      set early [clock_latency $sink_pin clk_core rise min]
-      if {$late eq "" || $early eq ""} {
-        check_fail "no clk_core arrival at $value"
-      }
-      lappend summaries [list $late $value $early $value]
+      set edge [dict get $::sink_edges $value]
+      lassign [edge_arrivals $value $edge] late early
+      lappend summaries [dict create $edge [list $late $value $early $value]]
       incr ::traced
     } else {
       lassign [worst_pair $value] summary below
       lappend summaries $summary
-      if {[lindex $below 0] > [lindex $worst 0]} {
-        set worst $below
+      dict for {edges entry} $below {
+        if {![dict exists $worst $edges] || [lindex $entry 0] > [lindex [dict get $worst $edges] 0]} {
+          dict set worst $edges $entry
+        }
       }
     }
   }
 
   # Pair the latest child with the earliest other child at this node
-  set by_late [lsort -real -decreasing -index 0 $summaries]
-  set by_early [lsort -real -index 2 $summaries]
   if {[llength $summaries] > 1} {
-    foreach late_child [lrange $by_late 0 1] {
-      foreach early_child [lrange $by_early 0 1] {
-        if {$late_child eq $early_child} {
-          continue
-        }
-        set skew [expr {[lindex $late_child 0] - [lindex $early_child 2] - ($late_here - $early_here)}]
-        if {$skew > [lindex $worst 0]} {
-          set worst [list $skew [lindex $late_child 1] [lindex $early_child 3] $name]
+    foreach late_edge {rise fall} {
+      set by_late [lrange [ranked $summaries $late_edge late] 0 1]
+      foreach early_edge {rise fall} {
+        set by_early [lrange [ranked $summaries $early_edge early] 0 1]
+        set edges "$late_edge $early_edge"
+        foreach late_child $by_late {
+          foreach early_child $by_early {
+            lassign $late_child late late_name late_index
+            lassign $early_child early early_name early_index
+            if {$late_index == $early_index} {
+              continue
+            }
+            set skew [expr {$late - $early - [dict get $credit $edges]}]
+            if {![dict exists $worst $edges] || $skew > [lindex [dict get $worst $edges] 0]} {
+              dict set worst $edges [list $skew $late_name $early_name $name]
+            }
+          }
         }
       }
     }
   }
-  lassign [lindex $by_late 0] late late_name
-  lassign [lindex $by_early 0] - - early early_name
-  return [list [list $late $late_name $early $early_name] $worst]
+
+  # Merge the children's summaries for each edge
+  set merged {}
+  foreach summary $summaries {
+    dict for {edge entry} $summary {
+      if {![dict exists $merged $edge]} {
+        dict set merged $edge $entry
+        continue
+      }
+      lassign [dict get $merged $edge] late late_name early early_name
+      if {[lindex $entry 0] > $late} {
+        lassign $entry late late_name
+      }
+      if {[lindex $entry 2] < $early} {
+        lassign [lrange $entry 2 3] early early_name
+      }
+      dict set merged $edge [list $late $late_name $early $early_name]
+    }
+  }
+  return [list $merged $worst]
 }
 
+# Worst pairs by edges, the worst of them first, and the spread over the whole path
 proc measure {tree} {
   set ::traced 0
   lassign [worst_pair $tree] summary worst
-  if {$::traced != [dict size $::sink_names]} {
-    check_fail "the tree below clk_core reaches $::traced of [dict size $::sink_names] sinks"
+  if {$::traced != [dict size $::sink_edges]} {
+    check_fail "the tree below clk_core reaches $::traced of [dict size $::sink_edges] sinks"
   }
-  lassign $summary latest latest_name earliest earliest_name
-  return [list $worst [expr {$latest - $earliest}] $latest_name $earliest_name]
+  if {![dict size $worst]} {
+    check_fail "the tree below clk_core has no pair of sinks"
+  }
+  set pairs {}
+  dict for {edges entry} $worst {
+    lappend pairs [list $edges {*}$entry]
+  }
+  set pairs [lsort -real -decreasing -index 1 $pairs]
+  set latest {-1e9 {}}
+  set earliest {1e9 {}}
+  dict for {edge entry} $summary {
+    lassign $entry late late_name early early_name
+    if {$late > [lindex $latest 0]} {
+      set latest [list $late $late_name]
+    }
+    if {$early < [lindex $earliest 0]} {
+      set earliest [list $early $early_name]
+    }
+  }
+  return [list $pairs [expr {[lindex $latest 0] - [lindex $earliest 0]}] [lindex $latest 1] [lindex $earliest 1]]
 }
 
-lassign [measure $tree] worst whole_path whole_latest whole_earliest
-lassign $worst skew late_sink early_sink common
+# Name of a sink with its edge
+proc sink_label {name} {
+  return "$name ([dict get $::sink_edges $name])"
+}
+
+lassign [measure $tree] pairs whole_path whole_latest whole_earliest
+lassign [lindex $pairs 0] - skew late_sink early_sink common
 
 unset_timing_derate
 update_arrivals
-lassign [measure $tree] nominal_worst
-lassign $nominal_worst nominal_skew nominal_late nominal_early nominal_common
+lassign [measure $tree] nominal_pairs
+lassign [lindex $nominal_pairs 0] - nominal_skew nominal_late nominal_early nominal_common
 
 # Report
 puts [format "%s: with derates below the common point %.3f ns, from %s to %s, parting at %s" \
-  $check_name $skew $early_sink $late_sink $common]
+  $check_name $skew [sink_label $early_sink] [sink_label $late_sink] $common]
 puts [format "%s: without derates %.3f ns, from %s to %s, parting at %s" \
-  $check_name $nominal_skew $nominal_early $nominal_late $nominal_common]
+  $check_name $nominal_skew [sink_label $nominal_early] [sink_label $nominal_late] $nominal_common]
+foreach pair $pairs {
+  lassign $pair edges figure late_name early_name parting
+  lassign $edges late_edge early_edge
+  puts [format "%s: later sink on the %s edge, earlier on the %s edge, with derates %.3f ns, from %s to %s, parting at %s" \
+    $check_name $late_edge $early_edge $figure $early_name $late_name $parting]
+}
 puts [format "%s: with derates over the whole path from the port %.3f ns, from %s to %s (for comparison)" \
-  $check_name $whole_path $whole_earliest $whole_latest]
+  $check_name $whole_path [sink_label $whole_earliest] [sink_label $whole_latest]]
 
 set verdict [expr {$skew <= $limit_ns ? "PASS" : "FAIL"}]
-puts [format "%s %s: clk_core skew %.3f ns with derates below the common point, %.3f ns without, limit %.3f ns (%s, %s from %s, %d pins)" \
-  $verdict $check_name $skew $nominal_skew $limit_ns $corner [file rootname [file tail $constraints]] $core_source [llength $sinks]]
+puts [format "%s %s: clk_core skew %.3f ns with derates below the common point, %.3f ns without, limit %.3f ns (%s, %s from %s, %d pins, %d on the falling edge)" \
+  $verdict $check_name $skew $nominal_skew $limit_ns $corner [file rootname [file tail $constraints]] $core_source [llength $sinks] $falling]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

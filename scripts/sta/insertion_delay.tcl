@@ -23,18 +23,22 @@ if {$leg_pin eq "" || [llength $rate_pin] != 1} {
   check_fail "$core_source does not reach the rate mux"
 }
 
-# Latency at a stage pin, or a failure where the clock does not reach it
+# Latency at a stage pin from the same edge of the clock, or a failure where
+# that edge does not reach it
 proc stage_latency {pin clock transition side} {
-  set latency [clock_latency $pin $clock $transition $side]
+  set source_edge [expr {$transition eq "rise" ? "^" : "v"}]
+  set latency [clock_latency $pin $clock $transition $side $source_edge]
   if {$latency eq ""} {
-    check_fail "no $clock arrival at [get_full_name $pin]"
+    check_fail "no $clock $transition arrival from the $transition edge at [get_full_name $pin]"
   }
   return $latency
 }
 
 # Arrivals along the path to one sink: leg end, rate mux, clk_core, the output
 # of each of the five cells below clk_core (trunk buffer, root cell, root buffer,
-# branch buffer, leaf) and the sink, with the root cell's name
+# branch buffer, leaf) and the sink, with the root cell's name. Every stage is
+# read on the edge that the sink captures on (fall for the kit's dfrtn), so a
+# path that inverts anywhere fails.
 proc path_arrivals {sink} {
   lassign $sink pin kind transition
   set vertex [lindex [$pin vertices] 0]
@@ -53,11 +57,11 @@ proc path_arrivals {sink} {
     check_fail "[get_full_name $pin] is [llength $outputs] cells below clk_core, and the budget has five"
   }
   set arrivals [list \
-    [stage_latency $::leg_pin $::core_source rise max] \
-    [stage_latency $::rate_pin $::core_source rise max] \
-    [stage_latency $::core_root clk_core rise max]]
+    [stage_latency $::leg_pin $::core_source $transition max] \
+    [stage_latency $::rate_pin $::core_source $transition max] \
+    [stage_latency $::core_root clk_core $transition max]]
   foreach output $outputs {
-    lappend arrivals [stage_latency $output clk_core rise max]
+    lappend arrivals [stage_latency $output clk_core $transition max]
   }
   lappend arrivals [stage_latency $pin clk_core $transition max]
   return [list $arrivals [get_name [[lindex $outputs 1] instance]]]
