@@ -2952,6 +2952,256 @@ module trk_tb;
     disarm_edge_checks();
   endtask
 
+  // Host reset inside a clk_core pause
+
+  // A rate_lo pulse that rises 3.4 ns before a clk_hi edge is seen by the high
+  // leg's synchronizer one edge later, about 15 ns after the rise. That edge
+  // is the last before the pause, because the high leg's enable drops in the
+  // low phase that follows and the low leg hands the token straight back.
+  localparam real PAUSE_LEAD_NS = 3.4;
+  localparam real PAUSE_PULSE_NS = 8.8;
+  localparam int  PAUSE_HELD = 8;
+  localparam int  PAUSE_TAKEN = 2;
+  localparam int  PAUSE_QUIET_EDGES = 100;
+
+  int pause_cases = 0;
+
+  // Read back registers with a ready host, so that both FIFO pointers move on
+  task automatic move_fifo_pointers(int count);
+    logic [31:0] data;
+    host_mode = HOST_READY;
+    readback_queue.delete();
+    for (int index = 0; index < count; index++) begin
+      read_register(index % 13, data);
+      if (data != 32'(settings[index % 13])) begin
+        fail($sformatf("register %0d reads %06h, expected %06h", index % 13, data, settings[index % 13]));
+      end
+    end
+    readback_queue.delete();
+  endtask
+
+  // Queue read-back answers behind a stalled host, then let it take two
+  task automatic hold_answers();
+    int cycles;
+    int words;
+    host_mode = HOST_STALL;
+    repeat (2) @(posedge clk_host);
+    for (int address = 0; address < PAUSE_HELD; address++) begin
+      send_packet(readback_word(0, address));
+      repeat (8) @(posedge clk_hi);
+    end
+    cycles = 0;
+    while ((dut.u_host.wr_space !== 5'(16 - PAUSE_HELD) || host_valid !== 1'b1) && cycles < 200) begin
+      @(posedge clk_hi);
+      cycles++;
+    end
+    if (dut.u_host.wr_space !== 5'(16 - PAUSE_HELD) || host_valid !== 1'b1) begin
+      fail($sformatf("the FIFO has %0d free entries and host_valid %b after %0d read-back requests, expected %0d and 1",
+                     dut.u_host.wr_space, host_valid, PAUSE_HELD, 16 - PAUSE_HELD));
+      return;
+    end
+
+    // Raise host_ready for two clk_host edges
+    words = host_words;
+    @(posedge clk_host);
+    #1.0;
+    host_mode = HOST_READY;
+    repeat (PAUSE_TAKEN) @(posedge clk_host);
+    #1.0;
+    host_mode = HOST_STALL;
+    repeat (10) @(posedge clk_hi);
+    if (host_words != words + PAUSE_TAKEN || dut.u_host.wr_space !== 5'(16 - PAUSE_HELD + PAUSE_TAKEN)
+        || host_valid !== 1'b1) begin
+      fail($sformatf("the host took %0d answers and the FIFO has %0d free entries, expected %0d and %0d",
+                     host_words - words, dut.u_host.wr_space, PAUSE_TAKEN, 16 - PAUSE_HELD + PAUSE_TAKEN));
+    end
+    readback_queue.delete();
+  endtask
+
+  // Hold six answers in the FIFO with host_ready low, and drop rst_host_n
+  // fall_ns after a clk_core edge for the minimum length. With pause set, that
+  // edge is the last before a pause that a rate_lo pulse makes, and each of
+  // rounds further pulses sends the token on again when it comes back to the
+  // high leg, which makes the pause longer. The host is ready 2 ns after the
+  // release, and nothing may reach it until it asks for a new answer.
+  task automatic host_reset_case(string label, bit pause, int rounds, real fall_ns, int moves);
+    real         rise_time;
+    real         last_edge;
+    real         fall_time;
+    real         release_time;
+    real         first_edge;
+    bit          found;
+    bit          write_reset;
+    int          words;
+    int          stale;
+    int          stale_edge;
+    logic [63:0] stale_word;
+    logic [23:0] marker;
+    logic [63:0] answer;
+    logic [31:0] losses;
+
+    note(label);
+    pause_cases++;
+    host_mode = HOST_READY;
+    readback_queue.delete();
+    read_register(REG_REPORT_LOSSES, losses);
+    move_fifo_pointers(moves);
+    hold_answers();
+    note($sformatf("write pointer at %0d, %0d answers held with host_ready low", dut.u_host.wr_ptr,
+                   PAUSE_HELD - PAUSE_TAKEN));
+
+    // Find the clk_core edge to start from
+    if (pause) begin
+      @(posedge clk_hi);
+      #(hi_period - PAUSE_LEAD_NS);
+      rise_time = $realtime;
+      rate_lo = 1'b1;
+      #(PAUSE_PULSE_NS);
+      rate_lo = 1'b0;
+      found = 0;
+      for (int i = 0; i < 4 && !found; i++) begin
+        @(posedge dut.clk_core);
+        last_edge = $realtime;
+        #0.001;
+        found = dut.u_clocks.en_hi_rate_lo === 1'b1;
+      end
+      if (!found) begin
+        fail("the high leg did not see the rate_lo pulse within four clk_core edges");
+        return;
+      end
+      note($sformatf("rate_lo high for %0.1f ns, last clk_core edge before the pause %0.1f ns after its rise",
+                     PAUSE_PULSE_NS, last_edge - rise_time));
+    end else begin
+      @(posedge dut.clk_core);
+      last_edge = $realtime;
+    end
+
+    first_edge = -1.0;
+    write_reset = 0;
+    fork
+      // Send the token on whenever the low leg hands it back. rate_lo is high
+      // only from the low leg's edge to just after the next clk_hi edge, so
+      // the low leg never samples it and never starts.
+      begin
+        for (int round = 0; round < rounds; round++) begin
+          @(dut.u_clocks.en_lo_token_q);
+          #0.1;
+          rate_lo = 1'b1;
+          @(posedge clk_hi);
+          #0.5;
+          rate_lo = 1'b0;
+        end
+      end
+
+      // Pulse rst_host_n, then keep host_ready high
+      begin
+        #(last_edge + fall_ns - $realtime);
+        rst_host_n = 1'b0;
+        fall_time = $realtime;
+        #(RESET_MIN_NS);
+        rst_host_n = 1'b1;
+        release_time = $realtime;
+        #2.0;
+        host_mode = HOST_READY;
+        host_ready = 1'b1;
+      end
+
+      // Look at the write side after the second clk_core edge after the fall
+      begin
+        wait (rst_host_n === 1'b0);
+        @(posedge dut.clk_core);
+        first_edge = $realtime;
+        @(posedge dut.clk_core);
+        #0.001;
+        write_reset = dut.u_host.wr_rst_n === 1'b0 && dut.u_host.wr_ready === 1'b0;
+      end
+    join
+
+    note($sformatf("rst_host_n fell %0.1f ns after the clk_core edge and rose %0.0f ns later", fall_time - last_edge,
+                   release_time - fall_time));
+    if (pause) begin
+      if (first_edge <= release_time) begin
+        fail($sformatf("clk_core restarted %0.1f ns after rst_host_n fell, before its release, %s",
+                       first_edge - fall_time, "so the reset is not inside the pause"));
+      end else begin
+        note($sformatf("rate_lo changed %0d times, clk_core paused for %0.1f ns, restarting %0.1f ns after the release",
+                       2 + 2 * rounds, first_edge - last_edge, first_edge - release_time));
+      end
+      if (rate_ack !== 1'b0) begin
+        fail("rate_ack is not 0 after the pause, so the low leg ran in it");
+      end
+    end
+    if (!write_reset) begin
+      fail("the FIFO write side is not in reset after the second clk_core edge after rst_host_n fell");
+    end else begin
+      note("FIFO write side in reset at the second clk_core edge after the fall");
+    end
+
+    // Nothing may reach the host before a new request
+    words = host_words;
+    stale = 0;
+    stale_edge = 0;
+    stale_word = 64'h0;
+    for (int edge_index = 1; edge_index <= PAUSE_QUIET_EDGES; edge_index++) begin
+      @(posedge clk_host);
+      if (host_valid !== 1'b0 && host_ready === 1'b1) begin
+        if (stale == 0) begin
+          stale_edge = edge_index;
+          stale_word = host_data;
+        end
+        stale++;
+      end
+    end
+    if (stale > 0) begin
+      fail($sformatf("%0d words reached the host in %0d clk_host cycles after rst_host_n rose, %s (%016h) at edge %0d",
+                     stale, PAUSE_QUIET_EDGES, "with nothing requested since, the first", stale_word, stale_edge));
+    end else begin
+      note($sformatf("no word reached the host in %0d clk_host cycles after the release", PAUSE_QUIET_EDGES));
+    end
+
+    // Ask for one new answer, which no earlier one can match
+    marker = 24'h000A00 + 24'(pause_cases);
+    write_setting(REG_GATE, marker);
+    readback_queue.delete();
+    words = host_words;
+    send_packet(readback_word(0, REG_GATE));
+    repeat (PAUSE_QUIET_EDGES) @(posedge clk_host);
+    if (host_words != words + 1 || readback_queue.size() != 1) begin
+      fail($sformatf("%0d words reached the host after one read-back request, expected its answer alone",
+                     host_words - words));
+    end else begin
+      answer = readback_queue[0];
+      if (answer[51:40] != 12'(REG_GATE) || answer[31:0] != 32'(marker)) begin
+        fail($sformatf("the one answer after the reset is %016h, expected GATE = %06h", answer, marker));
+      end else begin
+        note("one read-back request, one answer");
+      end
+    end
+    readback_queue.delete();
+
+    // The reset found words held, so it counts once
+    check_register(REG_REPORT_LOSSES, int'(losses) + 1, "REPORT_LOSSES");
+  endtask
+
+  // rst_host_n at the specification's minimum length with six read-back
+  // answers held behind host_ready low: inside the clk_core pause of a short
+  // rate_lo pulse, inside the longer pause of six rate_lo changes, and while
+  // clk_core runs. The FIFO write side enters reset at the second clk_core
+  // edge after the fall, no held word reaches the host after the release, one
+  // new request gets one answer, and REPORT_LOSSES goes up by one each time.
+  task automatic run_host_reset_pause();
+    allow_time(300000.0);
+    watch_write_side = 1;
+    note("write side edge checks armed");
+
+    host_reset_case("rate_lo pulse of 8.8 ns, rst_host_n 0.3 ns after the last clk_core edge before the pause", 1, 0,
+                    0.3, 18);
+    host_reset_case("rate_lo changes six times, rst_host_n 60.3 ns into the pause", 1, 2, 60.3, 10);
+    host_reset_case("clk_core running, rst_host_n 0.3 ns after a clk_core edge", 0, 0, 0.3, 6);
+    check_register(REG_REPORT_DROPS, 0, "REPORT_DROPS");
+    disarm_edge_checks();
+  endtask
+
 `endif
 
   // Standby clocks
@@ -3108,8 +3358,9 @@ module trk_tb;
       "host_reset_core": run_host_reset_core();
       "core_reset_macros": run_core_reset_macros();
       "core_reset_pending": run_core_reset_pending();
+      "host_reset_pause": run_host_reset_pause();
 `else
-      "host_reset_core", "core_reset_macros", "core_reset_pending":
+      "host_reset_core", "core_reset_macros", "core_reset_pending", "host_reset_pause":
         fail({test_name, " watches nets inside the design, which needs a build with TRK_PROBES"});
 `endif
       default: fail({"unknown test ", test_name});

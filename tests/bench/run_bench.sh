@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 build=build/bench
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 tests=(workload idle config leakage framing dense surfaces_search gaps switch resets reset_min fifo_full
-       long_average core_reset_host host_reset_core core_reset_macros core_reset_pending)
+       long_average core_reset_host host_reset_core core_reset_macros core_reset_pending host_reset_pause)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
