@@ -128,11 +128,12 @@ mutant_list=(
   "clocks|trk_clocks.sv|always_ff @(negedge clk_lo) begin|always_ff @(negedge clk_lo or negedge rst_lo_n) if (!rst_lo_n) en_lo_q <= 1'b0; else begin"
   "clocks|trk_clocks.sv|    .rst_n (1'b1),\n    .d     (en_lo_q),|    .rst_n (core_rst_n),\n    .d     (en_lo_q),"
   "clocks|trk_clocks.sv|    .test_enable (scan_mode),\n    .gclk        (clk_det)|    .test_enable (1'b0),\n    .gclk        (clk_det)"
-  "clocks|trk_clocks.sv|    .rst_n      (rst_host_n),\n    .follow_n   (rst_core_n),|    .rst_n      (rst_host_n),\n    .follow_n   (1'b1),"
+  "clocks|trk_clocks.sv|    .rst_n      (rst_host_n),\n    .follow_n   (fifo_caught_n),|    .rst_n      (rst_host_n),\n    .follow_n   (1'b1),"
+  "clocks|trk_reset_catch.sv|catch_q <= catch_q \x7c ~stage2;|catch_q <= 1'b1;"
   "host|trk_host.sv|assign wr_space = 5'd16 - (wr_ptr - rd_ptr_wr);|assign wr_space = 5'd17 - (wr_ptr - rd_ptr_wr);"
   "host|trk_host.sv|    end else if (host_ready) begin\n      host_valid <= 1'b0;|    end else begin\n      host_valid <= 1'b0;"
   "host|trk_host.sv|assign lost = ready_q & ~wr_ready & held_q;|assign lost = 1'b0;"
-  "host|trk_host.sv|assign wr_ready = wr_rst_n;|assign wr_ready = 1'b1;"
+  "host|trk_host.sv|assign wr_ready = wr_open;|assign wr_ready = 1'b1;"
   "host|trk_host.sv|      free_ptr <= '0;\n      rd_gray  <= '0;|      rd_gray  <= '0;"
   "host|trk_host.sv|      pub_gray <= pub_ptr_next ^ (pub_ptr_next >> 1);|      pub_gray <= pub_ptr_next;"
 )
@@ -147,10 +148,11 @@ if [ $mutants -eq 1 ]; then
     mkdir -p "$dir/rtl"
     cp "$root"/rtl/trk_sync.sv "$root"/rtl/trk_reset_sync.sv "$root"/rtl/trk_reset_follow.sv "$root"/rtl/trk_reset_catch.sv "$root"/rtl/trk_clock_mux.sv \
        "$root"/rtl/trk_clock_gate.sv "$root"/rtl/trk_clocks.sv "$root"/rtl/trk_host.sv "$dir/rtl/"
-    # Apply the change, which must match exactly once; \n stands for a line break
+    # Apply the change, which must match exactly once. \n stands for a line break,
+    # and \x7c for the bar that separates the fields.
     if ! python3 - "$dir/rtl/$file" "$old" "$new" <<'PY'
 import sys
-path, old, new = (arg.replace("\\n", "\n") for arg in sys.argv[1:4])
+path, old, new = (arg.replace("\\n", "\n").replace("\\x7c", "|") for arg in sys.argv[1:4])
 text = open(path).read()
 if text.count(old) != 1:
     sys.exit(1)

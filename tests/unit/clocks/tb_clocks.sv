@@ -33,6 +33,7 @@ module tb_clocks;
   logic core_rst_n;
   logic fifo_wr_rst_n;
   logic fifo_rd_rst_n;
+  logic fifo_wr_open;
   logic rate_ack;
 
   trk_clocks dut (
@@ -55,13 +56,16 @@ module tb_clocks;
     .core_rst_n    (core_rst_n),
     .fifo_wr_rst_n (fifo_wr_rst_n),
     .fifo_rd_rst_n (fifo_rd_rst_n),
+    .fifo_wr_open  (fifo_wr_open),
     .rate_ack      (rate_ack)
   );
 
   // Checks and their failure counts
-  string check_name [10];
-  int    check_fail [10];
-  int    check_runs [10];
+  localparam int CHECKS = 11;
+
+  string check_name [CHECKS];
+  int    check_fail [CHECKS];
+  int    check_runs [CHECKS];
 
   localparam int C_PHASE   = 0;
   localparam int C_OVERLAP = 1;
@@ -73,6 +77,7 @@ module tb_clocks;
   localparam int C_COVER   = 7;
   localparam int C_TEST    = 8;
   localparam int C_GATE    = 9;
+  localparam int C_CATCH   = 10;
 
   function automatic void fail(int check, string text);
     check_fail[check]++;
@@ -107,6 +112,7 @@ module tb_clocks;
     check_name[C_COVER]   = "reset phase coverage";
     check_name[C_TEST]    = "test and host mux";
     check_name[C_GATE]    = "clock gates";
+    check_name[C_CATCH]   = "host reset in a pause";
   end
 
   initial begin
@@ -365,6 +371,207 @@ module tb_clocks;
     end
   endtask
 
+  // Host reset inside a clk_core pause
+  //
+  // A rate_lo pulse stops the high leg, and one more pulse sends the token on
+  // again when the low leg hands it back, so that clk_core pauses for about
+  // 150 ns. rst_host_n falls 0.3 ns after the last clk_core edge and rises
+  // 80 ns later, before any clk_core edge. The write reset must then be low
+  // at a clk_core edge after the restart, and the read reset may rise only
+  // through its own synchronizer after that, so at the second clk_host edge
+  // after the write reset fell or later.
+  localparam int PAUSE_TRIALS = 12;
+
+  bit  pause_watch = 1'b0;
+  real pause_restart;
+  real pause_host_first;
+  real pause_wr_fall;
+  real pause_wr_seen;
+  real pause_rd_rise;
+  int  pause_held_edges;
+  int  pause_host_edges;
+  int  pause_host_early = 0;
+  real pause_shortest = 1.0e9;
+  real pause_longest = 0.0;
+
+  always @(posedge clk_core) begin
+    if (pause_watch) begin
+      if (pause_restart < 0.0) begin
+        pause_restart = $realtime;
+      end
+      if (fifo_wr_rst_n === 1'b0) begin
+        pause_held_edges++;
+        if (pause_wr_seen < 0.0) begin
+          pause_wr_seen = $realtime;
+        end
+      end
+      #0.01;
+      if (fifo_wr_open !== fifo_wr_rst_n) begin
+        fail(C_CATCH, $sformatf("fifo_wr_open %b and fifo_wr_rst_n %b differ after a clk_core edge", fifo_wr_open,
+                                fifo_wr_rst_n));
+      end
+    end
+  end
+
+  always @(negedge fifo_wr_rst_n) begin
+    if (pause_watch && pause_wr_fall < 0.0) begin
+      pause_wr_fall = $realtime;
+    end
+  end
+
+  // Count the clk_host edges after the write reset fell, up to the one that releases the read side
+  always @(posedge clk_host) begin
+    if (pause_watch && pause_restart >= 0.0 && pause_host_first < 0.0) begin
+      pause_host_first = $realtime;
+    end
+    if (pause_watch && pause_wr_fall >= 0.0 && $realtime > pause_wr_fall && pause_rd_rise < 0.0) begin
+      pause_host_edges++;
+    end
+  end
+
+  always @(posedge fifo_rd_rst_n) begin
+    if (pause_watch && pause_rd_rise < 0.0) begin
+      pause_rd_rise = $realtime;
+    end
+  end
+
+  // Change rate_lo and note the time for the switch checks
+  task automatic select_rate(logic value);
+    rate_lo = value;
+    prev_select = last_select;
+    last_select = $realtime;
+  endtask
+
+  // Wait for a clk_core edge or the token's return, or give up after limit
+  task automatic wait_core_edge(real limit, output bit seen);
+    seen = 1'b0;
+    fork
+      begin
+        @(posedge clk_core);
+        seen = 1'b1;
+      end
+      #(limit);
+    join_any
+    disable fork;
+  endtask
+
+  task automatic wait_token_back(real limit, output bit seen);
+    seen = 1'b0;
+    fork
+      begin
+        @(dut.en_lo_token_q);
+        seen = 1'b1;
+      end
+      #(limit);
+    join_any
+    disable fork;
+  endtask
+
+  task automatic check_host_reset_in_pause();
+    real last_core;
+    real release_time;
+    bit  found;
+    bit  seen;
+    if (rate_lo) begin
+      select_rate(1'b0);
+      #(SETTLE);
+    end
+    for (int trial = 0; trial < PAUSE_TRIALS; trial++) begin
+      #(($urandom % 40000) / 1000.0 + 300.0);
+      ran(C_CATCH);
+
+      // Stop the high leg with a short pulse that it samples 3.4 ns after the rise
+      @(posedge clk_hi);
+      #(PERIOD_HI - 3.4);
+      select_rate(1'b1);
+      #8.8;
+      select_rate(1'b0);
+      found = 1'b0;
+      seen = 1'b1;
+      for (int i = 0; i < 4 && seen && !found; i++) begin
+        wait_core_edge(2.0 * PERIOD_HI, seen);
+        last_core = $realtime;
+        #0.001;
+        found = seen && dut.en_hi_rate_lo === 1'b1;
+      end
+      if (!found) begin
+        fail(C_CATCH, "the high leg did not see the rate_lo pulse");
+        continue;
+      end
+
+      fork
+        // Send the token on once more. rate_lo is high only up to just after
+        // the next clk_hi edge, so the low leg never samples it.
+        begin
+          wait_token_back(MAX_PAUSE, seen);
+          if (seen) begin
+            #0.1;
+            select_rate(1'b1);
+            @(posedge clk_hi);
+            #0.5;
+            select_rate(1'b0);
+          end else begin
+            fail(C_CATCH, "the low leg did not hand the token back after the rate_lo pulse");
+          end
+        end
+
+        // Pulse rst_host_n for the minimum length
+        begin
+          #0.299;
+          rst_host_n = 1'b0;
+          #0.01;
+          if (fifo_rd_rst_n !== 1'b0 || fifo_wr_rst_n !== 1'b1) begin
+            fail(C_CATCH, $sformatf("fifo_rd_rst_n %b and fifo_wr_rst_n %b at the fall of rst_host_n in the pause",
+                                    fifo_rd_rst_n, fifo_wr_rst_n));
+          end
+          #79.99;
+          pause_restart = -1.0;
+          pause_host_first = -1.0;
+          pause_wr_fall = -1.0;
+          pause_wr_seen = -1.0;
+          pause_rd_rise = -1.0;
+          pause_held_edges = 0;
+          pause_host_edges = 0;
+          pause_watch = 1'b1;
+          rst_host_n = 1'b1;
+          release_time = $realtime;
+        end
+      join
+      if (last_rise != last_core) begin
+        fail(C_CATCH, $sformatf("clk_core restarted %.3f ns after its last edge, inside the host reset",
+                                last_rise - last_core));
+      end
+
+      // Follow both FIFO resets until they have settled
+      #400.0;
+      pause_watch = 1'b0;
+      if (pause_restart >= 0.0) begin
+        pause_shortest = pause_restart - last_core < pause_shortest ? pause_restart - last_core : pause_shortest;
+        pause_longest = pause_restart - last_core > pause_longest ? pause_restart - last_core : pause_longest;
+      end
+      if (pause_host_first >= 0.0 && pause_wr_fall >= 0.0 && pause_host_first < pause_wr_fall) begin
+        pause_host_early++;
+      end
+      if (pause_held_edges == 0) begin
+        fail(C_CATCH, $sformatf("fifo_wr_rst_n was low at no clk_core edge after the restart %.3f ns after the release",
+                                pause_restart - release_time));
+      end else if (pause_rd_rise < 0.0) begin
+        fail(C_CATCH, "fifo_rd_rst_n was not released within 400 ns of rst_host_n");
+      end else if (pause_rd_rise <= pause_wr_seen) begin
+        fail(C_CATCH, $sformatf("fifo_rd_rst_n rose %.3f ns before the first clk_core edge with fifo_wr_rst_n low",
+                                pause_wr_seen - pause_rd_rise));
+      end else if (pause_host_edges < 2) begin
+        fail(C_CATCH, $sformatf("fifo_rd_rst_n rose at clk_host edge %0d after fifo_wr_rst_n fell, %s",
+                                pause_host_edges, "before its synchronizer could pass the fall"));
+      end
+      if (fifo_wr_rst_n !== 1'b1 || fifo_rd_rst_n !== 1'b1) begin
+        fail(C_CATCH, "FIFO resets not released after a host reset in a pause");
+      end
+    end
+    $display("%.1f ns: %0d host resets in pauses of %.1f to %.1f ns, %0d with a clk_host edge before the write reset",
+             $realtime, PAUSE_TRIALS, pause_shortest, pause_longest, pause_host_early);
+  endtask
+
   // Drive the gate enables from clk_core and check the gated clocks
   bit gate_random = 1'b0;
   logic [2:0] gate_before;
@@ -439,6 +646,10 @@ module tb_clocks;
     #1000.0;
     check_host_reset();
 
+    // Host resets that begin and end while clk_core pauses
+    $display("%.1f ns: host resets in a clk_core pause", $realtime);
+    check_host_reset_in_pause();
+
     // Scan mode: clk_scan everywhere, gates open, resets held inactive
     $display("%.1f ns: scan mode", $realtime);
     checking = 1'b0;
@@ -473,6 +684,10 @@ module tb_clocks;
         fail(C_COVER, $sformatf("bin %0d asserted %0d, released %0d", i, cover_assert[i], cover_release[i]));
       end
     end
+    ran(C_COVER);
+    if (pause_host_early == 0) begin
+      fail(C_COVER, "no host reset in a pause had a clk_host edge between the restart and the write reset");
+    end
     $display("reset assertions by leg and phase (hi low, hi high, lo low, lo high): %0d %0d %0d %0d",
              cover_assert[0], cover_assert[1], cover_assert[2], cover_assert[3]);
     $display("longest pause after a switch %.1f ns, longest start after reset %.1f ns",
@@ -480,7 +695,7 @@ module tb_clocks;
 
     passed = 0;
     failed = 0;
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < CHECKS; i++) begin
       if (check_runs[i] == 0) begin
         $display("FAIL %s: never checked", check_name[i]);
         failed++;
