@@ -293,7 +293,7 @@ Verification
 
 The top-level testbench drives the block at its ports and compares every report word and every loop update with the reference model's cases. The sign-off runs it on the RTL and on the netlists and counts the mutants that its runs catch. As the sign-off requires, the build that it runs never reaches inside the design. Besides the ports, it reads only the clock edge counts that the SRAM models keep.
 
-The project's own build (``make bench``) defines ``TRK_PROBES``, which adds watches on the report FIFO's write side and on the ports of all eight macros. The runs ``host_reset_core``, ``core_reset_macros`` and ``core_reset_pending`` need them, and fail at once without them. They check that a reset of one clock domain alone changes the other domain's registers and the macro inputs only at that domain's clock edges (a rising edge, or for the macro enables a falling edge), that a core reset leaves every leakage entry with its old word or its own new one, and that every macro enable is inactive at the first falling edge of the macro's clock after ``rst_core_n`` falls, also when the reset falls in the high phase with an access pending. The run ``core_reset_host`` watches ``host_valid`` and ``host_data`` at the ports, and the run ``long_average`` checks the lead track's range rate at ``SWEEPS`` 4 and 5 in approach. These five runs are not among the sign-off's twelve.
+The project's own build (``make bench``) defines ``TRK_PROBES``, which adds watches on the report FIFO's write side and on the ports of all eight macros. The runs ``host_reset_core``, ``host_reset_pause``, ``core_reset_macros`` and ``core_reset_pending`` need them, and fail at once without them. They check that a reset of one clock domain alone changes the other domain's registers and the macro inputs only at that domain's clock edges (a rising edge, or for the macro enables a falling edge), that a core reset leaves every leakage entry with its old word or its own new one, and that every macro enable is inactive at the first falling edge of the macro's clock after ``rst_core_n`` falls, also when the reset falls in the high phase with an access pending. The run ``host_reset_pause`` holds six read-back answers in the FIFO behind a host that is not ready and pulses ``rst_host_n`` for 80 ns in three places: inside the ``clk_core`` pause that a ``rate_lo`` pulse of 8.8 ns makes, so that no ``clk_core`` edge sees the reset, inside a longer pause of six ``rate_lo`` changes, and with ``clk_core`` running. Each time the write side must be in reset at the second ``clk_core`` edge after the fall, no held word may reach the host after the release, one new read-back request must bring exactly one answer, and ``REPORT_LOSSES`` must rise by one. The run ``core_reset_host`` watches ``host_valid`` and ``host_data`` at the ports, and the run ``long_average`` checks the lead track's range rate at ``SWEEPS`` 4 and 5 in approach. These six runs are not among the sign-off's twelve.
 
 Standby clocks
 ~~~~~~~~~~~~~~

@@ -61,7 +61,7 @@ The outline was fixed at freeze from 44% starting utilization with the routing c
 | --- | --- |
 | model self-test (`python3 model/test_model.py`) | 13 passed |
 | unit benches (`make unit`) | all pass |
-| top-level testbench, 17 runs (`make bench`, built with `TRK_PROBES`) | 17 passed, about 25 s; the sign-off runs the first 12 without the probes (Specification, Verification) |
+| top-level testbench, 18 runs (`make bench`, built with `TRK_PROBES`) | 18 passed, about 29 s; the sign-off runs the first 12 without the probes (Specification, Verification) |
 | coverage and mutants by `signoff` | lines 99.7%, branches 97.6%; mutants 29 of 30 and 18 of 20 (run function-7 on `93d3ab6`); mutants 22, 96 and 105 survive, and the bench run `core_reset_pending` fails on mutant 22's change |
 | proof of the report FIFO's Gray pointers with both resets (`scripts/sim/gray_proof.sh`) | pass on `b4b1637` in 16 minutes; the model samples no bit part-cleared, so it does not prove what the third synchronizer stages are for |
 | gate-level simulation, equivalence, RTL match, structure, crossings (1,053), power (146.4 mW at tt), IR drop | pass (rel16, signoff-10; rel13, signoff-9) |
