@@ -8,11 +8,14 @@ module trk_host_props (
   input logic        wr_en,
   input logic        wr_last,
   input logic [63:0] wr_data,
-  input logic        host_ready
+  input logic        host_ready,
+  input logic        watch
 );
 
   logic        core_rst_n;
+  logic        caught_n;
   logic        wr_rst_n;
+  logic        wr_open;
   logic        rd_rst_n;
   logic [4:0]  wr_space;
   logic        wr_ready;
@@ -28,18 +31,20 @@ module trk_host_props (
     .rst_sync_n (core_rst_n)
   );
 
-  trk_reset_follow u_rst_wr (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .follow_n   (rst_host_n),
-    .test_mode  (1'b0),
-    .rst_sync_n (wr_rst_n)
+  trk_reset_catch u_rst_wr (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .catch_rst_n (rst_core_n & rst_host_n),
+    .test_mode   (1'b0),
+    .caught_n    (caught_n),
+    .rst_sync_n  (wr_rst_n),
+    .ready       (wr_open)
   );
 
   trk_reset_follow u_rst_rd (
     .clk        (clk_host),
     .rst_n      (rst_host_n),
-    .follow_n   (rst_core_n),
+    .follow_n   (caught_n),
     .test_mode  (1'b0),
     .rst_sync_n (rd_rst_n)
   );
@@ -47,6 +52,7 @@ module trk_host_props (
   trk_host u_host (
     .clk_core   (clk_core),
     .wr_rst_n   (wr_rst_n),
+    .wr_open    (wr_open),
     .wr_en      (wr_en),
     .wr_data    (wr_data),
     .wr_last    (wr_last),
@@ -76,25 +82,64 @@ module trk_host_props (
     end
   end
 
-  // Hold each reset until the side that follows it is in reset. The
-  // specification's 80 ns is longer than three periods of the slowest clock
-  // that follows either reset, and the following side is in reset by its
-  // third edge. Each release samples the following side's reset, and a
-  // release that finds it still high is excluded.
-  logic core_release_early = 1'b0;
-  logic host_release_early = 1'b0;
+  // Hold the core reset across two clk_host edges. The read side takes it
+  // only through clk_host edges and must be in reset before the write side
+  // leaves it, and the specification's 80 ns spans three clk_host periods.
+  // Neither clock is otherwise constrained, so clk_core may stop for any
+  // number of clk_host edges, and a host reset may begin and end with no
+  // clk_core edge at all.
+  logic [1:0] core_low_edges = 2'd0;
+  logic       core_release_early = 1'b0;
 
-  always_ff @(posedge rst_core_n) begin
-    core_release_early <= rd_rst_n;
+  always_ff @(posedge clk_host or posedge rst_core_n) begin
+    if (rst_core_n) begin
+      core_low_edges <= 2'd0;
+    end else if (core_low_edges != 2'd2) begin
+      core_low_edges <= core_low_edges + 2'd1;
+    end
   end
 
-  always_ff @(posedge rst_host_n) begin
-    host_release_early <= wr_rst_n;
+  always_ff @(posedge rst_core_n) begin
+    core_release_early <= core_low_edges != 2'd2;
   end
 
   always_comb begin
     assume (!core_release_early);
-    assume (!host_release_early);
+  end
+
+  // Mirror the level of the core reset in two toggles, one for each edge,
+  // so that checks can name it as state
+  logic core_fall_toggle = 1'b1;
+  logic core_rise_toggle = 1'b0;
+  logic core_low;
+
+  always_ff @(negedge rst_core_n) begin
+    core_fall_toggle <= !core_fall_toggle;
+  end
+
+  always_ff @(posedge rst_core_n) begin
+    core_rise_toggle <= !core_rise_toggle;
+  end
+
+  assign core_low = core_fall_toggle ^ core_rise_toggle;
+
+  always_comb begin
+    assert (core_low == !rst_core_n);
+  end
+
+  // Check that the read side follows the core reset edge by edge
+  always_comb begin
+    if (core_low_edges != 2'd0) begin
+      assert (!caught_n);
+      assert (!u_rst_rd.stage1);
+    end
+    if (core_low_edges == 2'd2) begin
+      assert (!rd_rst_n);
+    end
+    if (!caught_n && u_rst_rd.stage1) begin
+      assert (core_low);
+      assert (core_low_edges == 2'd0);
+    end
   end
 
   // Write only into free room, as the report unit does
@@ -102,6 +147,58 @@ module trk_host_props (
     if (wr_en && wr_ready) begin
       assume (wr_space != 5'd0);
     end
+  end
+
+  // Mark every word with whether it was written after a chosen host reset.
+  // The first fall of rst_host_n with watch high is the chosen one, and the
+  // solver may choose any.
+  logic watched = 1'b0;
+
+  always_ff @(negedge rst_host_n) begin
+    if (watch) begin
+      watched <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    assume (wr_data[0] == watched);
+  end
+
+  // Note when the write side has been in reset since the chosen reset
+  logic write_cleared = 1'b0;
+  logic write_clearing;
+
+  assign write_clearing = watched & ~wr_rst_n;
+
+  always_ff @(posedge clk_core or posedge write_clearing) begin
+    if (write_clearing) begin
+      write_cleared <= 1'b1;
+    end else begin
+      write_cleared <= write_cleared;
+    end
+  end
+
+  // Check that the read side stays in reset until the write side has been
+  // in reset too
+  always_comb begin
+    assert (watched || !write_cleared);
+    if (watched && !write_cleared) begin
+      assert (!caught_n);
+      assert (!u_rst_rd.stage1);
+      assert (!rd_rst_n);
+    end
+  end
+
+  // Check that no word written before the chosen reset is offered after it
+  always_comb begin
+    if (watched && host_valid) begin
+      assert (host_data[0]);
+    end
+  end
+
+  // Check the ready copy against the write-side reset
+  always_comb begin
+    assert (wr_open == wr_rst_n);
   end
 
   // Decode every copy of both pointers
@@ -153,18 +250,95 @@ module trk_host_props (
     assert (pub_ahead <= commit_ahead);
     assert (commit_ahead <= written_ahead);
     assert (written_ahead <= 5'd16);
+    assert (rd_after_free == {4'd0, host_valid});
     assert (rd_after_free <= seen_after_free);
     assert (seen_after_free <= 5'd16);
   end
 
-  // Order the copies across the two sides while both sides are out of
-  // reset. A reset of one domain alone clears its own side at once and the
-  // other side two or three of that side's edges later, and in between the
-  // two sides disagree. Each reset is held until the following side is in
-  // reset, so both sides are out of reset only after a reset that they were
-  // in together.
+  // Name the two windows in which one side still holds pointers from before
+  // a reset that has already cleared the other side. After a host reset the
+  // write side clears at its second clk_core edge, and the catch flop stays
+  // low until then. After a core reset the read side clears at its second
+  // clk_host edge, and the core reset is held until then. The checks on
+  // these windows and on the reset synchronizers go further than the FIFO
+  // needs, so that the whole set holds by induction.
+  logic write_stale;
+  logic read_stale;
+
+  assign write_stale = ~caught_n & wr_rst_n;
+  assign read_stale  = ~caught_n & ~wr_rst_n & rd_rst_n;
+
+  // Check that both sides hold zeros from the catch flop's rise until the
+  // write side leaves reset. A host reset in this window may send the
+  // write side back into reset for two more edges.
   always_comb begin
-    if (wr_rst_n && rd_rst_n) begin
+    if (caught_n && !(u_rst_wr.stage1 && wr_rst_n)) begin
+      assert (u_host.wr_ptr == 5'd0);
+      assert (u_host.commit_ptr == 5'd0);
+      assert (u_host.pub_ptr == 5'd0);
+      assert (u_host.rd_gray_wr == 5'd0);
+      assert (u_host.u_rd_sync.stage2 == 5'd0);
+      assert (u_host.u_rd_sync.stage1 == 5'd0);
+      assert (u_host.free_ptr == 5'd0);
+      assert (u_host.rd_ptr == 5'd0);
+      assert (u_host.pub_gray_rd == 5'd0);
+      assert (u_host.u_wr_sync.stage2 == 5'd0);
+      assert (u_host.u_wr_sync.stage1 == 5'd0);
+    end
+  end
+
+  // Check that the read side's synchronizer leaves its second stage high
+  // with the first low only while it follows a core reset
+  always_comb begin
+    if (rd_rst_n && !u_rst_rd.stage1) begin
+      assert (read_stale);
+    end
+  end
+
+  // Check that a host reset holds the read side until the write side
+  // clears, and that the write side's copies of the read pointer stay in
+  // order meanwhile. The first clk_core edge in this window, which clears
+  // stage1, loads a cleared read pointer into the first copy.
+  always_comb begin
+    if (write_stale) begin
+      assert (!u_rst_rd.stage1);
+      assert (!rd_rst_n);
+      assert (rd_copy_second <= pub_ahead);
+      if (u_rst_wr.stage1) begin
+        assert (rd_copy_second <= rd_copy_first);
+        assert (rd_copy_first <= pub_ahead);
+      end
+    end
+  end
+
+  // Check that a core reset keeps the write side in reset and the read
+  // side's copies of the published pointer in order until the read side
+  // clears. The first clk_host edge in this window, which clears the read
+  // side's stage1, loads a cleared published pointer into the first copy.
+  logic [4:0] seen_second_after_free;
+  logic [4:0] seen_first_after_free;
+
+  assign seen_second_after_free = binary(u_host.u_wr_sync.stage2) - u_host.free_ptr;
+  assign seen_first_after_free  = binary(u_host.u_wr_sync.stage1) - u_host.free_ptr;
+
+  always_comb begin
+    if (read_stale) begin
+      assert (core_low);
+      assert (!u_rst_wr.stage1);
+      assert (seen_after_free <= seen_second_after_free);
+      assert (seen_second_after_free <= 5'd16);
+      if (u_rst_rd.stage1) begin
+        assert (seen_second_after_free <= seen_first_after_free);
+        assert (seen_first_after_free <= 5'd16);
+      end
+    end
+  end
+
+  // Order the copies across the two sides outside those windows. A side in
+  // reset holds zeros, which fit in the order as long as the other side has
+  // started from zeros too.
+  always_comb begin
+    if (!write_stale && !read_stale) begin
       assert (rd_copy_second <= rd_copy_first);
       assert (rd_copy_first <= free_ahead);
       assert (free_ahead <= rd_ahead);
@@ -175,36 +349,138 @@ module trk_host_props (
     end
   end
 
-  // Keep the published pointer of the edge before. The async reset of armed
-  // skips the one cycle in which a FIFO reset may clear several bits at once.
-  logic       armed;
+  // Check every word that either side may still read. The write side may
+  // read from its oldest read pointer copy to its own pointer, and the read
+  // side from its own pointer to its furthest copy of the published
+  // pointer. That is the first copy, except after the first clk_host edge
+  // of a core reset, which loads it with a cleared pointer.
+  logic [4:0] read_end;
+  logic [4:0] readable;
+
+  assign read_end = (read_stale && !u_rst_rd.stage1) ? binary(u_host.u_wr_sync.stage2) : binary(u_host.u_wr_sync.stage1);
+  assign readable = read_end - u_host.rd_ptr;
+
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic [4:0] write_offset;
+    logic [4:0] read_offset;
+
+    assign write_offset = {1'b0, 4'(i) - base[3:0]};
+    assign read_offset  = {1'b0, 4'(i) - u_host.rd_ptr[3:0]};
+
+    always_comb begin
+      if (watched && write_cleared) begin
+        if (write_offset < written_ahead) begin
+          assert (u_host.storage[i][0]);
+        end
+        if (rd_rst_n && read_offset < readable) begin
+          assert (u_host.storage[i][0]);
+        end
+      end
+    end
+  end
+
+  // Keep each Gray pointer of the edge before. The async reset of each
+  // armed flag skips the one cycle in which a FIFO reset may clear several
+  // bits at once.
+  logic       wr_armed;
   logic [4:0] pub_gray_before;
   logic [4:0] pub_bin_before;
   logic [4:0] commit_before;
+  logic       rd_armed;
+  logic [4:0] rd_gray_before;
+  logic [4:0] free_before;
 
   always_ff @(posedge clk_core or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      armed <= 1'b0;
+      wr_armed <= 1'b0;
     end else begin
-      armed <= 1'b1;
+      wr_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_core) begin
     pub_gray_before <= u_host.pub_gray;
-    pub_bin_before  <= pub_bin;
     commit_before   <= u_host.commit_ptr;
   end
 
-  // Check each step of the published Gray code
-  always_ff @(posedge clk_core) begin
-    if (armed) begin
+  always_ff @(posedge clk_host or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_armed <= 1'b0;
+    end else begin
+      rd_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
+    rd_gray_before <= u_host.rd_gray;
+  end
+
+  assign pub_bin_before = binary(pub_gray_before);
+  assign free_before    = binary(rd_gray_before);
+
+  // Check each step of the published Gray code. The values hold between
+  // edges, so the check is made at every step.
+  always_comb begin
+    if (wr_armed) begin
       assert ($countones(u_host.pub_gray ^ pub_gray_before) <= 1);
       if (u_host.pub_gray != pub_gray_before) begin
         assert (pub_bin == pub_bin_before + 5'd1);
         assert (pub_bin_before != commit_before);
       end
     end
+  end
+
+  // Check each step of the read Gray code
+  always_comb begin
+    if (rd_armed) begin
+      assert ($countones(u_host.rd_gray ^ rd_gray_before) <= 1);
+      if (u_host.rd_gray != rd_gray_before) begin
+        assert (u_host.free_ptr == free_before + 5'd1);
+      end
+    end
+  end
+
+  // Cover a chosen host reset that falls while the host is offered a word
+  // and rises again before any clk_core edge samples it, followed by a new
+  // word offered to the host with no other reset meanwhile. The toggle
+  // counts host reset falls, and each clk_core edge that samples the reset
+  // low copies it. A core reset that falls in the same step as the host
+  // reset shows only in the core toggle.
+  logic host_fall_toggle = 1'b0;
+  logic core_low_mark = 1'b0;
+  logic offered_at_fall = 1'b0;
+  logic host_fell_again = 1'b0;
+  logic core_fell = 1'b0;
+  logic core_toggle_at_fall = 1'b0;
+  logic quiet;
+
+  always_ff @(negedge rst_host_n) begin
+    host_fall_toggle <= !host_fall_toggle;
+    if (watch && !watched) begin
+      offered_at_fall     <= host_valid && wr_rst_n;
+      core_toggle_at_fall <= core_fall_toggle;
+    end
+    if (watched) begin
+      host_fell_again <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_host_n) begin
+      core_low_mark <= host_fall_toggle;
+    end
+  end
+
+  always_ff @(negedge rst_core_n) begin
+    if (watched) begin
+      core_fell <= 1'b1;
+    end
+  end
+
+  assign quiet = core_low_mark != host_fall_toggle && core_fall_toggle == core_toggle_at_fall && !core_fell;
+
+  always_comb begin
+    cover (watched && offered_at_fall && !host_fell_again && quiet && rst_host_n && host_valid);
   end
 
 endmodule
