@@ -65,26 +65,6 @@ module sky130_fd_sc_hd__sdlclkp_4 (
 endmodule
 CELL
 
-  # Model the kit's flop with an async clear
-  cat > "$work/sky130_fd_sc_hd__dfrtp_1.sv" <<'CELL'
-module sky130_fd_sc_hd__dfrtp_1 (
-  output logic Q,
-  input  logic CLK,
-  input  logic D,
-  input  logic RESET_B
-);
-
-  always_ff @(posedge CLK or negedge RESET_B) begin
-    if (!RESET_B) begin
-      Q <= 1'b0;
-    end else begin
-      Q <= D;
-    end
-  end
-
-endmodule
-CELL
-
   # Prove by induction over four steps. A search runs to 30 steps, past the
   # first failure of every altered reset, and goes on after each failure so
   # that every failing check is listed. A cover runs to 60 steps.
@@ -104,7 +84,7 @@ depth 60"
   # Split the registers into bits, so that the data bits that no property
   # reads are dropped and each word keeps only its reset mark
   local sources="trk_host.sv trk_reset_catch.sv trk_sync.sv trk_reset_sync.sv trk_reset_follow.sv trk_clock_gate.sv"
-  sources="$sources sky130_fd_sc_hd__sdlclkp_4.sv sky130_fd_sc_hd__dfrtp_1.sv trk_host_props.sv"
+  sources="$sources sky130_fd_sc_hd__sdlclkp_4.sv trk_host_props.sv"
   cat > "$work/gray.sby" <<SBY
 [options]
 $mode
@@ -123,7 +103,6 @@ opt_clean
 trk_host.sv
 trk_reset_catch.sv
 sky130_fd_sc_hd__sdlclkp_4.sv
-sky130_fd_sc_hd__dfrtp_1.sv
 $PWD/rtl/trk_sync.sv
 $PWD/rtl/trk_reset_sync.sv
 $PWD/rtl/trk_reset_follow.sv

@@ -63,7 +63,7 @@ The outline was fixed at freeze from 44% starting utilization with the routing c
 | unit benches (`make unit`) | all pass |
 | top-level testbench, 18 runs (`make bench`, built with `TRK_PROBES`) | 18 passed, about 29 s; the sign-off runs the first 12 without the probes (Specification, Verification) |
 | coverage and mutants by `signoff` | lines 99.7%, branches 97.6%; mutants 29 of 30 and 18 of 20 (run function-7 on `93d3ab6`); mutants 22, 96 and 105 survive, and the bench run `core_reset_pending` fails on mutant 22's change |
-| proof of the report FIFO's Gray pointers and stale words with both resets and a paused `clk_core` (`scripts/sim/gray_proof.sh`) | pass on `b457c53` by induction in 234 s, cover reached; the structure of `6cc518c` and a tied catch flop both fail (`--mutants`); the model samples no bit part-cleared, so it does not prove what the third synchronizer stages are for |
+| proof of the report FIFO's Gray pointers and stale words with both resets and a paused `clk_core` (`scripts/sim/gray_proof.sh`) | pass on the RTL of `c1ed940` by induction in 186 s, cover reached in 58 s (and on `b457c53` in 234 s); the structure of `6cc518c` and a tied catch flop both fail (`--mutants`); the model samples no bit part-cleared, so it does not prove what the third synchronizer stages are for |
 | gate-level simulation, equivalence, RTL match, structure, crossings (1,053), power (146.4 mW at tt), IR drop | pass (rel16, signoff-10; rel13, signoff-9) |
 | scan shift through all eight chains, standby set first (`scripts/sim/scan_shift.sh`) | pass on the final netlist, chains of 89 to 1,357 flops |
 | four-state reset simulation (`scripts/sim/reset_xcheck.sh`) | pass on the final netlist |
