@@ -399,7 +399,7 @@ No port accepts a transfer while the logic behind it is in reset, and ``host_val
 
 **Minimum length.** Each reset must be held low for at least 80 ns. For ``rst_core_n`` the longest chain that it must clear is the two-flop synchronizer of the slowest clock that it serves, followed by the register that it clears there. These are ``clk_host`` (20 ns, the FIFO read side, in reset at most three edges after the fall) and ``clk_lo`` (17.361 ns, rate leg enable, which is cleared at the falling edge after its synchronizer asserts): 3 x 20 ns plus a margin of one period gives 80 ns. ``rst_host_n`` clears the host side at once, and a flop on the write side holds it until that side has taken it, so the write side is cleared whatever the reset's length and whether or not ``clk_core`` pauses meanwhile. The same 80 ns minimum applies to ``rst_host_n`` so that both resets have one rule. A shorter pulse may leave a domain uncleared.
 
-After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. A pair report that starts at or before the fifth ``clk_core`` edge after ``rst_host_n`` rises may also be dropped without a count (the third edge when ``clk_core`` ran through the reset).
+After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. A pair report that starts at or before the fifth ``clk_core`` edge after ``rst_host_n`` rises may also be dropped without a count (the third edge when ``clk_core`` ran through the reset). A second ``rst_host_n`` that falls in the two ``clk_core`` cycles in which the write side leaves reset of the first can let it out for one cycle before it enters reset again; a report that starts in that cycle is abandoned and counted once in ``REPORT_LOSSES``.
 
 Rate switches
 -------------
