@@ -60,9 +60,9 @@ The outline was fixed at freeze from 44% starting utilization with the routing c
 | check | result |
 | --- | --- |
 | model self-test (`python3 model/test_model.py`) | 13 passed |
-| unit benches (`make unit`) | all pass |
+| unit benches (`make unit`) | all pass; the clock and host benches' 13 mutants are all caught (`tests/unit/run_clocks_host.sh --mutants`, 21 passed) |
 | top-level testbench, 18 runs (`make bench`, built with `TRK_PROBES`) | 18 passed, about 29 s; the sign-off runs the first 12 without the probes (Specification, Verification) |
-| coverage and mutants by `signoff` | lines 99.7%, branches 97.6%; mutants 29 of 30 and 18 of 20 (run function-7 on `93d3ab6`); mutants 22, 96 and 105 survive, and the bench run `core_reset_pending` fails on mutant 22's change |
+| coverage and mutants by `signoff` | lines 99.7%, branches 97.6%; mutants 29 of 30 and 18 of 20 (run function-8 on `7531c6c`, in CI run ci30); mutants 23, 96 and 105 survive, and the bench run `core_reset_pending` fails on mutant 23's change (function-7's 22) |
 | proof of the report FIFO's Gray pointers and stale words with both resets and a paused `clk_core` (`scripts/sim/gray_proof.sh`) | pass on the RTL of `c1ed940` by induction in 186 s, cover reached in 58 s (and on `b457c53` in 234 s); the structure of `6cc518c` and a tied catch flop both fail (`--mutants`); the model samples no bit part-cleared, so it does not prove what the third synchronizer stages are for |
 | gate-level simulation, equivalence, RTL match, structure, crossings (1,053), power (146.4 mW at tt), IR drop | pass (rel16, signoff-10; rel13, signoff-9) |
 | scan shift through all eight chains, standby set first (`scripts/sim/scan_shift.sh`) | pass on the final netlist, chains of 89 to 1,357 flops |
@@ -81,7 +81,7 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `f00dccf`, the last that changed the flow, with an empty home it took 9 minutes (8 passed, 0 failed, run ci28; ci27 on `fef44a1`, ci26 on `4a1821e` and ci25 on `9832387`, the last that changed the RTL, passed likewise); the later commits change only documents. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `7531c6c` with an empty home it took 17 minutes beside release build rel20's detailed route (8 passed, 0 failed, run ci30, `FLOW_THREADS=2` at the lowest priority); `c1ed940` is the last commit that changed the RTL and `f00dccf` the last that changed the flow, and the later commits change documents, run records, the FIFO proof and the own clock checks, which CI does not run. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes (43 with the doubled estimates of `91b9d46`, trial E3), its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
 
