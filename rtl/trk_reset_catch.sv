@@ -11,27 +11,33 @@ module trk_reset_catch (
 );
 
   logic catch_clear_n;
+  logic catch_a;
   logic catch_q;
   logic stage1;
   logic stage2;
   logic ready_q;
 
-  // catch_rst_n clears the catch flop at once, even while clk is stopped.
-  // The flop stays low until an edge after the release that finds the
+  // catch_rst_n clears both catch flops at once, even while clk is stopped.
+  // They stay low until an edge after the release that finds the
   // synchronized reset already applied, so every assertion of catch_rst_n
   // reaches stage2 for at least one edge, whatever the clock does meanwhile.
+  // The two flops form a synchronizer chain for catch_rst_n: the first feeds
+  // only the second, and the second alone feeds back, drives stage1 and is
+  // the output that the other side follows.
   assign catch_clear_n = catch_rst_n | test_mode;
 
   always_ff @(posedge clk or negedge catch_clear_n) begin
     if (!catch_clear_n) begin
+      catch_a <= 1'b0;
       catch_q <= 1'b0;
     end else begin
-      catch_q <= catch_q | ~stage2;
+      catch_a <= catch_q | ~stage2;
+      catch_q <= catch_a;
     end
   end
 
   // Assert at once on rst_n, and at the second edge after catch_rst_n
-  // falls. Release at the second edge after the catch flop rises.
+  // falls. Release at the second edge after the second catch flop rises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
@@ -53,8 +59,8 @@ module trk_reset_catch (
     end
   end
 
-  // The other side follows the catch flop, so it leaves reset only after
-  // this side has been in reset
+  // The other side follows the second catch flop, so it leaves reset only
+  // after this side has been in reset
   assign caught_n = catch_q;
 
   assign rst_sync_n = stage2 | test_mode;

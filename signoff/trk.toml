@@ -61,6 +61,15 @@ from = ["rst_core_n", "rst_host_n"]
 modes = ["cruise", "approach"]
 reason = "both resets assert asynchronously and are released through a two-flop reset synchronizer on each clock that they clear; each also enters the two-flop synchronizer of the report FIFO side that the other domain owns as data, so that it clears that side in step with its clock"
 
+# The write side of the report FIFO takes either reset through two catch flops on
+# clk_core, and the read side follows the second of them through its own reset
+# synchronizer on clk_host.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_rst_wr.caught_n"]
+to = ["u_clocks.u_rst_rd.stage1"]
+reason = "the read side of the report FIFO enters reset after a core reset alone, and leaves reset after a host reset, only through a two-flop synchronizer on clk_host that follows the write side's second catch flop, which changes at clk_core edges or is cleared at once by either reset"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_lo"]
