@@ -397,9 +397,9 @@ Both resets assert asynchronously and are released inside the block through sync
 
 No port accepts a transfer while the logic behind it is in reset, and ``host_valid`` stays low while either reset holds the FIFO's read side. A reset of one domain alone reaches the other domain's side of the FIFO only at that side's clock edges, so ``host_valid`` and ``host_data`` change only on ``clk_host`` edges, and the report unit sees the write side change only on ``clk_core`` edges. With ``rst_core_n`` alone, ``host_valid`` falls just after the second ``clk_host`` edge after the fall (the third if the fall meets an edge), and a word that the host takes before then is one of the discarded report's words. Leakage data words sampled in the last four ``clk_core`` edges before ``rst_core_n`` falls may be lost.
 
-**Minimum length.** Each reset must be held low for at least 80 ns. For ``rst_core_n`` the longest chain that it must clear is the two-flop synchronizer of the slowest clock that it serves, followed by the register that it clears there. These are ``clk_host`` (20 ns, the FIFO read side, in reset at most three edges after the fall) and ``clk_lo`` (17.361 ns, rate leg enable, which is cleared at the falling edge after its synchronizer asserts): 3 x 20 ns plus a margin of one period gives 80 ns. ``rst_host_n`` clears the host side at once, and a flop on the write side holds it until that side has taken it, so the write side is cleared whatever the reset's length and whether or not ``clk_core`` pauses meanwhile. The same 80 ns minimum applies to ``rst_host_n`` so that both resets have one rule. A shorter pulse may leave a domain uncleared.
+**Minimum length.** Each reset must be held low for at least 80 ns. For ``rst_core_n`` the longest chain that it must clear is the two-flop synchronizer of the slowest clock that it serves, followed by the register that it clears there. These are ``clk_host`` (20 ns, the FIFO read side, in reset at most three edges after the fall) and ``clk_lo`` (17.361 ns, rate leg enable, which is cleared at the falling edge after its synchronizer asserts): 3 x 20 ns plus a margin of one period gives 80 ns. ``rst_host_n`` clears the host side at once, and two flops on the write side hold it until that side has taken it, so the write side is cleared whatever the reset's length and whether or not ``clk_core`` pauses meanwhile. The same 80 ns minimum applies to ``rst_host_n`` so that both resets have one rule. A shorter pulse may leave a domain uncleared.
 
-After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. A pair report that starts at or before the fifth ``clk_core`` edge after ``rst_host_n`` rises may also be dropped without a count (the third edge when ``clk_core`` ran through the reset). A second ``rst_host_n`` that falls in the two ``clk_core`` cycles in which the write side leaves reset of the first can let it out for one cycle before it enters reset again; a report that starts in that cycle is abandoned and counted once in ``REPORT_LOSSES``.
+After ``rst_core_n`` rises, ``clk_core`` starts within 8 cycles of the selected leg, and the first stream word accepted is the one sampled at its fifth edge. After ``rst_host_n`` rises, ``host_valid`` can rise from the third ``clk_host`` edge. A pair report that starts at or before the fourth ``clk_core`` edge after ``rst_host_n`` rises may also be dropped without a count, whether or not ``clk_core`` ran through the reset. A second ``rst_host_n`` that falls in the two ``clk_core`` cycles in which the write side leaves reset of the first can let it out for one cycle before it enters reset again; a report that starts in that cycle is abandoned and counted once in ``REPORT_LOSSES``.
 
 Rate switches
 -------------

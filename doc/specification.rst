@@ -180,7 +180,7 @@ Modes
      - ``scan_mode`` 1, ``scan_en`` 1
      - ``clk_scan``, ``clk_core``, and the host tree through its own test mux
 
-Setup uncertainty is 0.35 ns and hold uncertainty 0.05 ns on every clock. Paths between ``clk_core`` and ``clk_host`` go only through the FIFO's synchronizers (two flops for each reset, after a catch flop for the resets on the write side, and three for each Gray pointer) and its storage, and are bounded by a maximum delay of one ``clk_core`` period without clock latency, with hold checks removed. The stream has an input delay of 4.2 ns, the slope and gain outputs an output delay of 4.6 ns, and the host port 10 ns each way.
+Setup uncertainty is 0.35 ns and hold uncertainty 0.05 ns on every clock. Paths between ``clk_core`` and ``clk_host`` go only through the FIFO's synchronizers (two flops for each reset, after two catch flops for the resets on the write side, and three for each Gray pointer) and its storage, and are bounded by a maximum delay of one ``clk_core`` period without clock latency, with hold checks removed. The stream has an input delay of 4.2 ns, the slope and gain outputs an output delay of 4.6 ns, and the host port 10 ns each way.
 
 Scan
 ----

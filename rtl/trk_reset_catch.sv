@@ -17,13 +17,12 @@ module trk_reset_catch (
   logic stage2;
   logic ready_q;
 
-  // catch_rst_n clears both catch flops at once, even while clk is stopped.
-  // They stay low until an edge after the release that finds the
-  // synchronized reset already applied, so every assertion of catch_rst_n
-  // reaches stage2 for at least one edge, whatever the clock does meanwhile.
-  // The two flops form a synchronizer chain for catch_rst_n: the first feeds
-  // only the second, and the second alone feeds back, drives stage1 and is
-  // the output that the other side follows.
+  // catch_rst_n clears both catch flops at once, even while clk is stopped,
+  // and they form a two-flop reset synchronizer on clk. The second stays low
+  // until the second edge after the release, and stage1 takes it at the
+  // first, so every assertion of catch_rst_n reaches stage2 at least at that
+  // second edge, whatever the clock does meanwhile. The second catch flop
+  // rises no earlier than that edge.
   assign catch_clear_n = catch_rst_n | test_mode;
 
   always_ff @(posedge clk or negedge catch_clear_n) begin
@@ -31,7 +30,7 @@ module trk_reset_catch (
       catch_a <= 1'b0;
       catch_q <= 1'b0;
     end else begin
-      catch_a <= catch_q | ~stage2;
+      catch_a <= 1'b1;
       catch_q <= catch_a;
     end
   end

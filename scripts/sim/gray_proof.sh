@@ -172,8 +172,8 @@ fi
 # structure before the catch flop, where the write side follows rst_host_n
 # through two flops and the read side follows rst_core_n, so a host reset
 # inside a clk_core pause clears only the read side. The second ties the
-# catch flop's D high, so the read side may leave reset before the write
-# side has entered it.
+# second catch flop's D high, a catch of one flop, so the read side may leave
+# reset before the write side has entered it.
 altered=build/netsim/gray_altered
 rm -rf "$altered"
 mkdir -p "$altered"
@@ -209,11 +209,11 @@ module trk_reset_catch (
 endmodule
 RTL
 
-# Replace the catch flop's D, which must match exactly once
-python3 - "$reset_rtl" "$altered/tied.sv" <<'PY' || fail "the catch flop's D is not in $reset_rtl"
+# Replace the second catch flop's D, which must match exactly once
+python3 - "$reset_rtl" "$altered/tied.sv" <<'PY' || fail "the second catch flop's D is not in $reset_rtl"
 import sys
 text = open(sys.argv[1]).read()
-old = "catch_q <= catch_q | ~stage2;"
+old = "catch_q <= catch_a;"
 if text.count(old) != 1:
     sys.exit(1)
 open(sys.argv[2], "w").write(text.replace(old, "catch_q <= 1'b1;"))

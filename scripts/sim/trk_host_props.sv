@@ -257,8 +257,8 @@ module trk_host_props (
 
   // Name the two windows in which one side still holds pointers from before
   // a reset that has already cleared the other side. After a host reset the
-  // write side clears at its second clk_core edge, and the catch flop stays
-  // low until then. After a core reset the read side clears at its second
+  // write side clears at its second clk_core edge, and the second catch flop
+  // stays low until then. After a core reset the read side clears at its second
   // clk_host edge, and the core reset is held until then. The checks on
   // these windows and on the reset synchronizers go further than the FIFO
   // needs, so that the whole set holds by induction.
@@ -268,7 +268,19 @@ module trk_host_props (
   assign write_stale = ~caught_n & wr_rst_n;
   assign read_stale  = ~caught_n & ~wr_rst_n & rd_rst_n;
 
-  // Check that both sides hold zeros from the catch flop's rise until the
+  // Check the chain of the two catch flops: the second is high only while
+  // the first is, and when the first has risen alone, stage1 is low, so
+  // that the write side is in reset at the next edge if it is not already
+  always_comb begin
+    if (caught_n) begin
+      assert (u_rst_wr.catch_a);
+    end
+    if (u_rst_wr.catch_a && !caught_n) begin
+      assert (!u_rst_wr.stage1);
+    end
+  end
+
+  // Check that both sides hold zeros from the second catch flop's rise until the
   // write side leaves reset. A host reset in this window may send the
   // write side back into reset for two more edges.
   always_comb begin

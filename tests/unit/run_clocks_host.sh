@@ -129,7 +129,7 @@ mutant_list=(
   "clocks|trk_clocks.sv|    .rst_n (1'b1),\n    .d     (en_lo_q),|    .rst_n (core_rst_n),\n    .d     (en_lo_q),"
   "clocks|trk_clocks.sv|    .test_enable (scan_mode),\n    .gclk        (clk_det)|    .test_enable (1'b0),\n    .gclk        (clk_det)"
   "clocks|trk_clocks.sv|    .rst_n      (rst_host_n),\n    .follow_n   (fifo_caught_n),|    .rst_n      (rst_host_n),\n    .follow_n   (1'b1),"
-  "clocks|trk_reset_catch.sv|catch_q <= catch_q \x7c ~stage2;|catch_q <= 1'b1;"
+  "clocks|trk_reset_catch.sv|catch_q <= catch_a;|catch_q <= 1'b1;"
   "host|trk_host.sv|assign wr_space = 5'd16 - (wr_ptr - rd_ptr_wr);|assign wr_space = 5'd17 - (wr_ptr - rd_ptr_wr);"
   "host|trk_host.sv|    end else if (host_ready) begin\n      host_valid <= 1'b0;|    end else begin\n      host_valid <= 1'b0;"
   "host|trk_host.sv|assign lost = ready_q & ~wr_ready & held_q;|assign lost = 1'b0;"

@@ -40,7 +40,7 @@ Synthesized cells: 63,106 including the eight macros (482,933 um2 of standard ce
 The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a report, a review or a failing test. The report unit changed three times for review rows RF-15 and RF-19 (commits `1192dcc`, `a2cbc3c` and `cb729ed`), each copy equal in every cycle to the signal that it replaces. Commits `b0f3b64`, `ce129fa`, `b457c53` and `c1ed940` give the design as it stands:
 
 - The interval tag and the tracker's interval are 20 bits wide and saturate at 1,048,575, so the range rate keeps its unit at every `SWEEPS` value (bench run `long_average`, unit benches of the tracker and the ingest unit).
-- Each side of the report FIFO takes its own domain's reset at once and the other domain's reset at its own clock edges, and each Gray pointer has a third synchronizer stage. The write side takes both resets through `trk_reset_catch`: a catch flop that either reset clears at once holds the reset until a `clk_core` edge finds the write side in reset, so a host reset that begins and ends while `clk_core` pauses in a rate switch still clears it. The read side follows that catch flop on `clk_host` through `trk_reset_follow`, so it leaves reset only after the write side has cleared its pointers. `host_valid` and `host_data` change only on `clk_host` edges, and the registers that the report unit reads only on `clk_core` edges, whichever reset asserts (bench runs `core_reset_host`, `host_reset_core`, `host_reset_pause`). The report unit's ready flag is a copy of the write-side reset flop with a light load.
+- Each side of the report FIFO takes its own domain's reset at once and the other domain's reset at its own clock edges, and each Gray pointer has a third synchronizer stage. The write side takes both resets through `trk_reset_catch`: two catch flops in a chain, which either reset clears at once, hold the reset until a `clk_core` edge finds the write side in reset, so a host reset that begins and ends while `clk_core` pauses in a rate switch still clears it. The read side follows the second catch flop on `clk_host` through `trk_reset_follow`, so it leaves reset only after the write side has cleared its pointers. `host_valid` and `host_data` change only on `clk_host` edges, and the registers that the report unit reads only on `clk_core` edges, whichever reset asserts (bench runs `core_reset_host`, `host_reset_core`, `host_reset_pause`). The report unit's ready flag is a copy of the write-side reset flop with a light load.
 - The registers in front of the eight SRAMs take no reset. Their enables clear from a falling-edge copy of the core reset (`trk_reset_fall`, the kit's `dfrtn` cell), so a core reset changes no macro input near the edge at which the macro samples it, and leaves every entry alone or written with its own word. The history macro's ports are registered, so a history read-back is answered one cycle after the list's (bench runs `core_reset_macros`, `core_reset_pending`).
 
 `c1ed940` is the last commit that changed `rtl/`. The signoff-4 column comes from the RTL of `ea1fb63`, the rel13 and rel16 columns from that of `cb729ed`.
