@@ -37,13 +37,13 @@ Synthesized cells: 63,106 including the eight macros (482,933 um2 of standard ce
 
 ## RTL freeze
 
-The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a report, a review or a failing test. The report unit changed three times for review rows RF-15 and RF-19 (commits `1192dcc`, `a2cbc3c` and `cb729ed`), each copy equal in every cycle to the signal that it replaces. Commits `b0f3b64`, `ce129fa`, `b457c53` and `c1ed940` give the design as it stands:
+The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a report, a review or a failing test. The report unit changed three times for review rows RF-15 and RF-19 (commits `1192dcc`, `a2cbc3c` and `cb729ed`), each copy equal in every cycle to the signal that it replaces. Commits `b0f3b64`, `ce129fa`, `b457c53`, `c1ed940`, `399b2db` and `784def2` give the design as it stands:
 
 - The interval tag and the tracker's interval are 20 bits wide and saturate at 1,048,575, so the range rate keeps its unit at every `SWEEPS` value (bench run `long_average`, unit benches of the tracker and the ingest unit).
-- Each side of the report FIFO takes its own domain's reset at once and the other domain's reset at its own clock edges, and each Gray pointer has a third synchronizer stage. The write side takes both resets through `trk_reset_catch`: two catch flops in a chain, which either reset clears at once, hold the reset until a `clk_core` edge finds the write side in reset, so a host reset that begins and ends while `clk_core` pauses in a rate switch still clears it. The read side follows the second catch flop on `clk_host` through `trk_reset_follow`, so it leaves reset only after the write side has cleared its pointers. `host_valid` and `host_data` change only on `clk_host` edges, and the registers that the report unit reads only on `clk_core` edges, whichever reset asserts (bench runs `core_reset_host`, `host_reset_core`, `host_reset_pause`). The report unit's ready flag is a copy of the write-side reset flop with a light load.
+- Each side of the report FIFO takes its own domain's reset at once and the other domain's reset at its own clock edges, and each Gray pointer has a third synchronizer stage. The write side takes both resets through `trk_reset_catch`: two catch flops, which either reset clears at once and which form a two-flop reset synchronizer on `clk_core`, hold the reset until a `clk_core` edge finds the write side in reset, so a host reset that begins and ends while `clk_core` pauses in a rate switch still clears it; the write side leaves reset at the fourth `clk_core` edge after the release. The read side follows the second catch flop on `clk_host` through `trk_reset_follow`, so it leaves reset only after the write side has cleared its pointers. `host_valid` and `host_data` change only on `clk_host` edges, and the registers that the report unit reads only on `clk_core` edges, whichever reset asserts (bench runs `core_reset_host`, `host_reset_core`, `host_reset_pause`). The report unit's ready flag is a copy of the write-side reset flop with a light load, and synthesis keeps the report unit's start and drop decisions as named nets, so that placement labels them with the report unit at the east end beside the FIFO's free count.
 - The registers in front of the eight SRAMs take no reset. Their enables clear from a falling-edge copy of the core reset (`trk_reset_fall`, the kit's `dfrtn` cell), so a core reset changes no macro input near the edge at which the macro samples it, and leaves every entry alone or written with its own word. The history macro's ports are registered, so a history read-back is answered one cycle after the list's (bench runs `core_reset_macros`, `core_reset_pending`).
 
-`c1ed940` is the last commit that changed `rtl/`. The signoff-4 column comes from the RTL of `ea1fb63`, the rel13 and rel16 columns from that of `cb729ed`.
+`784def2` is the last commit that changed `rtl/`, and `399b2db` the last that changed the flow. The signoff-4 column comes from the RTL of `ea1fb63`, the rel13 and rel16 columns from that of `cb729ed`.
 
 | item | value |
 | --- | --- |
@@ -63,7 +63,7 @@ The outline was fixed at freeze from 44% starting utilization with the routing c
 | unit benches (`make unit`) | all pass; the clock and host benches' 13 mutants are all caught (`tests/unit/run_clocks_host.sh --mutants`, 21 passed) |
 | top-level testbench, 18 runs (`make bench`, built with `TRK_PROBES`) | 18 passed, about 29 s; the sign-off runs the first 12 without the probes (Specification, Verification) |
 | coverage and mutants by `signoff` | lines 99.7%, branches 97.6%; mutants 29 of 30 and 18 of 20 (run function-8 on `7531c6c`, in CI run ci30); mutants 23, 96 and 105 survive, and the bench run `core_reset_pending` fails on mutant 23's change (function-7's 22) |
-| proof of the report FIFO's Gray pointers and stale words with both resets and a paused `clk_core` (`scripts/sim/gray_proof.sh`) | pass on the RTL of `c1ed940` by induction in 186 s, cover reached in 58 s (and on `b457c53` in 234 s); the structure of `6cc518c` and a tied catch flop both fail (`--mutants`); the model samples no bit part-cleared, so it does not prove what the third synchronizer stages are for |
+| proof of the report FIFO's Gray pointers and stale words with both resets and a paused `clk_core` (`scripts/sim/gray_proof.sh`) | pass on the RTL of `784def2` by induction in 208 s, cover reached in 30 s at step 42; the structure of `6cc518c` (step 7) and a second catch flop tied high (step 11) both fail (`--mutants`, 30-step searches); the model samples no bit part-cleared, so it does not prove what the third synchronizer stages are for, and it reads bit 0 of the stored words only |
 | gate-level simulation, equivalence, RTL match, structure, crossings (1,053), power (146.4 mW at tt), IR drop | pass (rel16, signoff-10; rel13, signoff-9) |
 | scan shift through all eight chains, standby set first (`scripts/sim/scan_shift.sh`) | pass on the final netlist, chains of 89 to 1,357 flops |
 | four-state reset simulation (`scripts/sim/reset_xcheck.sh`) | pass on the final netlist |
@@ -81,7 +81,7 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `7531c6c` with an empty home it took 17 minutes beside release build rel20's detailed route (8 passed, 0 failed, run ci30, `FLOW_THREADS=2` at the lowest priority); `c1ed940` is the last commit that changed the RTL and `f00dccf` the last that changed the flow, and the later commits change documents, run records, the FIFO proof and the own clock checks, which CI does not run. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `5ac044e` with an empty home it took 13 minutes beside the detailed route of release build rel23 (8 passed, 0 failed, run ci31, `FLOW_THREADS=2` at the lowest priority); `784def2` is the last commit that changed the RTL and `399b2db` the last that changed the flow, and the later commits change documents, run records and the FIFO proof, which CI does not run. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes (43 with the doubled estimates of `91b9d46`, trial E3), its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
 
