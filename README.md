@@ -43,7 +43,7 @@ The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a r
 - Each side of the report FIFO takes its own domain's reset at once and the other domain's reset at its own clock edges, and each Gray pointer has a third synchronizer stage. The write side takes both resets through `trk_reset_catch`: two catch flops, which either reset clears at once and which form a two-flop reset synchronizer on `clk_core`, hold the reset until a `clk_core` edge finds the write side in reset, so a host reset that begins and ends while `clk_core` pauses in a rate switch still clears it; the write side leaves reset at the fourth `clk_core` edge after the release. The read side follows the second catch flop on `clk_host` through `trk_reset_follow`, so it leaves reset only after the write side has cleared its pointers. `host_valid` and `host_data` change only on `clk_host` edges, and the registers that the report unit reads only on `clk_core` edges, whichever reset asserts (bench runs `core_reset_host`, `host_reset_core`, `host_reset_pause`). The report unit's ready flag is a copy of the write-side reset flop with a light load, and synthesis keeps the report unit's start and drop decisions as named nets, so that placement labels them with the report unit at the east end beside the FIFO's free count.
 - The registers in front of the eight SRAMs take no reset. Their enables clear from a falling-edge copy of the core reset (`trk_reset_fall`, the kit's `dfrtn` cell), so a core reset changes no macro input near the edge at which the macro samples it, and leaves every entry alone or written with its own word. The history macro's ports are registered, so a history read-back is answered one cycle after the list's (bench runs `core_reset_macros`, `core_reset_pending`).
 
-`784def2` is the last commit that changed `rtl/`, and `399b2db` the last that changed the flow. The signoff-4 column comes from the RTL of `ea1fb63`, the rel13 and rel16 columns from that of `cb729ed`.
+`784def2` is the last commit that changed `rtl/`, and `6ff811d` the last that changed the flow; release build rel23 is laid out with the flow of `399b2db`, which lacks `6ff811d`'s placement labels. The signoff-4 column comes from the RTL of `ea1fb63`, the rel13 and rel16 columns from that of `cb729ed`.
 
 | item | value |
 | --- | --- |
@@ -81,7 +81,7 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `5ac044e` with an empty home it took 13 minutes beside the detailed route of release build rel23 (8 passed, 0 failed, run ci31, `FLOW_THREADS=2` at the lowest priority); `784def2` is the last commit that changed the RTL and `399b2db` the last that changed the flow, and the later commits change documents, run records and the FIFO proof, which CI does not run. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `6ff811d` with an empty home it took 15 minutes beside the detailed route of release build rel23 (8 passed, 0 failed, run ci32, `FLOW_THREADS=2` at the lowest priority); `784def2` is the last commit that changed the RTL and `6ff811d` the last that changed the flow (the placement labels), and the later commits change documents and run records. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes (43 with the doubled estimates of `91b9d46`, trial E3), its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
 
