@@ -2,38 +2,40 @@
 
 jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar altimeter processor. It averages the up- and down-sweep range spectra from the range-FFT block, finds the nearest surface with two cell-averaging CFAR detectors, tracks up to eight surfaces with alpha-beta filters, and closes the chirp slope and receiver gain loops. Reports go to the avionics interface on the host clock. It is one flat sky130hd block with eight SRAM macros, built from SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks, for 86.4 MHz at ss_100C_1v60 in three modes (cruise, approach, shift).
 
-![Layout](runs/route_rel16.png)
+![Layout](runs/route_rel23.png)
 
-The picture shows the final layout, release build rel16 after its ECO stage, with the router's remaining markers as white crosses; they lie in the north strip beside the pair and in the tracker's rows at the west end. Release build rel13 (release 1.0) is `runs/route_rel13.png`, rel12 `runs/route_rel12.png`; route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The new floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
+The picture shows release build rel23, the layout of the RTL as it stands (commit `784def2`), after its ECO stage. Release build rel16 (release 1.1) is `runs/route_rel16.png`, with the router's remaining markers as white crosses in the north strip beside the pair and in the tracker's rows at the west end; rel20 is `runs/route_rel20.png`, rel13 (release 1.0) `runs/route_rel13.png`, rel12 `runs/route_rel12.png`; route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
 
-**Status: not signed off.** The final layout is release build rel16, release 1.1: rel13's route (`make signoff` in a clean clone of commit `9832387`) with the ECO stage of commit `91b9d46`, which estimates the nets that it changes at twice the wire RC, followed by `make signoff` in a clone at `91b9d46` beside the project's parent folder (`runs/signoff_rel16.rst`, `runs/analysis_rel13.rst`). Its verdicts: `make signoff` (run signoff-10) gives SIGNOFF FAIL, with 23 checks passing, lock, clocks and corners among them, record failing on setup slack against rel13's figures, and routing, antenna, drc, lvs, slack and electrical open with their rows in `signoff/pending`; `signoff run --release` on the same clone, brought to commit `fef44a1` (records and documents only), gives SIGNOFF FAIL with 24 checks passing, record among them, and routing, antenna, drc, lvs, slack and electrical failing, since the release bars admit no pending item. Setup misses by 0.877 ns in cruise at ss only, on 13 endpoints (rel13: 1.529 ns on 264); approach, shift, tt and ff meet it, and hold is met in every mode and corner. The redesigned floorplan does not route clean: the detailed route, capped at passes 0 to 8, leaves 16,806 violations, and the ECO stage's route of its changed nets 12,308, 11,517 in the sign-off's count. No antenna repair runs (774 nets). The clock tree meets skew, insertion and clock-path slew at tt and ff and misses them at ss (0.852 ns, 3.828 ns, 0.818 ns). The rate switches at ss and ff, the power ratio (6.77%), clock_edges, utilization, scan_shift and reset_xcheck pass. All 19 hand-off views of rel16 read back (handoff-5). Release 1.0, marked on rel13, stays as recorded (section Release). The flow has changed once more since release 1.1: from commit `f00dccf` the ECO stage also repairs the nets that drive clock gate enables near the route's markers. On rel13's routed database that stage (trial E4, release build rel17) gives -0.273 ns on 3 endpoints in cruise at ss in its own timing table, with 915 slew misses at ss and hold met; its `make signoff` (run signoff-11, `runs/runs.rst`) gives SIGNOFF FAIL with setup -0.281 ns on 3 endpoints in cruise at ss, hold met in every mode and corner (+0.065 ns at ff), 915 slew and 5 capacitance misses at ss, 11,441 router violations in the sign-off's count, 2,374 DRC markers, 256 LVS shorts and 780 antenna nets, and at ss skew 0.869 ns, insertion 3.855 ns and clock-path slew 0.835 ns. rel17 is the best layout so far, but its record and release runs were not made and it is not marked as a release. What is closed and what is open is listed at the end.
+**Status: not signed off.** Release build rel23 is the layout of the RTL at `784def2`, which carries every change to the RTL since release 1.1 (section RTL freeze), built by `make signoff` in a clean clone of `784def2` beside the project's parent folder, every stage at 13 threads, with the flow of `399b2db` (`runs/signoff_rel23.rst`). Its sign-off (run signoff-14) gives SIGNOFF FAIL: 23 checks pass, crossings, clocks, gatesim, equiv, rtl and lock among them; record fails on setup slack and the excepted endpoints against rel16's figures; routing, antenna, drc, lvs, slack and electrical are open, with their rows in `signoff/pending`. Setup misses by 3.045 ns in cruise at ss on 266 of 20,306 endpoints: the ingest unit's register read-back (`u_ingest.fr_data` to `u_ingest.u_regs.read_data`, -3.045 ns), whose AND-OR chain crosses the die four times between its west terms and the east terms of the report and host counters, and the report unit's read-back queue (`u_clocks.u_rst_wr.ready_q` to `u_report.g_entry`, -2.752 ns on 96 endpoints), whose enable crossed the die four times because placement labelled the OR of the write side's ready copy with `scan_mode` with the clock unit and the queue's input multiplexer with the ingest unit. Approach, shift, tt and ff meet setup, and hold is met in every mode and corner. The changes to the RTL thus cost setup: rel17 (RTL of `cb729ed`, not marked as a release) missed by 0.281 ns on 3 endpoints. The flow from `6ff811d` labels those cells with the host and report logic; on rel23's floorplan it gives -0.102 ns on 2 endpoints at global route against rel23's -0.615 ns on 44 (trial lab3), but no layout with it has been routed in detail, and the read-back chain is not yet mended (trial lab4 moved the host loss counter with it). rel23 routes with the fewest router violations so far (9,494 in the sign-off's count, 10,206 in the router's after the ECO stage), 2,194 DRC markers, 330 LVS shorts and 783 antenna nets. Its clock tree passes the sign-off's clocks check; the own clock checks, rate switches and power ratio are in the table below. All 19 hand-off views of rel23 read back (run handoff-6). Release 1.1 (rel16, RTL of `cb729ed`) and release 1.0 (rel13, the same RTL) stay as recorded (section Release); their RTL lacks the changes of section RTL freeze, so their netlists and GDS give a wrong range rate from `SWEEPS` 5 in approach and 6 in cruise, and can give the host part-cleared or stale words after a reset. What is closed and what is open is listed at the end.
 
 ## Targets
 
-Figures come from the runs in `runs/runs.rst`. The first column of figures is signoff-4: the RTL of commit `ea1fb63`, built by `make signoff` in a clean clone of commit `973484a` with the earlier floorplan (placement place-6, tree cts-8, global route grt-21, detailed route route-5), which gave SIGNOFF OPEN with 22 checks passing. The second is release build rel13, release 1.0 (RTL of `cb729ed`, `make signoff` in a clean clone of `9832387`, signoff-9, `runs/signoff_rel13.rst`). The last is the final layout, release build rel16, release 1.1 (rel13's route, the ECO stage of `91b9d46`, signoff-10, `runs/signoff_rel16.rst`). Clock figures of the last two columns come from the own checks of `make signoff` (`scripts/sta/`). rel12 (signoff-8) and the routed trials hA, cRw36 and H are kept in `runs/signoff_rel12.rst`, `runs/signoff_hA.rst`, `runs/signoff_cRw36.rst`, `runs/signoff_H.rst` and in `signoff/pending`.
+Figures come from the runs in `runs/runs.rst`. The first column of figures is release build rel16, release 1.1 (RTL of `cb729ed`: rel13's route, the ECO stage of `91b9d46`, signoff-10, `runs/signoff_rel16.rst`). The second is rel17 (RTL of `cb729ed`: rel13's route, the ECO stage of `f00dccf`, signoff-11), the best setup slack so far. The last is release build rel23 (RTL of `784def2`, `make signoff` in a clean clone of `784def2`, signoff-14, `runs/signoff_rel23.rst`), the layout of the RTL as it stands. Clock figures come from the own checks of `make signoff` (`scripts/sta/`). Earlier layouts are kept in `runs/signoff_*.rst` and in `signoff/pending`.
 
-| target | limit | signoff-4 (flow `973484a`) | release build rel13, release 1.0 (signoff-9) | release build rel16, release 1.1 (signoff-10), the final layout |
+| target | limit | release build rel16, release 1.1 (signoff-10) | rel17 (signoff-11) | release build rel23 (signoff-14), the RTL at `784def2` |
 | --- | --- | --- | --- | --- |
-| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -1.574 ns, 362 of 19,608 endpoints | -1.529 ns on 264 of 20,112 endpoints (the reset path into the ingest unit's output clock gate enables, lengthened by the ECO stage's new routes) | -0.877 ns on 13 of 20,112 endpoints (-6.47 ns in all; the enables of the ingest unit's output clock gates, the reset path) |
-| setup, approach and shift, ss | slack >= 0 | met (+2.490 and +3.496 ns) | met (+2.523 and +3.577 ns) | met (+2.523 and +3.577 ns) |
-| hold, every mode, ss, tt and ff | slack >= 0 | -0.212 ns at ss (2 endpoints), -0.194 ns at tt (17), -0.118 ns at ff (25) | met: +0.376 ns at ss, +0.141 ns at tt, +0.062 ns at ff | met: +0.380 ns at ss, +0.156 ns at tt, +0.068 ns at ff |
-| clk_core skew, cruise and approach, every corner | 0.6 ns | 2.644 ns (approach, ss, derates over the whole path) | 0.832 ns at ss (0.598 ns without derates); met at tt (0.470) and ff (0.297) | 0.852 ns at ss (0.617 ns without derates); met at tt (0.480) and ff (0.301) |
-| insertion delay, port to sinks, derated | 3.5 ns | 6.736 ns at ss (approach), 3.758 ns at tt | 3.807 ns at ss (approach), 3.772 ns (cruise); met at tt (2.111) and ff (1.370) | 3.828 ns at ss (approach), 3.795 ns (cruise); met at tt (2.121) and ff (1.374) |
-| clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 1.207 ns at ss on 35 pins | 0.798 ns at ss on 3 pins (`clk_branch_det_23/A`); met at tt (0.539) and ff | 0.818 ns at ss on 3 pins (`clk_branch_det_23/A`, the east roots at 0.793 and 0.791); met at tt and ff |
-| register clock-pin slew at tt (sign-off) | 150 ps | 135.8 ps | pass, 132.3 ps | pass, 130.7 ps |
-| port registers against their mean clock arrival | 0.5 ns | 0.799 ns on 34 of 81 port registers | pass, 0.215 ns worst (clk_core, ss) | pass, 0.226 ns worst (clk_core, ss) |
-| fall-minus-rise delay, clock ports to clk_core | 60 ps | -55.4 ps worst (clk_scan, ss, shift) | pass, -36.7 ps worst (clk_lo, ss, approach) | pass, -37.0 ps worst (clk_lo, ss, approach) |
-| global-route overflow before detailed routing | 0 | 310 tracks (grt-21, with `-allow_congestion`) | 0 | 0 (rel13's route) |
-| routing, DRC, LVS, antennas | none | 394 router violations, 136 DRC markers, 41 LVS shorts, 233 antenna nets | 10,964 router violations in the sign-off's count (11,730 in the router's), 2,275 DRC markers, 233 LVS shorts, 775 antenna nets (no antenna repair) | 11,517 router violations in the sign-off's count (12,308 in the router's), 2,442 DRC markers, 232 LVS shorts, 774 antenna nets (no antenna repair) |
-| standard-cell idle power / full load, cruise | 15% | 4.27% (tt, final netlist with SPEF) | 6.76% (tt, idle 4.65 mW over full 68.75 mW) | 6.77% (tt, idle 4.67 mW over full 68.95 mW) |
-| static IR drop per rail | 3% | 0.35% (6.29 mV) | pass, 0.35% (6.23 mV) | pass, 0.35% (6.24 mV) |
-| starting utilization | 44% within 0.5 points | 44.2% | pass (43.78%) | pass (43.78%) |
-| update latency after a pair's last bin | 800 cycles | 760 (bench `workload`, `dense`) | 760 (RTL of `cb729ed`, bench `workload`) | 760 (RTL of `cb729ed`) |
-| bins accepted per 1,000 cycles | 1,000 | 1,000 (bench `workload`) | 1,000 (RTL of `cb729ed`) | 1,000 (RTL of `cb729ed`) |
-| netlist rate-switch simulation, shortest clk_core phase, recovery within 64 cycles | 5.7 ns, no corrupted bins | pass at ss and ff: shortest phases 5.781 ns high and 5.793 ns low, 7 rate changes each resumed within 64 cycles | pass at ss (phases 5.779 and 5.795 ns) and ff (5.782 and 5.792 ns), 7 rate changes each resumed within 64 cycles | pass at ss (phases 5.779 and 5.795 ns) and ff (5.782 and 5.792 ns), 7 rate changes each resumed within 64 cycles |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL (`make signoff`); SIGNOFF FAIL (`signoff run --release`) | SIGNOFF FAIL (`make signoff`); SIGNOFF FAIL (`signoff run --release`) |
+| setup, cruise, ss_100C_1v60 with OCV | slack >= 0 | -0.877 ns on 13 of 20,112 endpoints (-6.47 ns in all; the enables of the ingest unit's output clock gates, the reset path) | -0.281 ns on 3 of 20,112 endpoints (`u_ingest.fr_data[3]` to `u_ingest.u_regs.read_data[1]`) | -3.045 ns on 266 of 20,306 endpoints (-218.0 ns in all; `u_ingest.fr_data[0]` to `u_ingest.u_regs.read_data[12]`, then the read-back queue from `u_clocks.u_rst_wr.ready_q` at -2.752 ns on 96) |
+| setup, approach and shift, ss | slack >= 0 | met (+2.523 and +3.577 ns) | met | met (+2.185 and +3.523 ns) |
+| setup, cruise, tt and ff | slack >= 0 | met (+4.023 and +4.531 ns) | met | met (+2.024 and +3.189 ns) |
+| hold, every mode, ss, tt and ff | slack >= 0 | met: +0.380 ns at ss, +0.156 ns at tt, +0.068 ns at ff | met: +0.376, +0.154, +0.065 ns | met: +0.354 ns at ss, +0.142 ns at tt, +0.064 ns at ff |
+| clk_core skew, cruise and approach, every corner | 0.6 ns | 0.852 ns at ss (0.617 ns without derates); met at tt (0.480) and ff (0.301) | 0.869 ns at ss (0.633 ns without derates) | 0.871 ns at ss (approach from clk_lo, with the three falling-edge sinks; 0.660 ns without derates), 0.867 ns in cruise; met at tt (0.480) and ff (0.295) |
+| insertion delay, port to sinks, derated | 3.5 ns | 3.828 ns at ss (approach), 3.795 ns (cruise); met at tt (2.121) and ff (1.374) | 3.855 ns at ss (approach) | pass: 3.463 ns at ss (approach), 3.444 ns (cruise); 1.917 ns at tt, 1.256 ns at ff |
+| clock-path slew at every clock-tree pin, every mode | 0.75 ns (SDC) | 0.818 ns at ss on 3 pins (`clk_branch_det_23/A`); met at tt and ff | 0.835 ns at ss (`clk_branch_det_23/A`) | 0.809 ns at ss in shift on 1 pin (`u_clocks.u_host_mux.u_nand_b/A`, the clk_scan input of the host clock's multiplexer); 0.684 ns at ss in cruise and approach (`clk_root_free_4/A`, no pin over); met at tt and ff |
+| register clock-pin slew at tt (sign-off) | 150 ps | pass, 130.7 ps | pass | pass, 139.3 ps |
+| port registers against their mean clock arrival | 0.5 ns | pass, 0.226 ns worst (clk_core, ss) | pass | pass, 0.191 ns worst |
+| fall-minus-rise delay, clock ports to clk_core | 60 ps | pass, -37.0 ps worst (clk_lo, ss, approach) | pass, -37.0 ps | pass, -26.0 ps worst (clk_lo, ss, approach) |
+| global-route overflow before detailed routing | 0 | 0 (rel13's route) | 0 (rel13's route) | 0 (45.42% of the tracks) |
+| routing, DRC, LVS, antennas | none | 11,517 router violations in the sign-off's count (12,308 in the router's), 2,442 DRC markers, 232 LVS shorts, 774 antenna nets (no antenna repair) | 11,441 router violations in the sign-off's count, 2,374 DRC markers, 256 LVS shorts, 780 antenna nets | 9,494 router violations in the sign-off's count (15,496 after the detailed route's pass 8, 10,206 after the ECO stage in the router's), 2,194 DRC markers, 330 LVS shorts, 783 antenna nets (no antenna repair) |
+| slew and capacitance at every pin | SDC and Liberty limits | 1,110 slew misses at ss (247 at tt, 221 at ff), 18 capacitance misses | 915 slew misses at ss (34 at tt, 6 at ff), 5 capacitance misses | 1,105 slew misses at ss (worst 1.514 ns at the list macro's `din0[28]`), 28 at tt, none at ff; 2 capacitance misses at the list macro's outputs in every corner |
+| standard-cell idle power / full load, cruise | 15% | 6.77% (tt, idle 4.67 mW over full 68.95 mW) | 6.77% (idle 4.670 mW over full 68.966 mW) | 7.02% (tt, idle 4.82 mW over full 68.57 mW) |
+| static IR drop per rail | 3% | pass, 0.35% (6.24 mV) | pass | pass, 0.35% (6.22 mV) |
+| starting utilization | 44% within 0.5 points | pass (43.78%) | pass (43.78%) | pass (43.94%) |
+| update latency after a pair's last bin | 800 cycles | 760 (RTL of `cb729ed`) | 760 | 760 (RTL of `784def2`, sign-off's bench) |
+| bins accepted per 1,000 cycles | 1,000 | 1,000 (RTL of `cb729ed`) | 1,000 | 1,000 (RTL of `784def2`, sign-off's bench) |
+| netlist rate-switch simulation, shortest clk_core phase, recovery within 64 cycles | 5.7 ns, no corrupted bins | pass at ss (phases 5.779 and 5.795 ns) and ff (5.782 and 5.792 ns), 7 rate changes each resumed within 64 cycles | pass, phases as rel16's | pass at ss (phases 5.781 and 5.793 ns) and ff (5.780 and 5.794 ns), 7 rate changes each resumed within 64 cycles |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL (`make signoff`); SIGNOFF FAIL (`signoff run --release`) | SIGNOFF FAIL (`make signoff`) | SIGNOFF FAIL (`make signoff`); no release run |
 
-Synthesized cells: 63,106 including the eight macros (482,933 um2 of standard cells) with the RTL of `cb729ed`, 62,911 (481,039 um2) with that of `a2cbc3c`, 63,316 (482,963 um2) with that of `ea1fb63`, at `CFAR_REF` = 8 (the flow's delay-oriented mapping; 61,432 at the first synthesis with `CFAR_REF` = 16). The planned 38,000 is an estimate, and the tracker alone is about 30,000 cells. `CFAR_REF` is set to 8, the accepted value nearest the planned count.
+Synthesized cells: 63,108 including the eight macros with the RTL of `784def2` (the sign-off's count; 678,570 um2 of cells placed), 63,106 (482,933 um2 of standard cells) with the RTL of `cb729ed`, 62,911 (481,039 um2) with that of `a2cbc3c`, 63,316 (482,963 um2) with that of `ea1fb63`, at `CFAR_REF` = 8 (the flow's delay-oriented mapping; 61,432 at the first synthesis with `CFAR_REF` = 16). The planned 38,000 is an estimate, and the tracker alone is about 30,000 cells. `CFAR_REF` is set to 8, the accepted value nearest the planned count.
 
 ## RTL freeze
 
@@ -43,7 +45,7 @@ The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a r
 - Each side of the report FIFO takes its own domain's reset at once and the other domain's reset at its own clock edges, and each Gray pointer has a third synchronizer stage. The write side takes both resets through `trk_reset_catch`: two catch flops, which either reset clears at once and which form a two-flop reset synchronizer on `clk_core`, hold the reset until a `clk_core` edge finds the write side in reset, so a host reset that begins and ends while `clk_core` pauses in a rate switch still clears it; the write side leaves reset at the fourth `clk_core` edge after the release. The read side follows the second catch flop on `clk_host` through `trk_reset_follow`, so it leaves reset only after the write side has cleared its pointers. `host_valid` and `host_data` change only on `clk_host` edges, and the registers that the report unit reads only on `clk_core` edges, whichever reset asserts (bench runs `core_reset_host`, `host_reset_core`, `host_reset_pause`). The report unit's ready flag is a copy of the write-side reset flop with a light load, and synthesis keeps the report unit's start and drop decisions as named nets, so that placement labels them with the report unit at the east end beside the FIFO's free count.
 - The registers in front of the eight SRAMs take no reset. Their enables clear from a falling-edge copy of the core reset (`trk_reset_fall`, the kit's `dfrtn` cell), so a core reset changes no macro input near the edge at which the macro samples it, and leaves every entry alone or written with its own word. The history macro's ports are registered, so a history read-back is answered one cycle after the list's (bench runs `core_reset_macros`, `core_reset_pending`).
 
-`784def2` is the last commit that changed `rtl/`, and `6ff811d` the last that changed the flow; release build rel23 is laid out with the flow of `399b2db`, which lacks `6ff811d`'s placement labels. The signoff-4 column comes from the RTL of `ea1fb63`, the rel13 and rel16 columns from that of `cb729ed`.
+`784def2` is the last commit that changed `rtl/`, and `6ff811d` the last that changed the flow; release build rel23 is laid out with the flow of `399b2db`, which lacks `6ff811d`'s placement labels. The rel16 and rel17 columns of the targets come from the RTL of `cb729ed`, the rel23 column from that of `784def2`.
 
 | item | value |
 | --- | --- |
@@ -64,14 +66,14 @@ The outline was fixed at freeze from 44% starting utilization with the routing c
 | top-level testbench, 18 runs (`make bench`, built with `TRK_PROBES`) | 18 passed, about 29 s; the sign-off runs the first 12 without the probes (Specification, Verification) |
 | coverage and mutants by `signoff` | lines 99.7%, branches 97.6%; mutants 29 of 30 and 18 of 20 (run function-8 on `7531c6c`, in CI run ci30); mutants 23, 96 and 105 survive, and the bench run `core_reset_pending` fails on mutant 23's change (function-7's 22) |
 | proof of the report FIFO's Gray pointers and stale words with both resets and a paused `clk_core` (`scripts/sim/gray_proof.sh`) | pass on the RTL of `784def2` by induction in 208 s, cover reached in 30 s at step 42; the structure of `6cc518c` (step 7) and a second catch flop tied high (step 11) both fail (`--mutants`, 30-step searches); the model samples no bit part-cleared, so it does not prove what the third synchronizer stages are for, and it reads bit 0 of the stored words only |
-| gate-level simulation, equivalence, RTL match, structure, crossings (1,053), power (146.4 mW at tt), IR drop | pass (rel16, signoff-10; rel13, signoff-9) |
-| scan shift through all eight chains, standby set first (`scripts/sim/scan_shift.sh`) | pass on the final netlist, chains of 89 to 1,357 flops |
-| four-state reset simulation (`scripts/sim/reset_xcheck.sh`) | pass on the final netlist |
-| rate-switch simulation with SDF of the routed layout at ss and ff (`scripts/sim/rate_switch.sh`) | pass, 7 rate changes each resumed within 64 cycles, shortest clk_core phase 5.779 ns (rel16, signoff-10; rel13 likewise) |
+| gate-level simulation, equivalence, RTL match, structure, crossings (1,055), power (145.97 mW at tt), IR drop | pass on rel23 (signoff-14), the RTL of `784def2`; rel20 (RTL of `c1ed940`, signoff-13) failed crossings on its single catch flop, which `399b2db` and `784def2` replace |
+| scan shift through all eight chains, standby set first (`scripts/sim/scan_shift.sh`) | pass on rel23's netlist (signoff-14), chains of 94 to 1,372 flops |
+| four-state reset simulation (`scripts/sim/reset_xcheck.sh`) | pass on rel23's netlist (signoff-14) |
+| rate-switch simulation with SDF of the routed layout at ss and ff (`scripts/sim/rate_switch.sh`) | pass on rel23 (signoff-14), 7 rate changes each resumed within 64 cycles, shortest clk_core phase 5.780 ns (ff) and 5.781 ns (ss); rel16 and rel13 likewise |
 | `signoff run --early` on the globally placed database (`3_3_place_gp.odb`) | PARTIAL: placement, sdc, constrained, exceptions pass; lock N/A in the clean clone (CI run ci23 on commit `d9f7133`) |
 | floorplan and scan targets on the globally placed database (`scripts/check_floorplan.tcl`) | pass, every macro's top edge on a gcell boundary, no cell in the two routing corridors, starting utilization 43.6%, eight chains (ci23) |
 | supply connection of the macros and cells in CI | not judged: the early run leaves out the macros and grid checks, and the floorplan check reads only the VDD and VSS ports; `make signoff` judges them on the final layout |
-| hand-off views read back by their tools (`make handoff`) | rel16: 19 of 19 views read back (handoff-5, `runs/signoff_rel16.rst`); rel13: 19 of 19 (handoff-4); rel12: 19 of 19 with the model check's insertion floor at 0.25 ns, 11 of 11 damaged views caught (handoff-3); route-5: 19 of 19 (`runs/handoff.rst`) |
+| hand-off views read back by their tools (`make handoff`) | rel23: 19 of 19 views read back (handoff-6, `runs/signoff_rel23.rst`); rel16: 19 of 19 views read back (handoff-5, `runs/signoff_rel16.rst`); rel13: 19 of 19 (handoff-4); rel12: 19 of 19 with the model check's insertion floor at 0.25 ns, 11 of 11 damaged views caught (handoff-3); route-5: 19 of 19 (`runs/handoff.rst`) |
 
 ## Running
 
@@ -83,7 +85,7 @@ The test command is
 
 which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `6ff811d` with an empty home it took 15 minutes beside the detailed route of release build rel23 (8 passed, 0 failed, run ci32, `FLOW_THREADS=2` at the lowest priority); `784def2` is the last commit that changed the RTL and `6ff811d` the last that changed the flow (the placement labels), and the later commits change documents and run records. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes (43 with the doubled estimates of `91b9d46`, trial E3), its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
+`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. In release build rel23 synthesis to the global route took 28 minutes, the detailed route 2 h 17 min, the ECO stage 61 minutes, fill and GDS 5, the sign-off command 21 minutes beside the rate-switch simulations (47 minutes each), and the other own checks 22 minutes beside them; 4 h 46 min in all. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes (43 with the doubled estimates of `91b9d46`, trial E3), its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
 
 The ECO stage (`make eco`, `runs/flow_eco.rst`) starts from the detailed route (`5_2_route.odb`), extracts each corner, repairs slew, capacitance, setup and hold on the flow's constraints with the three corners loaded, holds the nets of cells near the route's markers out of the slew repair, estimates the nets that it changes at twice the platform's met1 wire resistance and capacitance (their new routes in the congested rows come out up to 2.5 times their Steiner estimates, trial E3), routes the changed nets with the router's passes capped at 0 to 5 and every net's rule off, and keeps its result only when the router's report then lists fewer markers than the route's; otherwise the routed database goes on unchanged and the stage says so. It then extracts and times both databases in every mode at each corner alone (`build/flow/eco/timing.txt`). It repairs no antennas (see `flow/config.mk`).
 
@@ -106,25 +108,25 @@ Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`
 
 ## Open items
 
-Figures here come from release build rel16 (run signoff-10; rel13's route with the ECO stage of commit `91b9d46`) unless another run is named.
+Figures here come from release build rel23 (run signoff-14; the RTL of `784def2` with the flow of `399b2db`) unless another run is named.
 
-Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`, with three cycle-exact changes to the report unit since, for review rows RF-15 and RF-19), the self-checking testbench with coverage and mutants in CI (mutant 21 caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout beside the project's parent folder with the sign-off command and all eleven own checks (rel13, signoff-9, lock judged and passing), a flow that repeats exactly at a fixed thread count (rel12's routed database equals trial H's byte for byte; rel14 repaired exactly as rel13), the floorplan redesigned from the data flow with its units fenced during global placement, every macro edge on a gcell boundary and the routing corridors along the list and history macros, starting utilization within its target (43.78%), global routing with the tree and no overflow, the clock tree built top down by the project's hooks, the sign-off's clocks check (register clock-pin slew at tt, port skew) and the clock ports' fall-minus-rise delay (-37.0 ps), hold in every mode and corner, setup in approach and shift and at tt and ff, the ECO stage on the routed database inside `make signoff`, the rate-switch simulations at ss and ff and the power ratio on the final layout, scan shift and the four-state reset simulation on the final netlist, the hand-off views of the final layout read back (19 of 19), and releases 1.0 and 1.1 marked with their verdicts (below).
+Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`, with three cycle-exact changes to the report unit since, for review rows RF-15 and RF-19, and the changes of section RTL freeze up to `784def2`, whose report FIFO proof passes), the self-checking testbench with coverage and mutants in CI (mutant 21 caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout beside the project's parent folder with the sign-off command and all eleven own checks (rel13, signoff-9, lock judged and passing), a flow that repeats exactly at a fixed thread count (rel12's routed database equals trial H's byte for byte; rel14 repaired exactly as rel13), the floorplan redesigned from the data flow with its units fenced during global placement, every macro edge on a gcell boundary and the routing corridors along the list and history macros, starting utilization within its target (43.94%, rel23), global routing with the tree and no overflow, the clock tree built top down by the project's hooks, the sign-off's clocks and crossings checks (rel23; rel20 failed both), the insertion delay at every corner (rel23), the clock ports' fall-minus-rise delay (-26.0 ps, rel23), hold in every mode and corner, setup in approach and shift and at tt and ff, the ECO stage on the routed database inside `make signoff`, the layout of the RTL as it stands (rel23, `make signoff` in a clean clone of `784def2`) with its rate-switch simulations at ss and ff, power ratio (7.02%), scan shift and four-state reset simulation passing and its hand-off views read back (19 of 19), and releases 1.0 and 1.1 marked with their verdicts (below).
 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it. Each has had at least three different attempts, listed there and in `runs/runs.rst`:
 
-- Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel16 leaves 12,308 router violations (11,517 in the sign-off's count, 3,566 shorts between nets), 2,442 DRC markers and 232 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet (rel13: 10,964, 2,275 and 233). Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 774 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
-- Setup in cruise at ss: -0.877 ns on 13 endpoints, the enables of the ingest unit's output clock gates on the path from the core reset synchronizer, one ingest register and two report FIFO inputs. The ECO stage's new routes of the long nets that it changes come out up to 2.5 times their Steiner estimates in the congested rows; rel13's stage expected +0.018 ns and gave -1.529 ns on 264 endpoints, and estimating the changed nets at twice the wire RC (trial E3, in the flow from `91b9d46`) gave -0.877 ns (`runs/analysis_rel13.rst`). Leaving the clock gate enables out of the stage's hold rule as well (trial E4, in the flow from `f00dccf`) gave -0.273 ns on 3 endpoints in the stage's own table; release build rel17 carries it (signoff-11: -0.281 ns on 3 endpoints, not marked as a release). Other attempts: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the report unit's own request copy (RF-19, `cb729ed`), the reset nets' wires kept in the stage (trial rel14: its route stopped on reset pins without an access point), a second round of the stage on its own extraction (trial E2: -1.676 ns). 1,110 pins miss the slew limit at ss (247 at tt, 221 at ff), the worst at the enables of the host FIFO's word clock gate copies (7.69 ns at ss), which no stage after the tree repairs; 18 pins miss their capacitance limit.
+- Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. rel23 leaves 15,496 violations after pass 8 and 10,206 after the ECO stage, 9,494 in the sign-off's count (6,466 shorts and 2,981 spacing violations on met1 to met3), 2,194 DRC markers, 330 LVS shorts and 783 antenna nets, the fewest router violations so far. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel16 leaves 12,308 router violations (11,517 in the sign-off's count, 3,566 shorts between nets), 2,442 DRC markers and 232 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet (rel13: 10,964, 2,275 and 233). Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 774 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
+- Setup in cruise at ss: -3.045 ns on 266 of 20,306 endpoints (-218.0 ns in all), against -0.281 ns on 3 for the RTL before the changes of section RTL freeze (rel17). The two worst groups are paths that cross the die four times in one cycle because of the placement labels: the ingest unit's register read-back (`u_ingest.fr_data` to `u_ingest.u_regs.read_data`, -3.045 ns on 11 endpoints), whose AND-OR chain alternates between its west terms and the report and host counters at the east end, and the report unit's read-back queue from the write side's ready copy (`u_clocks.u_rst_wr.ready_q` to `u_report.g_entry`, -2.752 ns on 96 and more on the queue's space and address), through the OR with `scan_mode` that the vote fenced at the west end. Then follow the tracker's range selections (-1.15 ns on 33 endpoints), the half-cycle paths from `u_clocks.u_rst_core.stage2` to the falling-edge reset copies of the averager, tracker and list (-0.70, -0.64 and -0.29 ns; `flow/clock_balance.tcl` balances the rising edge only, so these sinks are clocked about 0.35 ns early) and the tracker lanes' best-candidate registers (-0.40 ns). The flow of `6ff811d` labels the OR and the queue's multiplexer with the host and report logic: on rel23's floorplan it gives -0.102 ns at global route against -0.615 ns (trial lab3), not yet routed in detail. Labelling the whole read-back chain with the ingest unit took the host loss counter west with it (trial lab4, -7.303 ns after the clock tree), so the chain is still open. Earlier attempts on the RTL of `cb729ed` are in `signoff/pending`: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the reset nets' wires kept in the stage (rel14), a second round of the stage (E2), the changed nets estimated at twice the wire RC (E3, rel16: -0.877 ns) and the clock gate enables out of the stage's hold rule (E4, rel17: -0.281 ns). 1,105 pins miss the slew limit at ss (worst 1.514 ns at the list macro's `din0[28]`), 28 at tt and none at ff; 2 pins, the list macro's outputs `dout1[13]` and `dout1[11]`, miss their capacitance limit in every corner.
 - Repair between the global routes (RF-21). The incremental route after the slew repair does not end on this netlist, and a route of every net in its place overflows; the cause in the router was not found.
-- Clock tree at ss. Skew 0.852 ns with derates below the common point (0.617 ns without) against 0.6 ns, insertion 3.828 ns against 3.5 ns and clock-path slew 0.818 ns at `clk_branch_det_23/A` against 0.75 ns, with the east roots `clk_root_free_4/A` and `clk_root_free_5/A` at 0.793 and 0.791 ns; all three are met at tt and ff. rel13 had 0.832, 3.807 and 0.798 ns, rel12 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
+- Clock tree at ss. Skew 0.871 ns with derates below the common point (0.660 ns without) against 0.6 ns, with the three falling-edge reset copies among the sinks, and clock-path slew 0.809 ns in shift at `u_clocks.u_host_mux.u_nand_b/A`, the clk_scan input of the host clock's multiplexer, against 0.75 ns; both are met at tt and ff, and the insertion delay is within its limit at every corner (3.463 ns at ss) for the first time in this flow. rel16 had 0.852, 3.828 and 0.818 ns, rel12 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
-- The synthesized count of 63,106 cells is far above the planned 38,000. The tracker holds most of the excess (about 30,000 cells against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
-- Mutants 96 and 106 survive. The specification (Verification) gives why no port or register shows them.
+- The synthesized count of 63,108 cells (RTL of `784def2`) is far above the planned 38,000. The tracker holds most of the excess (about 30,000 cells against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
+- Mutants 23, 96 and 105 survive the sign-off's mutant check (signoff-14). The specification (Verification) gives why no port or register shows them; it names the first of them 22, its number in run function-7.
 - The SRAM models carry the same clock-count package, behind one guard, in both model files, because the sign-off and the unit benches compile each model file alone.
 - CI does not judge the supply connections of macros and cells before the full sign-off (see Verification).
 
 ## Release
 
-Release 1.1 is commit `fef44a1` (tag `v1.1`), marked on the final layout, release build rel16, with its misses listed; it is not signed off.
+Release 1.1 is commit `fef44a1` (tag `v1.1`), marked on release build rel16 with its misses listed; it is not signed off. Its RTL is that of `cb729ed`, without the changes of section RTL freeze; rel23, the layout of the RTL as it stands, is not marked as a release, since its record and release runs were not made.
 
 | item | value |
 | --- | --- |
