@@ -69,7 +69,7 @@ Own checks::
    PASS scan_shift: 8 chains of 94 to 1372 flops shifted intact, standby set before shift (159 s)
    PASS reset_xcheck: no control output unknown after reset (rate_ack 0, slope_word 100000, gain_word 80, host_valid 0) (22 s)
    PASS power_ratio: idle 4.8162 mW over full 68.5736 mW is 7.02%, limit 15% (500 s)
-signoff: 8 of 11 checks passed
+   signoff: 8 of 11 checks passed
 
 The own checks ended at 05:28, 4 hours 46 minutes after ``make signoff`` started; 8 of 11 pass.
 
