@@ -115,7 +115,7 @@ Closed: the specification and review tables, the reference model and cases, the 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it. Each has had at least three different attempts, listed there and in `runs/runs.rst`:
 
 - Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. rel23 leaves 15,496 violations after pass 8 and 10,206 after the ECO stage, 9,494 in the sign-off's count (6,466 shorts and 2,981 spacing violations on met1 to met3), 2,194 DRC markers, 330 LVS shorts and 783 antenna nets, the fewest router violations so far. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel16 leaves 12,308 router violations (11,517 in the sign-off's count, 3,566 shorts between nets), 2,442 DRC markers and 232 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet (rel13: 10,964, 2,275 and 233). Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 774 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
-- Setup in cruise at ss: -3.045 ns on 266 of 20,306 endpoints (-218.0 ns in all), against -0.281 ns on 3 for the RTL before the changes of section RTL freeze (rel17). The two worst groups are paths that cross the die four times in one cycle because of the placement labels: the ingest unit's register read-back (`u_ingest.fr_data` to `u_ingest.u_regs.read_data`, -3.045 ns on 11 endpoints), whose AND-OR chain alternates between its west terms and the report and host counters at the east end, and the report unit's read-back queue from the write side's ready copy (`u_clocks.u_rst_wr.ready_q` to `u_report.g_entry`, -2.752 ns on 96 and more on the queue's space and address), through the OR with `scan_mode` that the vote fenced at the west end. Then follow the tracker's range selections (-1.15 ns on 33 endpoints), the half-cycle paths from `u_clocks.u_rst_core.stage2` to the falling-edge reset copies of the averager, tracker and list (-0.70, -0.64 and -0.29 ns; `flow/clock_balance.tcl` balances the rising edge only, so these sinks are clocked about 0.35 ns early) and the tracker lanes' best-candidate registers (-0.40 ns). The flow of `6ff811d` labels the OR and the queue's multiplexer with the host and report logic: on rel23's floorplan it gives -0.102 ns at global route against -0.615 ns (trial lab3), not yet routed in detail. Labelling the whole read-back chain with the ingest unit took the host loss counter west with it (trial lab4, -7.303 ns after the clock tree), so the chain is still open. Earlier attempts on the RTL of `cb729ed` are in `signoff/pending`: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the reset nets' wires kept in the stage (rel14), a second round of the stage (E2), the changed nets estimated at twice the wire RC (E3, rel16: -0.877 ns) and the clock gate enables out of the stage's hold rule (E4, rel17: -0.281 ns). 1,105 pins miss the slew limit at ss (worst 1.514 ns at the list macro's `din0[28]`), 28 at tt and none at ff; 2 pins, the list macro's outputs `dout1[13]` and `dout1[11]`, miss their capacitance limit in every corner.
+- Setup in cruise at ss: -3.045 ns on 266 of 20,306 endpoints (-218.0 ns in all), against -0.281 ns on 3 for the RTL before the changes of section RTL freeze (rel17). The two worst groups are paths that cross the die four times in one cycle because of the placement labels: the ingest unit's register read-back (`u_ingest.fr_data` to `u_ingest.u_regs.read_data`, -3.045 ns on 11 endpoints), whose AND-OR chain alternates between its west terms and the report and host counters at the east end, and the report unit's read-back queue from the write side's ready copy (`u_clocks.u_rst_wr.ready_q` to `u_report.g_entry`, -2.752 ns on 96 and more on the queue's space and address), through the OR with `scan_mode` that the vote fenced at the west end. Then follow the tracker's range selections (-1.15 ns on 33 endpoints), the half-cycle paths from `u_clocks.u_rst_core.stage2` to the falling-edge reset copies of the averager, tracker and list (-0.70, -0.64 and -0.29 ns; `flow/clock_balance.tcl` balances the rising edge only, so these sinks are clocked about 0.35 ns early) and the tracker lanes' best-candidate registers (-0.40 ns). The flow of `6ff811d` labels the OR and the queue's multiplexer with the host and report logic: on rel23's floorplan it gives -0.102 ns at global route against -0.615 ns (trial lab3), not yet routed in detail. Labelling the whole read-back chain with the ingest unit took the host loss counter west with it (trial lab4, -7.303 ns after the clock tree), and freeing the chain from the placement regions stopped the clock tree stage, because placement repair then left the clk_scan port buffer without a direct drive of the test multiplexer (trial lab5, as lab1 before it), so the chain is still open. Earlier attempts on the RTL of `cb729ed` are in `signoff/pending`: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the reset nets' wires kept in the stage (rel14), a second round of the stage (E2), the changed nets estimated at twice the wire RC (E3, rel16: -0.877 ns) and the clock gate enables out of the stage's hold rule (E4, rel17: -0.281 ns). 1,105 pins miss the slew limit at ss (worst 1.514 ns at the list macro's `din0[28]`), 28 at tt and none at ff; 2 pins, the list macro's outputs `dout1[13]` and `dout1[11]`, miss their capacitance limit in every corner.
 - Repair between the global routes (RF-21). The incremental route after the slew repair does not end on this netlist, and a route of every net in its place overflows; the cause in the router was not found.
 - Clock tree at ss. Skew 0.871 ns with derates below the common point (0.660 ns without) against 0.6 ns, with the three falling-edge reset copies among the sinks, and clock-path slew 0.809 ns in shift at `u_clocks.u_host_mux.u_nand_b/A`, the clk_scan input of the host clock's multiplexer, against 0.75 ns; both are met at tt and ff, and the insertion delay is within its limit at every corner (3.463 ns at ss) for the first time in this flow. rel16 had 0.852, 3.828 and 0.818 ns, rel12 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
