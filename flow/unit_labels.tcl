@@ -17,8 +17,10 @@ proc unit_of_name {name} {
 }
 
 # The names of the labelled cells that an unnamed cell's outputs reach
-# through unnamed cells, up to depth steps; "" stands for a port, a macro, a
-# net of over 30 pins or an unnamed cell beyond the depth
+# through unnamed logic cells, up to depth steps; "" stands for a port, a
+# macro, a net of over 30 pins, an unnamed register or an unnamed cell beyond
+# the depth. A search that passed through registers took a whole counter
+# whose value only the read-back reads (trial lab4).
 proc sink_names {inst labels depth} {
   set names {}
   foreach term [$inst getITerms] {
@@ -42,6 +44,8 @@ proc sink_names {inst labels depth} {
         return [list ""]
       } elseif {[dict exists $labels $name]} {
         lappend names $name
+      } elseif {[[$load getMaster] isSequential]} {
+        return [list ""]
       } elseif {$depth > 1} {
         set found [sink_names $load $labels [expr {$depth - 1}]]
         if {"" in $found} {
@@ -54,6 +58,76 @@ proc sink_names {inst labels depth} {
     }
   }
   return $names
+}
+
+# The logic cells whose outputs reach only the registers whose names match the
+# pattern, directly or through other such cells, up to depth levels back from
+# the registers. Registers, macros, nets of over 30 pins and nets with a port
+# end the cone.
+proc read_back_cone {block labels pattern depth} {
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      dict set members [$inst getName] 0
+    }
+  }
+  if {![dict size $members]} {
+    error "unit_labels: no register matches $pattern"
+  }
+  set frontier [dict keys $members]
+  for {set level 1} {$level <= $depth && [llength $frontier]} {incr level} {
+    set candidates [dict create]
+    foreach name $frontier {
+      foreach term [[$block findInst $name] getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+          continue
+        }
+        set driver [[$term getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          dict set candidates [[$driver getInst] getName] 1
+        }
+      }
+    }
+    set frontier {}
+    foreach name [dict keys $candidates] {
+      if {[dict exists $members $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      set inside 1
+      foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+          continue
+        }
+        set net [$term getNet]
+        if {[$net getITermCount] > 30 || [$net getBTermCount] > 0} {
+          set inside 0
+          break
+        }
+        foreach other [$net getITerms] {
+          if {![$other isOutputSignal] && ![dict exists $members [[$other getInst] getName]]} {
+            set inside 0
+            break
+          }
+        }
+      }
+      if {$inside} {
+        dict set members $name $level
+        lappend frontier $name
+      }
+    }
+  }
+  # Only the logic cells
+  foreach name [dict keys $members] {
+    if {[dict get $members $name] == 0} {
+      dict unset members $name
+    }
+  }
+  return $members
 }
 
 # Label each cell by its own name or its output net, then by the most common
@@ -99,6 +173,31 @@ proc unit_labels {block} {
   }
   puts "unit_labels: [expr {[llength $open] - [llength $still]}] unnamed cells take the report label from the read-back queue"
   set open $still
+
+  # Give the ingest label to the unnamed logic cells whose outputs reach only
+  # the register read-back's data register, directly or through such cells:
+  # the read-back multiplexer. By the vote its AND-OR terms went to the
+  # registers that they select, at both ends of the die, and the select ran
+  # from the west end to the east and back twice in one cycle (run rel23:
+  # -3.045 ns at u_ingest.u_regs.read_data). The counters of other units then
+  # cross the die once, into the multiplexer.
+  set cone [read_back_cone $block $labels {^u_ingest[.]u_regs[.]read_data(\\)?\[} 8]
+  set still {}
+  set silent [dict create]
+  foreach inst $open {
+    if {[dict exists $cone [$inst getName]]} {
+      dict set labels [$inst getName] u_ingest
+      dict set silent [$inst getName] 1
+    } else {
+      lappend still $inst
+    }
+  }
+  puts "unit_labels: [expr {[llength $open] - [llength $still]}] unnamed cells take the ingest label from the register read-back, of [dict size $cone] logic cells in its cone"
+  # These cells cast no vote below: they outvoted the host and report
+  # counters' own increment logic, which shares the counters' inverters with
+  # them, and took it west (trial lab7 after placement: -7.287 ns from
+  # u_host.lost_count to itself)
+  set open $still
   set neighbours [dict create]
   foreach inst $open {
     set names {}
@@ -118,7 +217,7 @@ proc unit_labels {block} {
     dict for {name names} $neighbours {
       set votes [dict create]
       foreach other $names {
-        if {[dict exists $labels $other]} {
+        if {[dict exists $labels $other] && ![dict exists $silent $other]} {
           dict incr votes [dict get $labels $other]
         }
       }
