@@ -94,16 +94,26 @@ proc tree_widest_net {pin_names} {
   return [[ord::get_db_block] findNet $widest]
 }
 
-# Build a tree under the driver of a net, and report its cells
-proc tree_build {net prefix} {
+# Build a tree under the driver of a net for the loads on the given pins, and
+# report its cells. Other loads stay on the driver's net, which repair buffers
+# for timing: the core reset is also the data input of the three falling-edge
+# reset copies, and as leaves of the tree those half-cycle paths ran through
+# its trunk and levels and missed setup by up to 0.704 ns (run rel23).
+proc tree_build {net prefix pin_names} {
   set driver [$net getFirstOutput]
   set items {}
+  set others 0
   foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    if {[[$term getMTerm] getName] in $pin_names} {
       lappend items [list $term {*}[clock_pin_xy $term] [tree_pin_cap $term]]
+    } else {
+      incr others
     }
   }
-  puts "reset_tree: $prefix from [[$driver getInst] getName], [llength $items] loads on [$net getName]"
+  puts "reset_tree: $prefix from [[$driver getInst] getName], [llength $items] loads on [$net getName], $others other loads left on it"
 
   # Cut each level into groups and drive each group from a buffer at its centroid
   set master $::tree_leaf_master
@@ -181,6 +191,6 @@ proc tree_build {net prefix} {
 # The core reset is the net on the most asynchronous set and reset pins, and the
 # scan enable the net on the most scan enable pins, both found after scan
 # stitching.
-tree_build [tree_widest_net {RESET_B SET_B}] core_reset_tree
-tree_build [tree_widest_net SCE] scan_enable_tree
+tree_build [tree_widest_net {RESET_B SET_B}] core_reset_tree {RESET_B SET_B}
+tree_build [tree_widest_net SCE] scan_enable_tree SCE
 global_connect
