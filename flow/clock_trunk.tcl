@@ -129,9 +129,33 @@ if {![string match *__buf_* [[$port_buffer getMaster] getName]] && ![string matc
 $port_buffer swapMaster $buffer_master
 set scan_mux [[$block findInst u_clocks.u_test_mux.u_nand_b] findITerm A]
 set port_out [[$port_buffer findITerm X] getNet]
-if {[$scan_mux getNet] ne $port_out} {
-  error "clock_trunk: the clk_scan port buffer does not drive the test mux"
+# Remove the buffers that placement repair put between the port buffer and the
+# test mux, moving each one's loads to its input net, since the port buffer is
+# placed beside the mux below. With cells freed from the unit regions, repair
+# buffered that wire, and the tree stopped here (trials lab1 and lab5).
+set scan_removed 0
+while {[$scan_mux getNet] ne $port_out} {
+  set mux_net [$scan_mux getNet]
+  set driver [$mux_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clock_trunk: the test mux's clk_scan input [$mux_net getName] has no driver"
+  }
+  set repair [$driver getInst]
+  if {![string match *__buf_* [[$repair getMaster] getName]] && ![string match *__clkbuf_* [[$repair getMaster] getName]]} {
+    error "clock_trunk: the clk_scan port buffer reaches the test mux through [$repair getName] ([[$repair getMaster] getName]), not a buffer"
+  }
+  set in_net [[$repair findITerm A] getNet]
+  foreach term [$mux_net getITerms] {
+    if {$term ne $driver} {
+      $term disconnect
+      $term connect $in_net
+    }
+  }
+  odb::dbInst_destroy $repair
+  odb::dbNet_destroy $mux_net
+  incr scan_removed
 }
+puts "clock_trunk: $scan_removed repair buffers removed between the clk_scan port buffer and the test mux"
 lassign [[$scan_mux getInst] getLocation] mux_x mux_y
 lassign [free_site [$buffer_master getWidth] [expr {$mux_x + 6 * $dbu}] $mux_y] left bottom orient
 $port_buffer setOrient $orient
