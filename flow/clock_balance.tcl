@@ -300,3 +300,84 @@ while 1 {
   incr depth
 }
 puts "clock_balance: resized $resized cells"
+
+# Delay the clock of each falling-edge sink
+# The sizes above are chosen on rising arrivals. The three falling-edge reset
+# copies take the fall, which the tree's cells pass sooner: in run rel19 a
+# copy's fall came 0.2 to 0.35 ns before its neighbours' rise, which set the
+# core skew and cut the half cycle of the paths into it. Each copy gets a clock
+# delay cell of its own, the size whose fall arrival lies nearest the mean rise
+# arrival of the other sinks on its leaf without passing it by over 50 ps.
+set fall_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+proc balance_fall {term} {
+  set arrival [get_property [balance_pin $term] arrival_max_fall]
+  if {![string is double -strict $arrival]} {
+    error "clock_balance: no falling clock arrival at [get_full_name [balance_pin $term]]"
+  }
+  return $arrival
+}
+set fall_root [get_pins u_clocks.u_test_mux.u_nand_out/Y]
+set fall_count 0
+foreach inst [$block getInsts] {
+  set term [$inst findITerm CLK_N]
+  if {$term eq "NULL" || ![[$inst getMaster] isSequential] || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set leaf_net [$term getNet]
+  set sum 0.0
+  set count 0
+  foreach other [$leaf_net getITerms] {
+    if {$other ne $term && [$other isInputSignal] && [clock_is_sink $other] && [[$other getMTerm] getName] ne "CLK_N"} {
+      set sum [expr {$sum + [balance_arrival $other]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock_balance: the leaf [$leaf_net getName] of [$inst getName] has no rising-edge sink to match"
+  }
+  # Both counted from the clk_core root, so that the half period and the
+  # edges' difference above the root, which the clock edge check bounds, drop out
+  set target [expr {$sum / $count - [get_property $fall_root arrival_max_rise]}]
+  set before [expr {[balance_fall $term] - [get_property $fall_root arrival_max_fall]}]
+  if {$before >= $target - 0.05} {
+    puts [format "clock_balance: %s falls %.3f ns after the root, leaf mean rise %.3f ns after it, left as it is" [$inst getName] $before $target]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set name fall_delay_$fall_count
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $fall_cells 0]] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  $term disconnect
+  $term connect $net
+  [$cell findITerm X] connect $net
+  [$cell findITerm A] connect $leaf_net
+  set best ""
+  set best_miss 0
+  foreach size $fall_cells {
+    balance_swap $cell $size
+    balance_update
+    set fall [expr {[balance_fall $term] - [get_property $fall_root arrival_max_fall]}]
+    set miss [expr {abs($target - $fall)}]
+    if {$fall <= $target + 0.05 && ($best eq "" || $miss < $best_miss)} {
+      set best $size
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    error "clock_balance: every delay cell makes [$inst getName] fall over 50 ps after its leaf's mean rise"
+  }
+  balance_swap $cell $best
+  balance_update
+  puts [format "clock_balance: %s falls %.3f ns after the root, %.3f ns with %s, leaf mean rise %.3f ns after it" \
+    [$inst getName] $before [expr {[balance_fall $term] - [get_property $fall_root arrival_max_fall]}] \
+    [string map {sky130_fd_sc_hd__ ""} $best] $target]
+  incr fall_count
+}
+global_connect
+puts "clock_balance: $fall_count falling-edge sinks delayed"
