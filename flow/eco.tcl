@@ -109,6 +109,95 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [eco_net_pins $net]
 }
 
+# Split the clock leaves that are slow at tt
+# The sign-off limits the slew at register clock pins to 150 ps at tt. On
+# routed leaves of about 0.03 pF a gate leaf reached 150.68 ps, so every leaf
+# with a sink over 135 ps on this extraction gets a copy of its driver beside
+# the half of its sinks farther from it. A driver with one sink, or with sinks
+# other than register clock pins, is only reported.
+set leaf_slew_limit 0.135
+set slow_drivers [dict create]
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  dict set register_clock_pins "[[$term getInst] getName]/[[$term getMTerm] getName]" 1
+  sta::with_output_to_variable text [list report_slews -corner tt -digits 4 $pin]
+  if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+    error "eco: no slew at tt in '$text'"
+  }
+  set slew [expr {max($rise, $fall)}]
+  if {$slew <= $leaf_slew_limit} {
+    continue
+  }
+  set net [$term getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: clock net [$net getName] has no driver"
+  }
+  set name [[$driver getInst] getName]
+  if {![dict exists $slow_drivers $name] || $slew > [dict get $slow_drivers $name]} {
+    dict set slow_drivers $name $slew
+  }
+}
+set split_count 0
+dict for {name slew} $slow_drivers {
+  set driver [$block findInst $name]
+  foreach term [$driver getITerms] {
+    if {[$term isOutputSignal]} {
+      set output $term
+    }
+  }
+  set leaf_net [$output getNet]
+  set sinks {}
+  set others 0
+  foreach term [$leaf_net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      lappend sinks [list $term $x $y]
+      if {![dict exists $register_clock_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]} {
+        incr others
+      }
+    }
+  }
+  if {[llength $sinks] < 2 || $others > 0} {
+    puts "eco: clock driver $name at [format %.4f $slew] ns at tt, [llength $sinks] sinks with $others not register clock pins, left as it is"
+    continue
+  }
+
+  # Give the farther half of the sinks a copy of the driver
+  lassign [$driver getLocation] driver_x driver_y
+  set sinks [lsort -real -index 3 [lmap sink $sinks {
+    list {*}$sink [expr {hypot([lindex $sink 1] - $driver_x, [lindex $sink 2] - $driver_y)}]
+  }]]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+  $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  foreach term [$driver getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$term isInputSignal]} {
+      [$copy findITerm [[$term getMTerm] getName]] connect $net
+    }
+  }
+  set copy_net [odb::dbNet_create $block [$leaf_net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  foreach sink $far {
+    set term [lindex $sink 0]
+    $term disconnect
+    $term connect $copy_net
+  }
+  puts "eco: clock leaf $name at [format %.4f $slew] ns at tt split, [llength $far] of [llength $sinks] sinks to ${name}_split"
+  incr split_count
+}
+puts "eco: [dict size $slow_drivers] clock leaves with a sink over $leaf_slew_limit ns at tt, $split_count split"
+
 # Keep slew repair out of the strips that the detailed route left with violations
 # Routes there are already over capacity, and most of the markers left after
 # four passes (eco5-a) and five (eco5-b) lay in those strips, on changed nets.
