@@ -6,7 +6,7 @@ jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar a
 
 The picture shows release build rel23, the last finished layout: the RTL as it stands (commit `784def2`) with the flow of `399b2db`, after its ECO stage. The flow at the head is not laid out to the end (below). Release build rel16 (release 1.1) is `runs/route_rel16.png`, with the router's remaining markers as white crosses in the north strip beside the pair and in the tracker's rows at the west end; rel20 is `runs/route_rel20.png`, rel13 (release 1.0) `runs/route_rel13.png`, rel12 `runs/route_rel12.png`; route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
 
-**Status: not signed off.** The last finished layout is release build rel23: the RTL of `784def2`, which carries every change to the RTL since release 1.1 (section RTL freeze), with the flow of `399b2db`, built by `make signoff` in a clean clone of `784def2` beside the project's parent folder, every stage at 13 threads (`runs/signoff_rel23.rst`). Its sign-off (run signoff-14) gives SIGNOFF FAIL: 23 checks pass, crossings, clocks, gatesim, equiv, rtl and lock among them; record fails on setup slack and the excepted endpoints against rel16's figures; routing, antenna, drc, lvs, slack and electrical are open, with their rows in `signoff/pending`. Setup misses by 3.045 ns in cruise at ss on 266 of 20,306 endpoints, where rel17 (RTL of `cb729ed`, before the changes to the RTL) missed by 0.281 ns on 3; approach, shift, tt and ff meet setup, and hold is met in every mode and corner. rel23 routes with 9,494 router violations in the sign-off's count, 2,194 DRC markers, 330 LVS shorts and 783 antenna nets; its clock tree passes the sign-off's clocks check, and all 19 of its hand-off views read back (run handoff-6). **The head is not laid out to the end.** Its flow (commits `b9622e4` to `e072833`) mends the causes of rel23's setup misses in the flow, where they lie: the register read-back multiplexer is placed with the ingest unit, the report unit's read-back queue and its ready flag with the report and host logic, the core reset reaches the falling-edge reset copies on its own net instead of through the reset tree, each falling-edge copy has a clock delay cell that brings its clock's fall to its leaf's mean rise, and the tracker's select registers stand at the median of their loads. Release build rel24 (`make signoff` in a clean clone of `e072833`, every stage at 13 threads) reached the global route with no overflow and +0.266 ns in cruise at ss on the global routes' parasitics, every path that missed in rel23 met; its detailed route was stopped during pass 6 (25,752 violations after pass 5), since the run could not end in the time available, so rel24 has no ECO stage, GDS or sign-off. Release 1.1 (rel16, RTL of `cb729ed`) and release 1.0 (rel13, the same RTL) stay as recorded (section Release); their RTL lacks the changes of section RTL freeze, so their netlists and GDS give a wrong range rate from `SWEEPS` 5 in approach and 6 in cruise, and can give the host part-cleared or stale words after a reset. What is closed and what is open is listed at the end.
+**Status: not signed off.** The last finished layout is release build rel23: the RTL of `784def2`, which carries every change to the RTL since release 1.1 (section RTL freeze), with the flow of `399b2db`, built by `make signoff` in a clean clone of `784def2` beside the project's parent folder, every stage at 13 threads (`runs/signoff_rel23.rst`). Its sign-off (run signoff-14) gives SIGNOFF FAIL: 23 checks pass, crossings, clocks, gatesim, equiv, rtl and lock among them; record fails on setup slack and the excepted endpoints against rel16's figures; routing, antenna, drc, lvs, slack and electrical are open, with their rows in `signoff/pending`. Setup misses by 3.045 ns in cruise at ss on 266 of 20,306 endpoints, where rel17 (RTL of `cb729ed`, before the changes to the RTL) missed by 0.281 ns on 3; approach, shift, tt and ff meet setup, and hold is met in every mode and corner. rel23 routes with 9,494 router violations in the sign-off's count, 2,194 DRC markers, 330 LVS shorts and 783 antenna nets; its clock tree passes the sign-off's clocks check, and all 19 of its hand-off views read back (run handoff-6). **The head is not laid out to the end.** Its flow (commits `b9622e4` to `b36dbcd`) mends the causes of rel23's setup misses where they lie in the flow: the register read-back multiplexer is placed with the ingest unit, the report unit's read-back queue and its ready flag with the report and host logic, the core reset reaches the falling-edge reset copies on its own net instead of through the reset tree, each falling-edge copy has a clock delay cell that brings its clock's fall to its leaf's mean rise, and the tracker's select registers stand at the median of their loads. The ECO stage also splits each clock leaf that has a register clock pin over 135 ps at tt on its own extraction, which does not reach the pin that failed at tt (section Open items). `make signoff` on a clean checkout of `42ad6ef` (the flow of `e072833`, without the leaf split) on two other machines gave SIGNOFF FAIL with setup -0.515 ns in cruise at ss, a register clock-pin slew of 150.68 ps at tt against 150 ps (9 pins, worst `u_cfar_up.window[115]`), and the record failing on setup slack and excepted endpoints. Those figures were reported from there and were not reproduced here. On this machine a full run takes about seven hours, longer than a working session. Release build rel25 (`make signoff` in a clean clone of `42ad6ef`, brought to `b36dbcd` before its ECO stage, 13 threads) took 40 minutes to the global route and 3 h 59 min for the detailed route (17,184 violations after pass 8). It was stopped in its ECO stage when this state was recorded, so it has no GDS or sign-off. At its global route, timed on a global route of the same database in an analysis session, setup in cruise at ss is -0.766 ns on 108 endpoints, and every path that missed in rel23 meets. The misses are the report FIFO's word data and word select from the FIFO's free count (-0.766 and -0.304 ns), the ingest unit's pair sequence (-0.544 ns), the tracker lanes' best-candidate registers (-0.398 ns on 60) and the read-back queue from its head pointer (-0.264 ns on 39). Approach and shift meet setup there (+2.358 and +3.394 ns). Release 1.1 (rel16, RTL of `cb729ed`) and release 1.0 (rel13, the same RTL) stay as recorded (section Release); their RTL lacks the changes of section RTL freeze, so their netlists and GDS give a wrong range rate from `SWEEPS` 5 in approach and 6 in cruise, and can give the host part-cleared or stale words after a reset. What is closed and what is open is listed at the end.
 
 ## Targets
 
@@ -45,7 +45,7 @@ The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a r
 - Each side of the report FIFO takes its own domain's reset at once and the other domain's reset at its own clock edges, and each Gray pointer has a third synchronizer stage. The write side takes both resets through `trk_reset_catch`: two catch flops, which either reset clears at once and which form a two-flop reset synchronizer on `clk_core`, hold the reset until a `clk_core` edge finds the write side in reset, so a host reset that begins and ends while `clk_core` pauses in a rate switch still clears it; the write side leaves reset at the fourth `clk_core` edge after the release. The read side follows the second catch flop on `clk_host` through `trk_reset_follow`, so it leaves reset only after the write side has cleared its pointers. `host_valid` and `host_data` change only on `clk_host` edges, and the registers that the report unit reads only on `clk_core` edges, whichever reset asserts (bench runs `core_reset_host`, `host_reset_core`, `host_reset_pause`). The report unit's ready flag is a copy of the write-side reset flop with a light load, and synthesis keeps the report unit's start and drop decisions as named nets, so that placement labels them with the report unit at the east end beside the FIFO's free count.
 - The registers in front of the eight SRAMs take no reset. Their enables clear from a falling-edge copy of the core reset (`trk_reset_fall`, the kit's `dfrtn` cell), so a core reset changes no macro input near the edge at which the macro samples it, and leaves every entry alone or written with its own word. The history macro's ports are registered, so a history read-back is answered one cycle after the list's (bench runs `core_reset_macros`, `core_reset_pending`).
 
-`784def2` is the last commit that changed `rtl/`, and `e072833` the last that changed the flow. Release build rel23, the last finished layout, is laid out with the flow of `399b2db`, which lacks the flow changes of `6ff811d` and `b9622e4` to `e072833`; release build rel24 lays out the flow of `e072833` and was stopped in its detailed route. The rel16 and rel17 columns of the targets come from the RTL of `cb729ed`, the rel23 column from that of `784def2`.
+`784def2` is the last commit that changed `rtl/`, and `b36dbcd` the last that changed the flow. Release build rel23, the last finished layout, is laid out with the flow of `399b2db`, which lacks the flow changes of `6ff811d` and `b9622e4` to `b36dbcd`. Release builds rel24 and rel25 lay out the flows of `e072833` and `b36dbcd`, and neither has finished. The rel16 and rel17 columns of the targets come from the RTL of `cb729ed`, the rel23 column from that of `784def2`.
 
 | item | value |
 | --- | --- |
@@ -83,11 +83,11 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `e072833` with an empty home it took 39 minutes beside the detailed route of release build rel24 (8 passed, 0 failed, run ci33, `FLOW_THREADS=2` at the lowest priority); `784def2` is the last commit that changed the RTL and `e072833` the last that changed the flow, and the later commits change documents and run records. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `b36dbcd` with an empty home it took 32 minutes beside the detailed route of release build rel25 (8 passed, 0 failed, run ci34, `FLOW_THREADS=2` at the lowest priority). `784def2` is the last commit that changed the RTL and `b36dbcd` the last that changed the flow, and the later commits change documents and run records. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. In release build rel23 synthesis to the global route took 28 minutes, the detailed route 2 h 17 min, the ECO stage 61 minutes, fill and GDS 5, the sign-off command 21 minutes beside the rate-switch simulations (47 minutes each), and the other own checks 22 minutes beside them; 4 h 46 min in all. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes (43 with the doubled estimates of `91b9d46`, trial E3), its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
+`make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. On the current machine release build rel25 took 40 minutes to the global route and 3 h 59 min for the detailed route, so a full run takes about seven hours. In release build rel23, on an earlier machine, synthesis to the global route took 28 minutes, the detailed route 2 h 17 min, the ECO stage 61 minutes, fill and GDS 5, the sign-off command 21 minutes beside the rate-switch simulations (47 minutes each), and the other own checks 22 minutes beside them; 4 h 46 min in all. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes (43 with the doubled estimates of `91b9d46`, trial E3), its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
 
-The ECO stage (`make eco`, `runs/flow_eco.rst`) starts from the detailed route (`5_2_route.odb`), extracts each corner, repairs slew, capacitance, setup and hold on the flow's constraints with the three corners loaded, holds the nets of cells near the route's markers out of the slew repair, estimates the nets that it changes at twice the platform's met1 wire resistance and capacitance (their new routes in the congested rows come out up to 2.5 times their Steiner estimates, trial E3), routes the changed nets with the router's passes capped at 0 to 5 and every net's rule off, and keeps its result only when the router's report then lists fewer markers than the route's; otherwise the routed database goes on unchanged and the stage says so. It then extracts and times both databases in every mode at each corner alone (`build/flow/eco/timing.txt`). It repairs no antennas (see `flow/config.mk`).
+The ECO stage (`make eco`, `runs/flow_eco.rst`) starts from the detailed route (`5_2_route.odb`) and extracts each corner. It splits each clock leaf with a register clock pin over 135 ps at tt, giving the farther half of the leaf's sinks a copy of its driver. It then repairs slew, capacitance, setup and hold on the flow's constraints with the three corners loaded, holds the nets of cells near the route's markers out of the slew repair, estimates the nets that it changes at twice the platform's met1 wire resistance and capacitance (their new routes in the congested rows come out up to 2.5 times their Steiner estimates, trial E3), routes the changed nets with the router's passes capped at 0 to 5 and every net's rule off, and keeps its result only when the router's report then lists fewer markers than the route's; otherwise the routed database goes on unchanged and the stage says so. It then extracts and times both databases in every mode at each corner alone (`build/flow/eco/timing.txt`). It repairs no antennas (see `flow/config.mk`).
 
 Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`), redone only when the content of its inputs changes; `make handoff` (GDS, LEF, netlists with and without power pins, SPEF per corner, a Liberty model per mode and corner, SDC per mode, each read back by its tool, see `doc/integration.rst`); `make flow-report` (timing per mode and corner); `make test` (the quick checks only).
 
@@ -108,16 +108,17 @@ Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`
 
 ## Open items
 
-Figures here come from release build rel23 (run signoff-14; the RTL of `784def2` with the flow of `399b2db`), the last finished layout, unless another run is named. The flow at the head (`e072833`) is laid out only to the global route (rel24).
+Figures here come from release build rel23 (run signoff-14; the RTL of `784def2` with the flow of `399b2db`), the last finished layout, unless another run is named. The flow at the head (`b36dbcd`) is laid out only to the detailed route (rel25).
 
 Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`, with three cycle-exact changes to the report unit since, for review rows RF-15 and RF-19, and the changes of section RTL freeze up to `784def2`, whose report FIFO proof passes), the self-checking testbench with coverage and mutants in CI (mutant 21 caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout beside the project's parent folder with the sign-off command and all eleven own checks (rel13, signoff-9, lock judged and passing), a flow that repeats exactly at a fixed thread count (rel12's routed database equals trial H's byte for byte; rel14 repaired exactly as rel13), the floorplan redesigned from the data flow with its units fenced during global placement, every macro edge on a gcell boundary and the routing corridors along the list and history macros, starting utilization within its target (43.94%, rel23), global routing with the tree and no overflow, the clock tree built top down by the project's hooks, the sign-off's clocks and crossings checks (rel23; rel20 failed both), the insertion delay at every corner (rel23), the clock ports' fall-minus-rise delay (-26.0 ps, rel23), hold in every mode and corner, setup in approach and shift and at tt and ff, the ECO stage on the routed database inside `make signoff`, the layout of the RTL as it stands (rel23, `make signoff` in a clean clone of `784def2`) with its rate-switch simulations at ss and ff, power ratio (7.02%), scan shift and four-state reset simulation passing and its hand-off views read back (19 of 19), and releases 1.0 and 1.1 marked with their verdicts (below).
 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it. Each has had at least three different attempts, listed there and in `runs/runs.rst`:
 
 - Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. rel23 leaves 15,496 violations after pass 8 and 10,206 after the ECO stage, 9,494 in the sign-off's count (6,466 shorts and 2,981 spacing violations on met1 to met3), 2,194 DRC markers, 330 LVS shorts and 783 antenna nets, the fewest router violations so far. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel16 leaves 12,308 router violations (11,517 in the sign-off's count, 3,566 shorts between nets), 2,442 DRC markers and 232 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet (rel13: 10,964, 2,275 and 233). Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 774 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
-- Setup in cruise at ss: -3.045 ns on 266 of 20,306 endpoints (-218.0 ns in all) in rel23, against -0.281 ns on 3 for the RTL before the changes of section RTL freeze (rel17). The causes lie in the flow, and the flow of `e072833` mends each of them; no layout with it is finished, so the figure stands. (1) The register read-back (`u_ingest.fr_data` to `u_ingest.u_regs.read_data`, -3.045 ns on 11 endpoints): the placement labels' vote put the terms of its AND-OR chain beside the counters that they select, at both ends of the die, and the select crossed the die four times. `b9622e4` labels the logic cells whose outputs reach only that register (344 cells) with the ingest unit, and keeps them out of the vote, which otherwise took the host and report counters' own increment logic west (trial lab7: -7.287 ns after placement). (2) The report unit's read-back queue from the write side's ready copy (`u_clocks.u_rst_wr.ready_q` to `u_report.g_entry`, -2.752 ns on 96 endpoints and more on the queue's space and address): the OR with `scan_mode` and the queue's input multiplexer were labelled with the clock and ingest units; `6ff811d` labels them with the host and report logic. (3) The half-cycle paths from `u_clocks.u_rst_core.stage2` to the falling-edge reset copies of the averager, tracker and list (-0.70, -0.64 and -0.29 ns): their data ran through the core reset tree, and their clock's fall came about 0.35 ns before their leaves' rise. `56f6247` leaves the reset's data loads on its own net, and `92f60cf` gives each copy a clock delay cell (clkdlybuf4s15_1 or clkdlybuf4s18_1 in rel24, within 30 ps of the leaf's mean rise). (4) The tracker's range selections (`u_tracker.select_lane` to `up_range_q` and `down_range_q`, -1.15 ns on 33 endpoints): the select registers sat at the tracker's east edge, 430 to 590 um from their loads, and repair strung five buffers in a row to the far terms (1.7 ns, trial lab8); `e072833` moves the 16 select registers to the median of their loads. The tracker lanes' best-candidate registers (-0.40 ns in rel23) had no change of their own. At the global route of rel24 the worst slack in cruise at ss is +0.266 ns with no endpoint missing: read-back +4.987 ns, `up_range_q` +1.027, `down_range_q` +1.288, the queue +1.181, the reset copies +2.765 to +3.605; hold there is -0.100 ns at one averager scan input, which the ECO stage repairs as it did in rel23. Earlier attempts on the RTL of `cb729ed` are in `signoff/pending`: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the reset nets' wires kept in the stage (rel14), a second round of the stage (E2), the changed nets estimated at twice the wire RC (E3, rel16: -0.877 ns) and the clock gate enables out of the stage's hold rule (E4, rel17: -0.281 ns). In rel23, 1,105 pins miss the slew limit at ss (worst 1.514 ns at the list macro's `din0[28]`), 28 at tt and none at ff; 2 pins, the list macro's outputs `dout1[13]` and `dout1[11]`, miss their capacitance limit in every corner.
+- Setup in cruise at ss: -3.045 ns on 266 of 20,306 endpoints (-218.0 ns in all) in rel23, against -0.281 ns on 3 for the RTL before the changes of section RTL freeze (rel17). The causes lie in the flow, and the flow of `e072833` mends each of them; no layout with it is finished, so the figure stands. (1) The register read-back (`u_ingest.fr_data` to `u_ingest.u_regs.read_data`, -3.045 ns on 11 endpoints): the placement labels' vote put the terms of its AND-OR chain beside the counters that they select, at both ends of the die, and the select crossed the die four times. `b9622e4` labels the logic cells whose outputs reach only that register (344 cells) with the ingest unit, and keeps them out of the vote, which otherwise took the host and report counters' own increment logic west (trial lab7: -7.287 ns after placement). (2) The report unit's read-back queue from the write side's ready copy (`u_clocks.u_rst_wr.ready_q` to `u_report.g_entry`, -2.752 ns on 96 endpoints and more on the queue's space and address): the OR with `scan_mode` and the queue's input multiplexer were labelled with the clock and ingest units; `6ff811d` labels them with the host and report logic. (3) The half-cycle paths from `u_clocks.u_rst_core.stage2` to the falling-edge reset copies of the averager, tracker and list (-0.70, -0.64 and -0.29 ns): their data ran through the core reset tree, and their clock's fall came about 0.35 ns before their leaves' rise. `56f6247` leaves the reset's data loads on its own net, and `92f60cf` gives each copy a clock delay cell (clkdlybuf4s15_1 or clkdlybuf4s18_1 in rel24, within 30 ps of the leaf's mean rise). (4) The tracker's range selections (`u_tracker.select_lane` to `up_range_q` and `down_range_q`, -1.15 ns on 33 endpoints): the select registers sat at the tracker's east edge, 430 to 590 um from their loads, and repair strung five buffers in a row to the far terms (1.7 ns, trial lab8); `e072833` moves the 16 select registers to the median of their loads. The tracker lanes' best-candidate registers (-0.40 ns in rel23) had no change of their own. At the global route of rel25, on a global route of its database in an analysis session, every listed path meets (read-back +3.846 ns, `up_range_q` +0.334, `down_range_q` +0.688, the reset copies +2.022 to +2.978). The worst slack in cruise at ss there is -0.766 ns on 108 endpoints, in the report FIFO's word data from its free count, the ingest unit's pair sequence, the tracker lanes' best-candidate registers and the read-back queue from its head pointer (`runs/runs.rst`, rel25). A clean checkout of `42ad6ef` gave -0.515 ns after its ECO stage on two other machines. Earlier attempts on the RTL of `cb729ed` are in `signoff/pending`: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the reset nets' wires kept in the stage (rel14), a second round of the stage (E2), the changed nets estimated at twice the wire RC (E3, rel16: -0.877 ns) and the clock gate enables out of the stage's hold rule (E4, rel17: -0.281 ns). In rel23, 1,105 pins miss the slew limit at ss (worst 1.514 ns at the list macro's `din0[28]`), 28 at tt and none at ff; 2 pins, the list macro's outputs `dout1[13]` and `dout1[11]`, miss their capacitance limit in every corner.
 - Repair between the global routes (RF-21). The incremental route after the slew repair does not end on this netlist, and a route of every net in its place overflows; the cause in the router was not found.
 - Clock tree at ss. Skew 0.871 ns in rel23 with derates below the common point (0.660 ns without) against 0.6 ns, with the three falling-edge reset copies among the sinks (the delay cells of `92f60cf` are not yet in a finished layout), and clock-path slew 0.809 ns in shift at `u_clocks.u_host_mux.u_nand_b/A`, the clk_scan input of the host clock's multiplexer, against 0.75 ns; both are met at tt and ff, and the insertion delay is within its limit at every corner (3.463 ns at ss) for the first time in this flow. rel16 had 0.852, 3.828 and 0.818 ns, rel12 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
+- Register clock-pin slew at tt and the record. A clean checkout of `42ad6ef` gave 150.68 ps at tt against the sign-off's 150 ps on 9 register clock pins (worst `u_cfar_up.window[115]`) on two other machines, where rel23 had 139.3 ps. The leaf split of `b36dbcd` does not reach that pin. On the ECO stage's extraction of rel25's routed database the pin reads 109 ps at tt (113 ps with the maximum RC rules), and the stage split only three other leaves, at 141 to 165 ps. Whether the ECO stage's own route or the sign-off's extraction makes up the difference was not read. The pin's leaf is a clkbuf_4, downsized by the tree balance (`flow/clock_balance.tcl`), which holds sinks to 0.18 ns at ss on placement estimates. `runs/signoff.csv` holds rel16's figures, so a layout of the head falls outside its 2% on setup slack (-0.515 ns against -0.877 there) and on excepted endpoints (564 against 558). An OpenSTA count per exception on the synthesized netlists (558 at `cb729ed`, 562 at `784def2`) finds the pins of the report FIFO's reset catch chain and its read-side follower added under the existing crossing and reset-port exceptions, and four synchronizer reset pins gone from the crossing exceptions. No exception widened, and the other 2 of the sign-off's 564 were not found (`runs/runs.rst`, rel25). The file is renewed with `signoff run --record` from the next finished layout of the head. Both items have rows in `signoff/pending`.
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
 - The synthesized count of 63,108 cells (RTL of `784def2`) is far above the planned 38,000. The tracker holds most of the excess (about 30,000 cells against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
 - Mutants 23, 96 and 105 survive the sign-off's mutant check (signoff-14). The specification (Verification) gives why no port or register shows them; it names the first of them 22, its number in run function-7.
