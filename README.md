@@ -6,7 +6,7 @@ jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar a
 
 The picture shows release build rel23, the last finished layout: the RTL as it stands (commit `784def2`) with the flow of `399b2db`, after its ECO stage. The flow at the head is not laid out to the end (below). Release build rel16 (release 1.1) is `runs/route_rel16.png`, with the router's remaining markers as white crosses in the north strip beside the pair and in the tracker's rows at the west end; rel20 is `runs/route_rel20.png`, rel13 (release 1.0) `runs/route_rel13.png`, rel12 `runs/route_rel12.png`; route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
 
-**Status: not signed off.** The last finished layout is release build rel23: the RTL of `784def2`, which carries every change to the RTL since release 1.1 (section RTL freeze), with the flow of `399b2db`, built by `make signoff` in a clean clone of `784def2` beside the project's parent folder, every stage at 13 threads (`runs/signoff_rel23.rst`). Its sign-off (run signoff-14) gives SIGNOFF FAIL: 23 checks pass, crossings, clocks, gatesim, equiv, rtl and lock among them; record fails on setup slack and the excepted endpoints against rel16's figures; routing, antenna, drc, lvs, slack and electrical are open, with their rows in `signoff/pending`. Setup misses by 3.045 ns in cruise at ss on 266 of 20,306 endpoints, where rel17 (RTL of `cb729ed`, before the changes to the RTL) missed by 0.281 ns on 3; approach, shift, tt and ff meet setup, and hold is met in every mode and corner. rel23 routes with 9,494 router violations in the sign-off's count, 2,194 DRC markers, 330 LVS shorts and 783 antenna nets; its clock tree passes the sign-off's clocks check, and all 19 of its hand-off views read back (run handoff-6). **The head is not laid out to the end.** Its flow (commits `b9622e4` to `b36dbcd`) mends the causes of rel23's setup misses where they lie in the flow: the register read-back multiplexer is placed with the ingest unit, the report unit's read-back queue and its ready flag with the report and host logic, the core reset reaches the falling-edge reset copies on its own net instead of through the reset tree, each falling-edge copy has a clock delay cell that brings its clock's fall to its leaf's mean rise, and the tracker's select registers stand at the median of their loads. The ECO stage also splits each clock leaf that has a register clock pin over 135 ps at tt on its own extraction, which does not reach the pin that failed at tt (section Open items). `make signoff` on a clean checkout of `42ad6ef` (the flow of `e072833`, without the leaf split) on two other machines gave SIGNOFF FAIL with setup -0.515 ns in cruise at ss, a register clock-pin slew of 150.68 ps at tt against 150 ps (9 pins, worst `u_cfar_up.window[115]`), and the record failing on setup slack and excepted endpoints. Those figures were reported from there and were not reproduced here. On this machine a full run takes about seven hours, longer than a working session. Release build rel25 (`make signoff` in a clean clone of `42ad6ef`, brought to `b36dbcd` before its ECO stage, 13 threads) took 40 minutes to the global route and 3 h 59 min for the detailed route (17,184 violations after pass 8). It was stopped in its ECO stage when this state was recorded, so it has no GDS or sign-off. At its global route, timed on a global route of the same database in an analysis session, setup in cruise at ss is -0.766 ns on 108 endpoints, and every path that missed in rel23 meets. The misses are the report FIFO's word data and word select from the FIFO's free count (-0.766 and -0.304 ns), the ingest unit's pair sequence (-0.544 ns), the tracker lanes' best-candidate registers (-0.398 ns on 60) and the read-back queue from its head pointer (-0.264 ns on 39). Approach and shift meet setup there (+2.358 and +3.394 ns). Release 1.1 (rel16, RTL of `cb729ed`) and release 1.0 (rel13, the same RTL) stay as recorded (section Release); their RTL lacks the changes of section RTL freeze, so their netlists and GDS give a wrong range rate from `SWEEPS` 5 in approach and 6 in cruise, and can give the host part-cleared or stale words after a reset. What is closed and what is open is listed at the end.
+**Status: not signed off.** The last finished layout is release build rel23: the RTL of `784def2`, which carries every change to the RTL since release 1.1 (section RTL freeze), with the flow of `399b2db`, built by `make signoff` in a clean clone of `784def2` beside the project's parent folder, every stage at 13 threads (`runs/signoff_rel23.rst`). Its sign-off (run signoff-14) gives SIGNOFF FAIL: 23 checks pass, crossings, clocks, gatesim, equiv, rtl and lock among them; record fails on setup slack and the excepted endpoints against rel16's figures; routing, antenna, drc, lvs, slack and electrical are open, with their rows in `signoff/pending`. Setup misses by 3.045 ns in cruise at ss on 266 of 20,306 endpoints, where rel17 (RTL of `cb729ed`, before the changes to the RTL) missed by 0.281 ns on 3; approach, shift, tt and ff meet setup, and hold is met in every mode and corner. rel23 routes with 9,494 router violations in the sign-off's count, 2,194 DRC markers, 330 LVS shorts and 783 antenna nets; its clock tree passes the sign-off's clocks check, and all 19 of its hand-off views read back (run handoff-6). **The head is not laid out to the end.** Its flow (commits `b9622e4` to `b36dbcd`) mends the causes of rel23's setup misses where they lie in the flow: the register read-back multiplexer is placed with the ingest unit, the report unit's read-back queue and its ready flag with the report and host logic, the core reset reaches the falling-edge reset copies on its own net instead of through the reset tree, each falling-edge copy has a clock delay cell that brings its clock's fall to its leaf's mean rise, and the tracker's select registers stand at the median of their loads. The ECO stage also splits each clock leaf that has a register clock pin over 135 ps at tt on its own extraction, which does not reach the pin that failed at tt (section Open items). `make signoff` on a clean checkout of `42ad6ef` (the flow of `e072833`, without the leaf split) on two other machines gave SIGNOFF FAIL with setup -0.515 ns in cruise at ss, a register clock-pin slew of 150.68 ps at tt against 150 ps (9 pins, worst `u_cfar_up.window[115]`), and the record failing on setup slack and excepted endpoints. Those figures were reported from there and were not reproduced here. On this machine a full run takes about seven hours, longer than a working session. Release build rel25 (`make signoff` in a clean clone of `42ad6ef`, brought to `b36dbcd` before its ECO stage, 13 threads) took 40 minutes to the global route and 3 h 59 min for the detailed route (17,184 violations after pass 8). Its ECO stage was stopped during pass 5 of its route (13,132 violations after pass 4), so it has no GDS or sign-off. At its global route, timed on a global route of the same database in an analysis session, setup in cruise at ss is -0.766 ns on 108 endpoints, and every path that missed in rel23 meets. The misses are the report FIFO's word data and word select from the FIFO's free count (-0.766 and -0.304 ns), the ingest unit's pair sequence (-0.544 ns), the tracker lanes' best-candidate registers (-0.398 ns on 60) and the read-back queue from its head pointer (-0.264 ns on 39). Approach and shift meet setup there (+2.358 and +3.394 ns). Release 1.1 (rel16, RTL of `cb729ed`) and release 1.0 (rel13, the same RTL) stay as recorded (section Release); their RTL lacks the changes of section RTL freeze, so their netlists and GDS give a wrong range rate from `SWEEPS` 5 in approach and 6 in cruise, and can give the host part-cleared or stale words after a reset. What is closed and what is open is listed at the end.
 
 ## Targets
 
