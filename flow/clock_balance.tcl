@@ -21,8 +21,11 @@ set slew_limit 0.6
 # Register clock pins must stay within 150 ps at tt, which a leaf downsized to
 # clkbuf_2 missed at 436 ps on global routes (run rel11). At 0.22 ns at ss on
 # placement estimates, 474 pins of clkbuf_4 leaves still read up to 176 ps at
-# tt on global routes (trial cRw36), so the sinks are held to 0.18 ns.
-set sink_slew_limit 0.18
+# tt on global routes (trial cRw36). At 0.18 ns a clkbuf_4 leaf read 121 ps at
+# tt on global routes in run rel25, and the same leaf read 150.68 ps in the
+# sign-off of the same flow's layout on other machines, so the sinks are held
+# to 0.15 ns.
+set sink_slew_limit 0.15
 sta::worst_slack_cmd max
 
 # Late rise arrival and slew at a pin in ns

@@ -13,9 +13,10 @@ set block [ord::get_db_block]
 # The sign-off limits the slew at register clock pins to 150 ps at tt. Leaves of
 # 0.1 pF (about 19 registers) reached 225 ps on global routes (run rel11), so a
 # buffer leaf takes half of that. A gate's sdlclkp_4 reached 157 ps at 0.035 pF
-# (trial cE), so a gate leaf takes 0.03 pF.
+# (trial cE), and 147.7 ps at 0.03 pF (u_report.u_gate_write.u_icg_11 in run
+# rel25 at global route), so a gate leaf takes 0.025 pF.
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set leaf_load {buffer 0.05 gate 0.03}
+set leaf_load {buffer 0.05 gate 0.025}
 set leaf_span 240.0
 
 # Find the registers on port paths, by interface

@@ -156,22 +156,43 @@ proc unit_labels {block} {
       lappend open $inst
     }
   }
-  # Give the report label to each unnamed cell whose outputs reach, through
-  # unnamed cells, only the registers of the report unit's read-back queue:
-  # it is the queue's input multiplexer. By the neighbours' vote its gates
-  # took the ingest unit's label from the register data that they select, and
-  # the select, decided in the report unit, crossed the die to them and back
-  # in one cycle (run rel23 at global route: -0.615 ns at u_report.g_entry)
+  # Give each unnamed cell whose outputs reach, through unnamed cells, only
+  # registers of one unit, within two levels, the label of that unit: it is
+  # the last logic of those registers' cycle. By the neighbours' vote such
+  # cells took the label of the units whose data they select, and the
+  # capturing unit's own late signals crossed the die to them and back in one
+  # cycle: the read-back queue's input multiplexer (run rel23 at global route:
+  # -0.615 ns at u_report.g_entry) and the report FIFO word's enable term
+  # (run rel25 at global route: -0.766 ns at u_report.fifo_wr_data, through
+  # an o41ai_4 at x = 819 um between a decision and a register at x = 2,064
+  # to 2,078 um).
   set still {}
+  set captured [dict create]
   foreach inst $open {
     set sinks [sink_names $inst $labels 2]
-    if {[llength $sinks] > 0 && [llength [lsearch -all -inline -not -regexp $sinks {^u_report[.]g_entry(\\)?\[}]] == 0} {
-      dict set labels [$inst getName] u_report
+    set units {}
+    foreach sink $sinks {
+      if {$sink eq "" || ![[[$block findInst $sink] getMaster] isSequential]} {
+        set units {}
+        break
+      }
+      lappend units [dict get $labels $sink]
+    }
+    set units [lsort -unique $units]
+    if {[llength $units] == 1} {
+      dict set captured [$inst getName] [lindex $units 0]
     } else {
       lappend still $inst
     }
   }
-  puts "unit_labels: [expr {[llength $open] - [llength $still]}] unnamed cells take the report label from the read-back queue"
+  dict for {name unit} $captured {
+    dict set labels $name $unit
+  }
+  set counts [dict create]
+  dict for {name unit} $captured {
+    dict incr counts $unit
+  }
+  puts "unit_labels: [dict size $captured] unnamed cells take the label of the one unit whose registers their outputs reach ($counts)"
   set open $still
 
   # Give the ingest label to the unnamed logic cells whose outputs reach only
