@@ -130,6 +130,23 @@ proc read_back_cone {block labels pattern depth} {
   return $members
 }
 
+# Whether one of a cell's inputs comes from a cell labelled unit
+proc input_from_unit {inst labels unit} {
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      set name [[$driver getInst] getName]
+      if {[dict exists $labels $name] && [dict get $labels $name] eq $unit} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Label each cell by its own name or its output net, then by the most common
 # label of its neighbours on nets of up to 30 pins, which reaches the cells that
 # synthesis left without a hierarchical name
@@ -156,22 +173,30 @@ proc unit_labels {block} {
       lappend open $inst
     }
   }
-  # Give each unnamed cell whose outputs reach, through unnamed cells, only
-  # registers of one unit, within two levels, the label of that unit: it is
-  # the last logic of those registers' cycle. By the neighbours' vote such
-  # cells took the label of the units whose data they select, and the
-  # capturing unit's own late signals crossed the die to them and back in one
-  # cycle: the read-back queue's input multiplexer (run rel23 at global route:
-  # -0.615 ns at u_report.g_entry) and the report FIFO word's enable term
-  # (run rel25 at global route: -0.766 ns at u_report.fifo_wr_data, through
-  # an o41ai_4 at x = 819 um between a decision and a register at x = 2,064
-  # to 2,078 um).
+  # Give the report label to each unnamed cell whose outputs reach, through
+  # unnamed cells, only the registers of the report unit's read-back queue:
+  # it is the queue's input multiplexer. By the neighbours' vote its gates
+  # took the ingest unit's label from the register data that they select, and
+  # the select, decided in the report unit, crossed the die to them and back
+  # in one cycle (run rel23 at global route: -0.615 ns at u_report.g_entry)
   set still {}
-  set captured [dict create]
   foreach inst $open {
     set sinks [sink_names $inst $labels 2]
+    if {[llength $sinks] > 0 && [llength [lsearch -all -inline -not -regexp $sinks {^u_report[.]g_entry(\\)?\[}]] == 0} {
+      dict set labels [$inst getName] u_report
+    } else {
+      lappend still $inst
+    }
+  }
+  puts "unit_labels: [expr {[llength $open] - [llength $still]}] unnamed cells take the report label from the read-back queue"
+  set open $still
+
+  # The unnamed cells whose outputs reach, through unnamed cells, only
+  # registers of one unit, within two levels, with that unit (see the end)
+  set captured [dict create]
+  foreach inst $open {
     set units {}
-    foreach sink $sinks {
+    foreach sink [sink_names $inst $labels 2] {
       if {$sink eq "" || ![[[$block findInst $sink] getMaster] isSequential]} {
         set units {}
         break
@@ -181,19 +206,8 @@ proc unit_labels {block} {
     set units [lsort -unique $units]
     if {[llength $units] == 1} {
       dict set captured [$inst getName] [lindex $units 0]
-    } else {
-      lappend still $inst
     }
   }
-  dict for {name unit} $captured {
-    dict set labels $name $unit
-  }
-  set counts [dict create]
-  dict for {name unit} $captured {
-    dict incr counts $unit
-  }
-  puts "unit_labels: [dict size $captured] unnamed cells take the label of the one unit whose registers their outputs reach ($counts)"
-  set open $still
 
   # Give the ingest label to the unnamed logic cells whose outputs reach only
   # the register read-back's data register, directly or through such cells:
@@ -254,5 +268,37 @@ proc unit_labels {block} {
       dict unset neighbours $name
     }
   }
+
+  # Give the capturing unit's label to each cell whose outputs reach only that
+  # unit's registers within two levels and one of whose inputs comes from a
+  # cell of that unit. By the vote such a cell takes the label of the data
+  # that it selects, and the unit's own signal then leaves the unit and comes
+  # back in one cycle: the report FIFO word's enable term, an o41ai_4 of the
+  # word multiplexer, stood at x = 819 um between the start decision and the
+  # word register at x = 2,064 to 2,078 um (run rel25 at global route:
+  # -0.766 ns at u_report.fifo_wr_data). Given to every cell whose outputs
+  # reach one unit's registers, the label moved 714 cells between units, and
+  # the global route overflowed by 3,995 tracks across the detectors (run
+  # rel26).
+  # The averager is left out: its logic is fenced with the west end
+  # (flow/place_units.tcl), while its macros and the registers at their pins
+  # stand along the top and bottom edges beside the detectors, and the cells
+  # between them that the vote gives a detector's label sit beside the macros.
+  # Moved to the west end, 91 such cells would cross the die.
+  set returned [dict create]
+  dict for {name unit} $captured {
+    if {$unit eq "u_avg"} {
+      continue
+    }
+    if {[dict get $labels $name] ne $unit && [input_from_unit [$block findInst $name] $labels $unit]} {
+      dict set returned $name $unit
+    }
+  }
+  set counts [dict create]
+  dict for {name unit} $returned {
+    dict incr counts "[dict get $labels $name] to $unit"
+    dict set labels $name $unit
+  }
+  puts "unit_labels: [dict size $returned] cells between two cells of one unit take its label ($counts)"
   return $labels
 }
