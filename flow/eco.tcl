@@ -114,88 +114,119 @@ foreach net [$block getNets] {
 # routed leaves of about 0.03 pF a gate leaf reached 150.68 ps, so every leaf
 # with a sink over 135 ps on this extraction gets a copy of its driver beside
 # the half of its sinks farther from it. A driver with one sink, or with sinks
-# other than register clock pins, is only reported.
-set leaf_slew_limit 0.135
-set slow_drivers [dict create]
+# other than register clock pins, is only reported. The leaves are read again
+# after the repair (below).
 set register_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   set term [sta::sta_to_db_pin $pin]
   dict set register_clock_pins "[[$term getInst] getName]/[[$term getMTerm] getName]" 1
-  sta::with_output_to_variable text [list report_slews -corner tt -digits 4 $pin]
-  if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
-    error "eco: no slew at tt in '$text'"
-  }
-  set slew [expr {max($rise, $fall)}]
-  if {$slew <= $leaf_slew_limit} {
-    continue
-  }
-  set net [$term getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "eco: clock net [$net getName] has no driver"
-  }
-  set name [[$driver getInst] getName]
-  if {![dict exists $slow_drivers $name] || $slew > [dict get $slow_drivers $name]} {
-    dict set slow_drivers $name $slew
-  }
 }
-set split_count 0
-dict for {name slew} $slow_drivers {
-  set driver [$block findInst $name]
-  foreach term [$driver getITerms] {
-    if {[$term isOutputSignal]} {
-      set output $term
+
+# The drivers of the clock leaves with a register clock pin over limit at tt,
+# with the worst slew of each; with changed set, only the leaves on which a
+# sink's cell differs from the routed database's
+proc eco_slow_leaves {limit changed masters} {
+  set slow_drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    sta::with_output_to_variable text [list report_slews -corner tt -digits 4 $pin]
+    if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+      error "eco: no slew at tt in '$text'"
     }
-  }
-  set leaf_net [$output getNet]
-  set sinks {}
-  set others 0
-  foreach term [$leaf_net getITerms] {
-    if {[$term isInputSignal]} {
-      lassign [$term getAvgXY] found x y
-      lappend sinks [list $term $x $y]
-      if {![dict exists $register_clock_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]} {
-        incr others
+    set slew [expr {max($rise, $fall)}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: clock net [$net getName] has no driver"
+    }
+    if {$changed} {
+      set found 0
+      foreach sink [$net getITerms] {
+        set name [[$sink getInst] getName]
+        if {![$sink isOutputSignal] && (![dict exists $masters $name] || [dict get $masters $name] ne [[[$sink getInst] getMaster] getName])} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        continue
       }
     }
-  }
-  if {[llength $sinks] < 2 || $others > 0} {
-    puts "eco: clock driver $name at [format %.4f $slew] ns at tt, [llength $sinks] sinks with $others not register clock pins, left as it is"
-    continue
-  }
-
-  # Give the farther half of the sinks a copy of the driver
-  lassign [$driver getLocation] driver_x driver_y
-  set sinks [lsort -real -index 3 [lmap sink $sinks {
-    list {*}$sink [expr {hypot([lindex $sink 1] - $driver_x, [lindex $sink 2] - $driver_y)}]
-  }]]
-  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    set sum_x [expr {$sum_x + [lindex $sink 1]}]
-    set sum_y [expr {$sum_y + [lindex $sink 2]}]
-  }
-  set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
-  $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
-  $copy setPlacementStatus PLACED
-  foreach term [$driver getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$term isInputSignal]} {
-      [$copy findITerm [[$term getMTerm] getName]] connect $net
+    set name [[$driver getInst] getName]
+    if {![dict exists $slow_drivers $name] || $slew > [dict get $slow_drivers $name]} {
+      dict set slow_drivers $name $slew
     }
   }
-  set copy_net [odb::dbNet_create $block [$leaf_net getName]_split]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-  foreach sink $far {
-    set term [lindex $sink 0]
-    $term disconnect
-    $term connect $copy_net
-  }
-  puts "eco: clock leaf $name at [format %.4f $slew] ns at tt split, [llength $far] of [llength $sinks] sinks to ${name}_split"
-  incr split_count
+  return $slow_drivers
 }
+
+# Give the farther half of each slow leaf's sinks a copy of its driver, named
+# with suffix
+proc eco_split_leaves {block slow_drivers register_clock_pins suffix} {
+  set split_count 0
+  dict for {name slew} $slow_drivers {
+    set driver [$block findInst $name]
+    foreach term [$driver getITerms] {
+      if {[$term isOutputSignal]} {
+        set output $term
+      }
+    }
+    set leaf_net [$output getNet]
+    set sinks {}
+    set others 0
+    foreach term [$leaf_net getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [$term getAvgXY] found x y
+        lappend sinks [list $term $x $y]
+        if {![dict exists $register_clock_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]} {
+          incr others
+        }
+      }
+    }
+    if {[llength $sinks] < 2 || $others > 0} {
+      puts "eco: clock driver $name at [format %.4f $slew] ns at tt, [llength $sinks] sinks with $others not register clock pins, left as it is"
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks [lsort -real -index 3 [lmap sink $sinks {
+      list {*}$sink [expr {hypot([lindex $sink 1] - $driver_x, [lindex $sink 2] - $driver_y)}]
+    }]]
+    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] ${name}$suffix]
+    $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $copy setPlacementStatus PLACED
+    foreach term [$driver getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$term isInputSignal]} {
+        [$copy findITerm [[$term getMTerm] getName]] connect $net
+      }
+    }
+    set copy_net [odb::dbNet_create $block [$leaf_net getName]$suffix]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach sink $far {
+      set term [lindex $sink 0]
+      $term disconnect
+      $term connect $copy_net
+    }
+    puts "eco: clock leaf $name at [format %.4f $slew] ns at tt split, [llength $far] of [llength $sinks] sinks to ${name}$suffix"
+    incr split_count
+  }
+  return $split_count
+}
+
+set leaf_slew_limit 0.135
+set slow_drivers [eco_slow_leaves $leaf_slew_limit 0 $masters]
+set split_count [eco_split_leaves $block $slow_drivers $register_clock_pins _split]
 puts "eco: [dict size $slow_drivers] clock leaves with a sink over $leaf_slew_limit ns at tt, $split_count split"
 
 # Keep slew repair out of the strips that the detailed route left with violations
@@ -278,6 +309,20 @@ eco_report "after repair_design"
 # route gave -0.014 ns at tt (4 endpoints) and -0.023 ns at ff (8), scan inputs
 # of host FIFO words whose nets it had changed, about 44 ps less.
 set setup_margin 0.05
+eco_repair repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
+eco_repair repair_timing -hold -hold_margin 0.06
+
+# Split again the leaves whose sinks the repair resized
+# Each such leaf is routed again after the repair. In run rel25 the repair
+# resized registers on the leaf clk_leaf_det_301, whose net then routed at
+# 0.0455 pF against 0.0307 pF, and u_cfar_up.window[115] read 150.4 ps at tt in
+# the sign-off against 109.4 ps on the routed database. Such a leaf is split
+# when a sink reads over 120 ps at tt on the repair's estimates.
+set changed_slew_limit 0.120
+set slow_drivers [eco_slow_leaves $changed_slew_limit 1 $masters]
+set split_count [eco_split_leaves $block $slow_drivers $register_clock_pins _split2]
+puts "eco: after repair, [dict size $slow_drivers] clock leaves with a resized sink and a sink over $changed_slew_limit ns at tt, $split_count split"
+# The copies move the clock of their sinks, so setup and hold are repaired again
 eco_repair repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
 eco_repair repair_timing -hold -hold_margin 0.06
 eco_report "after repair, on placement estimates of the changed nets"
