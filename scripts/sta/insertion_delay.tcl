@@ -53,6 +53,12 @@ proc path_arrivals {sink} {
       lappend outputs $step
     }
   }
+  # Each falling-edge sink has a clock delay cell of its own between its leaf
+  # and its clock pin (flow/clock_balance.tcl), which brings its fall to the
+  # leaf's mean rise; its delay counts in the leaf stage
+  if {[llength $outputs] == 6 && $transition eq "fall" && [string match fall_delay_* [get_name [[lindex $outputs end] instance]]]} {
+    set outputs [lrange $outputs 0 end-1]
+  }
   if {[llength $outputs] != 5} {
     check_fail "[get_full_name $pin] is [llength $outputs] cells below clk_core, and the budget has five"
   }
