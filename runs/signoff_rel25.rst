@@ -71,7 +71,7 @@ The insertion-delay check stopped before it measured: each of the three falling-
 
    FAIL insertion_delay: 2 of 6 sessions failed; worst: insertion delay 3.661 ns with the late derate, limit 3.500 ns (ss_100C_1v60, trk_approach from clk_lo)
 
-In cruise at ss it reads 3.630 ns, at tt 2.066 ns and at ff 1.341 ns. The latest sink is ``u_tracker.up_range_q[21]``, behind the tracker's gate: root cell 0.631 ns, root buffer 0.532 ns, branch 0.863 ns against its budget of 0.6 ns and leaf 0.638 ns against 0.55 ns, late-derated. Why that branch is slower than in rel23 (3.463 ns at ss) was not read.
+In cruise at ss it reads 3.630 ns, at tt 2.066 ns and at ff 1.341 ns. The latest sink is ``u_tracker.up_range_q[21]``, behind the tracker's gate: root cell 0.631 ns, root buffer 0.532 ns, branch 0.863 ns against its budget of 0.6 ns and leaf 0.638 ns against 0.55 ns, late-derated. The same check on the routed database before the ECO stage, with its own ss extraction (trial lab10), reads 3.583 ns in cruise, the latest sink ``u_host.g_word[11].word[39]`` behind the root buffer ``clk_core_free_buf_1`` at 1.046 ns. The tree stage's balance read its latest sink at 3.353 ns nominal on placement estimates, above the 3.33 ns that 3.5 ns allows under the 5% late derate; rel23 read 3.463 ns at ss after its ECO stage.
 
 Failing setup endpoints in cruise at ss, grouped by endpoint register and start register (worst slack in ns, count), from an OpenSTA session on the sign-off's final database and ss parasitics with the cruise constraints (``find_timing_paths``, one path an endpoint)::
 
