@@ -6,7 +6,7 @@ jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar a
 
 The picture shows release build rel25, the last finished layout: the RTL as it stands (commit `784def2`) with the flow of `b36dbcd`, after its ECO stage. The flow at the head is not laid out to the end (below). Release build rel23 is `runs/route_rel23.png`; rel16 (release 1.1) is `runs/route_rel16.png`, with the router's remaining markers as white crosses in the north strip beside the pair and in the tracker's rows at the west end; rel20 is `runs/route_rel20.png`, rel13 (release 1.0) `runs/route_rel13.png`, rel12 `runs/route_rel12.png`; route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
 
-**Status: not signed off.** The last finished layout is release build rel25: the RTL of `784def2`, which carries every change to the RTL since release 1.1 (section RTL freeze), with the flow of `b36dbcd`, built by `make signoff` in a clean clone beside the project's parent folder, every stage at 13 threads (`runs/signoff_rel25.rst`). Its sign-off (run signoff-15) gives SIGNOFF OPEN: 22 checks pass, crossings, gatesim, equiv, rtl and lock among them; routing, antenna, drc, lvs, slack, clocks, electrical and record are open, and every failing item has its row in `signoff/pending`. `runs/signoff.csv` now holds rel25's figures (`signoff run --record`, run record-rel25). Setup misses by 0.581 ns in cruise at ss on 14 of 20,317 endpoints, from the report unit's word select through the word multiplexer to the FIFO word register, where rel17 (RTL of `cb729ed`, before the changes to the RTL) missed by 0.281 ns on 3. Of the paths that missed in rel23 (-3.045 ns), all meet but the tracker's `up_range_q` from `select_lane` (-0.236 ns on 9). Approach, shift, tt and ff meet setup, and hold is met in every mode and corner. The register clock-pin slew at tt is 150.41 ps against 150 ps on 9 pins (worst `u_cfar_up.window[115]`); the clock skew at ss is 0.757 ns and the clock-path slew at ss 0.765 ns, against 0.6 and 0.75 ns. rel25 routes with 11,209 router violations in the sign-off's count, 2,570 DRC markers, 307 LVS shorts and 796 antenna nets. Its rate-switch simulations, scan shift, four-state reset simulation and power ratio (6.76%) pass, and all 19 of its hand-off views read back (run handoff-7). A clean checkout of `42ad6ef` (the flow of `e072833`) gave setup -0.515 ns and 150.68 ps at the same pin on two other machines; those figures were reported from there and not reproduced here. **The head is not laid out to the end.** Its flow (`c5c167a` to `526070b`) mends the causes that rel25 and its global route show, where they lie in the flow: a cell whose outputs reach only one unit's registers, and which has an input from that unit, is placed with that unit (the report FIFO word's enable term had been placed 1.2 mm from its decision and its register); the repair after the clock tree aims 0.5 ns inside the period; the tree holds its leaves to 0.15 ns at ss and a gate's leaf to 0.025 pF; and the ECO stage splits again, after its repair, each clock leaf whose registers the repair resized. Release build rel27 (`make signoff` in a clean clone of `cffc1af`, brought to `797334c` during its detailed route, which changes only the ECO stage's script among the flow's inputs) reached its global route with no overflow. On a global route of its tree database in an analysis session, cruise at ss reads -0.450 ns on 31 endpoints (rel25's database, read the same way: -0.730 ns on 129), and no register clock pin reads over 129.6 ps at tt. Its detailed route had left 80,629 violations after pass 2 (rel25: 74,874) when this was written. Release 1.1 (rel16, RTL of `cb729ed`) and release 1.0 (rel13, the same RTL) stay as recorded (section Release); their RTL lacks the changes of section RTL freeze, so their netlists and GDS give a wrong range rate from `SWEEPS` 5 in approach and 6 in cruise, and can give the host part-cleared or stale words after a reset. What is closed and what is open is listed at the end.
+**Status: not signed off.** The last finished layout is release build rel25: the RTL of `784def2`, which carries every change to the RTL since release 1.1 (section RTL freeze), with the flow of `b36dbcd`, built by `make signoff` in a clean clone beside the project's parent folder, every stage at 13 threads (`runs/signoff_rel25.rst`). Its sign-off (run signoff-15) gives SIGNOFF OPEN: 22 checks pass, crossings, gatesim, equiv, rtl and lock among them; routing, antenna, drc, lvs, slack, clocks, electrical and record are open, and every failing item has its row in `signoff/pending`. `runs/signoff.csv` now holds rel25's figures (`signoff run --record`, run record-rel25). Setup misses by 0.581 ns in cruise at ss on 14 of 20,317 endpoints, from the report unit's word select through the word multiplexer to the FIFO word register, where rel17 (RTL of `cb729ed`, before the changes to the RTL) missed by 0.281 ns on 3. Of the paths that missed in rel23 (-3.045 ns), all meet but the tracker's `up_range_q` from `select_lane` (-0.236 ns on 9). Approach, shift, tt and ff meet setup, and hold is met in every mode and corner. The register clock-pin slew at tt is 150.41 ps against 150 ps on 9 pins (worst `u_cfar_up.window[115]`); the clock skew at ss is 0.757 ns, the clock-path slew at ss 0.765 ns and the insertion delay at ss 3.661 ns, against 0.6, 0.75 and 3.5 ns (own checks, 7 of 11 pass). rel25 routes with 11,209 router violations in the sign-off's count, 2,570 DRC markers, 307 LVS shorts and 796 antenna nets. Its rate-switch simulations, scan shift, four-state reset simulation and power ratio (6.76%) pass, and all 19 of its hand-off views read back (run handoff-7). A clean checkout of `42ad6ef` (the flow of `e072833`) gave setup -0.515 ns and 150.68 ps at the same pin on two other machines; those figures were reported from there and not reproduced here. **The head is not laid out to the end.** Its flow (`c5c167a` to `526070b`) mends the causes that rel25 and its global route show, where they lie in the flow: a cell whose outputs reach only one unit's registers, and which has an input from that unit, is placed with that unit (the report FIFO word's enable term had been placed 1.2 mm from its decision and its register); the repair after the clock tree aims 0.5 ns inside the period; the tree holds its leaves to 0.15 ns at ss and a gate's leaf to 0.025 pF; and the ECO stage splits again, after its repair, each clock leaf whose registers the repair resized. Release build rel27 (`make signoff` in a clean clone of `cffc1af`, brought to `797334c` during its detailed route, which changes only the ECO stage's script among the flow's inputs) reached its global route with no overflow. On a global route of its tree database in an analysis session, cruise at ss reads -0.450 ns on 31 endpoints (rel25's database, read the same way: -0.730 ns on 129), and no register clock pin reads over 129.6 ps at tt. Its detailed route had left 80,629 violations after pass 2 (rel25: 74,874) when this was written. Release 1.1 (rel16, RTL of `cb729ed`) and release 1.0 (rel13, the same RTL) stay as recorded (section Release); their RTL lacks the changes of section RTL freeze, so their netlists and GDS give a wrong range rate from `SWEEPS` 5 in approach and 6 in cruise, and can give the host part-cleared or stale words after a reset. What is closed and what is open is listed at the end.
 
 ## Targets
 
@@ -127,7 +127,7 @@ Open, each with its figure in `signoff/pending` where the sign-off or an own che
 
 ## Release
 
-Release 1.1 is commit `fef44a1` (tag `v1.1`), marked on release build rel16 with its misses listed; it is not signed off. Its RTL is that of `cb729ed`, without the changes of section RTL freeze; rel23, the layout of the RTL as it stands, is not marked as a release, since its record and release runs were not made.
+Release 1.1 is commit `fef44a1` (tag `v1.1`), marked on release build rel16 with its misses listed; it is not signed off. Its RTL is that of `cb729ed`, without the changes of section RTL freeze; rel25, the last layout of the RTL as it stands, is not marked as a release; its record run was made (record-rel25), its release run was not.
 
 | item | value |
 | --- | --- |
