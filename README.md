@@ -117,7 +117,7 @@ Open, each with its figure in `signoff/pending` where the sign-off or an own che
 - Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. rel25 leaves 17,184 violations after pass 8 and 12,004 after the ECO stage, 11,209 in the sign-off's count (7,593 shorts and 3,613 spacing violations), 2,570 DRC markers, 307 LVS shorts and 796 antenna nets; its detailed route took 3 h 59 min at 13 threads, and rel27's passes 0 and 1 left 112,381 and 82,233 violations. rel23 leaves 15,496 violations after pass 8 and 10,206 after the ECO stage, 9,494 in the sign-off's count (6,466 shorts and 2,981 spacing violations on met1 to met3), 2,194 DRC markers, 330 LVS shorts and 783 antenna nets, the fewest router violations so far. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel16 leaves 12,308 router violations (11,517 in the sign-off's count, 3,566 shorts between nets), 2,442 DRC markers and 232 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet (rel13: 10,964, 2,275 and 233). Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 774 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
 - Setup in cruise at ss: -0.581 ns on 14 of 20,317 endpoints (-2.304 ns in all) in rel25, against -0.281 ns on 3 for the RTL before the changes of section RTL freeze (rel17) and -3.045 ns on 266 in rel23. The flow of `b9622e4` to `e072833` mends rel23's causes where they lie (the register read-back multiplexer labelled with the ingest unit, the read-back queue and its ready flag with the host and report logic, the core reset's own net to the falling-edge reset copies with a clock delay cell for each, the tracker's select registers at the median of their loads), and in rel25 every path that missed in rel23 meets except `u_tracker.up_range_q` from `select_lane` (-0.236 ns on 9, against -1.152 ns). rel25's worst path runs from the report unit's word select register at the east end to the word multiplexer at the west end and back to the FIFO word register `u_report.fifo_wr_data[35]`: -0.093 ns on the routed database and -0.581 ns after the ECO stage, whose repair resized a buffer behind the multiplexer and whose route of that net came out at 0.089 pF against 0.036 pF (`runs/signoff_rel25.rst`). The other misses are `u_ingest.u_regs.det_drops` (-0.137 ns) and `u_tracker.select_lane` from `select_table` (-0.120 ns). The setup figure of a layout depends on the ECO stage, which repairs on estimates of the nets that it changes and then routes them through the congested rows: rel25's stage reached +0.053 ns on its estimates and -0.574 ns on its extraction. At rel25's global route, timed on a global route of its tree database in an analysis session, the misses were the report FIFO's word data from its free count (-0.730 ns; an `o41ai_4` term of the word multiplexer placed 1.2 mm west of its enable decision and its register), the ingest unit's pair sequence (-0.540 ns, through a chain of 8 buffers on one net), the tracker lanes' best-candidate registers (-0.441 ns on 81) and the read-back queue from its head pointer (-0.333 ns on 39). `cffc1af` gives a cell whose outputs reach only one unit's registers, and which has an input from that unit, that unit's label (86 cells, 15 of them moved from the tracker to the report unit), and `c5c167a` has the repair after the tree aim 0.5 ns inside the period. On rel27's tree database, timed the same way, cruise at ss reads -0.450 ns on 31 endpoints: the ingest unit's `tag_slope` from `pair_log2` (-0.450 ns on 11, new), the word select from the free count (-0.380 ns), the best-candidate registers (-0.334 ns on 16), the word data (-0.117 ns) and `up_range_q` (-0.036 ns); the pair sequence and the read-back queue meet. Earlier attempts on the RTL of `cb729ed` are in `signoff/pending`: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the reset nets' wires kept in the stage (rel14), a second round of the stage (E2), the changed nets estimated at twice the wire RC (E3, rel16: -0.877 ns) and the clock gate enables out of the stage's hold rule (E4, rel17: -0.281 ns). In rel25, 758 pins miss the slew limit at ss (worst 2.467 ns at a bank macro's `web0`), 18 at tt and 2 at ff; 9 pins at the list macro's outputs miss their capacitance limit at ss.
 - Repair between the global routes (RF-21). The incremental route after the slew repair does not end on this netlist, and a route of every net in its place overflows; the cause in the router was not found.
-- Clock tree at ss. Skew 0.757 ns in rel25 with derates below the common point (0.529 ns without) against 0.6 ns, with the three falling-edge reset copies and their clock delay cells among the sinks (0.871 ns in rel23 without them), and clock-path slew 0.765 ns at `clk_root_free_5/A` against 0.75 ns (rel23: 0.809 ns at the clk_scan input of the host clock's multiplexer); both are met at tt and ff. The insertion delay at ss is 3.630 ns in cruise and 3.661 ns in approach in rel25 with the late derate, against 3.5 ns (3.463 ns in rel23): its latest sink, `u_tracker.up_range_q[21]`, sits behind a branch of 0.863 ns against the budget's 0.6 ns. On rel25's routed database, before the ECO stage, the same check reads 3.583 ns in cruise, the latest sink `u_host.g_word[11].word[39]` behind a root buffer of 1.046 ns: the tree's latest sink read 3.353 ns nominal on placement estimates when it was built, above the 3.33 ns that 3.5 ns leaves under the 5% late derate, and rel27's tree reads 3.364 ns the same way. No change to the tree for it is made yet. The check of `b36dbcd` stopped there before it measured, on the falling-edge reset copies' delay cells, a sixth cell below `clk_core`; `797334c` counts such a cell in the leaf stage. rel16 had 0.852, 3.828 and 0.818 ns, rel12 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
+- Clock tree at ss. Skew 0.757 ns in rel25 with derates below the common point (0.529 ns without) against 0.6 ns, with the three falling-edge reset copies and their clock delay cells among the sinks (0.871 ns in rel23 without them), and clock-path slew 0.765 ns at `clk_root_free_5/A` against 0.75 ns (rel23: 0.809 ns at the clk_scan input of the host clock's multiplexer); both are met at tt and ff. The insertion delay at ss is 3.630 ns in cruise and 3.661 ns in approach in rel25 with the late derate, against 3.5 ns (3.463 ns in rel23): its latest sink, `u_tracker.up_range_q[21]`, sits behind a branch of 0.863 ns against the budget's 0.6 ns. On rel25's routed database, before the ECO stage, the same check reads 3.583 ns in cruise, the latest sink `u_host.g_word[11].word[39]` behind a root buffer of 1.046 ns: the tree's latest sink read 3.353 ns nominal on placement estimates when it was built, above the 3.33 ns that 3.5 ns leaves under the 5% late derate, and rel27's tree reads 3.364 ns the same way. The insertion check on the tree databases with placement estimates reads 3.507 ns for rel25 and 3.488 ns for rel27 in cruise at ss; rel25's rose by 0.076 ns on its routed database and 0.047 ns more in its ECO stage, so rel27 is likely to miss the limit too. No change to the tree for it is made yet. The check of `b36dbcd` stopped there before it measured, on the falling-edge reset copies' delay cells, a sixth cell below `clk_core`; `797334c` counts such a cell in the leaf stage. rel16 had 0.852, 3.828 and 0.818 ns, rel12 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
 - Register clock-pin slew at tt and the record. rel25 reads 150.41 ps at tt at `u_cfar_up.window[115]` against the sign-off's 150 ps, on 9 register clock pins (a clean checkout of `42ad6ef` gave 150.68 ps at the same pin on two other machines; rel23 had 139.3 ps). The pin read 109.4 ps on rel25's routed database: the ECO stage's repair resized registers on its leaf `clk_leaf_det_301` (a `clkbuf_4`), and the leaf's net, routed again, came out at 0.0455 pF against 0.0307 pF. The split of `b36dbcd` reads the leaves before the repair and so split three others. `526070b` reads them again after the repair and splits each leaf with a resized register over 120 ps at tt; on rel25's routed database it reads that leaf at 142.1 ps and splits it with 10 others (trial lab10). `c5c167a` holds the tree's leaves to 0.15 ns at ss on placement estimates (0.18 ns before) and a gate's leaf to 0.025 pF (0.03 pF); rel27's tree database reads no register clock pin over 129.6 ps at tt on a global route, against 147.7 ps on rel25's. None of these is in a finished layout. In signoff-15 the record check failed on setup slack (-0.581 ns against rel16's -0.877 ns) and on excepted endpoints (564 against 558), since `runs/signoff.csv` held rel16's figures; `signoff run --record` on rel25's layout (run record-rel25) renewed it, so the file now holds rel25's figures and the two pending rows are removed. An OpenSTA count per exception on the synthesized netlists (558 at `cb729ed`, 562 at `784def2`) finds the pins of the report FIFO's reset catch chain and its read-side follower added under the existing crossing and reset-port exceptions, and four synchronizer reset pins gone from the crossing exceptions; no exception widened, and the other 2 of the sign-off's 564 were not found (`runs/runs.rst`, exc-1).
 - Floorplan. The detector strips are above the placement density with the fixed cells counted (AR-1). The averager at the west end reads the B banks across the die (AR-2).
 - The synthesized count of 63,108 cells (RTL of `784def2`) is far above the planned 38,000. The tracker holds most of the excess (about 30,000 cells against 11,000 planned), because of the per-track, per-direction association state that the plan fixes (`runs/flow_outline.rst`).
