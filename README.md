@@ -83,7 +83,7 @@ The test command is
 
     make ci
 
-which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `797334c` with an empty home it took 36 minutes beside release build rel27's detailed route (8 passed, 0 failed, run ci37, `FLOW_THREADS=2` at the lowest priority); the later commits change documents and run records. `784def2` is the last commit that changed the RTL and `526070b` the last that changed the flow. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
+which runs the model self-test, checks that the committed cases equal the generator's output, runs the unit benches and the top-level testbench, runs `signoff` on lock, design, bench, coverage and mutants, and takes the flow through global placement (`make place-global`, which ends with `3_3_place_gp.odb` after the macro channels are cleared and the scan chains stitched). It then runs `signoff --early` on that database (`make early-global`) and holds it to the floorplan and scan targets (`make check-floorplan-global`). It ends with a line `N passed, N failed`. On a clean clone of commit `1482ebf` with an empty home it took 25 minutes beside release build rel27's detailed route (8 passed, 0 failed, run ci38, `FLOW_THREADS=2` at the lowest priority); the later commits change documents and run records. `784def2` is the last commit that changed the RTL and `526070b` the last that changed the flow. `make place-global` keeps a stamp of its own, so a later `make place` still runs every placement step.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (`make final`: synthesis, floorplan, placement, clock tree, global route with no repair between its routes (review row RF-21), detailed route capped at passes 0 to 8 with no antenna repair after it, the ECO stage, fill cells, GDS), runs `signoff run signoff/trk.toml -j 8 --out build/signoff/full` beside the two rate-switch simulations, then the other own checks on the command's parasitics, and lists one verdict line for each. The own checks can also run alone (`make signoff-own`, or `make signoff-NAME`). Every flow stage runs at 13 threads (`FLOW_THREADS`), since the detailed route's result depends on the thread count. On the current machine release build rel25 took 40 minutes to the global route, 3 h 59 min for the detailed route, 93 minutes for the ECO stage and 83 minutes from fill to the last own check (the rate-switch simulations 72 and 75 minutes beside the sign-off command and the other own checks), so a full run takes about seven hours. In release build rel23, on an earlier machine, synthesis to the global route took 28 minutes, the detailed route 2 h 17 min, the ECO stage 61 minutes, fill and GDS 5, the sign-off command 21 minutes beside the rate-switch simulations (47 minutes each), and the other own checks 22 minutes beside them; 4 h 46 min in all. In release build rel13 synthesis to the global route took 14 minutes, the detailed route 2 h 0 min, the ECO stage 41 minutes (43 with the doubled estimates of `91b9d46`, trial E3), its timing table and the GDS about 5, the sign-off command 16 minutes beside the rate-switch simulations (25 minutes each), and the other own checks about 15; 3 h 31 min in all.
 
