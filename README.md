@@ -6,7 +6,7 @@ jacksmelt-trk is the acquisition and tracking engine of an aircraft FMCW radar a
 
 The picture shows release build rel25, the last finished layout: the RTL as it stands (commit `784def2`) with the flow of `b36dbcd`, after its ECO stage. The flow at the head is not laid out to the end (below). Release build rel23 is `runs/route_rel23.png`; rel16 (release 1.1) is `runs/route_rel16.png`, with the router's remaining markers as white crosses in the north strip beside the pair and in the tracker's rows at the west end; rel20 is `runs/route_rel20.png`, rel13 (release 1.0) `runs/route_rel13.png`, rel12 `runs/route_rel12.png`; route-5, the last layout of the earlier flow routed to its end, is `runs/layout.png`. The floorplan is shown placed, with a legend of units, in `runs/placement.png` (trial fpE), and routed with its passes capped in `runs/route_H.png` (trial H), `runs/route_cRw36.png` (trial cRw36) and `runs/route_hA.png` (trial hA), made by `scripts/gds_image.py`.
 
-**Status: not signed off.** The last finished layout is release build rel25: the RTL of `784def2`, which carries every change to the RTL since release 1.1 (section RTL freeze), with the flow of `b36dbcd`, built by `make signoff` in a clean clone beside the project's parent folder, every stage at 13 threads (`runs/signoff_rel25.rst`). Its sign-off (run signoff-15) gives SIGNOFF OPEN: 22 checks pass, crossings, gatesim, equiv, rtl and lock among them; routing, antenna, drc, lvs, slack, clocks, electrical and record are open, and every failing item has its row in `signoff/pending`. `runs/signoff.csv` now holds rel25's figures (`signoff run --record`, run record-rel25). Setup misses by 0.581 ns in cruise at ss on 14 of 20,317 endpoints, from the report unit's word select through the word multiplexer to the FIFO word register, where rel17 (RTL of `cb729ed`, before the changes to the RTL) missed by 0.281 ns on 3. Of the paths that missed in rel23 (-3.045 ns), all meet but the tracker's `up_range_q` from `select_lane` (-0.236 ns on 9). Approach, shift, tt and ff meet setup, and hold is met in every mode and corner. The register clock-pin slew at tt is 150.41 ps against 150 ps on 9 pins (worst `u_cfar_up.window[115]`); the clock skew at ss is 0.757 ns, the clock-path slew at ss 0.765 ns and the insertion delay at ss 3.661 ns, against 0.6, 0.75 and 3.5 ns (own checks, 7 of 11 pass). rel25 routes with 11,209 router violations in the sign-off's count, 2,570 DRC markers, 307 LVS shorts and 796 antenna nets. Its rate-switch simulations, scan shift, four-state reset simulation and power ratio (6.76%) pass, and all 19 of its hand-off views read back (run handoff-7). A clean checkout of `42ad6ef` (the flow of `e072833`) gave setup -0.515 ns and 150.68 ps at the same pin on two other machines; those figures were reported from there and not reproduced here. **The head is not laid out to the end.** Its flow (`c5c167a` to `526070b`) mends the causes that rel25 and its global route show, where they lie in the flow: a cell whose outputs reach only one unit's registers, and which has an input from that unit, is placed with that unit (the report FIFO word's enable term had been placed 1.2 mm from its decision and its register); the repair after the clock tree aims 0.5 ns inside the period; the tree holds its leaves to 0.15 ns at ss and a gate's leaf to 0.025 pF; and the ECO stage splits again, after its repair, each clock leaf whose registers the repair resized. Release build rel27 (`make signoff` in a clean clone of `cffc1af`, brought to `797334c` during its detailed route, which changes only the ECO stage's script among the flow's inputs) reached its global route with no overflow. On a global route of its tree database in an analysis session, cruise at ss reads -0.450 ns on 31 endpoints (rel25's database, read the same way: -0.730 ns on 129), and no register clock pin reads over 129.6 ps at tt. Its detailed route had left 80,629 violations after pass 2 (rel25: 74,874) when this was written. Release 1.1 (rel16, RTL of `cb729ed`) and release 1.0 (rel13, the same RTL) stay as recorded (section Release); their RTL lacks the changes of section RTL freeze, so their netlists and GDS give a wrong range rate from `SWEEPS` 5 in approach and 6 in cruise, and can give the host part-cleared or stale words after a reset. What is closed and what is open is listed at the end.
+**Status: not signed off.** The last finished layout is release build rel25: the RTL of `784def2`, which carries every change to the RTL since release 1.1 (section RTL freeze), with the flow of `b36dbcd`, built by `make signoff` in a clean clone beside the project's parent folder, every stage at 13 threads (`runs/signoff_rel25.rst`). Its sign-off (run signoff-15) gives SIGNOFF OPEN: 22 checks pass, crossings, gatesim, equiv, rtl and lock among them; routing, antenna, drc, lvs, slack, clocks, electrical and record are open, and every failing item has its row in `signoff/pending`. `runs/signoff.csv` now holds rel25's figures (`signoff run --record`, run record-rel25). Setup misses by 0.581 ns in cruise at ss on 14 of 20,317 endpoints, from the report unit's word select through the word multiplexer to the FIFO word register, where rel17 (RTL of `cb729ed`, before the changes to the RTL) missed by 0.281 ns on 3. Of the paths that missed in rel23 (-3.045 ns), all meet but the tracker's `up_range_q` from `select_lane` (-0.236 ns on 9). Approach, shift, tt and ff meet setup, and hold is met in every mode and corner. The register clock-pin slew at tt is 150.41 ps against 150 ps on 9 pins (worst `u_cfar_up.window[115]`); the clock skew at ss is 0.757 ns, the clock-path slew at ss 0.765 ns and the insertion delay at ss 3.661 ns, against 0.6, 0.75 and 3.5 ns (own checks, 7 of 11 pass). rel25 routes with 11,209 router violations in the sign-off's count, 2,570 DRC markers, 307 LVS shorts and 796 antenna nets. Its rate-switch simulations, scan shift, four-state reset simulation and power ratio (6.76%) pass, and all 19 of its hand-off views read back (run handoff-7). A clean checkout of `42ad6ef` (the flow of `e072833`) gave setup -0.515 ns and 150.68 ps at the same pin on two other machines; those figures were reported from there and not reproduced here. **The head is not laid out to the end.** Its flow (`c5c167a` to `526070b`) mends the causes that rel25 and its global route show, where they lie in the flow: a cell whose outputs reach only one unit's registers, and which has an input from that unit, is placed with that unit (the report FIFO word's enable term had been placed 1.2 mm from its decision and its register); the repair after the clock tree aims 0.5 ns inside the period; the tree holds its leaves to 0.15 ns at ss and a gate's leaf to 0.025 pF; and the ECO stage splits again, after its repair, each clock leaf whose registers the repair resized. Release build rel27 (`make signoff` in a clean clone of `cffc1af`, brought to `797334c` during its detailed route, which changes only the ECO stage's script among the flow's inputs) reached its global route with no overflow. On a global route of its tree database in an analysis session, cruise at ss reads -0.450 ns on 31 endpoints (rel25's database, read the same way: -0.730 ns on 129), and no register clock pin reads over 129.6 ps at tt. Its detailed route ended after pass 8 with 18,848 violations (rel25: 17,184), 4 h 2 min at 13 threads, and its routed database is saved; the run was then stopped, so its ECO stage, sign-off and own checks have not run. Release 1.1 (rel16, RTL of `cb729ed`) and release 1.0 (rel13, the same RTL) stay as recorded (section Release); their RTL lacks the changes of section RTL freeze, so their netlists and GDS give a wrong range rate from `SWEEPS` 5 in approach and 6 in cruise, and can give the host part-cleared or stale words after a reset. What is closed and what is open is listed at the end.
 
 ## Targets
 
@@ -45,7 +45,7 @@ The RTL was frozen at commit `ea1fb63`. Later RTL changes need a reason from a r
 - Each side of the report FIFO takes its own domain's reset at once and the other domain's reset at its own clock edges, and each Gray pointer has a third synchronizer stage. The write side takes both resets through `trk_reset_catch`: two catch flops, which either reset clears at once and which form a two-flop reset synchronizer on `clk_core`, hold the reset until a `clk_core` edge finds the write side in reset, so a host reset that begins and ends while `clk_core` pauses in a rate switch still clears it; the write side leaves reset at the fourth `clk_core` edge after the release. The read side follows the second catch flop on `clk_host` through `trk_reset_follow`, so it leaves reset only after the write side has cleared its pointers. `host_valid` and `host_data` change only on `clk_host` edges, and the registers that the report unit reads only on `clk_core` edges, whichever reset asserts (bench runs `core_reset_host`, `host_reset_core`, `host_reset_pause`). The report unit's ready flag is a copy of the write-side reset flop with a light load, and synthesis keeps the report unit's start and drop decisions as named nets, so that placement labels them with the report unit at the east end beside the FIFO's free count.
 - The registers in front of the eight SRAMs take no reset. Their enables clear from a falling-edge copy of the core reset (`trk_reset_fall`, the kit's `dfrtn` cell), so a core reset changes no macro input near the edge at which the macro samples it, and leaves every entry alone or written with its own word. The history macro's ports are registered, so a history read-back is answered one cycle after the list's (bench runs `core_reset_macros`, `core_reset_pending`).
 
-`784def2` is the last commit that changed `rtl/`, and `526070b` the last that changed the flow. Release build rel25, the last finished layout, is laid out with the flow of `b36dbcd`, which lacks the flow changes of `c5c167a` to `526070b`; release build rel23 with the flow of `399b2db`. Release build rel26 (the flow of `c5c167a`) stopped at its global route, which overflowed, and release build rel27 (the flow of `cffc1af`) has not finished (section Open items). The rel16 and rel17 columns of the targets come from the RTL of `cb729ed`, the rel23 and rel25 columns from that of `784def2`.
+`784def2` is the last commit that changed `rtl/`, and `526070b` the last that changed the flow. Release build rel25, the last finished layout, is laid out with the flow of `b36dbcd`, which lacks the flow changes of `c5c167a` to `526070b`; release build rel23 with the flow of `399b2db`. Release build rel26 (the flow of `c5c167a`) stopped at its global route, which overflowed, and release build rel27 (the flow of `cffc1af`, brought to `797334c` before its ECO stage) was stopped after its detailed route (section Open items). The rel16 and rel17 columns of the targets come from the RTL of `cb729ed`, the rel23 and rel25 columns from that of `784def2`.
 
 | item | value |
 | --- | --- |
@@ -108,13 +108,13 @@ Other targets: each flow stage (`make synth`, `floorplan`, `place`, `cts`, `grt`
 
 ## Open items
 
-Figures here come from release build rel25 (run signoff-15; the RTL of `784def2` with the flow of `b36dbcd`), the last finished layout, unless another run is named. The flow at the head (`526070b`) is laid out only to the detailed route (rel27).
+Figures here come from release build rel25 (run signoff-15; the RTL of `784def2` with the flow of `b36dbcd`), the last finished layout, unless another run is named. The flow at the head (`526070b`) is laid out only to the end of the detailed route (rel27).
 
 Closed: the specification and review tables, the reference model and cases, the full RTL at full size with every SRAM, clock mux, clock gate and synchronizer behind its wrapper (frozen at `ea1fb63`, with three cycle-exact changes to the report unit since, for review rows RF-15 and RF-19, and the changes of section RTL freeze up to `784def2`, whose report FIFO proof passes), the self-checking testbench with coverage and mutants in CI (mutant 21 caught), the constraints for all three modes, the flow from synthesis to GDS with scan chains stitched and buffered at their ports, `make signoff` from a clean checkout beside the project's parent folder with the sign-off command and all eleven own checks (rel13, signoff-9, lock judged and passing), a flow that repeats exactly at a fixed thread count (rel12's routed database equals trial H's byte for byte; rel14 repaired exactly as rel13), the floorplan redesigned from the data flow with its units fenced during global placement, every macro edge on a gcell boundary and the routing corridors along the list and history macros, starting utilization within its target (43.94%, rel23), global routing with the tree and no overflow, the clock tree built top down by the project's hooks, the sign-off's crossings check (rel25 and rel23; rel20 failed it) and its clocks check in rel23 (rel25 misses its slew at tt, below), the insertion delay at every corner in rel23 (rel25 misses it at ss, below), the clock ports' fall-minus-rise delay (-31.7 ps, rel25), hold in every mode and corner, setup in approach and shift and at tt and ff, the ECO stage on the routed database inside `make signoff`, the layout of the RTL as it stands (rel25, `make signoff` in a clean clone, the flow of `b36dbcd`) with its rate-switch simulations at ss and ff, power ratio (6.76%), scan shift and four-state reset simulation passing and its hand-off views read back (19 of 19, handoff-7), and releases 1.0 and 1.1 marked with their verdicts (below).
 
 Open, each with its figure in `signoff/pending` where the sign-off or an own check judges it. Each has had at least three different attempts, listed there and in `runs/runs.rst`:
 
-- Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. rel25 leaves 17,184 violations after pass 8 and 12,004 after the ECO stage, 11,209 in the sign-off's count (7,593 shorts and 3,613 spacing violations), 2,570 DRC markers, 307 LVS shorts and 796 antenna nets; its detailed route took 3 h 59 min at 13 threads, and rel27's passes 0 and 1 left 112,381 and 82,233 violations. rel23 leaves 15,496 violations after pass 8 and 10,206 after the ECO stage, 9,494 in the sign-off's count (6,466 shorts and 2,981 spacing violations on met1 to met3), 2,194 DRC markers, 330 LVS shorts and 783 antenna nets, the fewest router violations so far. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel16 leaves 12,308 router violations (11,517 in the sign-off's count, 3,566 shorts between nets), 2,442 DRC markers and 232 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet (rel13: 10,964, 2,275 and 233). Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 774 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
+- Routing, DRC, LVS and antennas. No detailed route of the redesigned floorplan has reached zero violations. rel25 leaves 17,184 violations after pass 8 and 12,004 after the ECO stage, 11,209 in the sign-off's count (7,593 shorts and 3,613 spacing violations), 2,570 DRC markers, 307 LVS shorts and 796 antenna nets; its detailed route took 3 h 59 min at 13 threads, and rel27's passes 0 to 8 left 112,381, 82,233, 80,629, 50,454, 35,787, 28,958, 24,929, 21,501 and 18,848 violations in 4 h 2 min. rel23 leaves 15,496 violations after pass 8 and 10,206 after the ECO stage, 9,494 in the sign-off's count (6,466 shorts and 2,981 spacing violations on met1 to met3), 2,194 DRC markers, 330 LVS shorts and 783 antenna nets, the fewest router violations so far. Capped at passes 0 to 8 and followed by the ECO stage's passes 0 to 5, rel16 leaves 12,308 router violations (11,517 in the sign-off's count, 3,566 shorts between nets), 2,442 DRC markers and 232 LVS shorts, in the north strip beside the pair and the tracker's rows at the west end, where the band's east-west routes and the densest logic meet (rel13: 10,964, 2,275 and 233). Earlier attempts: rel10 (8,265 after pass 9), trial hA (7,004 after pass 10, the tracker's corner emptied), cRw36 (10,263 after pass 10, routing corridors), cE (met1 reservation), B, G and H2 (the detection list east of the pair, padding of dense squares: overflow), trial H and rel12 (17,477). Every change that emptied one place moved the markers to others; within this floorplan the router's load there falls only with fewer cells or a floorplan in which the pair does not split the band (`runs/flow_route_convergence.rst`). 774 nets break an antenna rule: the repair at global route is off (RF-21), the repair after the capped route would route the whole layout again, and in the ECO stage the repair's new global routes congested the guides so that the detailed router refused them (DRT-0352, trial E).
 - Setup in cruise at ss: -0.581 ns on 14 of 20,317 endpoints (-2.304 ns in all) in rel25, against -0.281 ns on 3 for the RTL before the changes of section RTL freeze (rel17) and -3.045 ns on 266 in rel23. The flow of `b9622e4` to `e072833` mends rel23's causes where they lie (the register read-back multiplexer labelled with the ingest unit, the read-back queue and its ready flag with the host and report logic, the core reset's own net to the falling-edge reset copies with a clock delay cell for each, the tracker's select registers at the median of their loads), and in rel25 every path that missed in rel23 meets except `u_tracker.up_range_q` from `select_lane` (-0.236 ns on 9, against -1.152 ns). rel25's worst path runs from the report unit's word select register at the east end to the word multiplexer at the west end and back to the FIFO word register `u_report.fifo_wr_data[35]`: -0.093 ns on the routed database and -0.581 ns after the ECO stage, whose repair resized a buffer behind the multiplexer and whose route of that net came out at 0.089 pF against 0.036 pF (`runs/signoff_rel25.rst`). The other misses are `u_ingest.u_regs.det_drops` (-0.137 ns) and `u_tracker.select_lane` from `select_table` (-0.120 ns). The setup figure of a layout depends on the ECO stage, which repairs on estimates of the nets that it changes and then routes them through the congested rows: rel25's stage reached +0.053 ns on its estimates and -0.574 ns on its extraction. At rel25's global route, timed on a global route of its tree database in an analysis session, the misses were the report FIFO's word data from its free count (-0.730 ns; an `o41ai_4` term of the word multiplexer placed 1.2 mm west of its enable decision and its register), the ingest unit's pair sequence (-0.540 ns, through a chain of 8 buffers on one net), the tracker lanes' best-candidate registers (-0.441 ns on 81) and the read-back queue from its head pointer (-0.333 ns on 39). `cffc1af` gives a cell whose outputs reach only one unit's registers, and which has an input from that unit, that unit's label (86 cells, 15 of them moved from the tracker to the report unit), and `c5c167a` has the repair after the tree aim 0.5 ns inside the period. On rel27's tree database, timed the same way, cruise at ss reads -0.450 ns on 31 endpoints: the ingest unit's `tag_slope` from `pair_log2` (-0.450 ns on 11, new), the word select from the free count (-0.380 ns), the best-candidate registers (-0.334 ns on 16), the word data (-0.117 ns) and `up_range_q` (-0.036 ns); the pair sequence and the read-back queue meet. Earlier attempts on the RTL of `cb729ed` are in `signoff/pending`: the repair at global route (R1 to R7), the ECO stage as first built (rel12: -2.477 ns), the reset nets' wires kept in the stage (rel14), a second round of the stage (E2), the changed nets estimated at twice the wire RC (E3, rel16: -0.877 ns) and the clock gate enables out of the stage's hold rule (E4, rel17: -0.281 ns). In rel25, 758 pins miss the slew limit at ss (worst 2.467 ns at a bank macro's `web0`), 18 at tt and 2 at ff; 9 pins at the list macro's outputs miss their capacitance limit at ss.
 - Repair between the global routes (RF-21). The incremental route after the slew repair does not end on this netlist, and a route of every net in its place overflows; the cause in the router was not found.
 - Clock tree at ss. Skew 0.757 ns in rel25 with derates below the common point (0.529 ns without) against 0.6 ns, with the three falling-edge reset copies and their clock delay cells among the sinks (0.871 ns in rel23 without them), and clock-path slew 0.765 ns at `clk_root_free_5/A` against 0.75 ns (rel23: 0.809 ns at the clk_scan input of the host clock's multiplexer); both are met at tt and ff. The insertion delay at ss is 3.630 ns in cruise and 3.661 ns in approach in rel25 with the late derate, against 3.5 ns (3.463 ns in rel23): its latest sink, `u_tracker.up_range_q[21]`, sits behind a branch of 0.863 ns against the budget's 0.6 ns. On rel25's routed database, before the ECO stage, the same check reads 3.583 ns in cruise, the latest sink `u_host.g_word[11].word[39]` behind a root buffer of 1.046 ns: the tree's latest sink read 3.353 ns nominal on placement estimates when it was built, above the 3.33 ns that 3.5 ns leaves under the 5% late derate, and rel27's tree reads 3.364 ns the same way. The insertion check on the tree databases with placement estimates reads 3.507 ns for rel25 and 3.488 ns for rel27 in cruise at ss; rel25's rose by 0.076 ns on its routed database and 0.047 ns more in its ECO stage, so rel27 is likely to miss the limit too. No change to the tree for it is made yet. The check of `b36dbcd` stopped there before it measured, on the falling-edge reset copies' delay cells, a sixth cell below `clk_core`; `797334c` counts such a cell in the leaf stage. rel16 had 0.852, 3.828 and 0.818 ns, rel12 1.166, 4.031 and 1.342 ns, the last on a trunk net that the global router ran on met1 although its layer range is met3 to met4 (RF-20, `runs/analysis_rel12.rst`). The SRAM clock pins are not aimed at their capture registers (AR-7).
